@@ -1,0 +1,277 @@
+Douro-VRU design specification
+==============================
+
+Douro-VRU resolves visibility for 16 by 16 pixel bins in a mobile GPU.
+The binner sends the primitives of each bin, the block keeps the nearest depth and primitive index at every pixel, and it returns, in bin order, the sorted list of primitives that still own a pixel.
+In pass two the shader rasterizer asks which pixels of a quad pair each surviving primitive owns, and receives an 8-bit shade mask after a fixed latency.
+The GPU carries two of these blocks.
+
+The block is built in ASAP7 for one clock of 1.4 GHz.
+It has a spine and ``NUM_SLICES`` identical slices, eight as planned, each hardened once and placed in every position.
+What is seen at the ports is specified in the interface specification; this document covers the structure, the floorplan, the clocking and the budgets.
+
+Levels and names
+----------------
+
+=========================  ==============================================
+Item                       Name
+=========================  ==============================================
+Top level                  ``vru``
+Hardened partition         ``vru_slice``, instances ``g_slice[s].u_slice``
+Spine                      ``vru_spine``, flat inside ``vru``
+Clock                      ``clk``, 0.714 ns
+Reset                      ``rst_n``, synchronous, active low
+Modes                      ``func`` (0.714 ns) and ``shift`` (scan shift, 10 ns)
+Sizing parameter           ``NUM_SLICES`` in ``vru_pkg``, even, 4 to 8
+=========================  ==============================================
+
+Slice ``s`` sits in pair ``s/2``, counted from the west.
+Even slices lie south of the spine in orientation R0 and odd slices north of it in MX, so one abstract and one constraint set serve all of them.
+
+Rate
+----
+
+Each slice depth-tests one 4 by 2 stamp, eight pixels, per clock.
+Eight slices therefore test 64 pixels per clock, which at 1.4 GHz is 89.6 Gpixel/s.
+The pixel rate scales with the slice count.
+
+Full rate needs every slice busy, which holds when:
+
+* the link delivers primitives at least as fast as the slices consume them: with one primitive a clock and eight slices, a primitive must walk eight stamps on average;
+* the single pass-two link keeps up: each request costs one link clock, so a bin needs at least eight stamps of pass one for each request;
+* a slot is turned around (resolve, compaction, streaming and release) in less time than the other slot's pass one.
+
+The link interleaves up to ``NUM_SLICES`` open bins, so a bin of any length keeps only its own slice busy and the others are fed beside it.
+The sustained workload of the testbench meets these conditions with bins of 16 primitives of 16 stamps, about 32 pass-two requests a bin, and bins of 32 primitives sent interleaved.
+
+Slice
+-----
+
+A slice holds two bin slots.
+A slot is owned by one bin from its deal to its release and goes through pass one, resolve, then compaction and streaming, with pass two open alongside them.
+While one slot is in pass one the other can be in any later phase.
+
+==================  ============================================================================
+Unit                Function and pipeline
+==================  ============================================================================
+Port registers      Every input and output of the partition, next to its pin
+Primitive FIFO      16 entries of flops, each tagged with its slot, with first and last flags and the bin's configuration
+Rasterizer          Setup of the next primitive overlapped with the last stamp of the current one; walks the stamps that meet the bounding box, one a clock; evaluates the three edge functions and the depth plane at eight pixels in two stages
+Depth test          Eight lanes of read-modify-write into the slot's eight macros: address, macro read, read register, forward and compare, write
+Tile buffer         16 ``fakeregfile_32x46`` (one read and one write port), eight a slot, one a lane
+Resolve scan        Reads the 32 words of every lane in 32 clocks, sets bitmap bit ``index`` for every valid word, and writes back owned = valid and valid = 0
+Bitmap              1,024 flops a slot, eight set ports; each 32-bit word is cleared as the compactor loads it
+Compactor           32 windows of 32 bits; the window loop takes the lowest four set bits and clears them in one cycle; a packer writes four ascending indices a word
+Survivor list       One ``fakeram_256x64`` (single port) a slot
+Survivor output     Reads the list one word a clock when the spine grants the bin
+Pass-two test       Reads word ``w`` of the tagged slot and returns owned, index equal and covered, lane by lane
+==================  ============================================================================
+
+Tile-buffer word
+^^^^^^^^^^^^^^^^
+
+=====  ================================================
+Bits   Field
+=====  ================================================
+23:0   Depth
+33:24  Primitive index
+34     Valid: written in the current pass one
+35     Owned: set by the resolve scan
+45:36  Tied to zero
+=====  ================================================
+
+The resolve scan leaves every word with valid = 0, which clears the slot for its next bin without a separate pass.
+Depth and index are kept, because pass two compares the index.
+The next bin's pass one writes owned = 0 in every word that it writes, and its resolve sets owned again, so pass two, which only starts after the resolve, never sees a stale owner.
+
+Read-modify-write forwarding
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stamp's read is issued in the macro read stage and its write lands three stages later.
+The macro returns the old word when a read meets a write of the same word on one edge.
+A stamp that follows another on the same word one, two or three clocks later would therefore read a depth that is about to be overwritten.
+The compare stage takes the youngest value among the write stage and the two writes that landed after its own read was issued, which is every write that its read can have missed.
+The protocol model of this pipeline (see the model notes) shows that forwarding from the write stage alone misses the case of stamps two apart.
+
+Compaction time
+^^^^^^^^^^^^^^^
+
+A window with ``n`` set bits takes ``max(1, ceil(n / 4))`` cycles.
+A bin has at most 256 survivors, one a pixel, so compaction takes from 32 cycles (at most four survivors a window) to 88 cycles (eight full windows of 8 cycles and 24 empty ones).
+The list macro has a single port, so a slot streams only after its own compaction has ended.
+Compaction of one slot can run while the other slot streams.
+
+Reset clearing
+^^^^^^^^^^^^^^
+
+After reset each slice writes every word of both slots to zero and clears one bitmap word a slot a clock, 32 clocks in all, before it reports ready.
+Macro contents and bitmaps are unknown at power-up and after a reset in mid-bin, and a set bitmap bit would stream a primitive that owns no pixel.
+Clock gates are enabled while reset is asserted, so every flop with a reset sees clock edges.
+
+Spine
+-----
+
+The spine registers the link, decodes its packets, deals bins, broadcasts primitives, keeps the bin order and runs the pass-two path.
+
+==================  ============================================================================
+Unit                Function
+==================  ============================================================================
+Link decoder        Packet kinds; open-bin table of up to ``NUM_SLICES`` bins by identifier; discards and counts stray primitives
+Registers           Configuration registers, byte strobes from size and offset, error counters, reads in link order
+Dealer              First slice from a round-robin pointer that is ready, has a free slot and no open bin; tag = slice, slot, two-bit generation
+Broadcast stations  One a pair, west to east, carrying the packet, the bin's configuration and its tag
+FIFO credits        16 a slice, one spent a word, one back a ``fifo_pop``
+Order queue         Tags and read responses in link order; grants the head bin's slice
+Survivor chain      One station a pair, west to east, into a 16-entry buffer at the east port
+Pass-two path       East port register, two stations out, two stations back, east output register; nearer slices padded to the far pair's latency
+==================  ============================================================================
+
+The order queue moves on when the last word of its head bin reaches the east end, and only then grants the next bin.
+Words of two bins therefore never meet in the survivor chain, at the cost of a few idle clocks between bins.
+
+Pass-two latency
+^^^^^^^^^^^^^^^^
+
+===============================  ======
+Stage                            Cycles
+===============================  ======
+East input register              1
+Two stations to the far pair     2
+Slice input register             1
+Macro read                       1
+Read register                    1
+Compare and slice output         1
+Two stations back                2
+East output register             1
+Total                            10
+===============================  ======
+
+The statement of work allows 11 cycles.
+A station hop is about 230 um of wire in the spine channel.
+
+Configuration snapshot
+^^^^^^^^^^^^^^^^^^^^^^
+
+The registers that affect a bin (depth function, depth write enable and clear depth) travel with every broadcast word of the bin.
+The slice keeps the copy that came with the bin's first word, so a later write cannot change a bin that is open.
+
+Budgets
+-------
+
+Cells and area
+^^^^^^^^^^^^^^
+
+========================  ===========================================================
+Item                      Figure
+========================  ===========================================================
+Slice (estimate)          36,000 cells, about 8,300 of them flops (4,800 in the FIFO, 2,048 in the bitmaps)
+Spine (estimate)          26,000 cells
+Block (estimate)          314,000 cells at eight slices
+Macros                    18 a slice, 144 a block: 16 of 6.08 x 16.80 um and 2 of 16.72 x 42.00 um, 3,039 um2 a slice
+========================  ===========================================================
+
+The measured counts of the first synthesis replace these estimates in the run records, and ``NUM_SLICES`` is set from them.
+
+Outline
+^^^^^^^
+
+The slice outline follows from its cells and macros at the specified 62% utilization: about 6,400 um2 of cells after scan, clock tree and repair, plus 3,039 um2 of macros, over 0.62 gives 15,200 um2, which is about 196 by 78 um.
+The block is four pairs of slices with 5 um channels between neighbours and a spine channel of 32 um between the rows: 2 x 78 + 32 = 188 um high, and 4 x 196 + 3 x 5 plus about 21 um at each end for the port registers and pins, 841 um long.
+Its aspect ratio is 4.5.
+The far pair's centre lies about 600 um east of the near pair's.
+
+The spine channel carries about 540 east-west signal wires (the broadcast, the survivor chain and the pass-two path) on M4 and M6, since M7, which runs north-south, is the only signal layer above the slices.
+At pitches of 0.048 um on M4 and 0.064 um on M6, 32 um holds about 1,160 tracks.
+
+Timing
+^^^^^^
+
+=====================================  =====================================================
+Item                                   Figure
+=====================================  =====================================================
+Period                                 714 ps
+Setup uncertainty                      21 ps
+Path budget after uncertainty          693 ps, less 5% derate on cells and nets
+Macro clock to output                  218 ps typical, 240 ps with its 10% derate
+Single-cycle loops                     Depth compare with forwarding; compactor window loop
+=====================================  =====================================================
+
+A macro read always ends in a register, since 240 ps of clock-to-output leaves too little of the period for logic behind it.
+
+Port budgets of the top level count from the mean clock arrival at the port registers, as the specification's port table gives: 250 ps on the west link and reset, 320 ps on the survivor stream, 355 ps on the pass-two link, and 2.0 ns of the 10 ns period on every port in ``shift``.
+The ready signal of a valid/ready link takes its link's figure in the other direction.
+Minimum delays are 0 ps.
+
+The slice's own port budgets are 400 ps in and 400 ps out, from its mean clock arrival.
+A slice port register sits within 10 um of its pin, so the slice needs well under 100 ps of the period at each boundary and the spine keeps the rest for the wire from its station.
+
+Clock
+^^^^^
+
+==========================================  ==========================  ======================
+Item                                        Design target               Limit
+==========================================  ==========================  ======================
+Insertion delay, top tree                   400 ps                      650 ps in all
+Insertion delay, slice tree                 200 ps
+Skew within a slice                         40 ps                       60 ps
+Skew between a station and its slice ports  25 ps at both corners       120 ps across levels
+==========================================  ==========================  ======================
+
+The clock enters at the west pin.
+At the top a buffered trunk on M6 in the spine channel, with a non-default rule, runs to the block centre and then splits symmetrically along the spine to a tap for each pair, so every slice clock pin sees the same arrival.
+Spine stations hang on the nearest tap, delayed to the slices' internal latency so that they land in the skew window of the slice port registers.
+In the slice, the clock pin is at the middle of the pin edge, and the 34 macro clock pins (25 fF each, against about 0.6 fF for a flop) are balanced with the flops on one tree.
+
+The shader clusters balance their clocks to 650 ps.
+The block's east port registers must therefore be clocked near 650 ps at the slow corner, or a register next to the pin changes its output before the cluster's flop has captured the old value.
+The clock tree gives the port registers a latency window matched to 650 ps, and the integration notes give the figure to the clusters.
+
+Hold and power
+^^^^^^^^^^^^^^
+
+========================  ======================================  ==========
+Item                      Design target                           Limit
+========================  ======================================  ==========
+Hold buffers              Under 5% of cell area at each level     7%
+Static IR drop            Slice 0.5%, top 2.5%                    3% in all
+SLVT share                As little as timing needs               32% of cells
+========================  ======================================  ==========
+
+The macro inputs need 50 ps of hold at every corner.
+The upper data and mask bits are tied, and addresses and masks are shared across the lanes of a slot, so hold repair is done once a net with the kit's hold-buffer cells.
+The macros alone dissipate 2.0 W/mm2 over a slice (1.2 mW a tile-buffer macro and 3.5 mW a list macro, as estimated), which is why the drop is shared out as above: the top's grid must carry the block's whole current to bumps 50 um apart, while a slice feeds its cells from its own M6 straps.
+
+Floorplan
+---------
+
+The slice's pin edge faces the spine.
+Port registers sit within 10 um of the pins, and the primitive FIFO and rasterizer along that edge.
+The 16 tile-buffer macros form a row of eight lane pairs along the far edge.
+In each pair the slot-0 macro is in MY and the slot-1 macro in R0, so both pin edges face the lane's depth-test logic between them.
+The bitmaps and resolve logic fill the band between the tile row and the compactor, and the two survivor macros sit beside the compactor with their pins towards it.
+Their position was chosen from a placement trial, since all macro pins lie on one edge on M4.
+
+Routing layers are M1 to M6 in the slice and M1 to M7 at the top.
+M8 and M9 carry only power.
+Power enters through bumps at a 50 um pitch for each rail, modelled as feed points along the M9 straps under each 16 um pad.
+The slice grid ends on M6 straps, which are its supply pins, and the top joins them from M7, under M8 and M9.
+
+The top has no pins on its long edges.
+The clock, reset, link and scan inputs enter at the west, and the survivor stream, the pass-two link and the scan outputs leave at the east.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``, which has only QN, so chains invert), and every clock gate is an ICG cell with its test enable on ``scan_en``.
+Each slice has eight chains.
+Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of every slice in pair order, with spine flops along the way, to ``scan_out[k]`` at the east.
+Lockup latches stand where a chain crosses between levels.
+``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
+The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
+
+Verification
+------------
+
+The reference model in ``model/`` computes survivor lists, masks and register values from link packets, and writes the vector cases in ``tests/cases``.
+Two protocol models check the bin lifecycle and the read-modify-write pipeline; the model notes say what they cover and leave out.
+The top-level testbench in ``tb/`` is written from the interface specification and checks every output against its own model; its runs are listed in the testbench notes.
