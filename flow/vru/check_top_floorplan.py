@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Holds the top level's placed DEF and flow settings to its floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+WEST = {"clk", "rst_n", "pri_valid", "pri_data", "pri_ready", "scan_en", "scan_in"}
+EAST = {"sur_valid", "sur_data", "sur_ready", "p2_req", "p2_mask", "scan_out"}
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = []
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components.append((name, master, int(x) / units, int(y) / units, orient))
+
+    pins = []
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if name and "+ USE POWER" not in entry and "+ USE GROUND" not in entry:
+            pins.append((name.group(1), layer.group(1) if layer else None,
+                         int(place.group(1)) / units if place else None, int(place.group(2)) / units if place else None))
+
+    nets = section(text, "NETS")
+    return die, components, pins, nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", required=True, help="standard cell LEF, for cell sizes")
+    parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--flow", required=True, help="floorplan script, for its routing layers")
+    parser.add_argument("--max-utilization", type=float, required=True)
+    parser.add_argument("--max-channel", type=float, required=True)
+    parser.add_argument("--top-layer", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes([args.lef, args.slice_lef])
+    die, components, pins, nets = read_def(args.def_file)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    top = LAYERS.index(args.top_layer)
+    results = []
+
+    def check(name, passed, detail):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+
+    # slices
+    slices = {}
+    for name, master, x, y, orient in components:
+        if master == "vru_slice":
+            index = int(re.search(r"\[(\d+)\\?\]", name).group(1))
+            slices[index] = (x, y, orient)
+    width, height = sizes["vru_slice"]
+    count = len(slices)
+    check("slice count", count in (4, 6, 8) and sorted(slices) == list(range(count)), f"{count} slices")
+
+    wrong = []
+    for index, (x, y, orient) in sorted(slices.items()):
+        south = y + height / 2 < die[1] + die_height / 2
+        wanted = ("N", True) if index % 2 == 0 else ("FS", False)
+        if (orient, south) != wanted:
+            wrong.append(f"slice {index} {orient} {'south' if south else 'north'}")
+        partner = slices.get(index ^ 1)
+        if partner and abs(partner[0] - x) > 0.001:
+            wrong.append(f"slice {index} not above or below slice {index ^ 1}")
+    check("slice orientations", not wrong, ", ".join(wrong) or "even slices R0 south, odd slices MX north, in pairs")
+
+    gaps = []
+    for parity in (0, 1):
+        row = sorted((x, index) for index, (x, y, orient) in slices.items() if index % 2 == parity)
+        for (left, _), (right, _) in zip(row, row[1:]):
+            gaps.append(right - (left + width))
+    worst = max(gaps) if gaps else 0.0
+    least = min(gaps) if gaps else 0.0
+    check("channels between slices", 0 <= least and worst <= args.max_channel,
+          f"{least:.3f} to {worst:.3f} um, limit {args.max_channel} um")
+
+    # utilization of the rows outside the slices
+    cell_area = 0.0
+    missing = set()
+    for name, master, x, y, orient in components:
+        if master == "vru_slice":
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        cell_area += sizes[master][0] * sizes[master][1]
+    free_area = die_width * die_height - count * width * height
+    utilization = cell_area / free_area if free_area > 0 else 1.0
+    check("utilization", not missing and utilization <= args.max_utilization,
+          f"{utilization:.3f} of {free_area:.0f} um2 outside the slices, limit {args.max_utilization}"
+          + (f", no size for {sorted(missing)}" if missing else ""))
+
+    # pins
+    misplaced = []
+    for name, layer, x, y in pins:
+        base = name.split("[")[0]
+        if x is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        if abs(x - die[0]) < 1.0:
+            side = "west"
+        elif abs(x - die[2]) < 1.0:
+            side = "east"
+        else:
+            side = "north or south"
+        wanted = "west" if base in WEST else "east" if base in EAST else "none"
+        if side != wanted:
+            misplaced.append(f"{name} on the {side} edge")
+        if layer not in LAYERS or LAYERS.index(layer) > top:
+            misplaced.append(f"{name} on {layer}")
+    check("pin sides", not misplaced and pins, ", ".join(misplaced[:8]) or f"{len(pins)} pins on the short edges")
+
+    # routing layers
+    flow_text = open(args.flow).read()
+    setting = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", flow_text)
+    high_wires = {layer for layer in re.findall(r"(?:ROUTED|NEW)\s+(M\d)", nets) if LAYERS.index(layer) > top}
+    check("routing layers", setting is not None and LAYERS.index(setting.group(2)) <= top and not high_wires,
+          f"signal layers {setting.group(1) + '-' + setting.group(2) if setting else 'not set'}"
+          + (f", wires on {sorted(high_wires)}" if high_wires else ""))
+
+    # scan
+    plain = [name for name, master, *_ in components if re.match(r"DFF", master)]
+    scan_flops = {name for name, master, *_ in components if master.startswith("SDFH")}
+    stitched = set(re.findall(r"\(\s*(\S+)\s+SI\s*\)", nets))
+    open_inputs = scan_flops - stitched
+    check("scan", scan_flops and not plain and not open_inputs,
+          f"{len(scan_flops)} scan flops, {len(plain)} plain flops, {len(open_inputs)} scan inputs open")
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,35 @@
+source [file dirname [info script]]/read.tcl
+read_db $::env(VRU_OUT)/floorplan.odb
+read_sdc $::env(VRU_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
+set reports $::env(VRU_OUT)/reports
+file mkdir $reports
+
+# global placement, then the chains by location
+global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+
+# repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.txt
+report_tns >> $reports/place_wns.txt
+report_worst_slack -min >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area > $reports/place_area.txt
+
+write_db $::env(VRU_OUT)/placed.odb
+write_def $::env(VRU_OUT)/placed.def
