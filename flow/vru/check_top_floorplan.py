@@ -55,6 +55,56 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_connections(nets):
+    pins_of_net = {}
+    net_of_pin = {}
+    for entry in nets.split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        net = name.group(1)
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            pins_of_net.setdefault(net, []).append((inst, pin))
+            net_of_pin[(inst, pin)] = net
+    return pins_of_net, net_of_pin
+
+
+def trace_chain(chain, masters, pins_of_net, net_of_pin):
+    """Follows scan_in[chain] to scan_out[chain] through flops, lockup latches, slices and buffers."""
+    def step_in(net, seen):
+        found = []
+        for inst, pin in pins_of_net.get(net, []):
+            master = masters.get(inst, "")
+            if inst == "PIN" and pin == f"scan_out[{chain}]":
+                found.append(("PIN", None))
+            elif master.startswith("SDFH") and pin == "SI":
+                found.append((inst, "QN"))
+            elif master.startswith("DLL") and pin == "D":
+                found.append((inst, "Q"))
+            elif master == "vru_slice" and pin == f"scan_in[{chain}]":
+                found.append((inst, f"scan_out[{chain}]"))
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and (inst, "Y") not in seen:
+                seen.add((inst, "Y"))
+                found += step_in(net_of_pin.get((inst, "Y")), seen)
+        return found
+
+    order = []
+    net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
+    while True:
+        following = step_in(net, set())
+        if len(following) != 1:
+            return order, f"{len(following)} successors after {order[-1] if order else 'its input'}"
+        inst, out = following[0]
+        if inst == "PIN":
+            return order, None
+        if inst in order:
+            return order, f"a loop at {inst}"
+        order.append(inst)
+        net = net_of_pin.get((inst, out))
+        if net is None:
+            return order, f"{inst} {out} drives nothing"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -152,12 +202,34 @@ def main():
           + (f", wires on {sorted(high_wires)}" if high_wires else ""))
 
     # scan
-    plain = [name for name, master, *_ in components if re.match(r"DFF", master)]
-    scan_flops = {name for name, master, *_ in components if master.startswith("SDFH")}
-    stitched = set(re.findall(r"\(\s*(\S+)\s+SI\s*\)", nets))
-    open_inputs = scan_flops - stitched
-    check("scan", scan_flops and not plain and not open_inputs,
+    masters = {name: master for name, master, *_ in components}
+    plain = [name for name, master in masters.items() if master.startswith("DFF")]
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    pins_of_net, net_of_pin = read_connections(nets)
+    open_inputs = [name for name in scan_flops if (name, "SI") not in net_of_pin]
+    check("scan flops", scan_flops and not plain and not open_inputs,
           f"{len(scan_flops)} scan flops, {len(plain)} plain flops, {len(open_inputs)} scan inputs open")
+
+    chains = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name, *_ in pins if name.startswith("scan_in["))
+    faults = []
+    lengths = []
+    reached = set()
+    for chain in chains:
+        order, fault = trace_chain(chain, masters, pins_of_net, net_of_pin)
+        reached.update(order)
+        if fault:
+            faults.append(f"chain {chain}: {fault}")
+            continue
+        visited = [int(re.search(r"\[(\d+)\\?\]", name).group(1)) for name in order if masters[name] == "vru_slice"]
+        if visited != sorted(slices):
+            faults.append(f"chain {chain}: slices in the order {visited}")
+        lengths.append(sum(1 for name in order if name in scan_flops))
+    left = scan_flops - reached
+    if left:
+        faults.append(f"{len(left)} scan flops on no chain")
+    check("scan chains", chains and not faults,
+          "; ".join(faults[:4]) or f"{len(chains)} chains through every slice in order, "
+          f"{min(lengths, default=0)} to {max(lengths, default=0)} spine flops each")
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -59,6 +59,47 @@ tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAM
 source [file dirname [info script]]/scan_swap.tcl
 source [file dirname [info script]]/pdn.tcl
 
+# spine stations
+# the registers of pair p's stations are held to a band along the middle of the channel in front of that
+# pair, so every station sits between the two slices that it serves; the legalizer keeps other cells out
+# of the band, and the strips above and below it take the repair buffers
+set band [expr {$::env(VRU_STATION_BAND) / 2}]
+set channel_low [ord::microns_to_dbu [expr {$die_height / 2 - $band}]]
+set channel_high [ord::microns_to_dbu [expr {$die_height / 2 + $band}]]
+set groups {}
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set box [[dict get $slices [expr {2 * $pair}]] getBBox]
+  set region [odb::dbRegion_create $block station_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $channel_low [$box xMax] $channel_high
+  lappend groups [odb::dbGroup_create $region station_$pair]
+}
+set stations 0
+set returns {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $::env(VRU_STATION_PATTERN) $name -> pair] && $pair < $pair_count} {
+    [lindex $groups $pair] addInst $inst
+    incr stations
+  } elseif {[regexp $::env(VRU_RETURN_PATTERN) $name -> pair bit]} {
+    dict lappend returns $pair [list $bit $inst]
+  }
+}
+
+# pair p's status returns to the west end over p + 1 registers, whose bits are numbered stage by stage;
+# stage k is held in front of pair p - k, so each hop spans one pair
+dict for {pair bits} $returns {
+  set stages [expr {$pair + 1}]
+  set count [llength $bits]
+  foreach entry $bits {
+    lassign $entry bit inst
+    set stage [expr {$bit * $stages / $count}]
+    [lindex $groups [expr {$pair - $stage}]] addInst $inst
+    incr stations
+  }
+}
+puts "stations: $stations cells in $pair_count regions"
+
 # pins
 set middle [expr {$die_height / 2}]
 set span [expr {$::env(VRU_PIN_SPAN) / 2}]

@@ -6,6 +6,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
 set reports $::env(VRU_OUT)/reports
 file mkdir $reports
 
+# settings of the layout tool for this step
+if {[info exists ::env(VRU_PLACE_HOOK)] && $::env(VRU_PLACE_HOOK) ne ""} {
+  source $::env(VRU_PLACE_HOOK)
+}
+
 # global placement, then the chains by location
 global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)
 source [file dirname [info script]]/scan_stitch.tcl

@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 VRU_BUILD = build/vru
 VRU_PLATFORM = $(FLOW_HOME)/platforms/asap7
 VRU_LIB_DIR = $(VRU_PLATFORM)/lib/NLDM
-VRU_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VRU_RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # views of the hardened slice, from the slice flow
 VRU_SLICE_TARGET ?= slice-views
@@ -26,6 +26,11 @@ VRU_SLICE_GAP = 5
 VRU_END_WIDTH = 21
 VRU_SLICE_HALO = 1.08
 VRU_PIN_SPAN = 120
+# cells of each pair's stations, the first group giving the pair
+VRU_STATION_BAND = 16
+VRU_STATION_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_(bcast|sur|p2)_station\.
+# registers of each pair's status return, the groups giving the pair and the bit
+VRU_RETURN_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_status_return\.stage\\?\[(\d+)\\?\]
 
 # placement
 VRU_PLACE_DENSITY = 0.6
@@ -48,8 +53,12 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_END_WIDTH=$(VRU_END_WIDTH) \
   VRU_SLICE_HALO=$(VRU_SLICE_HALO) \
   VRU_PIN_SPAN=$(VRU_PIN_SPAN) \
+  VRU_STATION_BAND=$(VRU_STATION_BAND) \
+  VRU_STATION_PATTERN='$(VRU_STATION_PATTERN)' \
+  VRU_RETURN_PATTERN='$(VRU_RETURN_PATTERN)' \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
-  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L
+  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L \
+  VRU_PLACE_HOOK=$(VRU_PLACE_HOOK)
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-picture
 
@@ -66,7 +75,7 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_PLACE_HOOK)
 	$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
 	cat $(VRU_BUILD)/reports/place_wns.txt
@@ -80,5 +89,5 @@ top-check: $(VRU_BUILD)/placed.def
 	  --max-channel 10 --top-layer M7
 
 top-picture: $(VRU_BUILD)/placed.def
-	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_placed.png VRU_PICTURE_WIDTH=1200 \
+	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_placed.png VRU_PICTURE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/vru/picture.tcl

@@ -112,3 +112,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $port connect $net
 }
 puts "scan stitch: $chain_count chains, [llength $flops] flops, $latches lockup latches"
+
+# ties and buffers that held the unstitched scan pins low now drive nothing
+proc idle {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] && [idle $inst]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "scan stitch: $removed idle ties and buffers removed"
