@@ -5,7 +5,8 @@ NUM_CORES ?= 4
 VRU_BUILD = build/vru
 VRU_PLATFORM = $(FLOW_HOME)/platforms/asap7
 VRU_LIB_DIR = $(VRU_PLATFORM)/lib/NLDM
-VRU_RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+VRU_DESIGN ?= design.json
+VRU_RTL = $(if $(wildcard $(VRU_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VRU_DESIGN)))
 
 # views of the hardened slice, from the slice flow
 VRU_SLICE_TARGET ?= slice-views
@@ -66,19 +67,24 @@ top-synth: $(VRU_BUILD)/synth/vru.v
 top-floorplan: $(VRU_BUILD)/floorplan.odb
 top-place: $(VRU_BUILD)/placed.def
 
-$(VRU_BUILD)/synth/vru.v: design.json $(VRU_RTL) constraints/vru.sdc tools/vru_synth.tcl | $(VRU_SLICE_TARGET)
-	mkdir -p $(@D)
-	$(VRU_ENV) VRU_SYNTH_LIBS="$(VRU_LIBS)" $(VRU_SYNTHESIS) $@ $(@D) vru constraints/vru.sdc $(VRU_RTL) > $(@D)/log.txt 2>&1 \
+$(VRU_BUILD)/synth/vru.v: $(VRU_DESIGN) $(VRU_RTL) constraints/vru.sdc tools/vru_synth.tcl $(wildcard $(VRU_SLICE_LIB)) \
+  | $(VRU_SLICE_TARGET)
+	@mkdir -p $(@D)
+	@echo synthesis: $@
+	@$(VRU_ENV) VRU_SYNTH_LIBS="$(VRU_LIBS)" $(VRU_SYNTHESIS) $@ $(@D) vru constraints/vru.sdc $(VRU_RTL) > $(@D)/log.txt 2>&1 \
 	  || { tail -20 $(@D)/log.txt; exit 1; }
 
-$(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/floorplan.tcl flow/vru/pdn.tcl flow/vru/scan_swap.tcl
-	$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
+$(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/floorplan.tcl flow/vru/pdn.tcl \
+  flow/vru/scan_swap.tcl $(wildcard $(VRU_SLICE_LEF))
+	@echo floorplan: $@
+	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
 $(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_PLACE_HOOK)
-	$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
+	@echo placement: $@
+	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
-	cat $(VRU_BUILD)/reports/place_wns.txt
+	@cat $(VRU_BUILD)/reports/place_wns.txt
 
 top-early: $(VRU_BUILD)/placed.def
 	signoff run signoff/vru.toml --early $< --out $(VRU_BUILD)/early
