@@ -31,7 +31,10 @@ estimate_parasitics -placement
 report_worst_slack -max > $reports/place_wns.txt
 report_tns >> $reports/place_wns.txt
 report_worst_slack -min >> $reports/place_wns.txt
-report_checks -path_delay max -group_path_count 20 -format end > $reports/place_ends.txt
+report_checks -path_delay max -group_path_count 1000 -slack_max 0 -format end > $reports/place_ends.txt
+report_checks -path_delay max -group_path_count 20 -format end -from [all_registers -clock_pins] \
+  > $reports/place_ends_registers.txt
+report_checks -path_delay max -group_path_count 20 -format end -from [all_inputs] > $reports/place_ends_inputs.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area > $reports/place_area.txt
