@@ -27,9 +27,10 @@ VRU_SLICE_GAP = 5
 VRU_END_WIDTH = 21
 VRU_SLICE_HALO = 1.08
 VRU_PIN_SPAN = 120
-# cells of each pair's stations, the first group giving the pair
 VRU_STATION_BAND = 16
-VRU_STATION_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_(bcast|sur|p2)_station\.
+# cells of each pair's stations, the first group giving the pair; the pass-two station's outer stages
+# (req_near, mask_out) are left free, so that they sit between the pair and the east port registers
+VRU_STATION_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_(bcast_station|sur_station|p2_station\.(req_out|mask_near|error_near))
 # registers of each pair's status return, the groups giving the pair and the bit
 VRU_RETURN_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_status_return\.stage\\?\[(\d+)\\?\]
 
