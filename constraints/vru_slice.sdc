@@ -1,0 +1,90 @@
+# times in ps, loads in fF
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(VRU_MODE)]} {
+  set mode $::env(VRU_MODE)
+}
+if {$mode ni {func shift}} {
+  error "vru_slice.sdc: unknown mode $mode"
+}
+
+# clock
+if {$mode eq "func"} {
+  set period 714
+} else {
+  set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the tile-buffer and list macros have a typical view only, so they take a wider derate
+set macro_cells [get_lib_cells {*/fakeregfile_32x46 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# scan mode
+if {$mode eq "func"} {
+  # scan_en is held low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is held high while the chains shift
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# reset and position
+set inputs {rst_n slice_id[*]}
+set outputs {}
+
+# primitive broadcast
+lappend inputs bcast_valid bcast_data[*]
+lappend outputs fifo_pop
+
+# slot status
+lappend outputs ready slot_freed slot_freed_slot
+
+# survivor words
+lappend inputs grant_valid grant_tag[*] sur_ready
+lappend outputs sur_valid sur_data[*]
+
+# pass two
+lappend inputs p2_req[*]
+lappend outputs p2_mask[*] p2_error
+
+# scan
+# scan_en is timed only while it is not held by case analysis
+lappend inputs scan_in[*]
+lappend outputs scan_out[*]
+if {$mode eq "shift"} {
+  lappend inputs scan_en
+}
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if {$mode eq "func"} {
+  set budget 400
+} else {
+  set budget 2000
+}
+set_input_delay {*}$outside -max $budget [get_ports $inputs]
+set_input_delay {*}$outside -min 0 [get_ports $inputs]
+set_output_delay {*}$outside -max $budget [get_ports $outputs]
+set_output_delay {*}$outside -min 0 [get_ports $outputs]
+
+# slice position
+# slice_id is tied to a different constant at each copy in the top and never changes, so paths from it are not timed
+set_false_path -from [get_ports {slice_id[*]}]
