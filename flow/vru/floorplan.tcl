@@ -112,6 +112,8 @@ set_io_pin_constraint -region right:$low-$high \
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude bottom:*
 
+source [file dirname [info script]]/port_registers.tcl
+
 write_db $::env(VRU_OUT)/floorplan.odb
 write_def $::env(VRU_OUT)/floorplan.def
 report_design_area

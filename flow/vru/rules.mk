@@ -34,6 +34,12 @@ VRU_STATION_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_(bcast_station|sur_station|p2_sta
 # registers of each pair's status return, the groups giving the pair and the bit
 VRU_RETURN_PATTERN = g_pair\\?\[(\d+)\\?\]\.u_status_return\.stage\\?\[(\d+)\\?\]
 
+VRU_SDC = constraints/vru.sdc
+
+# ports without a register next to their pin, and the gates that may stand ahead of a capture register
+VRU_UNREGISTERED_PORTS = sur_ready scan_en scan_in* scan_out*
+VRU_PORT_GATES = 1
+
 # placement
 VRU_PLACE_DENSITY = 0.6
 VRU_MAX_UTILIZATION = 0.6
@@ -47,7 +53,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_LIBS="$(VRU_LIBS)" \
   VRU_SLICE_LEF=$(VRU_SLICE_LEF) \
   VRU_SLICE_LIB=$(VRU_SLICE_LIB) \
-  VRU_SDC=constraints/vru.sdc \
+  VRU_SDC=$(VRU_SDC) \
   VRU_NETLIST=$(VRU_BUILD)/synth/vru.v \
   VRU_OUT=$(VRU_BUILD) \
   VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) \
@@ -58,6 +64,8 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_STATION_BAND=$(VRU_STATION_BAND) \
   VRU_STATION_PATTERN='$(VRU_STATION_PATTERN)' \
   VRU_RETURN_PATTERN='$(VRU_RETURN_PATTERN)' \
+  VRU_UNREGISTERED_PORTS='$(VRU_UNREGISTERED_PORTS)' \
+  VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
   VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L \
   VRU_PLACE_HOOK=$(VRU_PLACE_HOOK)
@@ -76,7 +84,7 @@ $(VRU_BUILD)/synth/vru.v: $(VRU_DESIGN) $(VRU_RTL) constraints/vru.sdc tools/vru
 	  || { tail -20 $(@D)/log.txt; exit 1; }
 
 $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/floorplan.tcl flow/vru/pdn.tcl \
-  flow/vru/scan_swap.tcl $(wildcard $(VRU_SLICE_LEF))
+  flow/vru/scan_swap.tcl flow/vru/port_registers.tcl $(wildcard $(VRU_SLICE_LEF))
 	@echo floorplan: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
