@@ -1,0 +1,101 @@
+Top level floorplan, scan and placement
+=======================================
+
+The top was taken from synthesis to placement at the slow corner (``make top-place``, 4 threads) on the spine and top RTL of commit ``ebc6d92``.
+The slice abstract did not exist yet, so a provisional view stood in for it.
+It has the slice outline of the slice floorplan (212.76 x 85.86 um), every signal pin on the north edge on M5, M6 supply straps at a 5.4 um pitch, and at SS a setup of -120 ps, a hold of 170 ps and a clock-to-output of 260 ps at every port.
+Every figure at the slice boundary below is therefore an estimate.
+
+Floorplan
+---------
+
+The outline follows from the abstract: four pairs of 212.76 um slices with 5.016 um channels between them, end columns of 21.06 um, and a spine channel of 32.13 um between two slice rows, for a die of 908.1 x 203.9 um.
+Even slices sit south of the spine in R0 and odd slices north of it in MX.
+The rows in the channels between slices are too short for a tap and were dropped.
+Standard cells fill 8.1% of the 38,979 um2 outside the slices.
+
+Each pair's broadcast and survivor stations and the inner stages of its pass-two station are fenced to a 16 um band in the middle of the channel in front of the pair.
+Stage k of pair p's status return is fenced in front of pair p - k.
+The 431 port registers (the direct capture and skid registers of the link, ``p2_req_q``, and the output registers) are fenced to the end column of their pin's edge.
+
+Runs
+----
+
+Each run starts from the same netlist and changes one setting.
+The worst slack from registers leaves out the paths that start at input ports.
+
+===  ==========================================================  ========  ==========  ============  ==============
+Run  Setting                                                     WNS (ps)  TNS (ns)    Failing ends  From registers
+===  ==========================================================  ========  ==========  ============  ==============
+A    no fences                                                   -99.8     -7.80       326           -61.3
+B    station fences, every pass-two stage                        -150.3    -61.54      570           -146.9
+C    B, with the status returns fenced stage by stage            -173.6    -0.83       9             +8.0
+D    C, with the reset's wire on M6 and M7 and reachable ends    -120.9    -0.72       9             +20.9
+E    D, with the outer pass-two stages free                      -146.1    -0.69       9             +34.1
+F    E, with the port registers in the end columns               -237.6    -2.04       9             +26.4
+===  ==========================================================  ========  ==========  ============  ==============
+
+Run F is the committed flow.
+In run B the status returns were left to the placer, which kept each return's stages together, so the far pairs' returns reached the credit and tag logic at the west end over hundreds of um in their last hop.
+In run D the outer stages of every pass-two station were still in front of their pairs, so the far pair's mask crossed the spine in one cycle with 21 ps to spare; freeing them gave that path 431 ps.
+End columns of 10 um instead of 21 um were also tried on run E and rejected (-62.0 ps, -3.58 ns and 84 failing ends), because the link registers then crowd the channel's west end.
+
+Worst paths
+-----------
+
+The 9 failing ends of run F all start at ``rst_n``::
+
+    u_spine.u_sur_buffer.sur_valid$_SDFFE_PP0P_/D (SDFHx3_ASAP7_75t_L)  655.93  893.56 -237.63 (VIOLATED)
+    u_spine.p2_mask[2]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)  654.45  884.86 -230.41 (VIOLATED)
+    u_spine.p2_mask[6]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)  654.69  871.53 -216.84 (VIOLATED)
+
+The interface specification (section Reset) has ``sur_valid`` low and ``p2_mask`` zero from the cycle after the first edge at which ``rst_n`` is sampled low.
+The RTL therefore takes the raw ``rst_n`` from its west pin, after its 250 ps input budget, into registers next to the east pins, about 890 um away.
+The wire alone took 540 ps even on M6, against the 400 ps that the budget leaves.
+No placement can close this path, so it needs a change to the RTL and the specification, for example letting the east outputs follow the reset pipelined through the stations a few cycles later.
+
+With ``rst_n`` set aside in a local copy of the constraints, run F meets at SS with 28.1 ps to spare.
+The tightest paths are in the RTL's west end:
+
+=============================================================  ===========  ==================================================
+Path                                                           Slack (ps)   Cause
+=============================================================  ===========  ==================================================
+``u_link_decode.main_data`` to ``u_credits.fifo_credits``      +26.4        17 levels of logic (560 ps) from the decoded packet to the credit count
+``g_pair[3].u_status_return`` to ``u_link_decode.open_tag``    +78          deep logic after the last hop of the far pair's return
+``p2_req_q`` to ``g_pair[0].u_p2_station.req_near``            +145         the far pair's request over half the spine
+=============================================================  ===========  ==================================================
+
+The credit update is the one to watch, since the clock tree and routing still have to come.
+Registering the decoded credit spend in the link decoder would give it half a cycle.
+
+Scan and checks
+---------------
+
+All 4,852 spine flops became scan flops, and the 8 chains run from ``scan_in`` through their spine flops and every slice in pair order to ``scan_out``, with 96 lockup latches where a chain enters or leaves a pair's slices.
+Ties and port buffers that held the slices' scan pins before stitching were removed.
+``make top-check`` passed all 8 of its checks on run F:
+
+.. code-block:: text
+
+    PASS  channels between slices: 5.016 to 5.016 um, limit 10.0 um
+    PASS  utilization: 0.081 of 38979 um2 outside the slices, limit 0.6
+    PASS  scan chains: 8 chains through every slice in order, 604 to 609 spine flops each
+    8 passed, 0 failed
+
+It was seen to fail on three damaged copies of a placed DEF: slice 1 turned to R0 and ``scan_out[3]`` moved to the north edge, with tighter channel and utilization limits (4 failed); one flop returned to a plain flop and the signal layers raised to M8 (3 failed); and one scan input moved to another pin (2 failed, the chain ending after ``u_spine.p2_mask[1]``).
+
+The constraints' early sign-off run (``signoff run --early`` on the placed DEF) ended PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
+It ran on a copy of ``signoff/vru.toml`` that names a design file of the committed RTL, since ``design.json`` was not yet in the tree.
+
+Placed cells
+------------
+
+The placed top holds 18,625 cells besides 4,832 tap and end cells: 4,852 scan flops, 96 lockup latches, 448 port buffers and 8,777 buffers and inverters in all.
+Setup repair also inserted 1,068 hold buffers at the slice inputs, for the provisional view's 170 ps hold under ideal clocks.
+They must be judged again with the slice's own views and after the clock tree.
+
+Not run
+-------
+
+The clock tree, routing, the fast corner, the shift mode after placement, and the power sources of the bumps (the M9 straps are laid out under them, but ``signoff/vru.toml`` names no sources yet) were not run.
+The whole sign-off was not run.
