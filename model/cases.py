@@ -100,7 +100,8 @@ def random_workload(seed=7, bins=40, max_open=3):
             packets.append(depth_control(function, rng.random() < 0.95))
             clear = far.get(function, 0xFFFFFF) if rng.random() < 0.8 else rng.choice([0x500000, 0x200000])
             packets.append(ConfigWrite(REG_CLEAR_DEPTH, 4, 0, clear))
-        elif choice < 0.10 and not open_scripts:
+        elif choice < 0.07 or (choice < 0.30 and not open_scripts):
+            # reads inside an open bin are refused and counted
             packets.append(ConfigRead(rng.choice([REG_DEPTH_CTRL, REG_CLEAR_DEPTH, REG_LINK_ERRORS])))
         elif waiting and (len(open_scripts) < max_open and (not open_scripts or rng.random() < 0.4)):
             script = waiting.pop(0)
