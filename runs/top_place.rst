@@ -51,22 +51,23 @@ The 9 failing ends of run F all start at ``rst_n``::
 
 The interface specification (section Reset) has ``sur_valid`` low and ``p2_mask`` zero from the cycle after the first edge at which ``rst_n`` is sampled low.
 The RTL therefore takes the raw ``rst_n`` from its west pin, after its 250 ps input budget, into registers next to the east pins, about 890 um away.
-The wire alone took 540 ps even on M6, against the 400 ps that the budget leaves.
+The buffered wire took about 570 ps even on M6 and M7, against the 400 ps that the input budget, uncertainty and setup leave.
 No placement can close this path, so it needs a change to the RTL and the specification, for example letting the east outputs follow the reset pipelined through the stations a few cycles later.
 
-With ``rst_n`` set aside in a local copy of the constraints, run F meets at SS with 28.1 ps to spare.
-The tightest paths are in the RTL's west end:
+With ``rst_n`` set aside in a local copy of the constraints, the same flow meets at SS with 28.1 ps to spare.
+In run F itself the paths from registers keep 26.4 ps, and the tightest are these:
 
-=============================================================  ===========  ==================================================
-Path                                                           Slack (ps)   Cause
-=============================================================  ===========  ==================================================
-``u_link_decode.main_data`` to ``u_credits.fifo_credits``      +26.4        17 levels of logic (560 ps) from the decoded packet to the credit count
-``g_pair[3].u_status_return`` to ``u_link_decode.open_tag``    +78          deep logic after the last hop of the far pair's return
-``p2_req_q`` to ``g_pair[0].u_p2_station.req_near``            +145         the far pair's request over half the spine
-=============================================================  ===========  ==================================================
+==============================================================  ==========  ============================================================
+Path                                                            Slack (ps)  Cause
+==============================================================  ==========  ============================================================
+``u_link_decode.main_data`` to ``u_credits.fifo_credits``       +26.4       13 levels of logic (570 ps) from the decoded packet to the credit count
+``g_pair[1].u_status_return`` to ``u_link_decode.open_tag``     +33.3       15 levels of logic after the last hop of a status return
+``g_pair[0].u_p2_station.mask_out`` to ``p2_mask``              +70.9       the far pair's mask over half the spine
+``p2_req_q`` to ``g_pair[0].u_p2_station.req_near``             +103        the far pair's request over half the spine
+==============================================================  ==========  ============================================================
 
-The credit update is the one to watch, since the clock tree and routing still have to come.
-Registering the decoded credit spend in the link decoder would give it half a cycle.
+The credit update and the tag lookup are the ones to watch, since the clock tree and routing still have to come.
+Registering the decoded credit spend and the returned status once more in the west end would give each of them most of a cycle.
 
 Scan and checks
 ---------------
