@@ -43,6 +43,7 @@ Deadlock   A state without an enabled rule is an error (stuck detection), becaus
 
 Covers confirm that every passing run reaches a second bin opened inside an open one, a slot dealt a second time, a release held while the list streams, a late message refused, and a late message arriving at a slot that has since been dealt again.
 
+An empty bin is a bin that closes at its first packet and resolves with no survivors.
 The model leaves out primitives between the first and the last of a bin, the primitive FIFO and its credits, configuration writes, plain pass-two requests (a release carries one), and the delay of ``slot_freed``, which can only hold the dealer back.
 Resets are checked at four bins, because five bins with a reset take longer than the five-minute limit.
 Two reads are checked at three bins, and the five-bin run has one read, because five bins with two reads took 214 seconds on four threads, too close to the limit.

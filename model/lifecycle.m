@@ -44,7 +44,7 @@ type
   -- shader view of a bin
   shader_phase_t: enum { Unseen, Active, Released, Finished, Forgotten };
 
-  packet_kind_t: enum { Primitive, EmptyBin, ConfigRead };
+  packet_kind_t: enum { Primitive, ConfigRead };
 
   packet_t: record
     kind: packet_kind_t;
