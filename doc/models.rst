@@ -79,8 +79,8 @@ The other decisions taken while writing the model are these.
 Depth-test pipeline model
 -------------------------
 
-The pipeline model is one word of one lane, clocked one edge per rule, with stamps or bubbles issued in any pattern, depths 0 to 2 with a clear depth of 3, two primitive indices, every depth function and both settings of the depth write enable.
-A stamp issued in cycle t occupies the following stages.
+The pipeline model is one word of one lane, clocked one edge per rule, with stamps or bubbles in any pattern, depths 0 to 2 with a clear depth of 3, two primitive indices, every depth function and both settings of the depth write enable.
+A stamp that enters the address stage in cycle t occupies the following stages.
 
 =====  ===================  ==================================================================
 Cycle  Stage                Action
@@ -101,7 +101,7 @@ A stamp in the compare stage therefore misses the write of each of the three sta
 
 A stamp whose test fails writes nothing, so it is not a forward entry.
 There are no stalls in this pipeline.
-Every compare result is checked against a sequential reference updated when the stamp is issued, and the stored word is checked against it whenever the pipeline is empty.
+Every compare result is checked against a sequential reference updated when the stamp enters the pipeline, and the stored word is checked against it whenever the pipeline is empty.
 Covers confirm that the youngest entry is each of the three, and that no entry is in flight.
 
 With only the write stage forwarded (the youngest write in flight), the model finds the stale-depth case.

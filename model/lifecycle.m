@@ -129,7 +129,7 @@ var
   expect: array [0..EXPECT_DEPTH-1] of expect_entry_t;
   expect_count: 0..EXPECT_DEPTH;
 
--- queue helpers
+-- queue procedures
 
 procedure push_order(is_read: boolean; tag: tag_t);
 begin

@@ -97,9 +97,9 @@ begin
   undefine entry.word;
 end;
 
-ruleset issue: boolean; depth: 0..CLEAR_DEPTH-1; index: index_t do
+ruleset new_stamp: boolean; depth: 0..CLEAR_DEPTH-1; index: index_t do
   rule "clock edge"
-    issue | (depth = 0 & index = 0)
+    new_stamp | (depth = 0 & index = 0)
   ==>
   var stored: word_t;
   var result: word_t;
@@ -154,7 +154,7 @@ ruleset issue: boolean; depth: 0..CLEAR_DEPTH-1; index: index_t do
     register_stage := read_stage;
     read_stage := address_stage;
     clear_stage(next_stage);
-    if issue then
+    if new_stamp then
       next_stage.full := true;
       next_stage.stamp.depth := depth;
       next_stage.stamp.index := index;
