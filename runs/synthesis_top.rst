@@ -29,4 +29,4 @@ Slice count
 At 8 slices the block holds 346,272 cells, 10% above the planned 314,000, against 17% below at 6 slices.
 Eight slices are also the only count that reaches the sustained rate of 60.8 pixels per clock in the specification's limits, since every slice tests 8 pixel positions a clock.
 
-Placement adds cells to the top: at 8 slices the placed top holds 18,625 cells (4,852 scan flops, 96 lockup latches, 448 port buffers and the repair buffers), besides 4,832 tap and end cells.
+Placement adds cells to the top: at 8 slices the placed top holds 17,314 cells (4,852 scan flops, 96 lockup latches, 448 port buffers and the repair buffers), besides 4,832 tap and end cells.

@@ -12,7 +12,7 @@ Floorplan
 The outline follows from the abstract: four pairs of 212.76 um slices with 5.016 um channels between them, end columns of 21.06 um, and a spine channel of 32.13 um between two slice rows, for a die of 908.1 x 203.9 um.
 Even slices sit south of the spine in R0 and odd slices north of it in MX.
 The rows in the channels between slices are too short for a tap and were dropped.
-Standard cells fill 8.1% of the 38,979 um2 outside the slices.
+Standard cells fill 7.9% of the 38,979 um2 outside the slices.
 
 Each pair's broadcast and survivor stations and the inner stages of its pass-two station are fenced to a 16 um band in the middle of the channel in front of the pair.
 Stage k of pair p's status return is fenced in front of pair p - k.
@@ -33,9 +33,10 @@ C    B, with the status returns fenced stage by stage            -173.6    -0.83
 D    C, with the reset's wire on M6 and M7 and reachable ends    -120.9    -0.72       9             +20.9
 E    D, with the outer pass-two stages free                      -146.1    -0.69       9             +34.1
 F    E, with the port registers in the end columns               -237.6    -2.04       9             +26.4
+G    F, with the slices' clock pins 150 ps early                 -237.1    -2.06       9             +34.4
 ===  ==========================================================  ========  ==========  ============  ==============
 
-Run F is the committed flow.
+Run G is the committed flow.
 In run B the status returns were left to the placer, which kept each return's stages together, so the far pairs' returns reached the credit and tag logic at the west end over hundreds of um in their last hop.
 In run D the outer stages of every pass-two station were still in front of their pairs, so the far pair's mask crossed the spine in one cycle with 21 ps to spare; freeing them gave that path 431 ps.
 End columns of 10 um instead of 21 um were also tried on run E and rejected (-62.0 ps, -3.58 ns and 84 failing ends), because the link registers then crowd the channel's west end.
@@ -43,43 +44,44 @@ End columns of 10 um instead of 21 um were also tried on run E and rejected (-62
 Worst paths
 -----------
 
-The 9 failing ends of run F all start at ``rst_n``::
+The 9 failing ends of run G all start at ``rst_n``::
 
-    u_spine.u_sur_buffer.sur_valid$_SDFFE_PP0P_/D (SDFHx3_ASAP7_75t_L)  655.93  893.56 -237.63 (VIOLATED)
-    u_spine.p2_mask[2]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)  654.45  884.86 -230.41 (VIOLATED)
-    u_spine.p2_mask[6]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)  654.69  871.53 -216.84 (VIOLATED)
+    u_spine.u_sur_buffer.sur_valid$_SDFFE_PP0P_/D (SDFHx3_ASAP7_75t_L)  655.91  892.97 -237.06 (VIOLATED)
+    u_spine.p2_mask[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  657.25  886.52 -229.27 (VIOLATED)
+    u_spine.p2_mask[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  657.28  886.47 -229.19 (VIOLATED)
 
 The interface specification (section Reset) has ``sur_valid`` low and ``p2_mask`` zero from the cycle after the first edge at which ``rst_n`` is sampled low.
 The RTL therefore takes the raw ``rst_n`` from its west pin, after its 250 ps input budget, into registers next to the east pins, about 890 um away.
 The buffered wire took about 570 ps even on M6 and M7, against the 400 ps that the input budget, uncertainty and setup leave.
 No placement can close this path, so it needs a change to the RTL and the specification, for example letting the east outputs follow the reset pipelined through the stations a few cycles later.
 
-With ``rst_n`` set aside in a local copy of the constraints, the same flow meets at SS with 28.1 ps to spare.
-In run F itself the paths from registers keep 26.4 ps, and the tightest are these:
+With ``rst_n`` set aside in a local copy of the constraints, the same flow meets at SS with 28.3 ps to spare.
+In run G itself the paths from registers keep 34.4 ps, and the tightest are these:
 
 ==============================================================  ==========  ============================================================
 Path                                                            Slack (ps)  Cause
 ==============================================================  ==========  ============================================================
-``u_link_decode.main_data`` to ``u_credits.fifo_credits``       +26.4       13 levels of logic (570 ps) from the decoded packet to the credit count
-``g_pair[1].u_status_return`` to ``u_link_decode.open_tag``     +33.3       15 levels of logic after the last hop of a status return
-``g_pair[0].u_p2_station.mask_out`` to ``p2_mask``              +70.9       the far pair's mask over half the spine
-``p2_req_q`` to ``g_pair[0].u_p2_station.req_near``             +103        the far pair's request over half the spine
+``u_credits.fifo_credits`` to ``u_link_decode.open_tag``        +34.4       15 levels of logic from the credit count to the open-bin tags
+``u_link_decode.main_data`` to ``u_credits.fifo_credits``       +36.1       15 levels of logic (565 ps) from the decoded packet to the credit count
+``g_pair[1].u_status_return`` to ``u_link_decode.open_tag``     +67.1       deep logic after the last hop of a status return
+``g_pair[0].u_p2_station.mask_out`` to ``p2_mask``              +72.3       the far pair's mask over half the spine
+``p2_req_q`` to ``g_pair[0].u_p2_station.req_near``             +91.8       the far pair's request over half the spine
 ==============================================================  ==========  ============================================================
 
-The credit update and the tag lookup are the ones to watch, since the clock tree and routing still have to come.
-Registering the decoded credit spend and the returned status once more in the west end would give each of them most of a cycle.
+The loop between the credit count and the open-bin tags in the link decoder is the one to watch, since the clock tree and routing still have to come.
+Registering the decoded credit spend would give it most of a cycle.
 
 Scan and checks
 ---------------
 
 All 4,852 spine flops became scan flops, and the 8 chains run from ``scan_in`` through their spine flops and every slice in pair order to ``scan_out``, with 96 lockup latches where a chain enters or leaves a pair's slices.
 Ties and port buffers that held the slices' scan pins before stitching were removed.
-``make top-check`` passed all 8 of its checks on run F:
+``make top-check`` passed all 8 of its checks on run G:
 
 .. code-block:: text
 
     PASS  channels between slices: 5.016 to 5.016 um, limit 10.0 um
-    PASS  utilization: 0.081 of 38979 um2 outside the slices, limit 0.6
+    PASS  utilization: 0.079 of 38979 um2 outside the slices, limit 0.6
     PASS  scan chains: 8 chains through every slice in order, 604 to 609 spine flops each
     8 passed, 0 failed
 
@@ -91,9 +93,10 @@ It ran on a copy of ``signoff/vru.toml`` that names a design file of the committ
 Placed cells
 ------------
 
-The placed top holds 18,625 cells besides 4,832 tap and end cells: 4,852 scan flops, 96 lockup latches, 448 port buffers and 8,777 buffers and inverters in all.
-Setup repair also inserted 1,068 hold buffers at the slice inputs, for the provisional view's 170 ps hold under ideal clocks.
-They must be judged again with the slice's own views and after the clock tree.
+The placed top holds 17,314 cells besides 4,832 tap and end cells: 4,852 scan flops, 96 lockup latches, 448 port buffers and 7,471 buffers and inverters in all.
+Until run F, setup repair also inserted about 1,000 hold buffers at the slice inputs, because under ideal clocks the provisional view's 170 ps hold was not offset by the slices' own insertion delay.
+From run G the slices' clock pins are taken to lead by 150 ps until the tree is built, as the top's tree will lead the stations by that much; the worst hold slack is then +20.8 ps and no hold buffer is added.
+The 150 ps is an estimate to be replaced by the slice's measured insertion delay.
 
 Not run
 -------
