@@ -150,7 +150,7 @@ A configuration write therefore changes only bins whose first packet comes after
 The block discards and counts in ``LINK_ERRORS``:
 
 * a primitive without the first bit whose identifier names no open bin;
-* a primitive with the first bit whose identifier names an open bin.
+* a primitive with the first bit, or an empty-bin packet, whose identifier names an open bin.
 
 After a reset, the block therefore discards the remainder of any bin that the binner was sending, until a bin opens again.
 
@@ -172,7 +172,9 @@ Survivor stream
 ---------------
 
 For each bin the stream carries its survivors' indices in ascending order, four to a word.
-Bins leave in the order of their first packets on the link, and read responses leave in link order among them.
+Bins leave in the order in which they close on the link, and read responses leave in link order among them.
+Without interleaved bins this is the order of the bins on the link.
+Bins do not leave in the order in which they open, because a bin that stays open would then hold every later bin's slot until no slot was left for the packet that closes it.
 
 =========  ===========  ==============================================================
 Bits       Field        Meaning
@@ -229,6 +231,8 @@ A release that arrives before that is held, and either order gives the same resu
 A request with the release bit is answered like any other, and releases its bin after it.
 A bin without survivors needs no release, and is freed when its word has left.
 A release for a bin that cannot answer is ignored and counted.
+A second release for a bin whose release is already held changes nothing and is not counted.
+The two-bit generation catches a late request only until its slot has taken three more bins, so the shader must send nothing with a tag after its release.
 
 Requests do not change the tile buffer, so requests to one word may come in any order and in consecutive cycles.
 

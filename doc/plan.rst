@@ -2,7 +2,7 @@ Douro-VRU design specification
 ==============================
 
 Douro-VRU resolves visibility for 16 by 16 pixel bins in a mobile GPU.
-The binner sends the primitives of each bin, the block keeps the nearest depth and primitive index at every pixel, and it returns, in bin order, the sorted list of primitives that still own a pixel.
+The binner sends the primitives of each bin, the block keeps the nearest depth and primitive index at every pixel, and it returns, in the order in which the bins close on the link, the sorted list of primitives that still own a pixel.
 In pass two the shader rasterizer asks which pixels of a quad pair each surviving primitive owns, and receives an 8-bit shade mask after a fixed latency.
 The GPU carries two of these blocks.
 
@@ -91,7 +91,7 @@ A stamp's read is issued in the macro read stage and its write lands three stage
 The macro returns the old word when a read meets a write of the same word on one edge.
 A stamp that follows another on the same word one, two or three clocks later would therefore read a depth that is about to be overwritten.
 The compare stage takes the youngest value among the write stage and the two writes that landed after its own read was issued, which is every write that its read can have missed.
-The protocol model of this pipeline (see the model notes) shows that forwarding from the write stage alone misses the case of stamps two apart.
+The protocol model of this pipeline (see the model notes) shows that forwarding from the write stage alone misses a stamp that follows another on the same word with one clock between them.
 
 Compaction time
 ^^^^^^^^^^^^^^^
@@ -121,7 +121,7 @@ Registers           Configuration registers, byte strobes from size and offset, 
 Dealer              First slice from a round-robin pointer that is ready, has a free slot and no open bin; tag = slice, slot, two-bit generation
 Broadcast stations  One a pair, west to east, carrying the packet, the bin's configuration and its tag
 FIFO credits        16 a slice, one spent a word, one back a ``fifo_pop``
-Order queue         Tags and read responses in link order; grants the head bin's slice
+Order queue         Tags in the order in which bins close, and read responses in link order; grants the head bin's slice
 Survivor chain      One station a pair, west to east, into a 16-entry buffer at the east port
 Pass-two path       East port register, two stations out, two stations back, east output register; nearer slices padded to the far pair's latency
 ==================  ============================================================================

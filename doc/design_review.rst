@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by reviewers who had no part in it, from the requirements and the plan alone.
+Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
+A second review of the plan added the cases S1 to S6.
+The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A bin cost N + 2 link clocks (begin, N primitives, end), so bins of 16 primitives of 8 stamps gave 56.9 pixels a clock.
+     - The bin identifier and the first and last flags ride on the primitives, and an empty bin is one packet.
+     - ``link`` (framing), ``workload`` (rate)
+   * - R2
+     - high
+     - One pass-two link at one request a clock could not serve fully covered bins, and pass one settled at 32 pixels a clock.
+     - The full-rate conditions include eight stamps of pass one for each request and a slot turnaround shorter than the other slot's pass one.
+     - ``workload``
+   * - R3
+     - high
+     - A request for a bin still streaming its list was refused, and refusing it instead deadlocked against ``sur_ready``.
+     - Pass two answers from the end of the resolve, and an early release is held until the list has left.
+     - ``pass_two``
+   * - R4
+     - high
+     - A bin with no survivors never got a release, and after 16 such bins the link stopped.
+     - Such a bin frees its slot when its one word has left, and the resolve starts on the end marker.
+     - ``link``, ``random``
+   * - R5
+     - medium
+     - Stamps 1 and 3 on one word: stamp 3 read before stamp 1 wrote, and the youngest in-flight value missed it.
+     - The compare stage forwards from the write stage and every write that landed after its read was issued.
+     - ``depth``, ``vectors`` (model cases)
+   * - R6
+     - medium
+     - Reset in mid-compaction left bitmap bits set, bitmaps are unknown at power-up, and gated flops missed their reset.
+     - The clearing after reset clears both bitmaps and every tile word, and clock gates are enabled during reset.
+     - ``reset``, ``reset_random``
+   * - R7
+     - medium
+     - A reset with ``sur_valid`` high or with the binner in mid-bin left the partners in mid-packet.
+     - A reset of the block alone drops every bin and may end a word, and the decoder discards primitives until a bin opens.
+     - ``reset``
+   * - R8
+     - medium
+     - A registered ``scan_en`` sat on a chain and took chain data as its own enable.
+     - Scan ports are not registered, and ``scan_en`` is held by case analysis in each mode.
+     - Sign-off ``sdc`` and ``constrained`` in both modes (early run)
+   * - R9
+     - high
+     - The top's 2.0% IR budget left nothing for the cells under 2.0 W/mm2 of macros.
+     - The drop is shared out as 0.5% in the slice and 2.5% at the top, with bumps modelled as feed points under each pad.
+     - Sign-off ``ir`` at both levels (not run yet)
+   * - R10
+     - medium
+     - The 182 x 71 um slice came out at 66%, with 12 um beside the macros.
+     - The slice is sized at about 196 x 78 um from its register count.
+     - Slice placement run
+   * - R11
+     - medium
+     - A slice input captured 120 ps after its station needed 3.8% of cell area in hold buffers, breaking 7% with the macro inputs.
+     - The design target between a station and its slice port registers is 25 ps, and each level has a hold-area budget of 5%.
+     - Clock report and hold-area check (not run yet)
+   * - R12
+     - low
+     - A header word per bin cut the stream to 3.2 indices a clock.
+     - Every word carries the tag and flags with its four indices.
+     - ``stream``
+   * - R13
+     - low
+     - A quad pair across two words could not be read with one shared address.
+     - Stamps and quad pairs are aligned, and a request names its word.
+     - ``pass_two``
+   * - S1
+     - high
+     - A registered ``sur_ready`` decides a cycle late whether the word was taken, so a word is lost or sent twice.
+     - ``sur_ready`` drives the survivor output register directly.
+     - ``stream``
+   * - S2
+     - high
+     - Configuration reads inside an open bin queue behind it and stop the link once the queue is full.
+     - Reads are taken only while no bin is open, and others are discarded and counted.
+     - ``config``
+   * - S3
+     - medium
+     - Pixels on an edge shared by two triangles were owned by one in the block and shaded by the other, so none was shaded.
+     - Covered means all three edge values are zero or more, with the binner applying the top-left rule, and the shader uses the same rule.
+     - ``depth``
+   * - S4
+     - medium
+     - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
+     - The port registers are clocked in a window matched to the clusters' 650 ps.
+     - Clock report (not built yet)
+   * - S5
+     - medium
+     - Bins of more than 16 primitives held the link for one slice, and the rate fell to about 17 pixels a clock.
+     - The binner may interleave up to ``NUM_SLICES`` open bins.
+     - ``workload``
+   * - S6
+     - medium
+     - After a reset of the block alone, old pass-two requests matched new bins with the same tag.
+     - The shader forgets every tag at a reset, as the specification states.
+     - ``reset``
+
+Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
