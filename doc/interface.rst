@@ -114,16 +114,16 @@ A read of an address with no register returns zero and is counted in ``LINK_ERRO
 Registers
 ^^^^^^^^^
 
-=======  ===============  ======  =============  =====================================================
-Address  Name             Access  Reset          Contents
-=======  ===============  ======  =============  =====================================================
-0        ``DEPTH_CTRL``   RW      ``0x00000009`` Bits 2:0 depth function, bit 3 depth write enable
-1        ``CLEAR_DEPTH``  RW      ``0x00FFFFFF`` Bits 23:0 depth of a word that no primitive has written
-2        ``LINK_ERRORS``  RW      0              Bits 15:0 link errors, saturating
-3        ``P2_ERRORS``    RW      0              Bits 15:0 refused pass-two requests, saturating
-4        ``SCRATCH``      RW      0              Bits 31:0 free
-5        ``BLOCK_ID``     RO      see text       Bits 3:0 slice count, bits 31:16 ``0x5652``
-=======  ===============  ======  =============  =====================================================
+=======  ===============  ======  ==============  =====================================================
+Address  Name             Access  Reset           Contents
+=======  ===============  ======  ==============  =====================================================
+0        ``DEPTH_CTRL``   RW      ``0x00000009``  Bits 2:0 depth function, bit 3 depth write enable
+1        ``CLEAR_DEPTH``  RW      ``0x00FFFFFF``  Bits 23:0 depth of a word that no primitive has written
+2        ``LINK_ERRORS``  RW      0               Bits 15:0 link errors, saturating
+3        ``P2_ERRORS``    RW      0               Bits 15:0 refused pass-two requests, saturating
+4        ``SCRATCH``      RW      0               Bits 31:0 free
+5        ``BLOCK_ID``     RO      see text        Bits 3:0 slice count, bits 31:16 ``0x5652``
+=======  ===============  ======  ==============  =====================================================
 
 Bits not listed read as zero and ignore writes.
 A write to a counter sets the written bytes, so software clears a counter by writing zero.
