@@ -242,15 +242,18 @@ Reset
 ``rst_n`` must be held low for at least 16 cycles.
 A reset of the block alone drops every bin in flight, returns every register to its reset value and restarts tag generations at zero.
 
-From the cycle after the first edge at which ``rst_n`` is sampled low:
+Let edge E be the first edge at which ``rst_n`` is sampled low.
 
-* ``pri_ready`` is low, and no transfer is taken;
-* ``sur_valid`` is low, even in the middle of a bin's list;
-* ``p2_mask`` is zero.
+* ``pri_ready`` is low in every cycle after edge E, so no packet is taken from edge E + 1 on.
+* ``sur_valid`` is low and ``p2_mask`` is zero in every cycle after edge E + 3, even in the middle of a bin's list.
 
-These hold until the block has cleared its tile buffers and bitmaps, at most 48 cycles after ``rst_n`` rises.
+The east outputs take three more cycles, because the reset reaches the east end of the block through the spine's stations.
+In those three cycles the stream may still offer and send words of the lists in flight, and ``p2_mask`` may still carry answers to requests sent before the reset.
+These are ordinary words and answers of bins that the reset then drops.
+
+These conditions hold until the block has cleared its tile buffers and bitmaps, at most 48 cycles after ``rst_n`` rises.
 ``pri_ready`` then rises, and a packet may be taken in the first cycle in which it is high.
-A transfer at the edge at which ``rst_n`` is first sampled low is dropped.
+A packet taken at edge E is dropped.
 
 The shader rasterizer must forget every tag that it received before the reset and send no request with one after ``rst_n`` rises, because the tags of new bins restart at generation zero and an old request would be answered from a new bin.
 Shader dispatch must likewise drop a partial list, since the block does not complete it.
