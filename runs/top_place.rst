@@ -54,6 +54,15 @@ The interface specification (section Reset) has ``sur_valid`` low and ``p2_mask`
 The RTL therefore takes the raw ``rst_n`` from its west pin, after its 250 ps input budget, into registers next to the east pins, about 890 um away.
 The buffered wire took about 570 ps even on M6 and M7, against the 400 ps that the input budget, uncertainty and setup leave.
 No placement can close this path, so it needs a change to the RTL and the specification, for example letting the east outputs follow the reset pipelined through the stations a few cycles later.
+The same flow on the RTL built for fewer slices shows how the miss grows with the die's width:
+
+======  ==========  ========  ========
+Slices  Die width   WNS (ps)  TNS (ns)
+======  ==========  ========  ========
+4       472.6 um    +24.4     0
+6       690.3 um    -114.1    -1.00
+8       908.1 um    -237.1    -2.06
+======  ==========  ========  ========
 
 With ``rst_n`` set aside in a local copy of the constraints, the same flow meets at SS with 28.3 ps to spare.
 In run G itself the paths from registers keep 34.4 ps, and the tightest are these:
