@@ -98,6 +98,9 @@ dict for {pair bits} $returns {
     incr stations
   }
 }
+if {$stations == 0} {
+  error "floorplan: no cell matches the station patterns"
+}
 puts "stations: $stations cells in $pair_count regions"
 
 # pins

@@ -85,4 +85,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+if {$count == 0} {
+  error "port registers: none found"
+}
 puts "port registers: $count in the end columns"
