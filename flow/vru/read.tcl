@@ -1,4 +1,4 @@
-# libraries, slice view and constraints, shared by every step of the top
+# libraries and the slice view, read by every step of the top
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
