@@ -45,8 +45,8 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# reset and position
-set inputs {rst_n slice_id[*]}
+# reset
+set inputs {rst_n}
 set outputs {}
 
 # primitive broadcast
@@ -86,5 +86,7 @@ set_output_delay {*}$outside -max $budget [get_ports $outputs]
 set_output_delay {*}$outside -min 0 [get_ports $outputs]
 
 # slice position
-# slice_id is tied to a different constant at each copy in the top and never changes, so paths from it are not timed
-set_false_path -from [get_ports {slice_id[*]}]
+# slice_id is tied to a different constant at each copy in the top and never changes, so it has no register and no
+# clock: its paths are only bounded to one period, and have no hold check
+set_max_delay -ignore_clock_latency $period -from [get_ports {slice_id[*]}]
+set_false_path -hold -from [get_ports {slice_id[*]}]

@@ -1,0 +1,5 @@
+# floorplan additions: pins, scan flops and the band of port registers
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/pins.tcl
+source $flow_dir/../common/scan_swap.tcl
+source $flow_dir/../common/port_registers.tcl

@@ -1,0 +1,75 @@
+# hardened slice vru_slice: synthesis to placement
+
+SLICE_BUILD ?= build/vru_slice
+SLICE_CORES = 8
+SLICE_FLOW := $(abspath flow/vru_slice)
+SLICE_COMMON := $(abspath flow/common)
+SLICE_SDC := $(abspath constraints/vru_slice.sdc)
+SLICE_NETLIST := $(abspath $(SLICE_BUILD))/synth/vru_slice.v
+SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vru_slice.json"))["files"]))')
+SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SLICE_LIB_DIR = $(SLICE_PLATFORM)/lib/NLDM
+SLICE_MACRO_LIBS = $(SLICE_LIB_DIR)/fakeregfile_32x46.lib $(SLICE_LIB_DIR)/fakeram_256x64.lib
+SLICE_MACRO_LEFS = $(SLICE_PLATFORM)/lef/fakeregfile_32x46.lef $(SLICE_PLATFORM)/lef/fakeram_256x64.lef
+SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_MACRO_LEFS)
+
+# slow corner, LVT and SLVT
+SLICE_SLOW_LIBS = $(foreach vt,LVT SLVT,\
+  $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SLICE_SLOW_LIBS))
+
+# layout flow
+SLICE_ORFS_HOME := $(abspath $(SLICE_BUILD))/orfs
+SLICE_RESULTS = $(SLICE_ORFS_HOME)/results/asap7/vru_slice/base
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_ORFS_HOME) \
+  FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) \
+  SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_FLOW_FILES = $(wildcard flow/vru_slice/*.tcl flow/vru_slice/config.mk flow/common/*.tcl)
+
+.PHONY: slice-synth slice-place slice-early slice-check slice-picture
+
+slice-synth: $(SLICE_NETLIST)
+slice-place: $(SLICE_BUILD)/reports/place.txt slice-check
+
+slice-check: $(SLICE_BUILD)/placed.def
+	python3 flow/check_floorplan.py --def $< --config flow/vru_slice/config.mk \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(SLICE_LEFS)),--lef $(lef))
+
+$(SLICE_NETLIST): designs/vru_slice.json $(SLICE_RTL) constraints/vru_slice.sdc tools/synth_block.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=vru_slice SYNTH_RTL="$(SLICE_RTL)" SYNTH_LIBS="$(SLICE_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
+	  SYNTH_SDC=constraints/vru_slice.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_MEMORY_BITS=65536 \
+	  SYNTH_THREADS=$(SLICE_CORES) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) \
+	  $(SYNTHESIZE) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	grep FLOW-040 $(@D)/log.txt
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
+	$(SLICE_ORFS) place
+
+$(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/write_def.tcl
+	SLICE_ODB=$< SLICE_DEF=$@ $(LAYOUT_RUN) flow/vru_slice/write_def.tcl
+
+$(SLICE_BUILD)/reports/place.txt: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/report.tcl
+	mkdir -p $(@D)
+	SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_SLOW_LIBS="$(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)" \
+	  SLICE_FAST_LIBS="$(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)" SLICE_REPORTS=$(@D) SLICE_STAGE=place \
+	  $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/report.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	cat $@
+
+slice-early: $(SLICE_BUILD)/placed.def
+	signoff run signoff/vru_slice.toml --early $< --out $(SLICE_BUILD)/early
+
+slice-picture: $(SLICE_BUILD)/placed.def
+	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/vru_slice/picture.tcl

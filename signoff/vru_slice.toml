@@ -1,0 +1,54 @@
+include = "signoff/vru_slice.limits.toml"
+design = "designs/vru_slice.json"
+
+[vars]
+build = "build/vru_slice"
+
+[files]
+synth = "$build/synth/vru_slice.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vru_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vru_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the slice's eight scan chains are stitched by location after the first global placement"
+
+# port budgets of the slice against the spine stations
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
