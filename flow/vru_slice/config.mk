@@ -32,7 +32,7 @@ export PIN_MARGIN = 2
 export PIN_ORDER = rst_n slice_id* bcast_valid bcast_data* fifo_pop ready slot_freed slot_freed_slot \
   grant_valid grant_tag* sur_ready sur_valid sur_data* p2_req* p2_mask* p2_error scan_en
 export SCAN_ENABLE_PORT = scan_en
-export PORT_BAND = 8
+export PORT_BAND = 3.24
 export PORT_REGISTER_CELLS = SDFH*
 export PORT_REGISTER_SKIP = clk scan_en scan_in* scan_out* slice_id* sur_ready
 

@@ -2,4 +2,10 @@ foreach lef $::env(SLICE_LEFS) {
   read_lef $lef
 }
 read_def $::env(SLICE_DEF)
-save_image -resolution 0.1 $::env(SLICE_PNG)
+
+# cells, macros and pins without the supply straps that would hide them
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$hidden $::env(SLICE_PNG)
