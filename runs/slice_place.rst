@@ -1,0 +1,87 @@
+Slice placement
+===============
+
+``make slice-place`` takes ``vru_slice`` from synthesis through the floorplan, scan swap, chain stitching, global and detailed placement and setup repair, at the slow and fast corners with LVT and SLVT cells.
+Timing below is from the placed database with placement parasitics and ideal clocks, with 21 ps of setup uncertainty and the SDC's derates (5% on cells and nets, 10% on the macros).
+Hold is not repaired before the clock tree.
+
+Final placement
+---------------
+
+==============================  ==================
+Figure                          Value
+==============================  ==================
+Setup WNS at SS                 +33.5 ps
+Setup TNS at SS                 0
+Hold WNS at FF                  -7.0 ps
+Placed cells                    46,590
+SLVT share                      4.6%
+Standard-cell area              7,627 um2
+Macro area                      3,039 um2
+Core                            210.6 x 83.7 um
+Utilization                     60.5%
+Scan chains                     8 of 1,422 or 1,423 flops
+==============================  ==================
+
+The hold misses are the list macros' inputs (``ce_in``, ``we_in``, ``wd_in``), which need 50 ps of hold, for example::
+
+  u_survivor_path.u_list_store.g_slot[1].u_ram.u_macro/ce_in (fakeram_256x64)   58.00   51.02   -6.98 (VIOLATED)
+
+slice_id under the input budget
+-------------------------------
+
+With ``slice_id`` false-pathed, the early sign-off run failed ``constrained``: "3 inputs are cut in every mode (give an asynchronous one a set_max_delay)".
+Timed instead as an ordinary input with the 400 ps budget, the slice missed by 51 ps, because ``slice_id`` has no register and runs through the tag compare into the FIFO head::
+
+  Startpoint: slice_id[1] (input port clocked by clk)
+  Endpoint: u_fifo.head_data[258]$_DFF_P_
+    400.0  400.0 ^ input external delay
+                 706.8   data arrival time
+                 -50.8   slack (VIOLATED)
+
+``slice_id`` is tied to a constant at every copy, so it now has no input delay and is bounded by a one-period ``set_max_delay`` with no hold check.
+The early run then passed, and the worst setup path went back to the depth test.
+
+=====================  ==============  ==============
+Figure                 Budgeted        Bounded
+=====================  ==============  ==============
+Setup WNS at SS        -50.8 ps        +34.9 ps
+Setup TNS at SS        -14,235 ps      0
+=====================  ==============  ==============
+
+Port-register band
+------------------
+
+The 476 port registers are bound to a band along the pin edge.
+At 8 um the band kept other cells out and stood about 85% empty, so it was cut to 3.24 um (12 rows).
+The registers still lie within 4 um of the pin edge, and setup moved from +34.9 to +33.5 ps.
+
+Worst paths
+-----------
+
+========  ===============================================  ===============================================
+Slack     Startpoint                                       Endpoint
+========  ===============================================  ===============================================
+33.5 ps   ``u_depth_test.compare_lane_slot[2]``            ``u_depth_test.write_lanes[2]``
+35.0 ps   ``u_depth_test.compare_depth[49]``               ``u_depth_test.compare_less_first[2]``
+36.5 ps   ``u_depth_test.compare_lane_slot[6]``            ``u_depth_test.write_lanes[6]``
+37.4 ps   ``u_slot_control.clear_depth[25]``               ``u_depth_test.compare_less_clear[3]``
+37.6 ps   ``u_depth_test.compare_depth[169]``              ``u_depth_test.fetch_less_second[7]``
+38.2 ps   ``u_rasterizer.g_function[2].walk_b[7]``         ``u_rasterizer.g_function[2].walk_value[28]``
+========  ===============================================  ===============================================
+
+The long paths in the RTL are these:
+
+* The depth test's forward-and-compare stage (``vru_depth_test``): the path to ``write_lanes`` is a chain of twelve AO and OA cells, one for each step of the 24-bit compare, so the compare is built as a ripple. A compare built as a tree, or a compare of the upper and lower halves in parallel, would shorten it.
+* The depth compares against the forwarded and clear depths (``compare_less_first``, ``fetch_less_second``, ``fetch_less_third``, ``compare_less_clear``), which read ``compare_depth``, ``write_depth`` and ``clear_depth``.
+* The rasterizer's edge and plane stepping (``walk_b`` and ``setup_*_value`` to ``walk_value`` and ``walk_row_value``), a chain of full adders.
+
+Paths into the macros have at least 103 ps of slack, paths from the macros 190 ps, and paths to the output ports 98 ps.
+An earlier RTL had the pass-two tag compare from ``u_ports.p2_req_q`` to the tile-buffer read address as its worst path at synthesis; in the present RTL that path has 150 ps of slack.
+
+What was not run
+----------------
+
+No clock tree, hold repair, routing or extraction was run, so the slack here leaves out skew, clock latency and routed wires.
+Global routing was run only in the list-macro trial.
+The early sign-off run (``make slice-early``) passed lock, placement taps, exceptions, constrained and sdc in both modes.
