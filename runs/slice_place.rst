@@ -72,11 +72,11 @@ Slack     Startpoint                                       Endpoint
 
 The long paths in the RTL are these:
 
-* The depth test's forward-and-compare stage (``vru_depth_test``): the path to ``write_lanes`` is a chain of twelve AO and OA cells, one for each step of the 24-bit compare, so the compare is built as a ripple. A compare built as a tree, or a compare of the upper and lower halves in parallel, would shorten it.
+* The depth test's forward-and-compare stage (``vru_depth_test``): the path to ``write_lanes`` runs through a chain of about a dozen AO and OA cells, the shape of a ripple compare. A compare built as a tree, or a compare of the upper and lower halves in parallel, would shorten it.
 * The depth compares against the forwarded and clear depths (``compare_less_first``, ``fetch_less_second``, ``fetch_less_third``, ``compare_less_clear``), which read ``compare_depth``, ``write_depth`` and ``clear_depth``.
 * The rasterizer's edge and plane stepping (``walk_b`` and ``setup_*_value`` to ``walk_value`` and ``walk_row_value``), a chain of full adders.
 
-Paths into the macros have at least 103 ps of slack, paths from the macros 190 ps, and paths to the output ports 98 ps.
+Paths into the macros have at least 102 ps of slack, paths from the macros 190 ps, and paths to the output ports 98 ps.
 An earlier RTL had the pass-two tag compare from ``u_ports.p2_req_q`` to the tile-buffer read address as its worst path at synthesis; in the present RTL that path has 150 ps of slack.
 
 What was not run
