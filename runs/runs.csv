@@ -6,3 +6,15 @@ slice_place_lists_centre,vru_slice,placement,34.8,0,-7.9,1,,10832.0,"list macros
 slice_place_slice_id_timed,vru_slice,placement,-50.8,-14234.9,-9.1,,,10699.9,"slice_id under the 400 ps input budget"
 slice_place_slice_id_bounded,vru_slice,placement,34.9,0,-7.5,,,10671.1,"slice_id bounded by set_max_delay; 8 um port band"
 slice_place_band_3um,vru_slice,placement,33.5,0,-7.0,,,10665.9,"3.24 um port band; 60.5% utilization"
+top_synth_8,vru,synthesis,2,,,,,2209.4,"14,032 cells at 8 slices, slices as black boxes; met by the layout estimate"
+top_synth_6,vru,synthesis,2,,,,,1980.0,"12,568 cells at 6 slices"
+top_synth_4,vru,synthesis,17,,,,,1746.2,"11,075 cells at 4 slices"
+top_place_no_fences,vru,placement,-99.8,-7796.7,-93.0,,,3105.4,"provisional slice view; die 908.1 x 203.9 um"
+top_place_station_fences,vru,placement,-150.3,-61539.2,-91.3,,,3160.4,"stations fenced to their pairs, returns free"
+top_place_return_fences,vru,placement,-173.6,-830.3,-104.8,,,3182.4,"return stages fenced pair by pair; 9 ends from rst_n fail"
+top_place_reset_layer,vru,placement,-120.9,-723.7,-106.0,,,3145.4,"rst_n on M6 and M7, reachable ends closed"
+top_place_p2_outer_free,vru,placement,-146.1,-694.9,-91.5,,,3145.4,"outer pass-two stages free; registers +34.1 ps"
+top_place_port_registers,vru,placement,-237.6,-2036.3,-91.3,,,3155.4,"port registers in the end columns; registers +26.4 ps"
+top_place_slice_latency,vru,placement,-237.1,-2061.0,20.8,,,3075.4,"slice clock pins 150 ps early; no hold buffers; registers +34.4 ps"
+top_place_4_slices,vru,placement,24.4,0,20.8,,,2320.7,"same flow at 4 slices, die 472.6 um wide"
+top_place_6_slices,vru,placement,-114.1,-1004.7,20.9,,,2681.6,"same flow at 6 slices, die 690.3 um wide"
