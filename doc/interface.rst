@@ -192,6 +192,7 @@ Bits       Field        Meaning
 =========  ===========  ==============================================================
 
 Places fill from place 0, and only the last word of a bin may have places without a valid index.
+A place without a valid index holds zero.
 A bin without survivors, empty bins included, sends one word with first and last set and no valid place.
 
 A read response has kind 1, first and last set, the register address in bits 11:8, and the register in bits 63:32.
