@@ -80,6 +80,14 @@ Path                                                            Slack (ps)  Caus
 The loop between the credit count and the open-bin tags in the link decoder is the one to watch, since the clock tree and routing still have to come.
 Registering the decoded credit spend would give it most of a cycle.
 
+With the slice's own placed views
+---------------------------------
+
+Late in the session the slice flow reached placement, and an abstract and a slow timing view were written from its placed database (ideal clocks, so ``VRU_SLICE_LATENCY`` was 0) into ``build/``.
+The top's flow ran unchanged on them: the floorplan checks passed, the same 9 reset ends failed (-290.6 ps, -2.57 ns), and hold kept +20.6 ps without hold buffers.
+The paths from registers kept 14.7 ps, and a new tight one appeared: the far pairs' returned slot status through the dealer to the tag of the broadcast word (``g_pair[2].u_status_return`` to ``g_pair[0].u_bcast_station.out_data[356]``, +15.0 ps).
+Paths into and out of the slices kept at least 73 ps.
+
 Scan and checks
 ---------------
 

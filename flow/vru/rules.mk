@@ -42,7 +42,8 @@ VRU_PORT_GATES = 1
 
 # placement
 VRU_PLACE_DENSITY = 0.6
-# the slice's clock insertion to its port registers at SS, in ps, an estimate until the slice's tree is built
+# the slice's clock insertion to its port registers at SS, in ps, which its views count in their arcs once its
+# tree is built; 0 for views written from a slice placed with ideal clocks
 VRU_SLICE_LATENCY = 150
 VRU_MAX_UTILIZATION = 0.6
 
