@@ -18,3 +18,4 @@ top_place_port_registers,vru,placement,-237.6,-2036.3,-91.3,,,3155.4,"port regis
 top_place_slice_latency,vru,placement,-237.1,-2061.0,20.8,,,3075.4,"slice clock pins 150 ps early; no hold buffers; registers +34.4 ps"
 top_place_4_slices,vru,placement,24.4,0,20.8,,,2320.7,"same flow at 4 slices, die 472.6 um wide"
 top_place_6_slices,vru,placement,-114.1,-1004.7,20.9,,,2681.6,"same flow at 6 slices, die 690.3 um wide"
+top_place_slice_placed_views,vru,placement,-290.6,-2571.8,20.6,,,3483.4,"abstract and slow view from the slice's placed database; registers +14.7 ps"
