@@ -93,16 +93,17 @@ Scan and checks
 
 All 4,852 spine flops became scan flops, and the 8 chains run from ``scan_in`` through their spine flops and every slice in pair order to ``scan_out``, with 96 lockup latches where a chain enters or leaves a pair's slices.
 Ties and port buffers that held the slices' scan pins before stitching were removed.
-``make top-check`` passed all 8 of its checks on run G:
+``make top-check`` passed all 9 of its checks on run G:
 
 .. code-block:: text
 
     PASS  channels between slices: 5.016 to 5.016 um, limit 10.0 um
     PASS  utilization: 0.079 of 38979 um2 outside the slices, limit 0.6
     PASS  scan chains: 8 chains through every slice in order, 604 to 609 spine flops each
-    8 passed, 0 failed
+    PASS  keep-outs: no cell in the slice rows outside the end columns, halo 1.08 um
+    9 passed, 0 failed
 
-It was seen to fail on three damaged copies of a placed DEF: slice 1 turned to R0 and ``scan_out[3]`` moved to the north edge, with tighter channel and utilization limits (4 failed); one flop returned to a plain flop and the signal layers raised to M8 (3 failed); and one scan input moved to another pin (2 failed, the chain ending after ``u_spine.p2_mask[1]``).
+It was seen to fail on three damaged copies of a placed DEF: slice 1 turned to R0 and ``scan_out[3]`` moved to the north edge, with tighter channel and utilization limits (4 failed); one flop returned to a plain flop and the signal layers raised to M8 (3 failed); one scan input moved to another pin (2 failed, the chain ending after ``u_spine.p2_mask[1]``); and one station flop moved into the channel between slices 0 and 2 (the keep-out check failed).
 
 The constraints' early sign-off run (``signoff run --early`` on the placed DEF) ended PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
 It ran on a copy of ``signoff/vru.toml`` that names a design file of the committed RTL, since ``design.json`` was not yet in the tree.

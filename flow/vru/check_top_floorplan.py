@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--flow", required=True, help="floorplan script, for its routing layers")
     parser.add_argument("--max-utilization", type=float, required=True)
     parser.add_argument("--max-channel", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True, help="keep-out around the slices, in um")
     parser.add_argument("--top-layer", required=True)
     args = parser.parse_args()
 
@@ -156,6 +157,23 @@ def main():
     least = min(gaps) if gaps else 0.0
     check("channels between slices", 0 <= least and worst <= args.max_channel,
           f"{least:.3f} to {worst:.3f} um, limit {args.max_channel} um")
+
+    # keep-outs: beside the slice rows, cells stand only in the end columns, clear of the halo
+    west = min(x for x, y, orient in slices.values()) - args.halo
+    east = max(x for x, y, orient in slices.values()) + width + args.halo
+    south = die[1] + height + args.halo
+    north = die[3] - height - args.halo
+    intruders = []
+    for name, master, x, y, orient in components:
+        if master == "vru_slice" or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        beside = y < south or y + cell_height > north
+        if beside and x + cell_width > west and x < east:
+            intruders.append(name)
+    check("keep-outs", not intruders,
+          f"{len(intruders)} cells beside the slices or in their halo, such as {intruders[0]}" if intruders
+          else f"no cell in the slice rows outside the end columns, halo {args.halo} um")
 
     # utilization of the rows outside the slices
     cell_area = 0.0

@@ -105,7 +105,7 @@ top-early: $(VRU_BUILD)/placed.def
 top-check: $(VRU_BUILD)/placed.def
 	python3 flow/vru/check_top_floorplan.py --def $< --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
-	  --max-channel 10 --top-layer M7
+	  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7
 
 top-picture: $(VRU_BUILD)/placed.def
 	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_placed.png VRU_PICTURE_RESOLUTION=0.25 \
