@@ -98,9 +98,9 @@ Ties and port buffers that held the slices' scan pins before stitching were remo
 .. code-block:: text
 
     PASS  channels between slices: 5.016 to 5.016 um, limit 10.0 um
+    PASS  keep-outs: no cell in the slice rows outside the end columns, halo 1.08 um
     PASS  utilization: 0.079 of 38979 um2 outside the slices, limit 0.6
     PASS  scan chains: 8 chains through every slice in order, 604 to 609 spine flops each
-    PASS  keep-outs: no cell in the slice rows outside the end columns, halo 1.08 um
     9 passed, 0 failed
 
 It was seen to fail on three damaged copies of a placed DEF: slice 1 turned to R0 and ``scan_out[3]`` moved to the north edge, with tighter channel and utilization limits (4 failed); one flop returned to a plain flop and the signal layers raised to M8 (3 failed); one scan input moved to another pin (2 failed, the chain ending after ``u_spine.p2_mask[1]``); and one station flop moved into the channel between slices 0 and 2 (the keep-out check failed).
