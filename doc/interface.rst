@@ -230,6 +230,7 @@ A request whose tag names a slot with another generation, or a bin that cannot a
 A release frees the bin's slot once its whole list has left the block.
 A release that arrives before that is held, and either order gives the same result.
 A request with the release bit is answered like any other, and releases its bin after it.
+The release bit counts only in a request with the valid bit set, so a release alone is a request with no cover bits.
 A bin without survivors needs no release, and is freed when its word has left.
 A release for a bin that cannot answer is ignored and counted.
 A second release for a bin whose release is already held changes nothing and is not counted.
