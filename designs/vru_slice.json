@@ -57,21 +57,19 @@
     ],
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload",
-      "+test=link",
-      "+test=config",
-      "+test=depth",
-      "+test=pass_two",
-      "+test=stream",
-      "+test=random",
-      "+test=reset",
-      "+test=reset_random",
-      "+test=vectors"
-    ]
+      "+test=workload"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "spec": "doc/slice_ports.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/vru_slice/config.mk",
