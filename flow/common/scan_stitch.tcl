@@ -3,6 +3,20 @@
 # count and taken in the order of the scan_in pins; each stripe is walked in columns, down one and up the next
 set block [ord::get_db_block]
 set column_width [expr {$::env(SCAN_COLUMN_WIDTH) * [$block getDbUnitsPerMicron]}]
+set window [expr {$::env(SCAN_WINDOW) * [$block getDbUnitsPerMicron]}]
+
+# clock branch of a flop: the clock gate that drives it, or none
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
 
 proc scan_net {iterm name} {
   set net [$iterm getNet]
@@ -35,7 +49,8 @@ foreach inst [$block getInsts] {
     error "scan stitch: [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [clock_branch $inst]]
 }
 set flops [lsort -integer -index 1 $flops]
 set flop_count [llength $flops]
@@ -55,14 +70,25 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
     set column [expr {min($columns - 1, int(($columns * ([lindex $member 1] - $left)) / $width))}]
     lset columns_members $column [concat [lindex $columns_members $column] [list $member]]
   }
+  # within a window of each column the flops go by clock branch, ungated first, so that the chain changes
+  # branch of the clock tree about once a window and hold repair has few hops between branches to pad
   set order {}
   for {set column 0} {$column < $columns} {incr column} {
-    if {$column % 2 == 0} {
-      set sorted [lsort -integer -decreasing -index 2 [lindex $columns_members $column]]
-    } else {
-      set sorted [lsort -integer -increasing -index 2 [lindex $columns_members $column]]
+    set windows {}
+    foreach member [lindex $columns_members $column] {
+      dict lappend windows [expr {int([lindex $member 2] / $window)}] $member
     }
-    lappend order {*}$sorted
+    set keys [lsort -integer [dict keys $windows]]
+    if {$column % 2 == 0} {
+      set keys [lreverse $keys]
+      set direction -decreasing
+    } else {
+      set direction -increasing
+    }
+    foreach key $keys {
+      set sorted [lsort -integer $direction -index 2 [dict get $windows $key]]
+      lappend order {*}[lsort -index 3 $sorted]
+    }
   }
 
   # scan_in to the first SI, each QN to the next SI, the last QN to scan_out

@@ -59,6 +59,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_chains.tcl
 export SCAN_COLUMN_WIDTH = 4
+export SCAN_WINDOW = 10
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
 export TNS_END_PERCENT = 100
 
