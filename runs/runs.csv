@@ -19,3 +19,7 @@ top_place_slice_latency,vru,placement,-237.1,-2061.0,20.8,,,3075.4,"slice clock 
 top_place_4_slices,vru,placement,24.4,0,20.8,,,2320.7,"same flow at 4 slices, die 472.6 um wide"
 top_place_6_slices,vru,placement,-114.1,-1004.7,20.9,,,2681.6,"same flow at 6 slices, die 690.3 um wide"
 top_place_slice_placed_views,vru,placement,-290.6,-2571.8,20.6,,,3483.4,"abstract and slow view from the slice's placed database; registers +14.7 ps"
+slice_cts_trial_location_order,vru_slice,clock tree trial,12.7,0,5.4,,,,"chains in location order; 5,872 hold buffers; 63.6% after repair"
+slice_cts_trial_window_10um,vru_slice,clock tree trial,12.7,0,5.7,,,,"chains by clock branch in 10 um windows; 2,570 hold buffers; 62.3%"
+slice_cts_trial_window_20um,vru_slice,clock tree trial,25.6,0,5.0,,,,"20 um windows; 1,972 hold buffers; 62.2%"
+slice_place_scan_windows,vru_slice,placement,33.7,0,-7.8,,,,"committed flow with 10 um scan windows"
