@@ -11,15 +11,15 @@ Final placement
 ==============================  ==================
 Figure                          Value
 ==============================  ==================
-Setup WNS at SS                 +33.5 ps
+Setup WNS at SS                 +33.7 ps
 Setup TNS at SS                 0
-Hold WNS at FF                  -7.0 ps
-Placed cells                    46,590
-SLVT share                      4.6%
-Standard-cell area              7,627 um2
+Hold WNS at FF                  -7.8 ps
+Placed cells                    45,898
+SLVT share                      3.8%
+Standard-cell area              7,593 um2
 Macro area                      3,039 um2
 Core                            210.6 x 83.7 um
-Utilization                     60.5%
+Utilization                     60.3%
 Scan chains                     8 of 1,422 or 1,423 flops
 ==============================  ==================
 
@@ -62,13 +62,15 @@ Worst paths
 ========  ===============================================  ===============================================
 Slack     Startpoint                                       Endpoint
 ========  ===============================================  ===============================================
-33.5 ps   ``u_depth_test.compare_lane_slot[2]``            ``u_depth_test.write_lanes[2]``
-35.0 ps   ``u_depth_test.compare_depth[49]``               ``u_depth_test.compare_less_first[2]``
-36.5 ps   ``u_depth_test.compare_lane_slot[6]``            ``u_depth_test.write_lanes[6]``
-37.4 ps   ``u_slot_control.clear_depth[25]``               ``u_depth_test.compare_less_clear[3]``
-37.6 ps   ``u_depth_test.compare_depth[169]``              ``u_depth_test.fetch_less_second[7]``
-38.2 ps   ``u_rasterizer.g_function[2].walk_b[7]``         ``u_rasterizer.g_function[2].walk_value[28]``
+33.7 ps   ``u_rasterizer.g_function[2].walk_b[0]``         ``u_rasterizer.g_function[2].walk_value[27]``
+34.3 ps   ``u_rasterizer.g_function[2].walk_a[1]``         ``u_rasterizer.eval_negative[22]``
+34.4 ps   ``u_depth_test.compare_lane_slot[6]``            ``u_depth_test.write_lanes[6]``
+34.8 ps   ``u_rasterizer.stamp_depth[122]``                ``u_depth_test.fetch_less_third[5]``
+36.0 ps   ``u_tile_buffer.read_data[144]``                 ``u_depth_test.write_lanes[4]``
 ========  ===============================================  ===============================================
+
+These are from the flow with the scan chains ordered by clock branch (see the scan-order record).
+In the run before it the depth test led, with ``compare_lane_slot[2]`` to ``write_lanes[2]`` at +33.5 ps and ``compare_depth[49]`` to ``compare_less_first[2]`` at +35.0 ps.
 
 The long paths in the RTL are these:
 
