@@ -21,6 +21,8 @@ export SDC_FILE = $(SLICE_SDC)
 
 # floorplan
 # core 210.6 x 83.7 um (3,900 sites by 310 rows), in a die 1.08 um larger on every side
+# it is sized for 62% once scan, the clock tree and hold repair are in: 6,531 um2 of synthesized cells grow to
+# about 7,950, and the macros take 3,039
 export DIE_AREA = 0 0 212.76 85.86
 export CORE_AREA = 1.08 1.08 211.68 84.78
 export MIN_ROUTING_LAYER = M2
