@@ -1,5 +1,3 @@
-# gatesyn script for a block that the layout flow takes as its netlist
-# environment: SYNTH_TOP SYNTH_RTL SYNTH_LIBS SYNTH_MACRO_LIBS SYNTH_SDC SYNTH_DONT_USE SYNTH_MEMORY_BITS SYNTH_THREADS SYNTH_NETLIST SYNTH_REPORTS
 set top $::env(SYNTH_TOP)
 set reports $::env(SYNTH_REPORTS)
 file mkdir $reports
