@@ -100,7 +100,7 @@ $(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/
 	@cat $(VRU_BUILD)/reports/place_wns.txt
 
 top-early: $(VRU_BUILD)/placed.def
-	signoff run signoff/vru.toml --early $< --out $(VRU_BUILD)/early
+	signoff run signoff/vru.toml --early $< --out $(VRU_BUILD)/early -D slice=$(VRU_SLICE_VIEWS)
 
 top-check: $(VRU_BUILD)/placed.def
 	python3 flow/vru/check_top_floorplan.py --def $< --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
