@@ -23,6 +23,7 @@ SLICE_SLOW_LIBS = $(foreach vt,LVT SLVT,\
   $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SLICE_SLOW_LIBS))
+SLICE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLICE_SLOW_LIBS))
 
 # layout flow
 SLICE_ORFS_HOME := $(abspath $(SLICE_BUILD))/orfs
@@ -33,7 +34,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_FLOW_FILES = $(wildcard flow/vru_slice/*.tcl flow/vru_slice/config.mk flow/common/*.tcl)
 
-.PHONY: slice-synth slice-place slice-early slice-check slice-picture
+.PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-views
 
 slice-synth: $(SLICE_NETLIST)
 slice-place: $(SLICE_BUILD)/reports/place.txt slice-check
@@ -73,3 +74,18 @@ slice-early: $(SLICE_BUILD)/placed.def
 slice-picture: $(SLICE_BUILD)/placed.def
 	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/vru_slice/picture.tcl
+
+# views for the top, from the placed slice until later stages exist
+# each corner is written in a session of its own, since a view written with several loaded takes the slow delays
+SLICE_VIEWS = $(SLICE_BUILD)/views
+slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib
+
+$(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LIBS = $(SLICE_SLOW_LIBS)
+$(SLICE_VIEWS)/vru_slice_typical.lib: SLICE_VIEW_LIBS = $(SLICE_TYPICAL_LIBS)
+$(SLICE_VIEWS)/vru_slice_fast.lib: SLICE_VIEW_LIBS = $(SLICE_FAST_LIBS)
+$(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LEF = SLICE_VIEW_LEF=$(SLICE_VIEWS)/vru_slice.lef
+$(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" SLICE_VIEW_CORNER=$* \
+	  SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) flow/vru_slice/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }

@@ -1,0 +1,12 @@
+# views of the slice for the top: an abstract, and a timing view of one corner a session
+foreach lib $::env(SLICE_VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(SLICE_ODB)
+read_sdc $::env(SLICE_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name vru_slice_$::env(SLICE_VIEW_CORNER) -cell_name vru_slice $::env(SLICE_VIEW_LIB)
+if {[info exists ::env(SLICE_VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEW_LEF)
+}
