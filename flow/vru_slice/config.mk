@@ -69,4 +69,5 @@ export TNS_END_PERCENT = 100
 # the SDC is read again once the tree is built, so that port budgets count from the mean clock arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# room for flat timing of the whole block, where a block's hold reads a few ps worse than alone
+export HOLD_SLACK_MARGIN = 5

@@ -26,10 +26,14 @@ SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SLICE_SLOW_LIBS))
 SLICE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLICE_SLOW_LIBS))
 
 # layout flow
+# the platform's list of barred cells, less the HB delay cells, which hold repair needs (it overrides any list
+# given in the design's configuration, so it goes on the command line)
+SLICE_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG*
 SLICE_ORFS_HOME := $(abspath $(SLICE_BUILD))/orfs
 SLICE_RESULTS = $(SLICE_ORFS_HOME)/results/asap7/vru_slice/base
 SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_ORFS_HOME) \
-  FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) \
+  FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
   SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_FLOW_FILES = $(wildcard flow/vru_slice/*.tcl flow/vru_slice/config.mk flow/common/*.tcl)
@@ -59,7 +63,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES)
 	$(SLICE_ORFS) place
 
 $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/write_def.tcl
-	SLICE_ODB=$< SLICE_DEF=$@ $(LAYOUT_RUN) flow/vru_slice/write_def.tcl
+	SLICE_ODB=$< SLICE_DEF=$@ $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/write_def.tcl
 
 $(SLICE_BUILD)/reports/place.txt: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/report.tcl
 	mkdir -p $(@D)
@@ -69,11 +73,11 @@ $(SLICE_BUILD)/reports/place.txt: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/re
 	cat $@
 
 slice-early: $(SLICE_BUILD)/placed.def
-	signoff run signoff/vru_slice.toml --early $< --out $(SLICE_BUILD)/early
+	signoff run signoff/vru_slice.toml --early $< --out $(SLICE_BUILD)/early -j $(SLICE_CORES)
 
 slice-picture: $(SLICE_BUILD)/placed.def
 	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/vru_slice/picture.tcl
+	  openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
 
 # views for the top, from the placed slice until later stages exist
 # each corner is written in a session of its own, since a view written with several loaded takes the slow delays
@@ -87,5 +91,5 @@ $(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LEF = SLICE_VIEW_LEF=$(SLICE_VIEWS
 $(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/views.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
 	SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" SLICE_VIEW_CORNER=$* \
-	  SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) flow/vru_slice/views.tcl > $(@D)/$*.log 2>&1 \
+	  SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
