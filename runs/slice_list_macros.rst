@@ -9,19 +9,19 @@ The two ``fakeram_256x64`` macros (16.72 x 42.0 um, every pin on one edge on M4)
 Results
 -------
 
-=============================  ===========  ===========
-Figure                         Ends         Centre
-=============================  ===========  ===========
-Setup WNS at SS (ideal clock)  +35.6 ps     +34.8 ps
-Hold WNS at FF (before repair) -10.1 ps     -7.9 ps
-Placed cells                   47,958       48,992
-Standard-cell area             7,757 um2    7,793 um2
-Utilization                    61.2%        61.5%
-Global-route wire              430,767 um   436,823 um
-Overflow after global route    3 tracks     1 track
-Hottest global-route cell      103%         109%
-Die area above 100%            0.1%         0.7%
-=============================  ===========  ===========
+==============================  ===========  ===========
+Figure                          Ends         Centre
+==============================  ===========  ===========
+Setup WNS at SS (ideal clock)   +35.6 ps     +34.8 ps
+Hold WNS at FF (before repair)  -10.1 ps     -7.9 ps
+Placed cells                    47,958       48,992
+Standard-cell area              7,757 um2    7,793 um2
+Utilization                     61.2%        61.5%
+Global-route wire               430,767 um   436,823 um
+Overflow after global route     3 tracks     1 track
+Hottest global-route cell       103%         109%
+Die area above 100%             0.1%         0.7%
+==============================  ===========  ===========
 
 Lines from the router's congestion report (ends, then centre)::
 

@@ -8,20 +8,20 @@ Hold is not repaired before the clock tree.
 Final placement
 ---------------
 
-==============================  ==================
+==============================  =========================
 Figure                          Value
-==============================  ==================
-Setup WNS at SS                 +33.7 ps
+==============================  =========================
+Setup WNS at SS                 +34.6 ps
 Setup TNS at SS                 0
-Hold WNS at FF                  -7.8 ps
-Placed cells                    45,898
-SLVT share                      3.8%
-Standard-cell area              7,593 um2
+Hold WNS at FF                  -6.9 ps
+Placed cells                    46,083
+SLVT share                      4.4%
+Standard-cell area              7,598 um2
 Macro area                      3,039 um2
 Core                            210.6 x 83.7 um
 Utilization                     60.3%
 Scan chains                     8 of 1,422 or 1,423 flops
-==============================  ==================
+==============================  =========================
 
 The hold misses are the list macros' inputs (``ce_in``, ``we_in``, ``wd_in``), which need 50 ps of hold, for example::
 
@@ -59,18 +59,17 @@ The registers still lie within 4 um of the pin edge, and setup moved from +34.9 
 Worst paths
 -----------
 
-========  ===============================================  ===============================================
-Slack     Startpoint                                       Endpoint
-========  ===============================================  ===============================================
-33.7 ps   ``u_rasterizer.g_function[2].walk_b[0]``         ``u_rasterizer.g_function[2].walk_value[27]``
-34.3 ps   ``u_rasterizer.g_function[2].walk_a[1]``         ``u_rasterizer.eval_negative[22]``
-34.4 ps   ``u_depth_test.compare_lane_slot[6]``            ``u_depth_test.write_lanes[6]``
-34.8 ps   ``u_rasterizer.stamp_depth[122]``                ``u_depth_test.fetch_less_third[5]``
-36.0 ps   ``u_tile_buffer.read_data[144]``                 ``u_depth_test.write_lanes[4]``
-========  ===============================================  ===============================================
+========  ====================================================  ================================================
+Slack     Startpoint                                            Endpoint
+========  ====================================================  ================================================
+34.6 ps   ``u_depth_test.compare_lane_slot[4]``                 ``u_depth_test.write_lanes[4]``
+35.0 ps   ``u_rasterizer.g_function[0].setup_row_value[0]``     ``u_rasterizer.g_function[0].walk_value[28]``
+39.9 ps   ``u_depth_test.compare_lane_slot[5]``                 ``u_depth_test.write_lanes[5]``
+40.0 ps   ``u_rasterizer.g_function[3].walk_value[18]``         ``u_rasterizer.eval_plane[48]``
+========  ====================================================  ================================================
 
-These are from the flow with the scan chains ordered by clock branch (see the scan-order record).
-In the run before it the depth test led, with ``compare_lane_slot[2]`` to ``write_lanes[2]`` at +33.5 ps and ``compare_depth[49]`` to ``compare_less_first[2]`` at +35.0 ps.
+These are from the flow with the scan chains ordered by clock branch (see the scan-order record) and the HB delay cells free for repair.
+The order of the first few paths changes from one placement to the next; in the run before it the rasterizer's ``walk_b[0]`` to ``walk_value[27]`` led at +33.7 ps, and the depth test's ``compare_lane_slot`` to ``write_lanes`` has been among the first three in every run.
 
 The long paths in the RTL are these:
 
@@ -80,6 +79,8 @@ The long paths in the RTL are these:
 
 Paths into the macros have at least 102 ps of slack, paths from the macros 190 ps, and paths to the output ports 98 ps.
 An earlier RTL had the pass-two tag compare from ``u_ports.p2_req_q`` to the tile-buffer read address as its worst path at synthesis; in the present RTL that path has 150 ps of slack.
+
+A trial clock tree on this placement, with the flow's clock-tree settings, reached +20.9 ps of setup at SS (placement parasitics) and needed 2,635 hold buffers (+1.7% of area), after which utilization was 62.3%.
 
 What was not run
 ----------------

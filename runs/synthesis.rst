@@ -8,17 +8,17 @@ The cell counts include the 18 macros.
 Results
 -------
 
-=======================  ============  ============
-Figure                   First run     RTL e541a20
-=======================  ============  ============
-Cells                    41,530        40,480
-Registers                11,002        11,378
-Clock gates              80            80
-SLVT cells               4,810 (12%)   2,506 (6%)
-Standard-cell area       6,542 um2     6,531 um2
-Macro area               2,695 um2     2,695 um2
-Estimated miss at 714 ps 3 ps          2 ps
-=======================  ============  ============
+========================  ============  ============
+Figure                    First run     RTL e541a20
+========================  ============  ============
+Cells                     41,530        40,480
+Registers                 11,002        11,378
+Clock gates               80            80
+SLVT cells                4,810 (12%)   2,506 (6%)
+Standard-cell area        6,542 um2     6,531 um2
+Macro area                2,695 um2     2,695 um2
+Estimated miss at 714 ps  3 ps          2 ps
+========================  ============  ============
 
 The slice is about 13% above the planned 36,000 cells, and its registers are about 37% above the planned 8,300.
 Eight slices and the spine give about 346,000 cells, against the planned 314,000.
