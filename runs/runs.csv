@@ -23,3 +23,5 @@ slice_cts_trial_location_order,vru_slice,clock tree trial,12.7,0,5.4,,,,"chains 
 slice_cts_trial_window_10um,vru_slice,clock tree trial,12.7,0,5.7,,,,"chains by clock branch in 10 um windows; 2,570 hold buffers; 62.3%"
 slice_cts_trial_window_20um,vru_slice,clock tree trial,25.6,0,5.0,,,,"20 um windows; 1,972 hold buffers; 62.2%"
 slice_place_scan_windows,vru_slice,placement,33.7,0,-7.8,,,,"committed flow with 10 um scan windows"
+slice_place_hb_free,vru_slice,placement,34.6,0,-6.9,,,10637.2,"HB delay cells free, 5 ps hold margin for the tree; 60.3% utilization"
+slice_cts_trial_hb_free,vru_slice,clock tree trial,20.9,0,5.9,,,,"committed settings; 2,635 hold buffers; 62.3% after repair"
