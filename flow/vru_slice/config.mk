@@ -1,5 +1,3 @@
-# vru_slice in the layout flow: settings by stage
-
 export DESIGN_NAME = vru_slice
 export DESIGN_NICKNAME = vru_slice
 export PLATFORM = asap7
@@ -44,6 +42,7 @@ export TILE_MACRO = fakeregfile_32x46
 export TILE_PATTERN = g_slot\\?\[(\d+)\\?\]\.g_lane\\?\[(\d+)\\?\]
 export LIST_MACRO = fakeram_256x64
 export LIST_PATTERN = g_slot\\?\[(\d+)\\?\]
+# the list macros stand at the slice ends (ends or centre), which a placement trial preferred
 export LIST_PLACEMENT ?= ends
 export LIST_SPACING = 3
 export LIST_GAP = 24

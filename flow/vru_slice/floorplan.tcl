@@ -1,4 +1,3 @@
-# floorplan additions: pins, scan flops and the band of port registers
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/pins.tcl
 source $flow_dir/../common/scan_swap.tcl

@@ -1,4 +1,4 @@
-# setup repair on the placed design, then legalize
+# setup repair
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement

@@ -1,4 +1,3 @@
-# timing of a saved stage: setup at the slow corner, hold at the fast one
 define_corners slow fast
 foreach lib $::env(SLICE_SLOW_LIBS) {
   read_liberty -corner slow $lib

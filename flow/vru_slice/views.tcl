@@ -1,4 +1,3 @@
-# views of the slice for the top: an abstract, and a timing view of one corner a session
 foreach lib $::env(SLICE_VIEW_LIBS) {
   read_liberty $lib
 }
