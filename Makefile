@@ -13,3 +13,19 @@ include flow/vru_slice/rules.mk
 help:
 	@echo "slice: make slice-synth slice-place slice-early slice-check slice-picture"
 	@echo "top:   make top-synth top-place top-early top-check top-picture"
+
+# checks of every landing
+CI_OUT = build/ci
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/vru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/vru_function
+	signoff run signoff/vru_slice.toml --only lock,design,bench --out $(CI_OUT)/vru_slice_function
+
+ci-layout:
+	$(MAKE) slice-place slice-early
+	$(MAKE) slice-views
+	$(MAKE) top-place top-check top-early
