@@ -176,9 +176,11 @@ Outline
 ^^^^^^^
 
 The slice outline follows from its cells and macros at the specified 62% utilization: about 6,400 um2 of cells after scan, clock tree and repair, plus 3,039 um2 of macros, over 0.62 gives 15,200 um2, which is about 196 by 78 um.
+The first synthesis gave 6,540 um2 of cells before scan, tree and repair (40,480 cells with 11,378 registers), so the core was sized from that figure, with the 7 to 10 points that the tree and hold repair add, at 210.6 by 83.7 um inside a die of 212.76 by 85.86 um.
 The block is four pairs of slices with 5 um channels between neighbours and a spine channel of 32 um between the rows: 2 x 78 + 32 = 188 um high, and 4 x 196 + 3 x 5 plus about 21 um at each end for the port registers and pins, 841 um long.
 Its aspect ratio is 4.5.
-The far pair's centre lies about 600 um east of the near pair's.
+With the measured slice, the same construction (5.016 um channels, a 32.13 um spine channel and 21.06 um end columns) gives a die of 908.1 by 203.9 um, an aspect ratio of 4.45.
+The far pair's centre lies about 650 um east of the near pair's.
 
 The spine channel carries about 540 east-west signal wires (the broadcast, the survivor chain and the pass-two path) on M4 and M6, since M7, which runs north-south, is the only signal layer above the slices.
 At pitches of 0.048 um on M4 and 0.064 um on M6, 32 um holds about 1,160 tracks.
