@@ -25,3 +25,6 @@ slice_cts_trial_window_20um,vru_slice,clock tree trial,25.6,0,5.0,,,,"20 um wind
 slice_place_scan_windows,vru_slice,placement,33.7,0,-7.8,,,,"committed flow with 10 um scan windows"
 slice_place_hb_free,vru_slice,placement,34.6,0,-6.9,,,10637.2,"HB delay cells free, 5 ps hold margin for the tree; 60.3% utilization"
 slice_cts_trial_hb_free,vru_slice,clock tree trial,20.9,0,5.9,,,,"committed settings; 2,635 hold buffers; 62.3% after repair"
+top_synth_8_reset_relays,vru,synthesis,1,,,,,4126.9,"27,622 cells at 8 slices on RTL 8f10faa; met by the layout estimate"
+top_place_reset_relays,vru,placement,52.7,0,20.2,,,5320.4,"RTL 8f10faa, provisional slice view, clock pins 150 ps early"
+top_place_reset_relays_slice_views,vru,placement,18.5,0,20.2,,,5824.4,"RTL 8f10faa, the slice's placed views; worst the error counters"

@@ -1,7 +1,7 @@
 Top level floorplan, scan and placement
 =======================================
 
-The top was taken from synthesis to placement at the slow corner (``make top-place``, 4 threads) on the spine and top RTL of commit ``ebc6d92``.
+The top was taken from synthesis to placement at the slow corner (``make top-place``, 4 threads), first on the spine and top RTL of commit ``ebc6d92`` and then, after the reset change that this record led to, on that of commit ``8f10faa``.
 The slice abstract did not exist yet, so a provisional view stood in for it.
 It has the slice outline of the slice floorplan (212.76 x 85.86 um), every signal pin on the north edge on M5, M6 supply straps at a 5.4 um pitch, and at SS a setup of -120 ps, a hold of 170 ps and a clock-to-output of 260 ps at every port.
 Every figure at the slice boundary below is therefore an estimate.
@@ -88,30 +88,52 @@ The top's flow ran unchanged on them: the floorplan checks passed, the same 9 re
 The paths from registers kept 14.7 ps, and a new tight one appeared: the far pairs' returned slot status through the dealer to the tag of the broadcast word (``g_pair[2].u_status_return`` to ``g_pair[0].u_bcast_station.out_data[356]``, +15.0 ps).
 Paths into and out of the slices kept at least 73 ps.
 
+After the reset change
+----------------------
+
+In commit ``8f10faa`` the east outputs follow the reset through two relay registers in the stations, as the interface specification (section Reset) now allows, and the survivor stations buffer their slices' words.
+The committed flow, unchanged, then meets at SS:
+
+=======================================  ========  ========  ==========  ===========
+Slice views                              WNS (ps)  TNS (ns)  Hold (ps)   Std. cells
+=======================================  ========  ========  ==========  ===========
+provisional, clock pins 150 ps early     +52.7     0         +20.2       5,320 um2
+the slice's placed views                 +18.5     0         +20.2       5,824 um2
+=======================================  ========  ========  ==========  ===========
+
+The worst paths on the slice's placed views are the saturating error counters of the configuration registers::
+
+    u_spine.u_config_regs.link_errors[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.35  650.83   18.51 (MET)
+    u_spine.u_config_regs.p2_errors[15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.62  643.22   26.40 (MET)
+
+The first runs from the decoded packet (``u_link_decode.main_data``) through 18 cells into the 16-bit count, in which an error and a write of the same edge meet.
+Inputs keep 63.7 ps (``sur_data`` into the survivor buffer), the slices' ``rst_n`` inputs 61.7 ps, and the survivor stations 133.7 ps.
+No hold buffer was added.
+
 Scan and checks
 ---------------
 
-All 4,852 spine flops became scan flops, and the 8 chains run from ``scan_in`` through their spine flops and every slice in pair order to ``scan_out``, with 96 lockup latches where a chain enters or leaves a pair's slices.
+All 8,266 spine flops became scan flops, and the 8 chains run from ``scan_in`` through their spine flops and every slice in pair order to ``scan_out``, with 96 lockup latches where a chain enters or leaves a pair's slices.
 Ties and port buffers that held the slices' scan pins before stitching were removed.
-``make top-check`` passed all 9 of its checks on run G:
+``make top-check`` passed all 9 of its checks on the RTL of commit ``8f10faa`` and the slice's placed views:
 
 .. code-block:: text
 
     PASS  channels between slices: 5.016 to 5.016 um, limit 10.0 um
     PASS  keep-outs: no cell in the slice rows outside the end columns, halo 1.08 um
-    PASS  utilization: 0.079 of 38979 um2 outside the slices, limit 0.6
-    PASS  scan chains: 8 chains through every slice in order, 604 to 609 spine flops each
+    PASS  utilization: 0.149 of 38979 um2 outside the slices, limit 0.6
+    PASS  scan chains: 8 chains through every slice in order, 1032 to 1035 spine flops each
     9 passed, 0 failed
 
 It was seen to fail on three damaged copies of a placed DEF: slice 1 turned to R0 and ``scan_out[3]`` moved to the north edge, with tighter channel and utilization limits (4 failed); one flop returned to a plain flop and the signal layers raised to M8 (3 failed); one scan input moved to another pin (2 failed, the chain ending after ``u_spine.p2_mask[1]``); and one station flop moved into the channel between slices 0 and 2 (the keep-out check failed).
 
-The constraints' early sign-off run (``signoff run --early`` on the placed DEF) ended PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
-It ran on a copy of ``signoff/vru.toml`` that names a design file of the committed RTL, since ``design.json`` was not yet in the tree.
+The early sign-off run (``make top-early``, ``signoff run --early`` on the placed DEF) ended PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing, on ``design.json`` and the slice's placed views.
 
 Placed cells
 ------------
 
-The placed top holds 17,314 cells besides 4,832 tap and end cells: 4,852 scan flops, 96 lockup latches, 448 port buffers and 7,471 buffers and inverters in all.
+On the RTL of commit ``8f10faa`` and the slice's placed views the placed top holds 37,664 cells besides 4,832 tap and end cells: 8,266 scan flops, 96 lockup latches and 17,415 buffers and inverters, port buffers included.
+On the provisional view it held 31,420 cells, with 11,196 buffers and inverters, so the slice's real pin loads and slew limits cost about 6,200 buffers.
 Until run F, setup repair also inserted about 1,000 hold buffers at the slice inputs, because under ideal clocks the provisional view's 170 ps hold was not offset by the slices' own insertion delay.
 From run G the slices' clock pins are taken to lead by 150 ps until the tree is built, as the top's tree will lead the stations by that much; the worst hold slack is then +20.8 ps and no hold buffer is added.
 The 150 ps is an estimate to be replaced by the slice's measured insertion delay.
