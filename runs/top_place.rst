@@ -1,7 +1,7 @@
 Top level floorplan, scan and placement
 =======================================
 
-The top was taken from synthesis to placement at the slow corner (``make top-place``, 4 threads), first on the spine and top RTL of commit ``ebc6d92`` and then, after the reset change that this record led to, on that of commit ``8f10faa``.
+The top was taken from synthesis to placement at the slow corner (``make top-place``, 4 threads), first on the spine and top RTL of commit ``ebc6d92`` and then, after the reset change that its worst paths called for, on that of commit ``8f10faa``.
 The slice abstract did not exist yet, so a provisional view stood in for it.
 It has the slice outline of the slice floorplan (212.76 x 85.86 um), every signal pin on the north edge on M5, M6 supply straps at a 5.4 um pitch, and at SS a setup of -120 ps, a hold of 170 ps and a clock-to-output of 260 ps at every port.
 Every figure at the slice boundary below is therefore an estimate.
@@ -12,11 +12,11 @@ Floorplan
 The outline follows from the abstract: four pairs of 212.76 um slices with 5.016 um channels between them, end columns of 21.06 um, and a spine channel of 32.13 um between two slice rows, for a die of 908.1 x 203.9 um.
 Even slices sit south of the spine in R0 and odd slices north of it in MX.
 The rows in the channels between slices are too short for a tap and were dropped.
-Standard cells fill 7.9% of the 38,979 um2 outside the slices.
+Standard cells fill 7.9% of the 38,979 um2 outside the slices on the first RTL and 14.9% on the second.
 
 Each pair's broadcast and survivor stations and the inner stages of its pass-two station are fenced to a 16 um band in the middle of the channel in front of the pair.
 Stage k of pair p's status return is fenced in front of pair p - k.
-The 431 port registers (the direct capture and skid registers of the link, ``p2_req_q``, and the output registers) are fenced to the end column of their pin's edge.
+The port registers (431 on the first RTL: the direct capture and skid registers of the link, ``p2_req_q``, and the output registers) are fenced to the end column of their pin's edge.
 
 Runs
 ----
@@ -83,7 +83,7 @@ Registering the decoded credit spend would give it most of a cycle.
 With the slice's own placed views
 ---------------------------------
 
-Late in the session the slice flow reached placement, and an abstract and a slow timing view were written from its placed database (ideal clocks, so ``VRU_SLICE_LATENCY`` was 0) into ``build/``.
+Once the slice flow reached placement, an abstract and a slow timing view were written from its placed database (ideal clocks, so ``VRU_SLICE_LATENCY`` was 0) into ``build/``.
 The top's flow ran unchanged on them: the floorplan checks passed, the same 9 reset ends failed (-290.6 ps, -2.57 ns), and hold kept +20.6 ps without hold buffers.
 The paths from registers kept 14.7 ps, and a new tight one appeared: the far pairs' returned slot status through the dealer to the tag of the broadcast word (``g_pair[2].u_status_return`` to ``g_pair[0].u_bcast_station.out_data[356]``, +15.0 ps).
 Paths into and out of the slices kept at least 73 ps.
