@@ -1,4 +1,3 @@
 # commands of the top level's synthesis and layout steps
 VRU_SYNTHESIS = gatesyn tools/vru_synth.tcl
 VRU_LAYOUT = laypnr -threads $(NUM_CORES) -exit
-VRU_PLACE_HOOK = tools/vru_place_hook.tcl
