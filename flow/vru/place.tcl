@@ -3,17 +3,13 @@ read_db $::env(VRU_OUT)/floorplan.odb
 read_sdc $::env(VRU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
+
 # until the tree is built, the slices' clock pins lead their port registers by the slices' own insertion delay,
 # as the top's tree will lead the spine's stations by it; without this the repair pads every slice input for hold
 set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == vru_slice" *] -filter "name == clk"]
 set_clock_latency -$::env(VRU_SLICE_LATENCY) $slice_clocks
 set reports $::env(VRU_OUT)/reports
 file mkdir $reports
-
-# settings of the layout tool for this step
-if {[info exists ::env(VRU_PLACE_HOOK)] && $::env(VRU_PLACE_HOOK) ne ""} {
-  source $::env(VRU_PLACE_HOOK)
-}
 
 # global placement, then the chains by location
 global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)

@@ -71,8 +71,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
-  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L \
-  VRU_PLACE_HOOK=$(VRU_PLACE_HOOK)
+  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-picture
 
@@ -93,7 +92,7 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_PLACE_HOOK)
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
