@@ -28,3 +28,5 @@ slice_cts_trial_hb_free,vru_slice,clock tree trial,20.9,0,5.9,,,,"committed sett
 top_synth_8_reset_relays,vru,synthesis,1,,,,,4126.9,"27,622 cells at 8 slices on RTL 8f10faa; met by the layout estimate"
 top_place_reset_relays,vru,placement,52.7,0,20.2,,,5320.4,"RTL 8f10faa, provisional slice view, clock pins 150 ps early"
 top_place_reset_relays_slice_views,vru,placement,18.5,0,20.2,,,5824.4,"RTL 8f10faa, the slice's placed views; worst the error counters"
+top_place_committed_flow,vru,placement,53.9,0,20.2,,,5321.4,"RTL 8f10faa, provisional slice view; no tool settings for the reset"
+top_place_committed_flow_slice_views,vru,placement,20.8,0,20.5,,,5825.4,"RTL 8f10faa, the slice's placed views; worst the error counters"

@@ -32,4 +32,4 @@ By cell count alone, 6 slices (271,542 cells, 13.5% below the planned 314,000) c
 With the slice's later synthesis (40,480 cells) the order turns, and 8 slices come nearer (351,462 against 265,242).
 Eight slices are also the only count that reaches the sustained rate of 60.8 pixels per clock in the specification's limits, since every slice tests 8 pixel positions a clock and 6 slices give 48 at most.
 
-Placement adds cells to the top: at 8 slices and on the slice's own placed views the placed top holds 37,664 cells (8,266 scan flops, 96 lockup latches and 17,415 buffers and inverters), besides 4,832 tap and end cells.
+Placement adds cells to the top: at 8 slices and on the slice's own placed views the placed top holds 37,656 cells (8,266 scan flops, 96 lockup latches and 17,406 buffers and inverters), besides 4,832 tap and end cells.

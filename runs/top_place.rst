@@ -36,7 +36,7 @@ F    E, with the port registers in the end columns               -237.6    -2.04
 G    F, with the slices' clock pins 150 ps early                 -237.1    -2.06       9             +34.4
 ===  ==========================================================  ========  ==========  ============  ==============
 
-Run G is the committed flow.
+Run G was the committed flow on the first RTL.
 In run B the status returns were left to the placer, which kept each return's stages together, so the far pairs' returns reached the credit and tag logic at the west end over hundreds of um in their last hop.
 In run D the outer stages of every pass-two station were still in front of their pairs, so the far pair's mask crossed the spine in one cycle with 21 ps to spare; freeing them gave that path 431 ps.
 End columns of 10 um instead of 21 um were also tried on run E and rejected (-62.0 ps, -3.58 ns and 84 failing ends), because the link registers then crowd the channel's west end.
@@ -92,22 +92,23 @@ After the reset change
 ----------------------
 
 In commit ``8f10faa`` the east outputs follow the reset through two relay registers in the stations, as the interface specification (section Reset) now allows, and the survivor stations buffer their slices' words.
-The committed flow, unchanged, then meets at SS:
+The reset's layer rule and the closing of reachable ends of run D then no longer served (+18.5 ps with them, +20.8 ps without, on the slice's placed views) and were dropped.
+The committed flow then meets at SS:
 
 =======================================  ========  ========  ==========  ===========
 Slice views                              WNS (ps)  TNS (ns)  Hold (ps)   Std. cells
 =======================================  ========  ========  ==========  ===========
-provisional, clock pins 150 ps early     +52.7     0         +20.2       5,320 um2
-the slice's placed views                 +18.5     0         +20.2       5,824 um2
+provisional, clock pins 150 ps early     +53.9     0         +20.2       5,321 um2
+the slice's placed views                 +20.8     0         +20.5       5,825 um2
 =======================================  ========  ========  ==========  ===========
 
 The worst paths on the slice's placed views are the saturating error counters of the configuration registers::
 
-    u_spine.u_config_regs.link_errors[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.35  650.83   18.51 (MET)
-    u_spine.u_config_regs.p2_errors[15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.62  643.22   26.40 (MET)
+    u_spine.u_config_regs.link_errors[12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.10  648.32   20.79 (MET)
+    u_spine.u_config_regs.p2_errors[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  669.57  641.43   28.14 (MET)
 
-The first runs from the decoded packet (``u_link_decode.main_data``) through 18 cells into the 16-bit count, in which an error and a write of the same edge meet.
-Inputs keep 63.7 ps (``sur_data`` into the survivor buffer), the slices' ``rst_n`` inputs 61.7 ps, and the survivor stations 133.7 ps.
+They run from the decoded packet (``u_link_decode.main_data``) through 18 cells into the 16-bit count, in which an error and a write of the same edge meet.
+Inputs keep 52.1 ps (``sur_ready`` into the survivor buffer's count), the slices' ``rst_n`` inputs 68.9 ps, and the survivor stations 123.1 ps.
 No hold buffer was added.
 
 Scan and checks
@@ -132,8 +133,8 @@ The early sign-off run (``make top-early``, ``signoff run --early`` on the place
 Placed cells
 ------------
 
-On the RTL of commit ``8f10faa`` and the slice's placed views the placed top holds 37,664 cells besides 4,832 tap and end cells: 8,266 scan flops, 96 lockup latches and 17,415 buffers and inverters, port buffers included.
-On the provisional view it held 31,420 cells, with 11,196 buffers and inverters, so the slice's real pin loads and slew limits cost about 6,200 buffers.
+On the RTL of commit ``8f10faa`` and the slice's placed views the placed top holds 37,656 cells besides 4,832 tap and end cells: 8,266 scan flops, 96 lockup latches and 17,406 buffers and inverters, port buffers included.
+On the provisional view it held 31,429 cells, with 11,211 buffers and inverters, so the slice's real pin loads and slew limits cost about 6,200 buffers.
 Until run F, setup repair also inserted about 1,000 hold buffers at the slice inputs, because under ideal clocks the provisional view's 170 ps hold was not offset by the slices' own insertion delay.
 From run G the slices' clock pins are taken to lead by 150 ps until the tree is built, as the top's tree will lead the stations by that much; the worst hold slack is then +20.8 ps and no hold buffer is added.
 The 150 ps is an estimate to be replaced by the slice's measured insertion delay.

@@ -8,6 +8,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
 # as the top's tree will lead the spine's stations by it; without this the repair pads every slice input for hold
 set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == vru_slice" *] -filter "name == clk"]
 set_clock_latency -$::env(VRU_SLICE_LATENCY) $slice_clocks
+
 set reports $::env(VRU_OUT)/reports
 file mkdir $reports
 
