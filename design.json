@@ -60,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=link",
+      "+test=config",
+      "+test=depth",
+      "+test=pass_two",
+      "+test=stream +seed=11",
+      "+test=random +seed=31",
+      "+test=random +seed=32",
+      "+test=reset",
+      "+test=reset_random +seed=21",
+      "+test=reset_random +seed=22",
+      "+test=vectors +case=config_strobes,open_bin_holds_slots,random_workload,read_in_open_bin,stamps_then_repeat"
     ]
   },
   "spec": "doc/interface.rst",

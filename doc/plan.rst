@@ -121,13 +121,15 @@ Registers           Configuration registers, byte strobes from size and offset, 
 Dealer              First slice from a round-robin pointer that is ready, has a free slot and no open bin; tag = slice, slot, two-bit generation
 Broadcast stations  One a pair, west to east, carrying the packet, the bin's configuration and its tag
 FIFO credits        16 a slice, one spent a word, one back a ``fifo_pop``
-Order queue         Tags in the order in which bins close, and read responses in link order; grants the head bin's slice
+Order queue         Tags in the order in which bins close, and read responses in link order; grants bins ahead of its head, one a slice at a time
 Survivor chain      One station a pair, west to east, into a 16-entry buffer at the east port
 Pass-two path       East port register, two stations out, two stations back, east output register; nearer slices padded to the far pair's latency
 ==================  ============================================================================
 
-The order queue moves on when the last word of its head bin reaches the east end, and only then grants the next bin.
-Words of two bins therefore never meet in the survivor chain, at the cost of a few idle clocks between bins.
+The order queue grants bins ahead of its head, one bin a slice at a time, and each grant travels west through the survivor stations as an event.
+Every station records the order of the grants whose slices lie at or west of it, and forwards only words of the oldest bin that still has to pass it, from upstream or from its own pair.
+Words of two bins therefore never pass each other, and the stream runs one word a clock across bins of different slices.
+Two bins of one slice that close back to back still leave a few idle clocks, because a slice holds one grant at a time.
 
 Pass-two latency
 ^^^^^^^^^^^^^^^^

@@ -21,7 +21,7 @@ Port                  Dir   Width  Function
 ``slot_freed``        out   1      A slot was freed in this cycle
 ``slot_freed_slot``   out   1      Which slot
 ``grant_valid``       in    1      The spine lets the bin of ``grant_tag`` stream
-``grant_tag``         in    6      Tag of the bin at the head of the order queue
+``grant_tag``         in    6      Tag of the bin that this slice may stream next
 ``sur_valid``         out   1      A survivor word is on ``sur_data``
 ``sur_data``          out   64     Survivor word, as on the block's survivor stream
 ``sur_ready``         in    1      The spine can take words
@@ -45,7 +45,7 @@ Credits and handshakes
 After reset the spine holds 16 credits for each slice, spends one for each word that it sends, and gets one back for each ``fifo_pop``.
 A slice sends a survivor word only while the registered copy of ``sur_ready`` is high, so the spine must take up to two words after it lowers ``sur_ready``.
 A slice streams the slot named by ``grant_tag`` while ``grant_valid`` is high and the tag's generation is that slot's, and it stops after the bin's last word.
-The spine moves its order queue on when the last word of the head bin reaches the east end, and only then grants the next bin, so words of two bins never pass each other in the spine.
+The spine grants one bin a slice at a time, in the order of its queue, and its stations keep the words of different bins in that order.
 
 Slot lifecycle
 --------------
