@@ -145,6 +145,9 @@ Primitives of one bin take effect in link order.
 The block routes each primitive to its bin by the identifier.
 
 When a bin opens, it is dealt to one slot of one slice, and it takes the configuration as it stands after every earlier link packet.
+A slice can take a bin when it has finished its reset clearing, has a free slot, has no open bin and has room in its primitive FIFO.
+The bin goes to the first such slice counting up from the slice after the one that took the previous bin (from slice 0 after a reset), wrapping round, and takes that slice's lower free slot.
+The tag on the survivor stream shows the slice, slot and generation that the bin took; the generation of a slot counts the bins that it has taken since reset, modulo 4, starting at 0.
 A configuration write therefore changes only bins whose first packet comes after it, including bins that are open at the time of the write.
 
 The block discards and counts in ``LINK_ERRORS``:
