@@ -63,10 +63,3 @@ export SCAN_COLUMN_WIDTH = 4
 export SCAN_WINDOW = 10
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
 export TNS_END_PERCENT = 100
-
-# clock tree
-# the SDC is read again once the tree is built, so that port budgets count from the mean clock arrival
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
-# room for flat timing of the whole block, where a block's hold reads a few ps worse than alone
-export HOLD_SLACK_MARGIN = 5

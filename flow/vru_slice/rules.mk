@@ -32,13 +32,14 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* 
   INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG*
 SLICE_ORFS_HOME := $(abspath $(SLICE_BUILD))/orfs
 SLICE_RESULTS = $(SLICE_ORFS_HOME)/results/asap7/vru_slice/base
-SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_ORFS_HOME) \
-  FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
-  SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) \
-  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
-SLICE_FLOW_FILES = $(wildcard flow/vru_slice/*.tcl flow/vru_slice/config.mk flow/common/*.tcl)
+SLICE_ORFS_ARGS = WORK_HOME=$(SLICE_ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) \
+  SLICE_NETLIST=$(SLICE_NETLIST) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk $(SLICE_ORFS_ARGS)
+SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
+  scan_chains.tcl repair_place.tcl) $(wildcard flow/common/*.tcl)
 
-.PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-views
+.PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-route-picture slice-views
 
 slice-synth: $(SLICE_NETLIST)
 slice-place: $(SLICE_BUILD)/reports/place.txt slice-check
@@ -55,7 +56,7 @@ $(SLICE_NETLIST): designs/vru_slice.json $(SLICE_RTL) constraints/vru_slice.sdc 
 	  $(SYNTHESIZE) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	grep FLOW-040 $(@D)/log.txt
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES)
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_PLACE_FILES)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -65,21 +66,31 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES)
 $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/write_def.tcl
 	SLICE_ODB=$< SLICE_DEF=$@ $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/write_def.tcl
 
+# figures of a stage, in the flow's reports
+SLICE_REPORT = mkdir -p $(@D) && SLICE_ODB=$< $(SLICE_REPORT_SPEF) SLICE_SDC=$(SLICE_SDC) SLICE_SLOW_LIBS="$(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)" \
+  SLICE_FAST_LIBS="$(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)" SLICE_REPORTS=$(@D) SLICE_STAGE=$(basename $(@F)) \
+  $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/report.tcl > $(basename $@).log 2>&1 \
+  || { tail -20 $(basename $@).log; exit 1; }; cat $@
+
 $(SLICE_BUILD)/reports/place.txt: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/report.tcl
-	mkdir -p $(@D)
-	SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_SLOW_LIBS="$(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)" \
-	  SLICE_FAST_LIBS="$(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)" SLICE_REPORTS=$(@D) SLICE_STAGE=place \
-	  $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/report.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
-	cat $@
+	$(SLICE_REPORT)
 
 slice-early: $(SLICE_BUILD)/placed.def
 	signoff run signoff/vru_slice.toml --early $< --out $(SLICE_BUILD)/early -j $(SLICE_CORES)
 
+# pictures: the placed one without supply straps or wires, so that cells, macros and pins show, and the routed one
+# with the signal wires and without the supply nets
 slice-picture: $(SLICE_BUILD)/placed.def
 	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	  SLICE_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5,Layers/$(layer))" \
 	  openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
 
-# views for the top, from the placed slice until later stages exist
+slice-route-picture: $(SLICE_BUILD)/final.def
+	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_routed.png QT_QPA_PLATFORM=offscreen \
+	  SLICE_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
+	  openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
+
+# views for the top, from the routed slice and its extracted parasitics
 # each corner is written in a session of its own, since a view written with several loaded takes the slow delays
 SLICE_VIEWS = $(SLICE_BUILD)/views
 slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib
@@ -88,8 +99,54 @@ $(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LIBS = $(SLICE_SLOW_LIBS)
 $(SLICE_VIEWS)/vru_slice_typical.lib: SLICE_VIEW_LIBS = $(SLICE_TYPICAL_LIBS)
 $(SLICE_VIEWS)/vru_slice_fast.lib: SLICE_VIEW_LIBS = $(SLICE_FAST_LIBS)
 $(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LEF = SLICE_VIEW_LEF=$(SLICE_VIEWS)/vru_slice.lef
-$(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/vru_slice/views.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" SLICE_VIEW_CORNER=$* \
+	SLICE_ODB=$< SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" SLICE_VIEW_CORNER=$* \
 	  SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+# clock tree, routing and GDS
+# each stage keeps its database in the flow's results, so a changed stage restarts from the one before it
+.PHONY: slice-cts slice-grt slice-route slice-gds slice-layout
+SLICE_LOGS = $(SLICE_BUILD)/logs
+SLICE_STAGE_RUN = mkdir -p $(SLICE_LOGS) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/layout.mk $(SLICE_ORFS_ARGS)
+
+slice-cts: $(SLICE_BUILD)/reports/cts.txt
+slice-grt: $(SLICE_BUILD)/reports/grt.txt
+slice-route: $(SLICE_BUILD)/reports/route.txt
+slice-gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds
+slice-layout: slice-cts slice-grt slice-route slice-gds
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/layout.mk \
+  flow/vru_slice/post_cts.tcl
+	$(SLICE_STAGE_RUN) do-cts > $(SLICE_LOGS)/cts.log 2>&1 || { tail -20 $(SLICE_LOGS)/cts.log; exit 1; }
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_STAGE_RUN) do-grt > $(SLICE_LOGS)/grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/grt.log; exit 1; }
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_STAGE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE_LOGS)/route.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/route.log; exit 1; }
+
+SLICE_FINAL = $(addprefix $(SLICE_RESULTS)/6_final.,odb def spef v)
+$(SLICE_FINAL) &: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_STAGE_RUN) do-finish > $(SLICE_LOGS)/finish.log 2>&1 || { tail -20 $(SLICE_LOGS)/finish.log; exit 1; }
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(SLICE_STAGE_RUN) do-gds > $(SLICE_LOGS)/gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
+
+$(SLICE_BUILD)/final.def: $(SLICE_RESULTS)/6_final.def
+	cp $< $@
+
+$(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+$(SLICE_BUILD)/reports/cts.txt: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/report.tcl
+	$(SLICE_REPORT)
+
+$(SLICE_BUILD)/reports/grt.txt: $(SLICE_RESULTS)/5_1_grt.odb flow/vru_slice/report.tcl
+	$(SLICE_REPORT)
+
+$(SLICE_BUILD)/reports/route.txt: SLICE_REPORT_SPEF = SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+$(SLICE_BUILD)/reports/route.txt: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/vru_slice/report.tcl
+	$(SLICE_REPORT)
