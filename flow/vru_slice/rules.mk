@@ -109,11 +109,16 @@ $(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_
 # each stage keeps its database in the flow's results, so a changed stage restarts from the one before it
 .PHONY: slice-cts slice-grt slice-route slice-gds slice-layout
 SLICE_LOGS = $(SLICE_BUILD)/logs
+# the routed slice fails on negative slack in its report or on any violation left by the router
+slice_route_gate = awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' $(1) && \
+  { test -f $(2) || { echo "no router report $(2)"; exit 1; }; } && \
+  { test ! -s $(2) || { echo "router violations in $(2)"; exit 1; }; }
 SLICE_STAGE_RUN = mkdir -p $(SLICE_LOGS) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/layout.mk $(SLICE_ORFS_ARGS)
 
 slice-cts: $(SLICE_BUILD)/reports/cts.txt
 slice-grt: $(SLICE_BUILD)/reports/grt.txt
 slice-route: $(SLICE_BUILD)/reports/route.txt
+	$(call slice_route_gate,$<,$(SLICE_ORFS_HOME)/reports/asap7/vru_slice/base/5_route_drc.rpt)
 slice-gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds
 slice-layout: slice-cts slice-grt slice-route slice-gds
 
