@@ -30,3 +30,7 @@ top_place_reset_relays,vru,placement,52.7,0,20.2,,,5320.4,"RTL 8f10faa, provisio
 top_place_reset_relays_slice_views,vru,placement,18.5,0,20.2,,,5824.4,"RTL 8f10faa, the slice's placed views; worst the error counters"
 top_place_committed_flow,vru,placement,53.9,0,20.2,,,5321.4,"RTL 8f10faa, provisional slice view; no tool settings for the reset"
 top_place_committed_flow_slice_views,vru,placement,20.8,0,20.5,,,5825.4,"RTL 8f10faa, the slice's placed views; worst the error counters"
+slice_route_no_skew_bound,vru_slice,routed,21.7,0,5.6,2,0,11029.9,"tree without a skew bound; 3,866 hold buffers (3.2%); sign-off setup +29.8 ps, hold +5.3 ps, skew 24.2 ps"
+slice_cts_skew_40,vru_slice,clock tree,24.9,0,5.9,,,10942.5,"tree bounded to 40 ps of skew; 2,635 hold buffers; 62.1%"
+slice_grt_skew_40,vru_slice,global route,26.9,0,6.8,3,,11047.9,"1,175 more hold buffers at the 5 ps margin; edges over the 25% layer reserve, none over the tracks"
+slice_route_skew_40,vru_slice,routed,25.0,0,5.5,3,0,11047.9,"committed; sign-off setup +29.7 ps, hold +5.4 ps, skew 24.8 ps, mean clock arrival 192.3 ps at SS; 3,825 hold buffers (3.1%); 62.7%"
