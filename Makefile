@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/vru_slice/rules.mk
 -include flow/vru/rules.mk
 -include model/rules.mk
+-include flow/equiv/rules.mk
 
 .PHONY: help
 help:
@@ -27,5 +28,5 @@ ci-function:
 
 ci-layout:
 	$(MAKE) slice-place slice-early
-	$(MAKE) slice-views
+	$(MAKE) slice-route slice-views
 	$(MAKE) top-place top-check top-early
