@@ -4,8 +4,8 @@ read_sdc $::env(VRU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
 
-# until the tree is built, the slices' clock pins lead their port registers by the slices' own insertion delay,
-# as the top's tree will lead the spine's stations by it; without this the repair pads every slice input for hold
+# until the tree is built, the slices' clock pins lead the spine's registers by the insertion that their views
+# state, as the top's tree will lead the stations by it; this setting adds to that lead, and is 0 on the routed views
 set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == vru_slice" *] -filter "name == clk"]
 set_clock_latency -$::env(VRU_SLICE_LATENCY) $slice_clocks
 

@@ -1,7 +1,7 @@
 # top level vru: synthesis, floorplan, scan and placement
 include tools/vru.mk
 
-NUM_CORES ?= 4
+NUM_CORES = 8
 VRU_BUILD = build/vru
 VRU_PLATFORM = $(FLOW_HOME)/platforms/asap7
 VRU_LIB_DIR = $(VRU_PLATFORM)/lib/NLDM
@@ -42,10 +42,25 @@ VRU_PORT_GATES = 1
 
 # placement
 VRU_PLACE_DENSITY = 0.6
-# the slice's clock insertion to its port registers at SS, in ps, which its views count in their arcs once its
-# tree is built; 0 for views written from a slice placed with ideal clocks
-VRU_SLICE_LATENCY = 150
+# lead of the slices' clock pins under ideal clocks, in ps, beyond the insertion that the slice's views state
+# (their min and max clock tree paths, 163 to 259 ps at SS), which the timer already puts ahead of the pins
+VRU_SLICE_LATENCY = 0
 VRU_MAX_UTILIZATION = 0.6
+
+# fast corner
+VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
+VRU_SLICE_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
+
+# clock tree and routing
+# the HB delay cells are free for hold repair, which the platform's list bars
+VRU_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* ICG* DFF* DLL* DHL* SDFL*
+VRU_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+VRU_TRUNK_SEGMENT = 160
+VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+VRU_TREE_SKEW = 25
+VRU_HOLD_MARGIN = 5
+VRU_LAYER_ADJUSTMENT = 0.25
 
 VRU_ENV = NUM_CORES=$(NUM_CORES) \
   PLATFORM_DIR=$(VRU_PLATFORM) \
@@ -71,7 +86,16 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
-  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L
+  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L \
+  VRU_FAST_LIBS="$(VRU_FAST_LIBS)" \
+  VRU_SLICE_FAST_LIB=$(VRU_SLICE_FAST_LIB) \
+  VRU_DONT_USE="$(VRU_DONT_USE)" \
+  VRU_CLOCK_BUFFER=$(VRU_CLOCK_BUFFER) \
+  VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
+  VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
+  VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
+  VRU_HOLD_MARGIN=$(VRU_HOLD_MARGIN) \
+  VRU_LAYER_ADJUSTMENT=$(VRU_LAYER_ADJUSTMENT)
 
 .PHONY: top-synth top-floorplan top-place top-early top-check top-picture
 
@@ -105,6 +129,26 @@ top-check: $(VRU_BUILD)/placed.def
 	python3 flow/vru/check_top_floorplan.py --def $< --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
 	  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7
+
+# clock tree
+.PHONY: top-cts
+top-cts: $(VRU_BUILD)/cts.odb
+
+$(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_corners.tcl flow/vru/report.tcl flow/vru/rules.mk
+	@echo clock tree: $@
+	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/cts.tcl > $(VRU_BUILD)/cts.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/cts.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/cts.txt
+
+# routing
+.PHONY: top-grt
+top-grt: $(VRU_BUILD)/grt.odb
+
+$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/report.tcl
+	@echo global route: $@
+	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/grt.tcl > $(VRU_BUILD)/grt.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/grt.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/grt.txt
 
 top-picture: $(VRU_BUILD)/placed.def
 	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_placed.png VRU_PICTURE_RESOLUTION=0.25 \
