@@ -1,0 +1,52 @@
+# equivalence of each level's last netlist with its RTL, and the reset check from X
+include tools/equiv.mk
+
+EQUIV_BUILD = build/equiv
+EQUIV_LAYOUT_RUN = $(LAYOUT_RUN) -threads 8
+EQUIV_COMMON = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_CLOCKS=$(EQUIV_CLOCKS) \
+  EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_IGNORED_CELLS="$(EQUIV_IGNORED_CELLS)" EQUIV_SCAN_OUTPUTS=scan_out
+
+.PHONY: slice-equiv top-equiv reset-xcheck
+ci: reset-xcheck slice-equiv top-equiv
+
+# slice: the routed netlist
+SLICE_EQUIV_ODB ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_EQUIV_NETLIST ?= $(EQUIV_BUILD)/slice/netlist.v
+
+$(EQUIV_BUILD)/slice/netlist.v: $(SLICE_EQUIV_ODB) flow/equiv/write_netlist.tcl
+	mkdir -p $(@D)
+	EQUIV_ODB=$< EQUIV_VERILOG=$@ $(EQUIV_LAYOUT_RUN) flow/equiv/write_netlist.tcl > $(@D)/write.log 2>&1 \
+	  || { tail -n 20 $(@D)/write.log; exit 1; }
+
+slice-equiv: $(SLICE_EQUIV_NETLIST) $(SLICE_RTL) flow/equiv/functional_copy.py tools/equiv_check.sh
+	$(EQUIV_COMMON) $(SLICE_EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_BUILD)/slice/$(basename $(notdir $(SLICE_EQUIV_NETLIST))) \
+	  EQUIV_TOP=vru_slice EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)" \
+	  EQUIV_BLACKBOX= EQUIV_BLOCK_LIBS= EQUIV_TIE_PINS= EQUIV_NETLIST=$(SLICE_EQUIV_NETLIST) $(EQUIV_CHECK)
+
+# top: the placed netlist until the top is routed, with every slice compared at its pins through its view
+# the slices' scan inputs are tied off in the compared copy, since the slice's own proof shows that they
+# have no effect while scan is disabled
+TOP_EQUIV_ODB ?= $(VRU_BUILD)/placed.odb
+TOP_EQUIV_NETLIST ?= $(EQUIV_BUILD)/top/netlist.v
+
+$(EQUIV_BUILD)/top/netlist.v: $(VRU_BUILD)/placed.def flow/equiv/write_netlist.tcl
+	mkdir -p $(@D)
+	EQUIV_ODB=$(TOP_EQUIV_ODB) EQUIV_VERILOG=$@ $(EQUIV_LAYOUT_RUN) flow/equiv/write_netlist.tcl > $(@D)/write.log 2>&1 \
+	  || { tail -n 20 $(@D)/write.log; exit 1; }
+
+top-equiv: $(TOP_EQUIV_NETLIST) $(VRU_RTL) flow/equiv/functional_copy.py tools/equiv_check.sh
+	$(EQUIV_COMMON) $(TOP_EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_BUILD)/top/$(basename $(notdir $(TOP_EQUIV_NETLIST))) \
+	  EQUIV_TOP=vru EQUIV_RTL="$(VRU_RTL)" EQUIV_LIBS="$(VRU_LIBS)" EQUIV_BLACKBOX=vru_slice \
+	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_LIB) EQUIV_TIE_PINS=vru_slice/scan_in EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
+
+# whole block from X: no unknown on the control outputs or the slice status after the reset
+XCHECK_BUILD = build/xcheck
+XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_FILES = tests/icg_model.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv $(XCHECK_RTL) \
+  tests/reset_xcheck_tb.sv
+
+reset-xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	$(XCHECK_SIMULATE) reset_xcheck_tb $(XCHECK_FILES) > $(XCHECK_BUILD)/sim.log 2>&1 \
+	  || { tail -n 30 $(XCHECK_BUILD)/sim.log; exit 1; }
+	grep "^PASS reset_xcheck" $(XCHECK_BUILD)/sim.log
