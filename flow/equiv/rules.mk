@@ -27,9 +27,10 @@ slice-equiv: $(SLICE_EQUIV_NETLIST) $(SLICE_RTL) flow/equiv/functional_copy.py t
 # the slices' scan inputs are tied off in the compared copy, since the slice's own proof shows that they
 # have no effect while scan is disabled
 TOP_EQUIV_ODB ?= $(VRU_BUILD)/placed.odb
+TOP_EQUIV_STAGE ?= $(VRU_BUILD)/placed.def
 TOP_EQUIV_NETLIST ?= $(EQUIV_BUILD)/top/netlist.v
 
-$(EQUIV_BUILD)/top/netlist.v: $(VRU_BUILD)/placed.def flow/equiv/write_netlist.tcl
+$(EQUIV_BUILD)/top/netlist.v: $(TOP_EQUIV_STAGE) flow/equiv/write_netlist.tcl
 	mkdir -p $(@D)
 	EQUIV_ODB=$(TOP_EQUIV_ODB) EQUIV_VERILOG=$@ $(EQUIV_LAYOUT_RUN) flow/equiv/write_netlist.tcl > $(@D)/write.log 2>&1 \
 	  || { tail -n 20 $(@D)/write.log; exit 1; }
