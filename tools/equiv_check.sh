@@ -53,5 +53,5 @@ JOB
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep "Verdict" run.log | cut -c1-2000 || tail -n 20 run.log
+if grep -q "Verdict" run.log; then grep "Verdict" run.log | cut -c1-2000; else tail -n 20 run.log; fi
 exit $status
