@@ -52,3 +52,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice_id is tied to a constant at each copy in the top and never changes, so it has no input delay and only a one-period bound"
