@@ -1,0 +1,17 @@
+# the layout tool's own commands, called by the top's flow scripts
+
+# layers of the clock trunk's nets
+proc vru_hold_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
+# repair on extracted wires after detailed routing, which routes and extracts again and undoes a bad round
+proc vru_repair_routed {rules hold_margin bottom top} {
+  repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
+    -route_args "-bottom_routing_layer $bottom -top_routing_layer $top"
+}
+
+# router violations left on the routed top, in the router's report format
+proc vru_check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
