@@ -1,9 +1,10 @@
-include = "signoff/vru.limits.toml"
+include = ["signoff/vru.limits.toml", "signoff/vru.bumps.toml"]
 design = "design.json"
 
 [vars]
 build = "build/vru"
 slice = "build/vru_slice/views"
+slice_layout = "build/vru_slice"
 
 [files]
 synth = "$build/synth/vru.v"
@@ -21,7 +22,7 @@ sdc = ["constraints/vru.sdc"]
 [[macro]]
 name = "vru_slice"
 lef = "$slice/vru_slice.lef"
-gds = "$slice/vru_slice.gds"
+gds = "$slice_layout/final.gds"
 lib = { slow = "$slice/vru_slice_slow.lib", typical = "$slice/vru_slice_typical.lib", fast = "$slice/vru_slice_fast.lib" }
 
 [[macro]]

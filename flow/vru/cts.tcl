@@ -1,4 +1,5 @@
 source [file dirname [info script]]/read_corners.tcl
+source $::env(VRU_LAYOUT_HOOKS)
 read_db $::env(VRU_OUT)/placed.odb
 read_sdc $::env(VRU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -136,14 +137,14 @@ foreach name $trunk_cells {
 puts "clock trunk: [llength $trunk_cells] buffers, [llength $trunk_nets] nets, taps at $taps um"
 
 # trunk wires
-# the trunk runs on M6 along the spine with double width and spacing
+# the trunk runs on M6 along the spine at twice the width and spacing
 create_ndr -name clock_trunk -width {M6 *2} -spacing {M6 *2}
 set names {}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   lappend names [$net getName]
 }
-set_net_routing -layers M6-M6 [get_nets $names]
+vru_hold_layers $names M6-M6
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $names]
 
@@ -151,7 +152,7 @@ set_dont_touch [get_nets $names]
 # the slices' views carry their own insertion, so the tree puts the spine's registers that much after the
 # slices' clock pins
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::env(VRU_TREE_BUFFERS) \
-  -max_skew $::env(VRU_TREE_SKEW)
+  {*}$::env(VRU_CTS_ARGS)
 global_connect
 detailed_placement
 

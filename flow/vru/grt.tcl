@@ -18,6 +18,8 @@ source [file dirname [info script]]/report.tcl
 report_stage grt_before_repair
 
 # repair on the global routes
+# the routes of long nets, the scan enable's tree among them, load their drivers more than placement foretold
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(VRU_HOLD_MARGIN)
 detailed_placement

@@ -61,6 +61,8 @@ VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 VRU_TREE_SKEW = 25
 VRU_HOLD_MARGIN = 5
 VRU_LAYER_ADJUSTMENT = 0.25
+VRU_FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_L
 
 VRU_ENV = NUM_CORES=$(NUM_CORES) \
   PLATFORM_DIR=$(VRU_PLATFORM) \
@@ -95,9 +97,12 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
   VRU_HOLD_MARGIN=$(VRU_HOLD_MARGIN) \
-  VRU_LAYER_ADJUSTMENT=$(VRU_LAYER_ADJUSTMENT)
+  VRU_LAYER_ADJUSTMENT=$(VRU_LAYER_ADJUSTMENT) \
+  VRU_FILL_CELLS="$(VRU_FILL_CELLS)" \
+  VRU_CTS_ARGS="$(VRU_CTS_ARGS)" \
+  VRU_LAYOUT_HOOKS=$(VRU_LAYOUT_HOOKS)
 
-.PHONY: top-synth top-floorplan top-place top-early top-check top-picture
+.PHONY: top-synth top-floorplan top-place top-early top-check top-picture top-route-picture
 
 top-synth: $(VRU_BUILD)/synth/vru.v
 top-floorplan: $(VRU_BUILD)/floorplan.odb
@@ -134,7 +139,8 @@ top-check: $(VRU_BUILD)/placed.def
 .PHONY: top-cts
 top-cts: $(VRU_BUILD)/cts.odb
 
-$(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_corners.tcl flow/vru/report.tcl flow/vru/rules.mk
+$(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_corners.tcl flow/vru/report.tcl flow/vru/rules.mk \
+  $(VRU_LAYOUT_HOOKS)
 	@echo clock tree: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/cts.tcl > $(VRU_BUILD)/cts.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/cts.log; exit 1; }
@@ -150,6 +156,49 @@ $(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/report.tcl
 	  || { tail -20 $(VRU_BUILD)/grt.log; exit 1; }
 	@cat $(VRU_BUILD)/reports/grt.txt
 
+# detailed routing, fillers and extraction
+# the routed top fails on negative slack at either corner or on any violation left by the router
+.PHONY: top-route
+top-route: $(VRU_BUILD)/final.def
+	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' $(VRU_BUILD)/reports/route.txt
+	test -f $(VRU_BUILD)/reports/route_drc.rpt
+	test ! -s $(VRU_BUILD)/reports/route_drc.rpt || { echo "router violations in $(VRU_BUILD)/reports/route_drc.rpt"; exit 1; }
+
+$(VRU_BUILD)/final.def: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
+	@echo routing: $@
+	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/route.tcl > $(VRU_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/route.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/route.txt
+
+# GDS: the routed top streamed with the cells' and the slice's layouts
+# the slice flow leaves its GDS beside its views or, until it does, in its own build folder
+VRU_SLICE_GDS ?= $(firstword $(wildcard $(VRU_SLICE_VIEWS)/vru_slice.gds) build/vru_slice/final.gds)
+VRU_GDS_FILES = $(VRU_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(VRU_SLICE_GDS)
+.PHONY: top-gds top-layout
+top-gds: $(VRU_BUILD)/final.gds
+	python3 flow/vru/check_gds.py --gds $< --def $(VRU_BUILD)/final.def --slice-gds $(VRU_SLICE_GDS)
+top-layout: top-cts top-route top-gds
+
+# the technology file names its LEFs from the DEF's folder, or the stream loses its vias
+$(VRU_BUILD)/klayout.lyt: $(VRU_PLATFORM)/KLayout/asap7.lyt $(VRU_SLICE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(VRU_BUILD) \
+	  --lef-files $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(abspath $(VRU_SLICE_LEF))
+
+# the slice's macros have no layout of their own
+$(VRU_BUILD)/final.gds: $(VRU_BUILD)/final.def $(VRU_BUILD)/klayout.lyt $(VRU_GDS_FILES) flow/vru/merge_gds.py
+	@echo GDS: $@
+	@python3 flow/vru/merge_gds.py --def $< --tech $(VRU_BUILD)/klayout.lyt --top vru --allow-empty 'fake.*' \
+	  --output $@ $(VRU_GDS_FILES) > $(VRU_BUILD)/gds.log 2>&1 || { tail -20 $(VRU_BUILD)/gds.log; exit 1; }
+
+# pictures: the placed top without wires or supply straps, so that cells and slices show, and the routed top
+# with its signal wires and without the supply nets
 top-picture: $(VRU_BUILD)/placed.def
 	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_placed.png VRU_PICTURE_RESOLUTION=0.25 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/vru/picture.tcl
+	  VRU_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8,Layers/$(layer))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
+
+top-route-picture: $(VRU_BUILD)/final.def
+	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_routed.png VRU_PICTURE_RESOLUTION=0.6 \
+	  VRU_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
