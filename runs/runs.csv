@@ -34,3 +34,16 @@ slice_route_no_skew_bound,vru_slice,routed,21.7,0,5.6,2,0,11029.9,"tree without 
 slice_cts_skew_40,vru_slice,clock tree,24.9,0,5.9,,,10942.5,"tree bounded to 40 ps of skew; 2,635 hold buffers; 62.1%"
 slice_grt_skew_40,vru_slice,global route,26.9,0,6.8,3,,11047.9,"1,175 more hold buffers at the 5 ps margin; edges over the 25% layer reserve, none over the tracks"
 slice_route_skew_40,vru_slice,routed,25.0,0,5.5,3,0,11047.9,"committed; sign-off setup +29.7 ps, hold +5.4 ps, skew 24.8 ps, mean clock arrival 192.3 ps at SS; 3,825 hold buffers (3.1%); 62.7%"
+top_place_slice_latency_192,vru,placement,-78.3,-3919.4,-112.8,,,,"routed slice views with 192 ps of latency set on the slices' pins; the views' insertion counted twice"
+top_place_routed_slice_views,vru,placement,14.9,0,20.4,,,5575.0,"routed slice views, no latency set; hold at SS; 35,545 cells"
+top_cts_trunk_110um,vru,clock tree,0.2,0,6.1,,,5500.1,"BUFx12f trunk repeaters 110 um apart; slices' pins 374.1 ps at SS"
+top_grt_trunk_110um,vru,global route,-6.0,-34.9,5.3,,,5784.2,"same tree on the global routes; slices' pins 411.5 ps, stations up to 646.9 ps at SS"
+top_grt_bufx16f_repair_tree,vru,global route,-43.8,-158.4,3.0,,,5510.6,"BUFx16f repeaters 160 um apart, tree repaired on the global routes; far pass-two hops"
+top_grt_bufx16f_160um,vru,global route,-33.1,-153.6,7.5,,,5553.0,"BUFx16f repeaters 160 um apart"
+top_grt_bufx16f_110um,vru,global route,-76.1,-494.7,7.1,,,5556.4,"BUFx16f repeaters 110 um apart"
+top_grt_bufx12f_160um,vru,global route,-3.5,-25.4,3.6,,,5739.8,"BUFx12f repeaters 160 um apart; no design repair; 570 pins over the slew limit"
+top_route_no_design_repair,vru,routed,10.9,0,5.5,,0,5739.8,"no design repair on the global routes; 553 pins over the slew limit, the scan enable's tree at 2.7 ns"
+top_grt_spacing_rule,vru,global route,-93.5,-7376.6,0.3,,,6820.4,"trunk rule of double spacing alone; slices' pins 437 ps after the tree; stopped"
+top_cts_committed,vru,clock tree,1.3,0,6.1,,,5500.3,"committed; slices' pins 354.6 ps at SS; 1,379 hold buffers (1.9%)"
+top_grt_committed,vru,global route,-19.3,-94.7,5.7,85,,6653.5,"committed; design repair added 13,415 buffers; 85 edges over the 25% layer reserve, none over the tracks"
+top_route_committed,vru,routed,3.6,0,6.9,85,0,6659.4,"committed; slices' pins 353.3 ps, stations 531-563 ps at SS; 3,531 hold buffers (3.5%); 726,788 um of wire"
