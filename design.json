@@ -65,9 +65,9 @@
       "+test=config",
       "+test=depth",
       "+test=pass_two",
+      "+test=early_release",
       "+test=stream +seed=11",
-      "+test=random +seed=31",
-      "+test=random +seed=32",
+      "+test=random +seeds=31,32",
       "+test=reset",
       "+test=reset_random +seed=21",
       "+test=reset_random +seed=22",
