@@ -37,8 +37,9 @@ proc add_buffer {name x input {output ""}} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $trunk_y]
   $inst setPlacementStatus PLACED
   lappend trunk_cells $name
+  # the net is named apart from its driver, since parasitics files share one name map between instances and nets
   if {$output eq ""} {
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     lappend trunk_nets $output
   }

@@ -186,8 +186,10 @@ $(VRU_BUILD)/klayout.lyt: $(VRU_PLATFORM)/KLayout/asap7.lyt $(VRU_SLICE_LEF)
 	  $(abspath $(VRU_SLICE_LEF))
 
 # the slice's macros have no layout of their own
-$(VRU_BUILD)/final.gds: $(VRU_BUILD)/final.def $(VRU_BUILD)/klayout.lyt $(VRU_GDS_FILES) flow/vru/merge_gds.py
+# the slice's GDS is no prerequisite, so that this step never starts the slice's own flow
+$(VRU_BUILD)/final.gds: $(VRU_BUILD)/final.def $(VRU_BUILD)/klayout.lyt flow/vru/merge_gds.py
 	@echo GDS: $@
+	@for file in $(VRU_GDS_FILES); do test -f $$file || { echo "no layout $$file"; exit 1; }; done
 	@python3 flow/vru/merge_gds.py --def $< --tech $(VRU_BUILD)/klayout.lyt --top vru --allow-empty 'fake.*' \
 	  --output $@ $(VRU_GDS_FILES) > $(VRU_BUILD)/gds.log 2>&1 || { tail -20 $(VRU_BUILD)/gds.log; exit 1; }
 
