@@ -226,18 +226,20 @@ Bit l of the mask is set when bit l of cover is set, the word of lane l is owned
 The two quads of the pair are lanes 0, 1, 4 and 5 (the left quad) and lanes 2, 3, 6 and 7 (the right quad).
 ``p2_mask`` is zero in every cycle that answers no request.
 
-A bin can answer from the end of its resolve until its slot is freed.
-Its first survivor word leaves after the resolve has ended, so every request sent after that word has appeared on ``sur_data`` is answered, even while the rest of the list is still streaming.
+A bin answers from the end of its resolve until its release.
+Its first survivor word leaves after the resolve has ended, so every request sent after that word has appeared on ``sur_data``, and before the release, is answered, even while the rest of the list is still streaming.
 A request whose tag names a slot with another generation, or a bin that cannot answer, returns zero and adds one to ``P2_ERRORS``.
 
-A release frees the bin's slot once its whole list has left the block.
-A release that arrives before that is held, and either order gives the same result.
+A release frees the bin's slot once its whole list has left the slice that holds it, which can be some cycles before the list's last word leaves the block.
+A release that arrives before that is held, and either order gives the same result: the list leaves whole, and the slot takes no new bin until it has left the slice.
 A request with the release bit is answered like any other, and releases its bin after it.
 The release bit counts only in a request with the valid bit set, so a release alone is a request with no cover bits.
 A bin without survivors needs no release, and is freed when its word has left.
 A release for a bin that cannot answer is ignored and counted.
 A second release for a bin whose release is already held changes nothing and is not counted.
-The two-bit generation catches a late request only until its slot has taken three more bins, so the shader must send nothing with a tag after its release.
+The shader must send nothing with a tag after its release.
+A request that breaks this rule is answered while the slot has not yet been freed and is refused and counted once it has, and the shader cannot see which, because the slot is freed inside the block.
+The two-bit generation catches such a request only until its slot has taken three more bins.
 
 Requests do not change the tile buffer, so requests to one word may come in any order and in consecutive cycles.
 
