@@ -47,3 +47,8 @@ reason = "the top's scan chains are stitched through the spine flops and the sli
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan word for half a cycle where a chain crosses between the spine and a slice"
+
+# full rate with the binner interleaving long bins, a condition of the plan beyond the locked workload goal
+[[goal]]
+figure = "bench_depth_pixels_per_clock_interleaved"
+min = 60.8
