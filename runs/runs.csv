@@ -47,3 +47,4 @@ top_grt_spacing_rule,vru,global route,-93.5,-7376.6,0.3,,,6820.4,"trunk rule of 
 top_cts_committed,vru,clock tree,1.3,0,6.1,,,5500.3,"committed; slices' pins 354.6 ps at SS; 1,379 hold buffers (1.9%)"
 top_grt_committed,vru,global route,-19.3,-94.7,5.7,85,,6653.5,"committed; design repair added 13,415 buffers; 85 edges over the 25% layer reserve, none over the tracks"
 top_route_committed,vru,routed,3.6,0,6.9,85,0,6659.4,"committed; slices' pins 353.3 ps, stations 531-563 ps at SS; 3,531 hold buffers (3.5%); 726,788 um of wire"
+top_signoff_layout,vru,sign-off,8.0,,6.4,,0,6660.5,"seven layout and timing groups passed; mean clock arrival 564.0 ps at SS, skew 45.9 ps, port skew 8.9 ps"

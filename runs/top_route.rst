@@ -5,6 +5,10 @@ Top level clock tree and routing
 Each stage keeps its database in ``build/vru`` (``cts.odb``, ``grt.odb``, ``route.odb``), and a changed script or setting restarts the chain at the clock tree.
 The top runs on the routed slice's views, on 8 threads, and takes about 3 minutes from the placed database to the GDS.
 
+.. image:: vru_routed.png
+   :width: 640
+   :alt: routed top level: signal wires in the spine channel between the two rows of slices
+
 Figures in this record are from ``flow/vru/report.tcl``, which times the SDC at SS and FF with the clock propagated and the SDC read again after the tree.
 Clock arrivals are taken midway between early and late, with the SDC's derates, in ps.
 
@@ -47,6 +51,30 @@ It balances the spine's registers against the slices' pins by the insertion that
 
 A trunk of ``BUFx12f`` repeaters 110 um apart was tried first; the slices' pins were reached at 374 ps after the tree, but at 411 ps on the global routes, where stations reached 647 ps.
 ``BUFx16f`` repeaters gave -33 ps and -76 ps of setup at global routing in two runs, because the trees below the taps came out with more spread (stations 566 to 607 ps) and the far pass-two hops crossed from an early to a late branch.
+
+Sign-off
+--------
+
+``signoff run signoff/vru.toml --only slack,electrical,clocks,placement,routing,macros,grid --out build/vru/so_layout`` passed all seven groups (74 items) on the committed layout and ended PARTIAL, as a run with ``--only`` does.
+It extracts afresh and times the flat top, with the slices by their routed views.
+
+==============================  ================  =============
+Figure                          Flow              Sign-off
+==============================  ================  =============
+Setup slack at SS               +3.6 ps           +8.0 ps
+Hold slack at FF                +6.9 ps           +6.4 ps
+Hold slack at SS                +24.6 ps          +23.5 ps
+Mean clock arrival at SS        547.2 ps          564.0 ps
+Clock skew                                        45.9 ps
+Port-register skew                                8.9 ps
+Clock slew at the registers                       25.5 ps
+Router violations               0                 0
+Cells                           49,221            49,245
+==============================  ================  =============
+
+The flow's arrival is the mean over the stations, and sign-off's over every register of the spine.
+The supply nets passed the grid check with the bump feed points of ``signoff/vru.bumps.toml`` (written by ``flow/vru/bumps.py``) as their sources, but IR drop was not run.
+The routing check noted that nets with a non-default rule were held to the LEF's spacing, not to the rule's.
 
 Slice latency
 -------------
@@ -126,6 +154,12 @@ The run with a 25 ps skew bound left the trees below the taps with a spread of 3
 The GDS merge was first done by the platform's stream script, which read the slice's copies of the standard cells into the cells that the platform's library had already filled, so every standard cell in the slices held each shape twice (27,500,215 shapes in the slice cell against 14,911,123 in the slice's own GDS).
 ``flow/vru/check_gds.py`` failed on that file, and the merge is now done by ``flow/vru/merge_gds.py``, which takes each cell from the last layout that holds it.
 The slice's layout comes from its own build folder, since the slice flow does not yet write a GDS beside its views.
+It is not a prerequisite of the top's GDS step, which only checks that it exists, because a prerequisite on it once started the slice's own flow from placement to GDS in the slice's build folder.
+That run left the slice's GDS newer than its views, so the top's GDS holds the slice of that run (14,922,472 shapes) while the top was timed and routed on the views of the run before it; the slice's views have to be written again from its current database.
+
+The sign-off run first read the trunk's nets without their wires (2.3 fF of load on each, pins alone), because each net had the name of the buffer that drives it, and a parasitics file keeps one map of names for instances and nets.
+Its mean clock arrival then read 333 ps at SS.
+The nets are now named apart from their buffers (``clk_trunk_1_out``), which changed nothing in the flow's own figures.
 
 Flat timing with the slices' netlists and parasitics, DRC and LVS of the GDS, IR drop, antennas, power, the shift mode after the tree, equivalence of the routed netlist and the gate-level bench were not run by this flow.
 The slices are timed by their routed views, so paths inside them are not part of these figures.
