@@ -30,3 +30,4 @@ ci-layout:
 	$(MAKE) slice-place slice-early
 	$(MAKE) slice-route slice-views
 	$(MAKE) top-place top-check top-early
+	$(MAKE) top-route

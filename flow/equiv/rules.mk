@@ -23,11 +23,11 @@ slice-equiv: $(SLICE_EQUIV_NETLIST) $(SLICE_RTL) flow/equiv/functional_copy.py t
 	  EQUIV_TOP=vru_slice EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)" \
 	  EQUIV_BLACKBOX= EQUIV_BLOCK_LIBS= EQUIV_TIE_PINS= EQUIV_NETLIST=$(SLICE_EQUIV_NETLIST) $(EQUIV_CHECK)
 
-# top: the placed netlist until the top is routed, with every slice compared at its pins through its view
+# top: the routed netlist, with every slice compared at its pins through its view
 # the slices' scan inputs are tied off in the compared copy, since the slice's own proof shows that they
 # have no effect while scan is disabled
-TOP_EQUIV_ODB ?= $(VRU_BUILD)/placed.odb
-TOP_EQUIV_STAGE ?= $(VRU_BUILD)/placed.def
+TOP_EQUIV_ODB ?= $(VRU_BUILD)/route.odb
+TOP_EQUIV_STAGE ?= $(VRU_BUILD)/final.def
 TOP_EQUIV_NETLIST ?= $(EQUIV_BUILD)/top/netlist.v
 
 $(EQUIV_BUILD)/top/netlist.v: $(TOP_EQUIV_STAGE) flow/equiv/write_netlist.tcl
