@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the statement of work by reviewers who had no part in it, from the requirements and the plan alone.
 Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
-A second review of the plan added the cases S1 to S6.
+A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are changes that later models, layouts and tests called for.
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -28,8 +28,8 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - R3
      - high
      - A request for a bin still streaming its list was refused, and refusing it instead deadlocked against ``sur_ready``.
-     - Pass two answers from the end of the resolve, and an early release is held until the list has left.
-     - ``pass_two``
+     - Pass two answers from the end of the resolve, and an early release is held until the list has left the slice.
+     - ``pass_two``, ``early_release``
    * - R4
      - high
      - A bin with no survivors never got a release, and after 16 such bins the link stopped.
@@ -59,17 +59,17 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - high
      - The top's 2.0% IR budget left nothing for the cells under 2.0 W/mm2 of macros.
      - The drop is shared out as 0.5% in the slice and 2.5% at the top, with bumps modelled as feed points under each pad.
-     - Sign-off ``ir`` at both levels (not run yet)
+     - Sign-off ``ir``: the slice drops 1.67% against its 0.5% (open); the top is not run yet
    * - R10
      - medium
      - The 182 x 71 um slice came out at 66%, with 12 um beside the macros.
      - The slice is sized at about 196 x 78 um from its register count.
-     - Slice placement run
+     - Slice placement and routing runs (62.7% utilization routed)
    * - R11
      - medium
      - A slice input captured 120 ps after its station needed 3.8% of cell area in hold buffers, breaking 7% with the macro inputs.
      - The design target between a station and its slice port registers is 25 ps, and each level has a hold-area budget of 5%.
-     - Clock report and hold-area check (not run yet)
+     - Top routing run: stations land -21 to +17 ps from the slice port registers, and hold buffers take 3.1% (slice) and 3.5% (top) of cell area
    * - R12
      - low
      - A header word per bin cut the stream to 3.2 indices a clock.
@@ -98,17 +98,32 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - S4
      - medium
      - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
-     - The port registers are clocked in a window matched to the clusters' 650 ps.
-     - Clock report (not built yet)
+     - The port registers are to be clocked in a window matched to the clusters' 650 ps. Not met: the routed top clocks the east port registers at about 544 ps, because the sign-off holds port registers near the block's mean arrival and a mean of 650 ps would break the 650 ps insertion limit inside the slices.
+     - Top routing run (open)
    * - S5
      - medium
      - Bins of more than 16 primitives held the link for one slice, and the rate fell to about 17 pixels a clock.
-     - The binner may interleave up to ``NUM_SLICES`` open bins.
-     - ``workload``
+     - The binner may interleave up to ``NUM_SLICES`` open bins, and bins leave in the order in which they close. The interleaved rate is 59.93 pixels a clock against 60.8, since the in-order link waits on one slice's full FIFO.
+     - ``workload`` (open)
    * - S6
      - medium
      - After a reset of the block alone, old pass-two requests matched new bins with the same tag.
      - The shader forgets every tag at a reset, as the specification states.
      - ``reset``
+   * - C1
+     - high
+     - With interleaved bins streamed in the order of their first packets, an open bin held every later bin's slot until the packet that closes it could not be placed (found by the lifecycle model).
+     - Bins leave in the order in which they close; without interleaving this is link order.
+     - ``make model`` (lifecycle), ``link``, vector case ``open_bin_holds_slots``
+   * - C2
+     - medium
+     - The raw reset could not reach the east port registers, 890 um from its pin, in one cycle (placed top, -237 ps).
+     - ``sur_valid`` and ``p2_mask`` follow the reset three cycles later, through the spine's stations.
+     - ``reset``, top placement run
+   * - C3
+     - medium
+     - The interface freed a released slot once its list had left the block, which the slice cannot see; requests after an early release came back zero (``early_release``).
+     - The slot is freed once the list has left the slice, as the plan has it; a request after a release is outside the protocol and its two possible outcomes are stated.
+     - ``early_release``
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
