@@ -15,7 +15,18 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# macros
-# the macros' supply rails are on M4, under the M5 straps of the slice grid
+# tile buffer
+# each tile-buffer macro draws about 12.7 mA, which the sign-off analysis takes from the middle of its M4 rails, so
+# the drop is set by the M4 run to the nearest strap and by the M4-M5 vias. The macro is covered with 0.216 um M5
+# straps, the width that gets bar vias to M4, alternating VSS and VDD at 0.288 um symmetrically about the centre
+# line and 0.2 um clear of either edge. Where two macros stand back to back the pair next to the joint is left out.
+define_pdn_grid -name tile_buffer -voltage_domains CORE -macro -cells $::env(TILE_MACRO) -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid tile_buffer -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.304 \
+  -number_of_straps 10 -starts_with GROUND
+add_pdn_connect -grid tile_buffer -layers {M4 M5}
+add_pdn_connect -grid tile_buffer -layers {M5 M6}
+
+# survivor lists
+# their supply rails are on M4, under the M5 straps of the slice grid
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid macros -layers {M4 M5}
