@@ -21,3 +21,10 @@ PROVE = $(EQCHECK) --config
 # cells that synthesis may not use
 # the plain flops map to DFFHQN, which scan insertion swaps for SDFH, and no flop without a scan twin
 SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# every tool of the flow must be installed before CI starts
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
