@@ -20,7 +20,7 @@ CI_OUT = build/ci
 CI_FUNCTION_CHECKS = lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+ci: tools-check ci-function ci-layout
 
 ci-function:
 	signoff run signoff/vru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/vru_function
