@@ -93,7 +93,13 @@ slice-route-picture: $(SLICE_BUILD)/final.def
 # views for the top, from the routed slice and its extracted parasitics
 # each corner is written in a session of its own, since a view written with several loaded takes the slow delays
 SLICE_VIEWS = $(SLICE_BUILD)/views
-slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib
+slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib \
+  $(SLICE_VIEWS)/vru_slice.gds
+
+# the top merges and signs off the slice's layout from beside its views
+$(SLICE_VIEWS)/vru_slice.gds: $(SLICE_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LIBS = $(SLICE_SLOW_LIBS)
 $(SLICE_VIEWS)/vru_slice_typical.lib: SLICE_VIEW_LIBS = $(SLICE_TYPICAL_LIBS)
