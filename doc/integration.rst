@@ -8,7 +8,8 @@ This page lists what the chip needs to connect and time the block; the port beha
 Views
 -----
 
-``make handoff`` builds the views of both levels from a clean checkout.
+The hand-off views of the top level are planned as below.
+Of these, the build makes the routed layout and its GDS (``make top-layout``), the routed netlists and parasitics of both levels, and the constraints; the top's abstract and timing views, and a target that gathers all of them, are still to be written.
 
 ===========  ===================================================
 View         Contents
@@ -25,8 +26,9 @@ Clock
 -----
 
 The block has one clock pin, ``clk``, at the west edge, and no asynchronous input.
-Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner.
-The shader clusters balance their clocks to 650 ps, and the block's port registers are clocked in a window matched to that figure, so the port budgets of the interface hold on both sides without extra hold margin.
+Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (about 570 ps in the routed layout).
+The shader clusters balance their clocks to 650 ps, and the block's east port registers are meant to be clocked in a window matched to that figure.
+In the routed layout they are clocked at about 544 ps at the slow corner, so until that is closed the clusters must allow for about 100 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
 
 Reset
 -----
