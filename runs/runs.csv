@@ -48,3 +48,6 @@ top_cts_committed,vru,clock tree,1.3,0,6.1,,,5500.3,"committed; slices' pins 354
 top_grt_committed,vru,global route,-19.3,-94.7,5.7,85,,6653.5,"committed; design repair added 13,415 buffers; 85 edges over the 25% layer reserve, none over the tracks"
 top_route_committed,vru,routed,3.6,0,6.9,85,0,6659.4,"committed; slices' pins 353.3 ps, stations 531-563 ps at SS; 3,531 hold buffers (3.5%); 726,788 um of wire"
 top_signoff_layout,vru,sign-off,8.0,,6.4,,0,6660.5,"seven layout and timing groups passed; mean clock arrival 564.0 ps at SS, skew 45.9 ps, port skew 8.9 ps"
+slice_route_tile_grid,vru_slice,routed,16.8,0,6.4,3,0,11030.7,"M5 straps of 0.216 um over each tile-buffer macro; IR drop 0.45% VDD, 0.40% VSS (leaf buffers beside the tile row); sign-off setup +24.1 ps, hold +6.4 ps"
+slice_route_wide_m5,vru_slice,routed,30.6,0,4.9,17,0,11041.0,"as above with 0.216 um slice M5 straps; IR drop 0.45% VDD, 0.41% VSS; sign-off setup +35.3 ps, hold +4.8 ps; not kept"
+slice_route_m5_1p35,vru_slice,routed,14.7,0,4.9,15,0,11047.0,"committed; tile-buffer grid and slice M5 at 1.35 um; IR drop 0.28% on both rails, at the tile macros; sign-off setup +20.8 ps, hold +5.4 ps; 62.7%"
