@@ -1,0 +1,18 @@
+name,figure,value
+vru_slice,bench_cycles,36415
+vru_slice,bench_depth_pixels_per_clock,63.97
+vru_slice,bench_depth_pixels_per_clock_interleaved,59.93
+vru_slice,bench_p2_round_trip_cycles,10
+vru_slice,cell_area_um2,7936.87
+vru_slice,core_area_um2,17627.2
+vru_slice,die_area_um2,18267.6
+vru_slice,excepted_endpoints,1984
+vru_slice,exceptions,4
+vru_slice,hold_slack_ns,0.005443
+vru_slice,max_delays_ns,10.714
+vru_slice,period_ns,0.714
+vru_slice,power_mw,174.685
+vru_slice,setup_slack_ns,0.020769
+vru_slice,synth_cells,40076
+vru_slice,timed_endpoints,47588
+vru_slice,wire_length_um,348554

@@ -1,0 +1,42 @@
+Slice sign-off
+==============
+
+``signoff run signoff/vru_slice.toml --record`` ran whole on the slice routed from commit ``94ac53d`` (``make slice-layout slice-views``), with the power grid of the tile-buffer macro straps and M5 straps at 1.35 um.
+It gave SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels, goals, faults and record not applicable.
+
+An earlier whole run on the grid before that change failed only ir and crossings (and record, with no row yet)::
+
+  FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 1476 crossings with no [[crossing]] entry: slice_id[2] (asynchronous) to u_tile_buffer.g_slot[1].read_pending (clk)
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.667 % (at most 0.5), 11.7 mV at u_tile_buffer.g_slot[0].g_lane[2].u_ram.u_macro (56.77, 9.648)
+        fail drop/VSS: 1.729 % (at most 0.5), 12.1 mV at u_tile_buffer.g_slot[1].g_lane[4].u_ram.u_macro (129.665, 8.88)
+
+``slice_id`` is now listed as a static input, and the grid was changed as the record of the IR-drop work describes.
+A second whole run between those two was made on a stale final DEF (the GDS step had not been run after the views), and failed lvs and drc with 1,080,228 wires missing from the GDS and ir with the old figures; it is not counted.
+
+Lines of the passing run::
+
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 40 of the die's 198 windows; --seed draws others
+  PASS  lvs          7 of 7 items passed
+        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS vru_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================  ================  ==================
+Figure                  Before the grid   Passing run
+======================  ================  ==================
+Setup slack at SS       +29.7 ps          +20.8 ps
+Hold slack at FF        +5.4 ps           +5.4 ps
+IR drop                 1.73%             0.28%
+Clock latency (mean)    192.3 ps          201.0 ps
+Clock skew              24.8 ps           21.8 ps
+Clock slew              28.7 ps           31.3 ps
+Power                   174.5 mW          174.7 mW
+======================  ================  ==================
+
+Paths through the macros and the macros' power rest on typical-only views and are estimates.
+DRC ran on 40 of the die's 198 windows, as the command draws them.
