@@ -22,7 +22,7 @@ It gave SIGNOFF FAIL, with 21 checks passed, and every miss now stands in ``sign
   OPEN  goals        2 of 3 items passed
         fail bench_depth_pixels_per_clock_interleaved: 59.93 (at least 60.8)
 
-The unread inputs are the reserved bits of the link packet and of the pass-two request, which the interface ignores; they are now listed with that reason, and the run has not been repeated.
+The unread inputs are the reserved bits of the link packet and of the pass-two request, which the interface ignores; they are now listed with that reason, and ``--only structure`` passed on the same layout afterwards.
 The power and IR-drop checks did not run: the locked power table gives the tile-buffer and list macros a power at the top, where they are not macros of the layout but lie inside the slices.
 The equivalence checks compare the slices' scan inputs, which the top's chains rewire after placement.
 The setup miss is one endpoint at SS on the unregistered ``sur_ready`` path, which the flow's own extraction had at +0.12 ps.
