@@ -204,3 +204,24 @@ top-route-picture: $(VRU_BUILD)/final.def
 	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_routed.png VRU_PICTURE_RESOLUTION=0.6 \
 	  VRU_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
+
+# deck markers of the top that come from the slices' memories, which have no layout of their own
+# run after both levels' sign-off runs; the self-test moves one marker into the spine and must fail
+VRU_SIGNOFF_OUT ?= build/signoff/vru
+SLICE_SIGNOFF_OUT ?= build/signoff/vru_slice
+VRU_MEMORY_LEFS = $(VRU_PLATFORM)/lef/fakeregfile_32x46.lef $(VRU_PLATFORM)/lef/fakeram_256x64.lef
+VRU_DRC_MARKERS = python3 flow/vru/check_drc_markers.py --rule M4.W.3 --slice-markers $(SLICE_SIGNOFF_OUT)/drc/violations.txt \
+  --top-def $(VRU_BUILD)/final.def --slice-def build/vru_slice/final.def --memory-lef $(VRU_MEMORY_LEFS)
+
+.PHONY: top-drc-markers top-drc-markers-selftest
+top-drc-markers:
+	$(VRU_DRC_MARKERS) --markers $(VRU_SIGNOFF_OUT)/drc/violations.txt
+
+top-drc-markers-selftest:
+	mkdir -p build/selftest
+	cp $(VRU_SIGNOFF_OUT)/drc/violations.txt build/selftest/violations_stray.txt
+	echo "M4.W.3 450.000 101.000 450.000 101.096" >> build/selftest/violations_stray.txt
+	! $(VRU_DRC_MARKERS) --markers build/selftest/violations_stray.txt
+	echo "M4.W.3 1.000" > build/selftest/violations_bad.txt
+	! $(VRU_DRC_MARKERS) --markers build/selftest/violations_bad.txt
+	! $(VRU_DRC_MARKERS) --markers build/selftest/missing.txt
