@@ -9,6 +9,7 @@ include flow/vru_slice/rules.mk
 -include flow/vru/rules.mk
 -include model/rules.mk
 -include flow/equiv/rules.mk
+-include flow/metrics/rules.mk
 
 .PHONY: help
 help:

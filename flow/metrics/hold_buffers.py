@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Area of the hold repair's buffers against the logic cell area of each routed level."""
+
+import argparse
+import re
+import sys
+
+from layout import LayoutError, Report, area, kind_of, masters_of, read_def, read_lef
+
+# the hold repair names each buffer it inserts hold<N>, and later repairs may resize it to a plain buffer
+HOLD_NAME = re.compile(r"^hold\d+$")
+BUFFER_MASTER = re.compile(r"^(HB\d|BUFx)")
+DELAY_MASTER = re.compile(r"^HB\d")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="defs", action="append", required=True, help="routed DEF of a level")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--max-percent", type=float, default=7.0)
+    parser.add_argument("--target-percent", type=float, default=5.0)
+    args = parser.parse_args()
+    report = Report()
+
+    try:
+        macros = read_lef(args.lef)
+        designs = [read_def(path) for path in args.defs]
+        levels = [[(entry, macro) for entry, macro in masters_of(design, macros) if kind_of(macro) == "logic"]
+                  for design in designs]
+    except (LayoutError, OSError, ValueError) as error:
+        report.check("layout read", False, str(error))
+        return report.close()
+
+    for design, logic in zip(designs, levels):
+        total = sum(area(macro) for entry, macro in logic)
+        hold = [(entry, macro) for entry, macro in logic if HOLD_NAME.match(entry["name"])]
+        strays = sorted({entry["master"] for entry, macro in hold if not BUFFER_MASTER.match(entry["master"])})
+        if strays:
+            report.check(f"hold buffers {design['name']}", False,
+                         f"cells named as hold buffers on {', '.join(strays[:4])}, so the names do not tell the "
+                         f"hold repair's buffers apart ({design['path']})")
+            continue
+        hold_area = sum(area(macro) for entry, macro in hold)
+        percent = 100.0 * hold_area / total if total else 100.0
+        delay = [(entry, macro) for entry, macro in logic
+                 if DELAY_MASTER.match(entry["master"]) and not HOLD_NAME.match(entry["name"])]
+        delay_area = sum(area(macro) for entry, macro in delay)
+        target = "under" if percent < args.target_percent else "over"
+        report.check(f"hold buffers {design['name']}", total > 0 and percent < args.max_percent,
+                     f"{len(hold)} cells, {hold_area:.1f} of {total:.1f} um2, {percent:.2f}% of the logic cell area, "
+                     f"{target} the {args.target_percent:g}% design target, limit under {args.max_percent:g}% "
+                     f"({design['path']})")
+        print(f"      other cells on delay-cell masters: {len(delay)}, {delay_area:.1f} um2, "
+              f"{100.0 * (hold_area + delay_area) / total:.2f}% with the hold buffers")
+    return report.close()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

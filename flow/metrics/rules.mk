@@ -1,0 +1,38 @@
+# layout targets that sign-off does not measure, held on the routed slice and the routed top
+
+METRICS_DIR = flow/metrics
+METRICS_OUT = build/metrics
+METRICS_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+METRICS_TOP_DEF ?= $(VRU_BUILD)/final.def
+METRICS_SLICE_LEF ?= $(VRU_SLICE_LEF)
+METRICS_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+METRICS_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  fakeregfile_32x46 fakeram_256x64,--lef $(METRICS_LEF_DIR)/$(lef).lef) --lef $(METRICS_SLICE_LEF)
+
+# limits, from the design specification (Outline, Hold and power)
+METRICS_SLVT_MAX = 32
+METRICS_HOLD_MAX = 7
+METRICS_HOLD_TARGET = 5
+METRICS_UTILIZATION = 62
+METRICS_CHANNEL_MAX = 10
+
+# every check runs and writes its report, and the target fails if any of them failed
+metrics_run = python3 -B $(METRICS_DIR)/$(1).py $(2) > $(METRICS_OUT)/$(1).txt 2>&1 || failed="$$failed $(1)"; \
+  cat $(METRICS_OUT)/$(1).txt;
+
+.PHONY: layout-metrics layout-metrics-selftest
+layout-metrics:
+	@mkdir -p $(METRICS_OUT)
+	@failed=""; \
+	$(call metrics_run,vt_share,--def $(METRICS_SLICE_DEF) --def $(METRICS_TOP_DEF) --assembled \
+	  --max-percent $(METRICS_SLVT_MAX) $(METRICS_LEFS)) \
+	$(call metrics_run,hold_buffers,--def $(METRICS_SLICE_DEF) --def $(METRICS_TOP_DEF) \
+	  --max-percent $(METRICS_HOLD_MAX) --target-percent $(METRICS_HOLD_TARGET) $(METRICS_LEFS)) \
+	$(call metrics_run,utilization,--def $(METRICS_SLICE_DEF) --config flow/vru_slice/config.mk \
+	  --min-percent $(METRICS_UTILIZATION) $(METRICS_LEFS)) \
+	$(call metrics_run,channels,--def $(METRICS_TOP_DEF) --block vru_slice --min-blocks 8 \
+	  --max-channel $(METRICS_CHANNEL_MAX) $(METRICS_LEFS)) \
+	test -z "$$failed" || { echo "layout metrics failed:$$failed"; exit 1; }
+
+layout-metrics-selftest:
+	python3 -B $(METRICS_DIR)/selftest.py --out $(METRICS_OUT)/selftest
