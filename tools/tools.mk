@@ -28,3 +28,6 @@ tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
+
+# gate-level simulation of routed netlists with the kit's cell models, zero delay
+NETLIST_SIMULATE = $(POPPY) sim --threads 8 --seed 1 -nospecify --top
