@@ -6,8 +6,8 @@ proc vru_hold_layers {nets layers} {
 }
 
 # repair on extracted wires after detailed routing, which routes and extracts again and undoes a bad round
-proc vru_repair_routed {rules hold_margin bottom top} {
-  repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
+proc vru_repair_routed {rules setup_margin hold_margin bottom top} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
     -route_args "-bottom_routing_layer $bottom -top_routing_layer $top"
 }
 
