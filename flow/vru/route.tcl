@@ -13,7 +13,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 write_db $::env(VRU_OUT)/route_detailed.odb
 
 # repair on extracted wires
-vru_repair_routed $rules $::env(VRU_HOLD_MARGIN) M2 M7
+vru_repair_routed $rules $::env(VRU_SETUP_MARGIN) $::env(VRU_HOLD_MARGIN) M2 M7
 
 # fillers
 filler_placement $::env(VRU_FILL_CELLS)
