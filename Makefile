@@ -9,7 +9,9 @@ include flow/vru_slice/rules.mk
 -include flow/vru/rules.mk
 -include model/rules.mk
 -include flow/equiv/rules.mk
+-include tests/scan/rules.mk
 -include flow/metrics/rules.mk
+-include flow/budgets/rules.mk
 
 .PHONY: help
 help:

@@ -76,6 +76,8 @@ if {$mode eq "shift"} {
 }
 
 # port budgets
+# every port gets a flat budget first; in func mode the derived budgets below replace it on each port that the
+# spine drives or reads
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode eq "func"} {
@@ -87,6 +89,43 @@ set_input_delay {*}$outside -max $budget [get_ports $inputs]
 set_input_delay {*}$outside -min 0 [get_ports $inputs]
 set_output_delay {*}$outside -max $budget [get_ports $outputs]
 set_output_delay {*}$outside -min 0 [get_ports $outputs]
+
+# derived port budgets
+# written by flow/budgets/slice_budgets.py from the routed top of commit 94ac53d (make slice-budgets)
+# worst bit over every copy in ps from the mean clock arrival, with margin
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 490 [get_ports {bcast_data[*]}]
+  set_input_delay {*}$outside -min -10 [get_ports {bcast_data[*]}]
+  set_input_delay {*}$outside -max 320 [get_ports {bcast_valid}]
+  set_input_delay {*}$outside -min -20 [get_ports {bcast_valid}]
+  set_output_delay {*}$outside -max 200 [get_ports {fifo_pop}]
+  set_output_delay {*}$outside -min 0 [get_ports {fifo_pop}]
+  set_input_delay {*}$outside -max 270 [get_ports {grant_tag[*]}]
+  set_input_delay {*}$outside -min -10 [get_ports {grant_tag[*]}]
+  set_input_delay {*}$outside -max 200 [get_ports {grant_valid}]
+  set_input_delay {*}$outside -min -10 [get_ports {grant_valid}]
+  set_output_delay {*}$outside -max 250 [get_ports {p2_error}]
+  set_output_delay {*}$outside -min -30 [get_ports {p2_error}]
+  set_output_delay {*}$outside -max 280 [get_ports {p2_mask[*]}]
+  set_output_delay {*}$outside -min -30 [get_ports {p2_mask[*]}]
+  set_input_delay {*}$outside -max 360 [get_ports {p2_req[*]}]
+  set_input_delay {*}$outside -min -10 [get_ports {p2_req[*]}]
+  set_output_delay {*}$outside -max 200 [get_ports {ready}]
+  set_output_delay {*}$outside -min 20 [get_ports {ready}]
+  set_input_delay {*}$outside -max 500 [get_ports {rst_n}]
+  set_input_delay {*}$outside -min 50 [get_ports {rst_n}]
+  set_output_delay {*}$outside -max 240 [get_ports {slot_freed}]
+  set_output_delay {*}$outside -min 0 [get_ports {slot_freed}]
+  set_output_delay {*}$outside -max 210 [get_ports {slot_freed_slot}]
+  set_output_delay {*}$outside -min 0 [get_ports {slot_freed_slot}]
+  set_output_delay {*}$outside -max 410 [get_ports {sur_data[*]}]
+  set_output_delay {*}$outside -min -30 [get_ports {sur_data[*]}]
+  set_input_delay {*}$outside -max 220 [get_ports {sur_ready}]
+  set_input_delay {*}$outside -min -10 [get_ports {sur_ready}]
+  set_output_delay {*}$outside -max 470 [get_ports {sur_valid}]
+  set_output_delay {*}$outside -min -20 [get_ports {sur_valid}]
+}
+# end of derived port budgets
 
 # slice position
 # slice_id is tied to a different constant at each copy in the top and never changes, so it has no register and no

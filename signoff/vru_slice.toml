@@ -1,4 +1,4 @@
-include = "signoff/vru_slice.limits.toml"
+include = ["signoff/vru_slice.limits.toml", "signoff/vru_slice.budgets.toml"]
 design = "designs/vru_slice.json"
 
 [vars]
@@ -34,15 +34,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the slice's eight scan chains are stitched by location after the first global placement"
-
-# port budgets of the slice against the spine stations
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
 
 # scan shift at 100 MHz
 [[timing.port]]

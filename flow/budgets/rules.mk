@@ -1,0 +1,51 @@
+# port budgets of the slice, derived from the routed top
+# slice-budgets writes them into the slice's SDC and sign-off entries, which are committed; budget-check holds a later
+# routed top to them
+
+BUDGET_BUILD = build/budgets
+BUDGET_TOP_ODB ?= $(VRU_BUILD)/route.odb
+BUDGET_TOP_SPEF ?= $(VRU_BUILD)/final.spef
+BUDGET_PERIOD = 714
+BUDGET_ARGS = --top-slow $(BUDGET_BUILD)/top_slow.tsv --top-fast $(BUDGET_BUILD)/top_fast.tsv \
+  --slice-slow $(BUDGET_BUILD)/slice_slow.tsv --slice-fast $(BUDGET_BUILD)/slice_fast.tsv --period $(BUDGET_PERIOD)
+
+$(BUDGET_BUILD)/top_slow.tsv: BUDGET_LIBS = $(VRU_LIBS) $(VRU_SLICE_LIB)
+$(BUDGET_BUILD)/top_fast.tsv: BUDGET_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)
+$(BUDGET_BUILD)/slice_slow.tsv: BUDGET_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)
+$(BUDGET_BUILD)/slice_fast.tsv: BUDGET_LIBS = $(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)
+
+# each corner in a session of its own
+.PHONY: budget-tables
+budget-tables:
+	mkdir -p $(BUDGET_BUILD)
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -B $(BUDGET_BUILD)/top_$$corner.tsv $(BUDGET_BUILD)/slice_$$corner.tsv || exit 1; \
+	done
+
+$(BUDGET_BUILD)/top_%.tsv:
+	BUDGET_LIBS="$(BUDGET_LIBS)" BUDGET_ODB=$(BUDGET_TOP_ODB) BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC=$(VRU_SDC) \
+	  SIGNOFF_MODE=func BUDGET_BLOCK=vru_slice BUDGET_TABLE=$@ $(LAYOUT_RUN) -threads 4 flow/budgets/top_ports.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+# the slice's latency is measured without the driver on its clock, as its views are written
+$(BUDGET_BUILD)/slice_%.tsv:
+	BUDGET_LIBS="$(BUDGET_LIBS)" BUDGET_ODB=$(SLICE_RESULTS)/6_final.odb BUDGET_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  BUDGET_SDC=$(SLICE_SDC) SIGNOFF_MODE=func TIMING_VIEW=1 BUDGET_TABLE=$@ $(LAYOUT_RUN) -threads 4 \
+	  flow/budgets/slice_latency.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+.PHONY: slice-budgets budget-check budget-check-selftest
+slice-budgets: budget-tables
+	python3 flow/budgets/slice_budgets.py derive $(BUDGET_ARGS) --sdc constraints/vru_slice.sdc \
+	  --toml signoff/vru_slice.budgets.toml --source "the routed top of commit $$(git rev-parse --short HEAD)" \
+	  --report $(BUDGET_BUILD)/report.tsv
+
+budget-check: budget-tables
+	python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc constraints/vru_slice.sdc --report $(BUDGET_BUILD)/report.tsv
+
+# the committed budgets less 100 ps on every late bound must fail
+budget-check-selftest:
+	mkdir -p $(BUDGET_BUILD)
+	sed -E 's/-max ([0-9]+) /-max -100 /' constraints/vru_slice.sdc > $(BUDGET_BUILD)/tight.sdc
+	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/tight.sdc
+	sed -E '/derived port budgets/,/end of derived/s/(-min -?[0-9]+) \[/\1 x[/' constraints/vru_slice.sdc > $(BUDGET_BUILD)/garbled.sdc
+	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/garbled.sdc
