@@ -228,3 +228,32 @@ top-drc-markers-selftest:
 	echo "M4.W.3 1.000" > build/selftest/violations_bad.txt
 	! $(VRU_DRC_MARKERS) --markers build/selftest/violations_bad.txt
 	! $(VRU_DRC_MARKERS) --markers build/selftest/missing.txt
+
+# hand-off views of the routed top
+# each corner is written in a session of its own, from the SDC without drivers
+VRU_HANDOFF = build/handoff
+VRU_TYPICAL_LIBS = $(subst _SS_,_TT_,$(VRU_LIBS))
+VRU_SLICE_TYPICAL_LIB = $(VRU_SLICE_VIEWS)/vru_slice_typical.lib
+$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LIBS = $(VRU_LIBS) $(VRU_SLICE_LIB)
+$(VRU_HANDOFF)/vru_typical.lib: VRU_VIEW_LIBS = $(VRU_TYPICAL_LIBS) $(VRU_SLICE_TYPICAL_LIB)
+$(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)
+$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LEF = VRU_VIEW_LEF=$(VRU_HANDOFF)/vru.lef
+$(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
+	mkdir -p $(@D)
+	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_VIEW_LIBS)" VRU_VIEW_ODB=$(VRU_BUILD)/route.odb VRU_VIEW_SPEF=$(VRU_BUILD)/final.spef \
+	  VRU_VIEW_CORNER=$* VRU_VIEW_LIB=$@ $(VRU_VIEW_LEF) TIMING_VIEW=1 SIGNOFF_MODE=func \
+	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# what chip integration takes: GDS, abstract, timing views, netlists, parasitics and constraints
+.PHONY: handoff
+handoff: $(VRU_HANDOFF)/vru_slow.lib $(VRU_HANDOFF)/vru_typical.lib $(VRU_HANDOFF)/vru_fast.lib top-gds
+	cp $(VRU_BUILD)/final.gds $(VRU_HANDOFF)/vru.gds
+	cp $(VRU_BUILD)/final.v $(VRU_HANDOFF)/vru.v
+	cp $(VRU_BUILD)/final.spef $(VRU_HANDOFF)/vru.spef
+	cp $(SLICE_RESULTS)/6_final.v $(VRU_HANDOFF)/vru_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(VRU_HANDOFF)/vru_slice.spef
+	cp $(VRU_SDC) $(VRU_HANDOFF)/vru.sdc
+	for file in vru.gds vru.lef vru_slow.lib vru_typical.lib vru_fast.lib vru.v vru.spef vru_slice.v vru_slice.spef vru.sdc; do \
+	  test -s $(VRU_HANDOFF)/$$file || { echo "missing hand-off file $$file"; exit 1; }; \
+	done
+	cd $(VRU_HANDOFF) && sha256sum vru.gds vru.lef vru_*.lib vru.v vru.spef vru_slice.v vru_slice.spef vru.sdc > manifest.sha256
