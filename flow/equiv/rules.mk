@@ -51,3 +51,14 @@ reset-xcheck:
 	$(XCHECK_SIMULATE) reset_xcheck_tb $(XCHECK_FILES) > $(XCHECK_BUILD)/sim.log 2>&1 \
 	  || { tail -n 30 $(XCHECK_BUILD)/sim.log; exit 1; }
 	grep "^PASS reset_xcheck" $(XCHECK_BUILD)/sim.log
+
+# the survivor valid register without its reset must fail the check
+.PHONY: reset-xcheck-selftest
+reset-xcheck-selftest:
+	mkdir -p $(XCHECK_BUILD)/selftest
+	sed "s/sur_valid <= 1'b0;/sur_valid <= sur_valid;/" rtl/vru_sur_buffer.sv > $(XCHECK_BUILD)/selftest/vru_sur_buffer.sv
+	! cmp -s rtl/vru_sur_buffer.sv $(XCHECK_BUILD)/selftest/vru_sur_buffer.sv
+	$(XCHECK_SIMULATE) reset_xcheck_tb $(subst rtl/vru_sur_buffer.sv,$(XCHECK_BUILD)/selftest/vru_sur_buffer.sv,$(XCHECK_FILES)) \
+	  > $(XCHECK_BUILD)/selftest/sim.log 2>&1; \
+	  if grep -q "^PASS reset_xcheck" $(XCHECK_BUILD)/selftest/sim.log; then echo "reset check passed a register without reset"; exit 1; fi
+	grep "FAIL reset_xcheck" $(XCHECK_BUILD)/selftest/sim.log
