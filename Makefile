@@ -15,6 +15,7 @@ include flow/vru_slice/rules.mk
 
 .PHONY: help
 help:
+	@echo "sign-off: make signoff (both levels, then the project's own checks); make signoff-selftest"
 	@echo "slice: make slice-synth slice-place slice-early slice-check slice-picture"
 	@echo "top:   make top-synth top-place top-early top-check top-picture"
 
@@ -34,3 +35,25 @@ ci-layout:
 	$(MAKE) slice-route slice-views
 	$(MAKE) top-place top-check top-early
 	$(MAKE) top-route
+
+# sign-off of the built layouts: the slice's whole run, then the top's, then the project's own checks of what the
+# sign-off command does not measure
+SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers
+SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
+  budget-check-selftest top-drc-markers-selftest
+
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
+signoff: signoff-slice signoff-top
+	$(MAKE) -k signoff-own
+
+signoff-slice:
+	signoff run signoff/vru_slice.toml
+
+signoff-top: signoff-slice
+	signoff run signoff/vru.toml
+
+signoff-own: $(SIGNOFF_OWN_CHECKS)
+
+# each own check on a bad input, where it must fail
+signoff-selftest:
+	$(MAKE) -k $(SIGNOFF_SELFTESTS)
