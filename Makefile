@@ -12,6 +12,7 @@ include flow/vru_slice/rules.mk
 -include tests/scan/rules.mk
 -include flow/metrics/rules.mk
 -include flow/budgets/rules.mk
+-include flow/flat/rules.mk
 
 .PHONY: help
 help:
