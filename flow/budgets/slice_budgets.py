@@ -2,9 +2,10 @@
 """Port budgets of the slice, from the times at its pins in the routed top.
 
 Budgets count from the slice's mean clock arrival at its registers, as its own SDC does: the top's arrival at the
-slice's clock pin (midway between early and late) plus the slice's own mean latency from that pin. An input's budget
-is the data's arrival after that origin; an output's is the time that the top spends after the pin, so that the
-slice must deliver within the period less the budget. The worst bit of each port over every copy binds.
+slice's clock pin (midway between early and late) plus the slice's own mean latency from that pin. The top's use of an
+input is the data's arrival after that origin; of an output, the time that the top spends after the pin. Each budget
+is that use plus half of the slack of the path through the pin, so that the top and the slice keep equal shares of
+it. The worst bit of each port over every copy binds.
 """
 
 import argparse
@@ -45,7 +46,7 @@ def read_pins(path):
     with open(path) as table:
         head = table.readline().rstrip("\n").split("\t")
         expected = ["instance", "pin", "direction", "arrival_max", "arrival_min", "arrival_max_rise",
-                    "arrival_min_rise", "required_max", "required_min"]
+                    "arrival_min_rise", "required_max", "required_min", "slack_max", "slack_min"]
         if head != expected:
             fail(f"{path}: unexpected columns {head}")
         for number_, line in enumerate(table, 2):
@@ -66,7 +67,8 @@ def port_of(pin):
 
 
 def measure(pins, latency, period, corner):
-    """{(port, direction): (value, instance, pin)}: the worst use of each port at one corner."""
+    """{(port, direction): [use, instance, pin, bound]} at one corner: the worst use of each port by the top, and the
+    bound that the slice's side leaves it (use plus slack through the pin, at its tightest bit)."""
     origins = {}
     for (instance, pin), row in pins.items():
         if pin == "clk":
@@ -87,25 +89,39 @@ def measure(pins, latency, period, corner):
             key = "arrival_max" if corner == "max" else "arrival_min"
             if row[key] is None:
                 continue
-            value = row[key] - origin
+            use = row[key] - origin
         else:
             key = "required_max" if corner == "max" else "required_min"
             if row[key] is None:
                 continue
-            value = origin + period - row[key] if corner == "max" else origin - row[key]
+            use = origin + period - row[key] if corner == "max" else origin - row[key]
+        slack = row["slack_max" if corner == "max" else "slack_min"]
+        bound = None if slack is None else (use + slack if corner == "max" else use - slack)
         entry = (port, row["direction"])
-        if entry not in worst or (value > worst[entry][0] if corner == "max" else value < worst[entry][0]):
-            worst[entry] = (value, instance, pin)
+        if entry not in worst:
+            worst[entry] = [use, instance, pin, bound]
+            continue
+        record = worst[entry]
+        if use > record[0] if corner == "max" else use < record[0]:
+            record[:3] = [use, instance, pin]
+        if bound is not None and (record[3] is None or (bound < record[3] if corner == "max" else bound > record[3])):
+            record[3] = bound
     return worst
 
 
-def derive(late, early, margin, step):
+def derive(late, early, margin, step, share):
+    """Each budget is the top's worst use plus a share of the gap to the bound that the slice's side leaves."""
     budgets = {}
     for entry in sorted(set(late) | set(early)):
         if entry not in late or entry not in early:
             fail(f"{entry[0]} is timed at one corner only")
-        high = int(math.ceil((late[entry][0] + margin) / step) * step)
-        low = int(math.floor((early[entry][0] - margin) / step) * step)
+        use, _, _, bound = late[entry]
+        gap = max(0.0, bound - use) if bound is not None else 0.0
+        high = int(math.ceil((use + share * gap + margin) / step) * step)
+        use, _, _, bound = early[entry]
+        gap = max(0.0, use - bound) if bound is not None else 0.0
+        # never above the flat budget's 0, which shift mode keeps and the flow does not time
+        low = min(0, int(math.floor((use - share * gap - margin) / step) * step))
         budgets[entry] = (low, high)
     return budgets
 
@@ -187,7 +203,8 @@ def main():
     parser.add_argument("--slice-slow", required=True, help="the slice's mean latency at the slow corner")
     parser.add_argument("--slice-fast", required=True, help="the slice's mean latency at the fast corner")
     parser.add_argument("--period", type=float, required=True, help="ps")
-    parser.add_argument("--margin", type=float, default=20.0, help="ps added to each budget")
+    parser.add_argument("--margin", type=float, default=10.0, help="ps added to each budget")
+    parser.add_argument("--share", type=float, default=0.5, help="share of the slack through a pin that the top keeps")
     parser.add_argument("--step", type=float, default=10.0)
     parser.add_argument("--sdc", required=True, help="the slice's SDC, whose block of budgets derive writes and check reads")
     parser.add_argument("--toml", help="the budgets as sign-off entries, written by derive")
@@ -202,13 +219,13 @@ def main():
 
     if args.report:
         with open(args.report, "w") as out:
-            out.write("port\tdirection\tlate_ps\tlate_at\tearly_ps\tearly_at\n")
+            out.write("port\tdirection\tlate_ps\tlate_bound_ps\tlate_at\tearly_ps\tearly_bound_ps\tearly_at\n")
             for entry in sorted(late):
-                out.write(f"{entry[0]}\t{entry[1]}\t{late[entry][0]:.1f}\t{late[entry][1]}/{late[entry][2]}\t"
-                          f"{early[entry][0]:.1f}\t{early[entry][1]}/{early[entry][2]}\n")
+                out.write(f"{entry[0]}\t{entry[1]}\t{late[entry][0]:.1f}\t{late[entry][3]:.1f}\t{late[entry][1]}/{late[entry][2]}\t"
+                          f"{early[entry][0]:.1f}\t{early[entry][3]:.1f}\t{early[entry][1]}/{early[entry][2]}\n")
 
     if args.command == "derive":
-        budgets = derive(late, early, args.margin, args.step)
+        budgets = derive(late, early, args.margin, args.step, args.share)
         write_sdc(args.sdc, budgets, slow, args.source)
         if args.toml:
             write_toml(args.toml, budgets, slow)
