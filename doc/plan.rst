@@ -207,30 +207,33 @@ The ready signal of a valid/ready link takes its link's figure in the other dire
 Minimum delays are 0 ps.
 
 The slice's port budgets are derived from the routed top and count from the slice's mean clock arrival.
-For each input the budget is the latest arrival at the slice's pin over every copy at the slow corner, and the earliest at the fast corner; for each output it is the time the top spends between the pin and its capture register.
-Both are taken from the top timed with the slice's views, with the slice's mean register latency added to the clock pin's arrival, and carry 20 ps of margin rounded out to 10 ps.
-``make slice-budgets`` writes them into the slice's SDC and sign-off entries, and ``make budget-check`` holds a later routed top to them.
+The top is timed with the slice's views at the slow corner for the latest times and at the fast corner for the earliest, and the slice's mean register latency is added to the arrival at its clock pin.
+For an input the top's use is the arrival at the slice's pin, and for an output it is the time the top spends between the pin and its capture register.
+The slack through the pin shows how much the slice's side needs, and each budget is the top's worst use over every copy and bit plus half of the gap between the two sides, with 10 ps of margin, rounded out to 10 ps.
+An earliest time is never set above 0 ps, the flat budget that ``shift`` keeps.
+``make slice-budgets`` writes the budgets into the slice's SDC and sign-off entries, and ``make budget-check`` holds a later routed top to them.
 A slice port register sits within 10 um of its pin, so the slice needs well under 200 ps of the period at each boundary, and the spine keeps the rest for the wire from its station.
-The first derivation, from the routed top of the first full pass, gave the figures below; every other port of the slice keeps a flat 400 ps in and out, and 2.0 ns in ``shift``.
+Every other port of the slice keeps a flat 400 ps in and out, and 2.0 ns in ``shift``.
+The budgets in use are these:
 
 ================  =========  ==============  ==============
 Port              Direction  Latest (ps)     Earliest (ps)
 ================  =========  ==============  ==============
-bcast_data        in         490             -10
-bcast_valid       in         320             -20
-grant_tag         in         270             -10
-grant_valid       in         200             -10
-p2_req            in         360             -10
-rst_n             in         500             50
-sur_ready         in         220             -10
-fifo_pop          out        200             0
-ready             out        200             20
-slot_freed        out        240             0
-slot_freed_slot   out        210             0
-sur_valid         out        470             -20
-sur_data          out        410             -30
-p2_mask           out        280             -30
-p2_error          out        250             -30
+bcast_data        in         510             -30
+bcast_valid       in         400             -30
+grant_tag         in         360             -30
+grant_valid       in         360             -40
+p2_req            in         390             -30
+rst_n             in         590             0
+sur_ready         in         370             -30
+fifo_pop          out        410             -30
+ready             out        440             -20
+slot_freed        out        410             -20
+slot_freed_slot   out        430             -20
+sur_valid         out        540             -20
+sur_data          out        500             -30
+p2_mask           out        360             -40
+p2_error          out        380             -40
 ================  =========  ==============  ==============
 
 Clock
