@@ -110,7 +110,8 @@ def measure(pins, latency, period, corner):
 
 
 def derive(late, early, margin, step, share):
-    """Each budget is the top's worst use plus a share of the gap to the bound that the slice's side leaves."""
+    """Each latest time is the top's worst use plus a share of the gap to the bound that the slice's side leaves.
+    Each earliest time is the top's earliest use less the margin, and never above 0."""
     budgets = {}
     for entry in sorted(set(late) | set(early)):
         if entry not in late or entry not in early:
@@ -118,10 +119,9 @@ def derive(late, early, margin, step, share):
         use, _, _, bound = late[entry]
         gap = max(0.0, bound - use) if bound is not None else 0.0
         high = int(math.ceil((use + share * gap + margin) / step) * step)
-        use, _, _, bound = early[entry]
-        gap = max(0.0, use - bound) if bound is not None else 0.0
+        use = early[entry][0]
         # never above the flat budget's 0, which shift mode keeps and the flow does not time
-        low = min(0, int(math.floor((use - share * gap - margin) / step) * step))
+        low = min(0, int(math.floor((use - margin) / step) * step))
         budgets[entry] = (low, high)
     return budgets
 
@@ -203,9 +203,9 @@ def main():
     parser.add_argument("--slice-slow", required=True, help="the slice's mean latency at the slow corner")
     parser.add_argument("--slice-fast", required=True, help="the slice's mean latency at the fast corner")
     parser.add_argument("--period", type=float, required=True, help="ps")
-    parser.add_argument("--margin", type=float, default=10.0, help="ps added to each budget")
-    parser.add_argument("--share", type=float, default=0.5, help="share of the slack through a pin that the top keeps")
-    parser.add_argument("--step", type=float, default=10.0)
+    parser.add_argument("--margin", type=float, default=5.0, help="ps added to each budget")
+    parser.add_argument("--share", type=float, default=0.4, help="share of the slack through a pin that the top keeps")
+    parser.add_argument("--step", type=float, default=5.0)
     parser.add_argument("--sdc", required=True, help="the slice's SDC, whose block of budgets derive writes and check reads")
     parser.add_argument("--toml", help="the budgets as sign-off entries, written by derive")
     parser.add_argument("--source", default="the routed top")
