@@ -209,8 +209,10 @@ Minimum delays are 0 ps.
 The slice's port budgets are derived from the routed top and count from the slice's mean clock arrival.
 The top is timed with the slice's views at the slow corner for the latest times and at the fast corner for the earliest, and the slice's mean register latency is added to the arrival at its clock pin.
 For an input the top's use is the arrival at the slice's pin, and for an output it is the time the top spends between the pin and its capture register.
-The slack through the pin shows how much the slice's side needs, and each budget is the top's worst use over every copy and bit plus half of the gap between the two sides, with 10 ps of margin, rounded out to 10 ps.
-An earliest time is never set above 0 ps, the flat budget that ``shift`` keeps.
+The slack through the pin shows how much the slice's side needs.
+Each latest time is the top's worst use over every copy and bit plus 40% of the gap between the two sides, with 5 ps of margin, rounded out to 5 ps, so the slice keeps the larger share.
+The slice's own timing, with its assumed drivers at the pins, needs more than the top's view of it shows, and half of the gap left it 0.1 ps short on ``bcast_data``.
+Each earliest time is the top's earliest use less 5 ps, and never above 0 ps, the flat budget that ``shift`` keeps.
 ``make slice-budgets`` writes the budgets into the slice's SDC and sign-off entries, and ``make budget-check`` holds a later routed top to them.
 A slice port register sits within 10 um of its pin, so the slice needs well under 200 ps of the period at each boundary, and the spine keeps the rest for the wire from its station.
 Every other port of the slice keeps a flat 400 ps in and out, and 2.0 ns in ``shift``.
@@ -219,21 +221,21 @@ The budgets in use are these:
 ================  =========  ==============  ==============
 Port              Direction  Latest (ps)     Earliest (ps)
 ================  =========  ==============  ==============
-bcast_data        in         510             -30
-bcast_valid       in         400             -30
-grant_tag         in         360             -30
-grant_valid       in         360             -40
-p2_req            in         390             -30
-rst_n             in         590             0
-sur_ready         in         370             -30
-fifo_pop          out        410             -30
-ready             out        440             -20
-slot_freed        out        410             -20
-slot_freed_slot   out        430             -20
-sur_valid         out        540             -20
-sur_data          out        500             -30
-p2_mask           out        360             -40
-p2_error          out        380             -40
+bcast_data        in         490             0
+bcast_valid       in         365             0
+grant_tag         in         320             0
+grant_valid       in         320             0
+p2_req            in         360             0
+rst_n             in         565             0
+sur_ready         in         320             0
+fifo_pop          out        380             0
+ready             out        410             0
+slot_freed        out        375             0
+slot_freed_slot   out        390             0
+sur_valid         out        520             0
+sur_data          out        480             -10
+p2_mask           out        330             -10
+p2_error          out        345             -10
 ================  =========  ==============  ==============
 
 Clock
