@@ -59,7 +59,9 @@ VRU_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 VRU_TRUNK_SEGMENT = 160
 VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 VRU_TREE_SKEW = 25
-VRU_HOLD_MARGIN = 5
+# flat timing counts the port budgets from the mean over both levels, which read the inputs 7 ps shorter of hold
+# than the top timed with the slice views
+VRU_HOLD_MARGIN = 12
 # the flow's extraction read 1 ps better than sign-off's on the worst path of the first routed top
 VRU_SETUP_MARGIN = 5
 VRU_LAYER_ADJUSTMENT = 0.25
