@@ -1,0 +1,40 @@
+Slice port budgets from the routed top
+======================================
+
+The slice was first built with a flat budget of 400 ps on every port, in and out, from its mean clock arrival.
+The budgets are now derived from the routed top by ``make slice-budgets`` (``flow/budgets``), written into the slice's SDC and its sign-off entries, and held against a later routed top by ``make budget-check``.
+The plan's section on port budgets gives the rule and the figures in use.
+
+Each derivation times the routed top with the slice's views, one corner a session, and reads the arrival, required time and slack at every slice pin.
+The origin is the arrival at the slice's clock pin plus the slice's mean register latency from that pin (187 ps at SS, 113 ps at FF, measured on the slice without a driver on its clock, as its views are written).
+
+Rounds
+------
+
+================================  ======================================  ==========================================================
+Rule                              Derived from                            Result
+================================  ======================================  ==========================================================
+Top's use plus 20 ps              first routed top (commit 94ac53d)       slice routed +7.4 ps setup, +6.2 ps hold; the next top used more than its budget on 7 ports (``ready`` by 108 ps), and shift-mode hold on ``rst_n`` missed by 9 ps in sign-off, since the derived earliest time (50 ps) was above the flat 0 that ``shift`` keeps
+Use plus half the gap, 10 ps     second routed top (commit fb21372)      slice routed -0.1 ps setup on ``bcast_data`` (budget 510 ps) and -13.8 ps hold at its inputs (earliest -30 ps); stopped
+Use plus 40% of the gap, 5 ps    second routed top (commit fb21372)      committed; slice routed +0.6 ps setup (``rst_n``) and +1.8 ps hold; slice sign-off slack passed
+================================  ======================================  ==========================================================
+
+The gap is the slack through the pin, read from the top's side.
+The slice's own timing needs more than that view shows, because it assumes a BUFx4 driver at each input pin, so half of the gap on ``bcast_data`` left it short.
+Earliest times now take no share of the gap and never rise above 0 ps.
+
+Check on the routed top
+-----------------------
+
+The top's flow times the slices by their views, not by their budgets, so it spends what the views leave it.
+On the top built on the committed budgets (commit bc5e36c), two ports are outside them and ``make budget-check`` fails::
+
+    output p2_mask uses -10.9 ps early at g_slice[4].u_slice/p2_mask[0], budget -10
+    output sur_valid uses 527.6 ps late at g_slice[1].u_slice/sur_valid, budget 520
+    FAIL slice budgets: 2 ports outside their budgets
+
+The paths themselves are met: flat timing of the same layouts gives +7.5 ps setup at SS and +4.1 ps hold at FF, and the paths from each slice's port registers to the stations have at least 55 ps of setup slack at SS.
+What fails is the split, so a slice rebuilt to use its whole budget on ``sur_valid`` could miss at the top by up to 8 ps.
+Timing the top's flow against budget views of the slice, in place of its real views, would hold the top to its share, and was not done.
+
+The check was seen to fail on its self-test, with every latest time set to -100 ps and with a garbled budget line.
