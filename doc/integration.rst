@@ -8,27 +8,28 @@ This page lists what the chip needs to connect and time the block; the port beha
 Views
 -----
 
-The hand-off views of the top level are planned as below.
-Of these, the build makes the routed layout and its GDS (``make top-layout``), the routed netlists and parasitics of both levels, and the constraints; the top's abstract and timing views, and a target that gathers all of them, are still to be written.
+``make handoff`` gathers the views of the routed top into ``build/handoff``, with a list of their SHA-256 sums.
+The timing views are written one corner a session, from the SDC without the drivers on the inputs, so that no arc carries a driving cell's delay.
+Their clock tree paths give the block's insertion from ``clk`` (about 545 to 576 ps at the slow corner, 354 to 367 ps at the fast one).
 
 ===========  ===================================================
 View         Contents
 ===========  ===================================================
-GDS          ``vru`` with the slice layout placed in all eight positions
-LEF          Abstract of ``vru``: outline, pins on the east and west edges, M1 to M7 obstructions, supply pins on M9
-Liberty      Timing views of ``vru`` at the slow, typical and fast corners, each written in a session of its own
-Netlist      Verilog of ``vru`` and of ``vru_slice``, with scan
-SPEF         Extracted parasitics of both levels, for flat timing
-SDC          The block's constraints by mode (``func`` and ``shift``)
+GDS          ``vru.gds``: ``vru`` with the slice layout placed in all eight positions
+LEF          ``vru.lef``: outline, pins on the east and west edges, obstructions, supply pins
+Liberty      ``vru_slow.lib``, ``vru_typical.lib``, ``vru_fast.lib``
+Netlist      ``vru.v`` and ``vru_slice.v``, with scan
+SPEF         ``vru.spef`` and ``vru_slice.spef``, for flat timing (``read_spef -path`` for each slice)
+SDC          ``vru.sdc``, the block's constraints by mode (``func`` and ``shift``, chosen by ``SIGNOFF_MODE``)
 ===========  ===================================================
 
 Clock
 -----
 
 The block has one clock pin, ``clk``, at the west edge, and no asynchronous input.
-Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (about 570 ps in the routed layout).
+Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (589 ps at the latest register in the routed layout, by the clock report of both levels).
 The shader clusters balance their clocks to 650 ps, and the block's east port registers are meant to be clocked in a window matched to that figure.
-In the routed layout they are clocked at about 544 ps at the slow corner, so until that is closed the clusters must allow for about 100 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
+In the routed layout they are clocked at about 525 ps at the slow corner, so until that is closed the clusters must allow for about 125 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
 
 Reset
 -----
