@@ -24,8 +24,8 @@ help:
 CI_OUT = build/ci
 CI_FUNCTION_CHECKS = lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-layout
-ci: tools-check ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-own
+ci: tools-check ci-function ci-layout ci-own
 
 ci-function:
 	signoff run signoff/vru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/vru_function
@@ -36,6 +36,11 @@ ci-layout:
 	$(MAKE) slice-route slice-views
 	$(MAKE) top-place top-check top-early
 	$(MAKE) top-route
+
+# own checks of the routed layouts that need no sign-off run, and the self-tests of the checks
+ci-own:
+	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
+	  flat-timing clock-report clock-report-selftest budget-check-selftest
 
 # sign-off of the built layouts: the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure

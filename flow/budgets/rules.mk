@@ -43,7 +43,7 @@ budget-check: budget-tables
 	python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc constraints/vru_slice.sdc --report $(BUDGET_BUILD)/report.tsv
 
 # the committed budgets less 100 ps on every late bound must fail
-budget-check-selftest:
+budget-check-selftest: budget-tables
 	mkdir -p $(BUDGET_BUILD)
 	sed -E 's/-max ([0-9]+) /-max -100 /' constraints/vru_slice.sdc > $(BUDGET_BUILD)/tight.sdc
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/tight.sdc

@@ -62,6 +62,8 @@ scan-shift-top:
 SCAN_SELFTEST = $(SCAN_BUILD)/selftest
 
 # $(1) name, $(2) level, $(3) fault, $(4) line that the bench must print
+# a flop that captures in shift reads its functional input, which stays unknown from an unknown start in some
+# netlists, so that fault may show as wrong bits or as an output that never becomes known
 define scan_fault
 	@mkdir -p $(SCAN_SELFTEST)/$(1)
 	python3 tests/scan/break_chain.py --report $(SCAN_BUILD)/$(2)/chains.txt --netlist $(SCAN_$(2)_NETLIST) \
@@ -79,7 +81,7 @@ scan-shift-selftest:
 	$(call scan_prepare,top)
 	$(call scan_fault,slice_cut,slice,--cut 3:700,chain 3: scan_out never known)
 	$(call scan_fault,slice_stuck,slice,--stuck 6:300,chain 6: [0-9]+ of [0-9]+ unloaded bits wrong)
-	$(call scan_fault,slice_capture,slice,--capture 1:200,chain 1: [0-9]+ of [0-9]+ unloaded bits wrong)
+	$(call scan_fault,slice_capture,slice,--capture 1:200,chain 1: ([0-9]+ of [0-9]+ unloaded bits wrong|scan_out never known))
 	$(call scan_fault,slice_swap,slice,--swap 2:500 5:900,chain 2: first known bit after [0-9]+ shifts)
 	$(call scan_fault,slice_reorder,slice,--reorder 0:600,chain 0 stage 60[01]: holds)
 	$(call scan_fault,top_skip,top,--skip 4:10,chain 4: first known bit after [0-9]+ shifts)
