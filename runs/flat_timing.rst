@@ -13,8 +13,40 @@ Hold must be met at both corners in both modes, and setup is judged at SS.
 Every loaded net must carry parasitics.
 The 2,107 driver pins without them are unconnected outputs (unread memory bits, and unused outputs of half adders and tie cells), and no loaded driver is left out.
 
-Run
----
+Final layouts
+-------------
+
+The layouts built from commit bc5e36c (the slice on its derived port budgets, the top with 12 ps of hold margin) give:
+
+=============  ==========  ==========  =================  ==========  ==========  ================
+Session        Setup WNS   Setup TNS   Setup ends missed  Hold WNS    Hold TNS    Hold ends missed
+=============  ==========  ==========  =================  ==========  ==========  ================
+SS, func       +7.5 ps     0           0                  +18.9 ps    0           0
+SS, shift      +4,694 ps   0           0                  +18.9 ps    0           0
+FF, func       +166.0 ps   0           0                  +4.1 ps     0           0
+FF, shift      +4,813 ps   0           0                  +4.1 ps     0           0
+=============  ==========  ==========  =================  ==========  ==========  ================
+
+==========================================  ==============  ==============
+Paths, worst of the eight slices            Setup at SS     Hold at FF
+==========================================  ==============  ==============
+Station to slice port register              +108.3 ps       +47.2 ps
+Slice port register to station              +55.4 ps        +29.8 ps
+Any path into a slice                       +50.9 ps        +47.2 ps
+Any path out of a slice                     +55.4 ps        +26.9 ps
+==========================================  ==============  ==============
+
+The worst setup path lies in the top's link decoder, and the worst hold paths at FF are the top's input ports into it::
+
+    setup  7.5 ps  u_spine.u_link_decode.main_data[11]$_DFFE_PP_/QN (top) -> u_spine.u_link_decode.main_data[291]$_DFFE_PP_/D (top)
+    hold   4.1 ps  pri_data[265] (port) -> u_spine.u_link_decode.main_data[265]$_DFFE_PP_/D (top)
+
+The top built before it, with 5 ps of hold margin (commit cfb9e6b), missed flat hold at FF by 1.5 ps on 37 ends, all of them ``pri_data`` into the link decoder, where the top timed with the slice's views had +5.3 ps.
+The SDC counts the port budgets from the register nearest the mean clock arrival, and in a flat session that mean takes in the slices' registers as well, so the reference moves by a few picoseconds.
+The top's hold margin was raised from 5 to 12 ps to cover it.
+
+Run on the second layouts
+-------------------------
 
 The figures are from the layouts built from commit fb21372, where the slice was rebuilt with its derived port budgets and the top with its 5 ps setup margin in routing repair.
 The top's netlist has the checksum ``cf631c5d`` and the slice's ``c4b4584b`` (MD5, as the run writes them into ``build/flat/inputs.txt``).

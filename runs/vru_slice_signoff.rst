@@ -1,6 +1,41 @@
 Slice sign-off
 ==============
 
+Third pass, with derived port budgets
+-------------------------------------
+
+``signoff run signoff/vru_slice.toml --record`` ran whole on the slice routed from commit ``bc5e36c``, whose SDC carries the port budgets derived from the routed top (the record of the slice budgets).
+It gave SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels, goals, faults and record not applicable, and recorded its figures in ``runs/signoff.csv``.
+A run on the slice of the first derived budgets was stopped after its slack check had failed on hold in ``shift`` (-8.7 ps at SS on ``rst_n``, whose derived earliest time of 50 ps was above the flat 0 that ``shift`` keeps).
+
+Lines of the passing run::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS vru_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================  ================  ==================
+Figure                  Second pass       Third pass
+======================  ================  ==================
+Setup slack at SS       +20.8 ps          +3.5 ps (``rst_n``, budget 565 ps)
+Hold slack at FF        +5.4 ps           +0.4 ps (``bcast_data[9]``)
+IR drop                 0.28%             0.31%
+Clock latency (mean)    201.0 ps          195.8 ps
+Clock skew              21.8 ps           17.7 ps
+Port register skew      not recorded      7.5 ps (limit 35.7 ps)
+Power                   174.7 mW          175.5 mW
+Utilization             62.7%             63.1%
+======================  ================  ==================
+
+The derived budgets ask more of the slice on ``rst_n`` (565 ps against 400 ps) and ``bcast_data`` (490 ps), so setup and hold are thinner than on the flat budgets.
+
+Second pass
+-----------
+
 ``signoff run signoff/vru_slice.toml --record`` ran whole on the slice routed from commit ``94ac53d`` (``make slice-layout slice-views``), with the power grid of the tile-buffer macro straps and M5 straps at 1.35 um.
 It gave SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels, goals, faults and record not applicable.
 
