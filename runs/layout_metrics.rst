@@ -6,6 +6,28 @@ Four targets of the layout are not measured by sign-off: the SLVT share, the hol
 Each script prints one line a figure and fails when a figure misses its limit, or when a file is missing, a component does not parse, a master has no LEF or a cell is unplaced.
 ``make layout-metrics-selftest`` runs them on small made-up layouts, good and damaged.
 
+Final layouts
+-------------
+
+On the layouts built from commit bc5e36c every figure passes:
+
+====================================  ====================  ==================================================
+Figure                                Limit                 Value
+====================================  ====================  ==================================================
+SLVT share, slice                     at most 32% of cells  3,641 of 49,173 cells, 7.40%
+SLVT share, top                       at most 32% of cells  0 of 51,074 cells, 0.00%
+SLVT share, block (top and 8 slices)  at most 32% of cells  29,128 of 444,458 cells, 6.55%
+Hold buffers, slice                   under 7% (target 5%)  3,750 cells, 243.5 of 8,011.9 um2, 3.04%
+Hold buffers, top                     under 7% (target 5%)  4,107 cells, 246.6 of 6,742.4 um2, 3.66%
+Slice utilization                     62%                   63.10% (8,083.2 um2 cells, 3,038.8 um2 macros)
+Plain channels between slices         at most 10 um         5.016 um, all six, no cell in them
+====================================  ====================  ==================================================
+
+The slice uses more SLVT than before (7.4% against 1.9%), because its derived budgets ask more of it at ``bcast_data`` and ``rst_n``, and the top more hold buffers (3.66% against 1.76%), because its hold margin went from 5 to 12 ps.
+
+First layouts
+-------------
+
 The figures below are from the layouts built at commit ``94ac53d``:
 
 ==========  =================================================================  =================

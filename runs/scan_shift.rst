@@ -29,8 +29,20 @@ The length of a top chain in shifts is therefore its flop count, and its 12 latc
 The SDFH flop drives only ``QN``, so each flop inverts.
 No chain has an inverter, and a chain inverts exactly when its flop count is odd.
 
-Results
--------
+Final layouts
+-------------
+
+On the layouts built from commit bc5e36c both levels pass again.
+The slice's chains are unchanged (1,422 flops, 1,423 on chains 3 and 7), and the top's chains hold 12,407 to 12,418 flops, since the top's placement differs::
+
+  chain 3: 12418 flops, 12 latches, not inverting, length 12418, 12435 bits unloaded, 0 wrong
+  PASS scan_shift: 8 chains, 24852 shifts, 795088 stage values checked
+
+The self-test caught all six damaged chains again.
+The damaged slice chain whose flop captures in shift showed as an output that never becomes known rather than as wrong bits on this netlist, and the self-test now accepts either.
+
+Results on the first layouts
+----------------------------
 
 The run used ``build/vru_slice/orfs/results/asap7/vru_slice/base/6_final.v`` (49,148 cells) and ``build/vru/final.v`` (48,936 cells and 128,850 tap, filler and decap cells), with commit ``8e0dd7d`` of the check.
 The flat top holds about 442,000 logic cells with its eight slices.
