@@ -5,3 +5,4 @@ VRU_LAYOUT = laypnr -threads $(NUM_CORES) -exit
 # the layout tool's own settings and commands for the top's clock tree and routing
 VRU_CTS_ARGS = -max_skew $(VRU_TREE_SKEW)
 VRU_LAYOUT_HOOKS = tools/vru_hooks.tcl
+VRU_ECO_HOOKS = tools/vru_eco_hooks.tcl
