@@ -3,7 +3,7 @@
 # routed top to them
 
 BUDGET_BUILD = build/budgets
-BUDGET_TOP_ODB ?= $(VRU_BUILD)/route.odb
+BUDGET_TOP_ODB ?= $(VRU_BUILD)/final.odb
 BUDGET_TOP_SPEF ?= $(VRU_BUILD)/final.spef
 BUDGET_PERIOD = 714
 BUDGET_ARGS = --top-slow $(BUDGET_BUILD)/top_slow.tsv --top-fast $(BUDGET_BUILD)/top_fast.tsv \

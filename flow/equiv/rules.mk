@@ -26,7 +26,7 @@ slice-equiv: $(SLICE_EQUIV_NETLIST) $(SLICE_RTL) flow/equiv/functional_copy.py t
 # top: the routed netlist, with every slice compared at its pins through its view
 # the slices' scan inputs are tied off in the compared copy, since the slice's own proof shows that they
 # have no effect while scan is disabled
-TOP_EQUIV_ODB ?= $(VRU_BUILD)/route.odb
+TOP_EQUIV_ODB ?= $(VRU_BUILD)/final.odb
 TOP_EQUIV_STAGE ?= $(VRU_BUILD)/final.def
 TOP_EQUIV_NETLIST ?= $(EQUIV_BUILD)/top/netlist.v
 

@@ -23,12 +23,12 @@ vru_check_routes $reports/route_drc.rpt
 
 # the database and DEF are written ahead of extraction, which drops the router's patches
 write_db $::env(VRU_OUT)/route.odb
-write_def $::env(VRU_OUT)/final.def
-write_verilog $::env(VRU_OUT)/final.v
+write_def $::env(VRU_OUT)/routed.def
+write_verilog $::env(VRU_OUT)/routed.v
 
 extract_parasitics -ext_model_file $rules
-write_spef $::env(VRU_OUT)/final.spef
-read_spef -corner slow $::env(VRU_OUT)/final.spef
-read_spef -corner fast $::env(VRU_OUT)/final.spef
+write_spef $::env(VRU_OUT)/routed.spef
+read_spef -corner slow $::env(VRU_OUT)/routed.spef
+read_spef -corner fast $::env(VRU_OUT)/routed.spef
 source [file dirname [info script]]/report.tcl
 report_stage route

@@ -162,18 +162,41 @@ $(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/report.tcl
 	@cat $(VRU_BUILD)/reports/grt.txt
 
 # detailed routing, fillers and extraction
-# the routed top fails on negative slack at either corner or on any violation left by the router
-.PHONY: top-route
-top-route: $(VRU_BUILD)/final.def
-	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' $(VRU_BUILD)/reports/route.txt
-	test -f $(VRU_BUILD)/reports/route_drc.rpt
-	test ! -s $(VRU_BUILD)/reports/route_drc.rpt || { echo "router violations in $(VRU_BUILD)/reports/route_drc.rpt"; exit 1; }
-
-$(VRU_BUILD)/final.def: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
 	@echo routing: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/route.tcl > $(VRU_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/route.log; exit 1; }
 	@cat $(VRU_BUILD)/reports/route.txt
+
+# ECO on the routed top: slew at SS, then hold at FF, each in a session of that corner alone, then a check of setup
+# at SS
+# the sessions with both corners time the input ports from another register than sign-off does, and sign-off found
+# hold 2.4 ps short there at FF, and 6 pins 0.1 ps over the slew limit at SS
+VRU_ECO_MAX_SLEW = 290
+VRU_ECO_HOLD_MARGIN = 8
+VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN)
+$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
+	@echo ECO: $@
+	@$(VRU_ECO_ENV) VRU_ECO_CORNER=slow VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" VRU_ECO_IN=$(VRU_BUILD)/route.odb \
+	  VRU_ECO_OUT=$(VRU_BUILD)/eco_slow.odb $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_slow.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/eco_slow.log; exit 1; }
+	@$(VRU_ECO_ENV) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" VRU_ECO_IN=$(VRU_BUILD)/eco_slow.odb \
+	  VRU_ECO_OUT=$(VRU_BUILD)/final.odb VRU_ECO_FINAL=1 $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_fast.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/eco_fast.log; exit 1; }
+	@$(VRU_ECO_ENV) VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl > $(VRU_BUILD)/eco_check.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/eco_check.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/eco_slow.txt $(VRU_BUILD)/reports/eco_fast.txt $(VRU_BUILD)/reports/final_slow.txt
+
+# the routed top fails on negative slack at either corner or on any violation left by the router
+.PHONY: top-route
+top-route: $(VRU_BUILD)/final.def
+	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
+	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/eco_fast.txt $(VRU_BUILD)/reports/final_slow.txt
+	for report in route eco_slow eco_fast; do \
+	  test -f $(VRU_BUILD)/reports/$${report}_drc.rpt || exit 1; \
+	  test ! -s $(VRU_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
+	done
+	! grep -q "VIOLATED" $(VRU_BUILD)/reports/final_slow_electrical.txt
 
 # GDS: the routed top streamed with the cells' and the slice's layouts
 # the slice flow leaves its GDS beside its views or, until it does, in its own build folder
@@ -242,7 +265,7 @@ $(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FAST_L
 $(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LEF = VRU_VIEW_LEF=$(VRU_HANDOFF)/vru.lef
 $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 	mkdir -p $(@D)
-	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_VIEW_LIBS)" VRU_VIEW_ODB=$(VRU_BUILD)/route.odb VRU_VIEW_SPEF=$(VRU_BUILD)/final.spef \
+	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_VIEW_LIBS)" VRU_VIEW_ODB=$(VRU_BUILD)/final.odb VRU_VIEW_SPEF=$(VRU_BUILD)/final.spef \
 	  VRU_VIEW_CORNER=$* VRU_VIEW_LIB=$@ $(VRU_VIEW_LEF) TIMING_VIEW=1 SIGNOFF_MODE=func \
 	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
