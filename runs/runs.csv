@@ -51,3 +51,11 @@ top_signoff_layout,vru,sign-off,8.0,,6.4,,0,6660.5,"seven layout and timing grou
 slice_route_tile_grid,vru_slice,routed,16.8,0,6.4,3,0,11030.7,"M5 straps of 0.216 um over each tile-buffer macro; IR drop 0.45% VDD, 0.40% VSS (leaf buffers beside the tile row); sign-off setup +24.1 ps, hold +6.4 ps"
 slice_route_wide_m5,vru_slice,routed,30.6,0,4.9,17,0,11041.0,"as above with 0.216 um slice M5 straps; IR drop 0.45% VDD, 0.41% VSS; sign-off setup +35.3 ps, hold +4.8 ps; not kept"
 slice_route_m5_1p35,vru_slice,routed,14.7,0,4.9,15,0,11047.0,"committed; tile-buffer grid and slice M5 at 1.35 um; IR drop 0.28% on both rails, at the tile macros; sign-off setup +20.8 ps, hold +5.4 ps; 62.7%"
+top_route_setup_margin,vru,routed,5.1,0,5.2,,0,6604.9,"trial reroute of the committed global route with 5 ps of setup margin in the repair on extracted wires (+0.12 ps before)"
+slice_route_budgets_use,vru_slice,routed,7.4,0,6.2,,0,8063.8,"port budgets of the top's use plus 20 ps; sign-off run stopped: shift-mode hold on rst_n -8.7 ps, its derived earliest time 50 ps above the flat 0"
+top_route_budgets_use,vru,routed,5.6,0,5.3,,0,6623.8,"on the slice of the first budgets; used more than its budget on 7 ports (ready by 108 ps)"
+slice_route_budgets_half,vru_slice,routed,-0.1,-0.1,-13.8,,0,8081.0,"budgets of use plus half the gap with 10 ps; bcast_data setup and input hold missed; stopped"
+slice_route_budgets_committed,vru_slice,routed,0.6,0,1.8,,0,8083.2,"committed; use plus 40% of the gap, earliest times at most 0; sign-off PASS, setup +3.5 ps, hold +0.4 ps"
+top_route_hold5,vru,routed,10.1,0,5.3,,0,,"on the committed slice; flat hold at FF -1.5 ps on 37 pri_data inputs"
+top_route_hold12,vru,routed,6.9,0,12.1,,0,6742.4,"hold margin 12 ps; flat timing met (+7.5 ps, +4.1 ps); sign-off: hold -2.4 ps at 18 input ports at FF, 6 scan-enable pins 0.1 ps over the slew limit"
+top_eco_trial,vru,ECO,7.5,0,8.4,,0,,"slew at SS with scan_en free against 290 ps (333 resized, 78 buffers), hold at FF alone; no slew over the limit"
