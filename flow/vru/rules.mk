@@ -168,31 +168,32 @@ $(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.
 	  || { tail -20 $(VRU_BUILD)/route.log; exit 1; }
 	@cat $(VRU_BUILD)/reports/route.txt
 
-# ECO on the routed top: slew at SS, then hold at FF, each in a session of that corner alone, then a check of setup
-# at SS
-# the sessions with both corners time the input ports from another register than sign-off does, and sign-off found
-# hold 2.4 ps short there at FF, and 6 pins 0.1 ps over the slew limit at SS
+# ECO on the routed top: slew at SS, then hold with both corners, then a check of each corner in a session of its own
+# sign-off found 6 scan-enable pins 0.1 ps over the slew limit at SS, and 18 input ports 2.4 ps short of hold at FF
 VRU_ECO_MAX_SLEW = 290
 VRU_ECO_HOLD_MARGIN = 8
-VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN)
-$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
+VRU_ECO_INPUT_HOLD = 15
+VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN) \
+  VRU_ECO_INPUT_HOLD=$(VRU_ECO_INPUT_HOLD)
+$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl flow/vru/read_corners.tcl \
+  $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
 	@echo ECO: $@
-	@$(VRU_ECO_ENV) VRU_ECO_CORNER=slow VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" VRU_ECO_IN=$(VRU_BUILD)/route.odb \
-	  VRU_ECO_OUT=$(VRU_BUILD)/eco_slow.odb $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_slow.log 2>&1 \
-	  || { tail -20 $(VRU_BUILD)/eco_slow.log; exit 1; }
-	@$(VRU_ECO_ENV) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" VRU_ECO_IN=$(VRU_BUILD)/eco_slow.odb \
-	  VRU_ECO_OUT=$(VRU_BUILD)/final.odb VRU_ECO_FINAL=1 $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_fast.log 2>&1 \
-	  || { tail -20 $(VRU_BUILD)/eco_fast.log; exit 1; }
-	@$(VRU_ECO_ENV) VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl > $(VRU_BUILD)/eco_check.log 2>&1 \
-	  || { tail -20 $(VRU_BUILD)/eco_check.log; exit 1; }
-	@cat $(VRU_BUILD)/reports/eco_slow.txt $(VRU_BUILD)/reports/eco_fast.txt $(VRU_BUILD)/reports/final_slow.txt
+	@$(VRU_ECO_ENV) VRU_ECO_STEP=design VRU_ECO_IN=$(VRU_BUILD)/route.odb VRU_ECO_OUT=$(VRU_BUILD)/eco_design.odb \
+	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_design.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_design.log; exit 1; }
+	@$(VRU_ECO_ENV) VRU_ECO_STEP=hold VRU_ECO_IN=$(VRU_BUILD)/eco_design.odb VRU_ECO_OUT=$(VRU_BUILD)/final.odb VRU_ECO_FINAL=1 \
+	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_hold.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_hold.log; exit 1; }
+	@$(VRU_ECO_ENV) VRU_ECO_CORNER=slow VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
+	  > $(VRU_BUILD)/eco_check_slow.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_slow.log; exit 1; }
+	@$(VRU_ECO_ENV) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
+	  > $(VRU_BUILD)/eco_check_fast.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_fast.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
 
 # the routed top fails on negative slack at either corner or on any violation left by the router
 .PHONY: top-route
 top-route: $(VRU_BUILD)/final.def
 	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
-	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/eco_fast.txt $(VRU_BUILD)/reports/final_slow.txt
-	for report in route eco_slow eco_fast; do \
+	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
+	for report in route eco_design eco_hold; do \
 	  test -f $(VRU_BUILD)/reports/$${report}_drc.rpt || exit 1; \
 	  test ! -s $(VRU_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
 	done
