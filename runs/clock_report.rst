@@ -24,29 +24,29 @@ Port register against the spine station it talks to         25 ps, both corners 
 Final layouts
 -------------
 
-On the layouts built from commit bc5e36c every limit is met, and every station pair now lies within the 25 ps target.
+On the final layouts (the slice of commit cfb9e6b, the top of commit 8fd5880 after its ECO) every limit is met, and every station pair now lies within the 25 ps target.
 
 ================================  ======================  ======================
 Figure                            SS                      FF
 ================================  ======================  ======================
-Latest arrival (late)             588.9 ps                379.2 ps
+Latest arrival (late)             589.1 ps                379.4 ps
 Skew within each slice            18.1 ps                 14.4 ps
 Port register less top register   -21.1 to +20.4 ps       -15.9 to +20.6 ps
 Station pairs beyond 25 ps        0 of 9,508              0 of 9,508
 ================================  ======================  ======================
 
 The latest arrival is at a register of pair 1's survivor station at SS (``u_spine.g_pair[1].u_sur_station.out_data[52]``) and of pair 2's at FF.
-The slices' clock pins are reached at 334.7 to 345.7 ps at SS, and each slice's port registers at 522.5 to 534.1 ps on the mean.
+The slices' clock pins are reached at 334.7 to 345.7 ps at SS, and each slice's port registers at 522.7 to 534.3 ps on the mean.
 The stations talk to their slices' port registers at a mean difference of -12.0 to +13.3 ps at SS and -9.4 to +11.5 ps at FF.
 
 ======================  ======  ======  =======  ======  ======  =======  ======
 Group                   Pins    SS min  SS mean  SS max  FF min  FF mean  FF max
 ======================  ======  ======  =======  ======  ======  =======  ======
-Slice port registers    3,808   519.5   529.2    536.6   331.2   342.6    350.8
-Slice memories          272     519.5   530.1    542.7   336.8   344.9    351.2
-Slice other flops       87,216  517.3   531.3    547.0   330.4   343.9    354.4
-Stations, all pairs     5,370   515.6   534.0    551.3   330.2   343.1    355.9
-Other top registers     2,992   511.8   525.5    549.4   327.8   336.5    355.4
+Slice port registers    3,808   519.7   529.4    536.8   331.3   342.7    351.0
+Slice memories          272     519.7   530.3    542.9   336.9   345.0    351.4
+Slice other flops       87,216  517.5   531.5    547.2   330.5   344.0    354.5
+Stations, all pairs     5,370   515.8   534.2    551.5   330.3   343.2    356.0
+Other top registers     2,992   512.0   525.7    549.6   327.9   336.6    355.5
 ======================  ======  ======  =======  ======  ======  =======  ======
 
 The groups are those of the table by slice below, taken over all eight slices and four pairs; the means are of the slices' or pairs' means.

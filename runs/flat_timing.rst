@@ -16,34 +16,36 @@ The 2,107 driver pins without them are unconnected outputs (unread memory bits, 
 Final layouts
 -------------
 
-The layouts built from commit bc5e36c (the slice on its derived port budgets, the top with 12 ps of hold margin) give:
+The final layouts are the slice of commit cfb9e6b (on its derived port budgets) and the top of commit 8fd5880 (12 ps of hold margin and the ECO stage).
 
 =============  ==========  ==========  =================  ==========  ==========  ================
 Session        Setup WNS   Setup TNS   Setup ends missed  Hold WNS    Hold TNS    Hold ends missed
 =============  ==========  ==========  =================  ==========  ==========  ================
-SS, func       +7.5 ps     0           0                  +18.9 ps    0           0
+SS, func       +5.7 ps     0           0                  +18.9 ps    0           0
 SS, shift      +4,694 ps   0           0                  +18.9 ps    0           0
-FF, func       +166.0 ps   0           0                  +4.1 ps     0           0
-FF, shift      +4,813 ps   0           0                  +4.1 ps     0           0
+FF, func       +167.4 ps   0           0                  +5.6 ps     0           0
+FF, shift      +4,813 ps   0           0                  +5.6 ps     0           0
 =============  ==========  ==========  =================  ==========  ==========  ================
 
 ==========================================  ==============  ==============
 Paths, worst of the eight slices            Setup at SS     Hold at FF
 ==========================================  ==============  ==============
-Station to slice port register              +108.3 ps       +47.2 ps
-Slice port register to station              +55.4 ps        +29.8 ps
+Station to slice port register              +108.1 ps       +47.2 ps
+Slice port register to station              +56.1 ps        +29.8 ps
 Any path into a slice                       +50.9 ps        +47.2 ps
-Any path out of a slice                     +55.4 ps        +26.9 ps
+Any path out of a slice                     +56.1 ps        +26.9 ps
 ==========================================  ==============  ==============
 
-The worst setup path lies in the top's link decoder, and the worst hold paths at FF are the top's input ports into it::
+The worst setup path lies in the top's link decoder, and the worst hold path at FF is a scan shift inside a slice::
 
-    setup  7.5 ps  u_spine.u_link_decode.main_data[11]$_DFFE_PP_/QN (top) -> u_spine.u_link_decode.main_data[291]$_DFFE_PP_/D (top)
-    hold   4.1 ps  pri_data[265] (port) -> u_spine.u_link_decode.main_data[265]$_DFFE_PP_/D (top)
+    setup  5.7 ps  u_spine.u_link_decode.main_data[12]$_DFFE_PP_/QN (top) -> u_spine.u_link_decode.main_data[57]$_DFFE_PP_/D (top)
+    hold   5.6 ps  g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[1]$_DFFE_PP_/QN (slice 0) -> g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[0]$_DFFE_PP_/SI (slice 0)
 
-The top built before it, with 5 ps of hold margin (commit cfb9e6b), missed flat hold at FF by 1.5 ps on 37 ends, all of them ``pri_data`` into the link decoder, where the top timed with the slice's views had +5.3 ps.
+Two tops came before it on the same slice.
+The one with 5 ps of hold margin (commit cfb9e6b) missed flat hold at FF by 1.5 ps on 37 ends, all of them ``pri_data`` into the link decoder, where the top timed with the slice's views had +5.3 ps.
 The SDC counts the port budgets from the register nearest the mean clock arrival, and in a flat session that mean takes in the slices' registers as well, so the reference moves by a few picoseconds.
-The top's hold margin was raised from 5 to 12 ps to cover it.
+The top's hold margin was raised from 5 to 12 ps, which met flat timing (+7.5 ps setup, +4.1 ps hold) but not the top's sign-off, whose own extraction put those inputs 2.4 ps short of hold.
+The ECO stage then repaired the inputs against a 15 ps earlier change, and this flat run is of its result.
 
 Run on the second layouts
 -------------------------
