@@ -32,7 +32,7 @@ No chain has an inverter, and a chain inverts exactly when its flop count is odd
 Final layouts
 -------------
 
-On the layouts built from commit bc5e36c both levels pass again.
+On the final layouts (the slice of commit cfb9e6b, the top of commit 8fd5880 after its ECO) both levels pass again.
 The slice's chains are unchanged (1,422 flops, 1,423 on chains 3 and 7), and the top's chains hold 12,407 to 12,418 flops, since the top's placement differs::
 
   chain 3: 12418 flops, 12 latches, not inverting, length 12418, 12435 bits unloaded, 0 wrong

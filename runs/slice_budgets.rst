@@ -27,13 +27,13 @@ Check on the routed top
 -----------------------
 
 The top's flow times the slices by their views, not by their budgets, so it spends what the views leave it.
-On the top built on the committed budgets (commit bc5e36c), two ports are outside them and ``make budget-check`` fails::
+On the final top, built on the committed budgets (commit 8fd5880, after its ECO), two ports are outside them and ``make budget-check`` fails::
 
     output p2_mask uses -10.9 ps early at g_slice[4].u_slice/p2_mask[0], budget -10
-    output sur_valid uses 527.6 ps late at g_slice[1].u_slice/sur_valid, budget 520
+    output sur_valid uses 528.0 ps late at g_slice[1].u_slice/sur_valid, budget 520
     FAIL slice budgets: 2 ports outside their budgets
 
-The paths themselves are met: flat timing of the same layouts gives +7.5 ps setup at SS and +4.1 ps hold at FF, and the paths from each slice's port registers to the stations have at least 55 ps of setup slack at SS.
+The paths themselves are met: flat timing of the same layouts gives +5.7 ps setup at SS and +5.6 ps hold at FF, and the paths from each slice's port registers to the stations have at least 56 ps of setup slack at SS and 29.8 ps of hold slack at FF.
 What fails is the split, so a slice rebuilt to use its whole budget on ``sur_valid`` could miss at the top by up to 8 ps.
 Timing the top's flow against budget views of the slice, in place of its real views, would hold the top to its share, and was not done.
 
