@@ -3,31 +3,31 @@ vru,bench_cycles,36415
 vru,bench_depth_pixels_per_clock,63.97
 vru,bench_depth_pixels_per_clock_interleaved,59.93
 vru,bench_p2_round_trip_cycles,10
-vru,cell_area_um2,6605.63
+vru,cell_area_um2,6762.87
 vru,core_area_um2,185120
 vru,die_area_um2,185120
 vru,excepted_endpoints,0
 vru,exceptions,2
-vru,hold_slack_ns,0.00508
+vru,hold_slack_ns,0.008017
 vru,period_ns,0.714
-vru,setup_slack_ns,-0.00096
-vru,synth_cells,27511
+vru,setup_slack_ns,0.002286
+vru,synth_cells,27413
 vru,timed_endpoints,39932
-vru,wire_length_um,691446
+vru,wire_length_um,711789
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93
 vru_slice,bench_p2_round_trip_cycles,10
-vru_slice,cell_area_um2,7936.87
+vru_slice,cell_area_um2,8011.87
 vru_slice,core_area_um2,17627.2
 vru_slice,die_area_um2,18267.6
 vru_slice,excepted_endpoints,1984
 vru_slice,exceptions,4
-vru_slice,hold_slack_ns,0.005443
+vru_slice,hold_slack_ns,0.00043
 vru_slice,max_delays_ns,10.714
 vru_slice,period_ns,0.714
-vru_slice,power_mw,174.685
-vru_slice,setup_slack_ns,0.020769
-vru_slice,synth_cells,40076
+vru_slice,power_mw,175.461
+vru_slice,setup_slack_ns,0.003522
+vru_slice,synth_cells,40968
 vru_slice,timed_endpoints,47588
-vru_slice,wire_length_um,348554
+vru_slice,wire_length_um,357843
