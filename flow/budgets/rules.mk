@@ -9,18 +9,18 @@ BUDGET_PERIOD = 714
 BUDGET_ARGS = --top-slow $(BUDGET_BUILD)/top_slow.tsv --top-fast $(BUDGET_BUILD)/top_fast.tsv \
   --slice-slow $(BUDGET_BUILD)/slice_slow.tsv --slice-fast $(BUDGET_BUILD)/slice_fast.tsv --period $(BUDGET_PERIOD)
 
-$(BUDGET_BUILD)/top_slow.tsv: BUDGET_LIBS = $(VRU_LIBS) $(VRU_SLICE_LIB)
-$(BUDGET_BUILD)/top_fast.tsv: BUDGET_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)
+$(BUDGET_BUILD)/top_slow.tsv: BUDGET_LIBS = $(VRU_LIBS) $(VRU_SLICE_OWN_LIB)
+$(BUDGET_BUILD)/top_fast.tsv: BUDGET_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_OWN_FAST_LIB)
 $(BUDGET_BUILD)/slice_slow.tsv: BUDGET_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)
 $(BUDGET_BUILD)/slice_fast.tsv: BUDGET_LIBS = $(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)
 
 # each corner in a session of its own
+BUDGET_TABLES = $(foreach corner,slow fast,$(BUDGET_BUILD)/top_$(corner).tsv $(BUDGET_BUILD)/slice_$(corner).tsv)
 .PHONY: budget-tables
 budget-tables:
 	mkdir -p $(BUDGET_BUILD)
-	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory -B $(BUDGET_BUILD)/top_$$corner.tsv $(BUDGET_BUILD)/slice_$$corner.tsv || exit 1; \
-	done
+	rm -f $(BUDGET_TABLES)
+	$(MAKE) --no-print-directory $(BUDGET_TABLES)
 
 $(BUDGET_BUILD)/top_%.tsv:
 	BUDGET_LIBS="$(BUDGET_LIBS)" BUDGET_ODB=$(BUDGET_TOP_ODB) BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC=$(VRU_SDC) \
@@ -28,7 +28,8 @@ $(BUDGET_BUILD)/top_%.tsv:
 	  > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # the slice's latency is measured without the driver on its clock, as its views are written
-$(BUDGET_BUILD)/slice_%.tsv:
+$(BUDGET_BUILD)/slice_%.tsv: $(wildcard $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef) $(SLICE_SDC) | $(VRU_SLICE_TARGET)
+	mkdir -p $(@D)
 	BUDGET_LIBS="$(BUDGET_LIBS)" BUDGET_ODB=$(SLICE_RESULTS)/6_final.odb BUDGET_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	  BUDGET_SDC=$(SLICE_SDC) SIGNOFF_MODE=func TIMING_VIEW=1 BUDGET_TABLE=$@ $(LAYOUT_RUN) -threads 4 \
 	  flow/budgets/slice_latency.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
@@ -49,3 +50,18 @@ budget-check-selftest: budget-tables
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/tight.sdc
 	sed -E '/derived port budgets/,/end of derived/s/(-min -?[0-9]+) \[/\1 x[/' constraints/vru_slice.sdc > $(BUDGET_BUILD)/garbled.sdc
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/garbled.sdc
+
+# budget views of the slice for the top's flow, from its own views, its latency and its budgets
+# the slice's views and layout are no prerequisites, so that the top's flow never starts the slice's
+BUDGET_VIEW_ARGS = --sdc constraints/vru_slice.sdc --period $(BUDGET_PERIOD)
+$(BUDGET_BUILD)/views/vru_slice_slow.lib: $(wildcard $(VRU_SLICE_OWN_LIB)) $(BUDGET_BUILD)/slice_slow.tsv constraints/vru_slice.sdc \
+  flow/budgets/budget_view.py flow/budgets/slice_budgets.py | $(VRU_SLICE_TARGET)
+	mkdir -p $(@D)
+	python3 flow/budgets/budget_view.py --view $(VRU_SLICE_OWN_LIB) --corner slow --latency $(BUDGET_BUILD)/slice_slow.tsv \
+	  $(BUDGET_VIEW_ARGS) --output $@
+
+$(BUDGET_BUILD)/views/vru_slice_fast.lib: $(wildcard $(VRU_SLICE_OWN_FAST_LIB)) $(BUDGET_BUILD)/slice_fast.tsv constraints/vru_slice.sdc \
+  flow/budgets/budget_view.py flow/budgets/slice_budgets.py | $(VRU_SLICE_TARGET)
+	mkdir -p $(@D)
+	python3 flow/budgets/budget_view.py --view $(VRU_SLICE_OWN_FAST_LIB) --corner fast --latency $(BUDGET_BUILD)/slice_fast.tsv \
+	  $(BUDGET_VIEW_ARGS) --output $@

@@ -38,7 +38,7 @@ $(EQUIV_BUILD)/top/netlist.v: $(TOP_EQUIV_STAGE) flow/equiv/write_netlist.tcl
 top-equiv: $(TOP_EQUIV_NETLIST) $(VRU_RTL) flow/equiv/functional_copy.py tools/equiv_check.sh
 	$(EQUIV_COMMON) $(TOP_EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_BUILD)/top/$(basename $(notdir $(TOP_EQUIV_NETLIST))) \
 	  EQUIV_TOP=vru EQUIV_RTL="$(VRU_RTL)" EQUIV_LIBS="$(VRU_LIBS)" EQUIV_BLACKBOX=vru_slice \
-	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_LIB) EQUIV_TIE_PINS=vru_slice/scan_in EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
+	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_OWN_LIB) EQUIV_TIE_PINS=vru_slice/scan_in EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
 
 # whole block from X: no unknown on the control outputs or the slice status after the reset
 XCHECK_BUILD = build/xcheck

@@ -12,7 +12,9 @@ VRU_RTL = $(if $(wildcard $(VRU_DESIGN)),$(shell python3 -c 'import json, sys; p
 VRU_SLICE_TARGET ?= slice-views
 VRU_SLICE_VIEWS ?= build/vru_slice/views
 VRU_SLICE_LEF = $(VRU_SLICE_VIEWS)/vru_slice.lef
-VRU_SLICE_LIB = $(VRU_SLICE_VIEWS)/vru_slice_slow.lib
+VRU_SLICE_OWN_LIB = $(VRU_SLICE_VIEWS)/vru_slice_slow.lib
+# the top's flow times the slice by its budget views, so that it keeps to its share of each boundary path
+VRU_SLICE_LIB = build/budgets/views/vru_slice_slow.lib
 
 # slow corner, low threshold voltage
 VRU_LIBS = $(VRU_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -49,7 +51,8 @@ VRU_MAX_UTILIZATION = 0.6
 
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
-VRU_SLICE_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
+VRU_SLICE_OWN_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
+VRU_SLICE_FAST_LIB = build/budgets/views/vru_slice_fast.lib
 
 # clock tree and routing
 # the HB delay cells are free for hold repair, which the platform's list bars
@@ -113,7 +116,7 @@ top-synth: $(VRU_BUILD)/synth/vru.v
 top-floorplan: $(VRU_BUILD)/floorplan.odb
 top-place: $(VRU_BUILD)/placed.def
 
-$(VRU_BUILD)/synth/vru.v: $(VRU_DESIGN) $(VRU_RTL) constraints/vru.sdc tools/vru_synth.tcl $(wildcard $(VRU_SLICE_LIB)) \
+$(VRU_BUILD)/synth/vru.v: $(VRU_DESIGN) $(VRU_RTL) constraints/vru.sdc tools/vru_synth.tcl $(VRU_SLICE_LIB) $(VRU_SLICE_FAST_LIB) \
   | $(VRU_SLICE_TARGET)
 	@mkdir -p $(@D)
 	@echo synthesis: $@
@@ -260,9 +263,9 @@ top-drc-markers-selftest:
 VRU_HANDOFF = build/handoff
 VRU_TYPICAL_LIBS = $(subst _SS_,_TT_,$(VRU_LIBS))
 VRU_SLICE_TYPICAL_LIB = $(VRU_SLICE_VIEWS)/vru_slice_typical.lib
-$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LIBS = $(VRU_LIBS) $(VRU_SLICE_LIB)
+$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LIBS = $(VRU_LIBS) $(VRU_SLICE_OWN_LIB)
 $(VRU_HANDOFF)/vru_typical.lib: VRU_VIEW_LIBS = $(VRU_TYPICAL_LIBS) $(VRU_SLICE_TYPICAL_LIB)
-$(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)
+$(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_OWN_FAST_LIB)
 $(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LEF = VRU_VIEW_LEF=$(VRU_HANDOFF)/vru.lef
 $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 	mkdir -p $(@D)
