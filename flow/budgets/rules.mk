@@ -15,11 +15,13 @@ $(BUDGET_BUILD)/slice_slow.tsv: BUDGET_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_MACRO_L
 $(BUDGET_BUILD)/slice_fast.tsv: BUDGET_LIBS = $(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)
 
 # each corner in a session of its own
-BUDGET_TABLES = $(foreach corner,slow fast,$(BUDGET_BUILD)/top_$(corner).tsv $(BUDGET_BUILD)/slice_$(corner).tsv)
+# the top's tables are always taken again; the slice's follow its layout, and the budget views depend on them
+BUDGET_TOP_TABLES = $(BUDGET_BUILD)/top_slow.tsv $(BUDGET_BUILD)/top_fast.tsv
+BUDGET_TABLES = $(BUDGET_TOP_TABLES) $(BUDGET_BUILD)/slice_slow.tsv $(BUDGET_BUILD)/slice_fast.tsv
 .PHONY: budget-tables
 budget-tables:
 	mkdir -p $(BUDGET_BUILD)
-	rm -f $(BUDGET_TABLES)
+	rm -f $(BUDGET_TOP_TABLES)
 	$(MAKE) --no-print-directory $(BUDGET_TABLES)
 
 $(BUDGET_BUILD)/top_%.tsv:
@@ -52,6 +54,8 @@ budget-check-selftest: budget-tables
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/garbled.sdc
 
 # budget views of the slice for the top's flow, from its own views, its latency and its budgets
+.SECONDARY: $(BUDGET_BUILD)/views/vru_slice_slow.lib $(BUDGET_BUILD)/views/vru_slice_fast.lib $(BUDGET_BUILD)/slice_slow.tsv \
+  $(BUDGET_BUILD)/slice_fast.tsv
 # the slice's views and layout are no prerequisites, so that the top's flow never starts the slice's
 BUDGET_VIEW_ARGS = --sdc constraints/vru_slice.sdc --period $(BUDGET_PERIOD)
 $(BUDGET_BUILD)/views/vru_slice_slow.lib: $(wildcard $(VRU_SLICE_OWN_LIB)) $(BUDGET_BUILD)/slice_slow.tsv constraints/vru_slice.sdc \
