@@ -24,29 +24,32 @@ Port register against the spine station it talks to         25 ps, both corners 
 Final layouts
 -------------
 
-On the final layouts (the slice of commit cfb9e6b, the top of commit 8fd5880 after its ECO) every limit is met, and every station pair now lies within the 25 ps target.
+On the final layouts (the slice of commit cfb9e6b, the top of commit 130123c, timed in its flow by the slices' budget views) every limit is met, but 306 station pairs at SS and 129 at FF lie beyond the 25 ps design target.
 
 ================================  ======================  ======================
 Figure                            SS                      FF
 ================================  ======================  ======================
-Latest arrival (late)             589.1 ps                379.4 ps
+Latest arrival (late)             609.5 ps                398.1 ps
 Skew within each slice            18.1 ps                 14.4 ps
-Port register less top register   -21.1 to +20.4 ps       -15.9 to +20.6 ps
-Station pairs beyond 25 ps        0 of 9,508              0 of 9,508
+Port register less top register   -34.0 to +12.9 ps       -31.7 to +17.3 ps
+Station pairs beyond 25 ps        306 of 9,508            129 of 9,508
 ================================  ======================  ======================
 
-The latest arrival is at a register of pair 1's survivor station at SS (``u_spine.g_pair[1].u_sur_station.out_data[52]``) and of pair 2's at FF.
-The slices' clock pins are reached at 334.7 to 345.7 ps at SS, and each slice's port registers at 522.7 to 534.3 ps on the mean.
-The stations talk to their slices' port registers at a mean difference of -12.0 to +13.3 ps at SS and -9.4 to +11.5 ps at FF.
+The latest arrival is at a register of pair 2's broadcast station (``u_spine.g_pair[2].u_bcast_station.out_data[239]``) at both corners.
+The slices' clock pins are reached at 350.7 to 359.4 ps at SS.
+The stations of pairs 1 and 2 are clocked 13 to 21 ps after their slices' port registers on the mean at SS, and their latest registers up to 34 ps after, all of them stations that drive a slice's inputs.
+On the top before it (commit 8fd5880, timed by the slices' own views) every station pair lay within 25 ps, with a latest arrival of 589.1 ps.
+The cause was not traced; the tree builder trades skew for timing within its bound of 25 ps a tree, and the budget views change the timing it trades against, which is the likely route.
+The limit of 120 ps holds with 86 ps to spare, and the top's hold buffers fell from 3.79% to 3.38% of its cell area.
 
 ======================  ======  ======  =======  ======  ======  =======  ======
 Group                   Pins    SS min  SS mean  SS max  FF min  FF mean  FF max
 ======================  ======  ======  =======  ======  ======  =======  ======
-Slice port registers    3,808   519.7   529.4    536.8   331.3   342.7    351.0
-Slice memories          272     519.7   530.3    542.9   336.9   345.0    351.4
-Slice other flops       87,216  517.5   531.5    547.2   330.5   344.0    354.5
-Stations, all pairs     5,370   515.8   534.2    551.5   330.3   343.2    356.0
-Other top registers     2,992   512.0   525.7    549.6   327.9   336.6    355.5
+Slice port registers    3,808   535.1   542.8    549.7   340.1   349.9    357.9
+Slice memories          272     535.1   543.7    555.8   345.6   352.1    358.3
+Slice other flops       87,216  532.9   544.9    560.1   339.3   351.2    361.5
+Stations, all pairs     5,370   534.3   552.3    571.1   339.1   353.8    373.5
+Other top registers     2,992   532.4   544.4    567.6   339.0   346.7    370.7
 ======================  ======  ======  =======  ======  ======  =======  ======
 
 The groups are those of the table by slice below, taken over all eight slices and four pairs; the means are of the slices' or pairs' means.

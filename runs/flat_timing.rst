@@ -16,36 +16,36 @@ The 2,107 driver pins without them are unconnected outputs (unread memory bits, 
 Final layouts
 -------------
 
-The final layouts are the slice of commit cfb9e6b (on its derived port budgets) and the top of commit 8fd5880 (12 ps of hold margin and the ECO stage).
+The final layouts are the slice of commit cfb9e6b (on its derived port budgets) and the top of commit 130123c, whose flow times the slices by their budget views, with 12 ps of hold margin and the ECO stage.
 
 =============  ==========  ==========  =================  ==========  ==========  ================
 Session        Setup WNS   Setup TNS   Setup ends missed  Hold WNS    Hold TNS    Hold ends missed
 =============  ==========  ==========  =================  ==========  ==========  ================
-SS, func       +5.7 ps     0           0                  +18.9 ps    0           0
-SS, shift      +4,694 ps   0           0                  +18.9 ps    0           0
-FF, func       +167.4 ps   0           0                  +5.6 ps     0           0
-FF, shift      +4,813 ps   0           0                  +5.6 ps     0           0
+SS, func       +8.9 ps     0           0                  +18.9 ps    0           0
+SS, shift      +4,690 ps   0           0                  +18.9 ps    0           0
+FF, func       +157.3 ps   0           0                  +5.6 ps     0           0
+FF, shift      +4,800 ps   0           0                  +5.6 ps     0           0
 =============  ==========  ==========  =================  ==========  ==========  ================
 
 ==========================================  ==============  ==============
 Paths, worst of the eight slices            Setup at SS     Hold at FF
 ==========================================  ==============  ==============
-Station to slice port register              +108.1 ps       +47.2 ps
-Slice port register to station              +56.1 ps        +29.8 ps
-Any path into a slice                       +50.9 ps        +47.2 ps
-Any path out of a slice                     +56.1 ps        +26.9 ps
+Station to slice port register              +145.7 ps       +47.1 ps
+Slice port register to station              +99.0 ps        +52.3 ps
+Any path into a slice                       +47.2 ps        +47.1 ps
+Any path out of a slice                     +99.0 ps        +12.5 ps
 ==========================================  ==============  ==============
 
-The worst setup path lies in the top's link decoder, and the worst hold path at FF is a scan shift inside a slice::
+The worst setup and hold paths both lie inside a slice::
 
-    setup  5.7 ps  u_spine.u_link_decode.main_data[12]$_DFFE_PP_/QN (top) -> u_spine.u_link_decode.main_data[57]$_DFFE_PP_/D (top)
+    setup  8.9 ps  g_slice[6].u_slice/u_rasterizer.g_function[0].walk_b[0]$_DFFE_PP_/QN (slice 6) -> g_slice[6].u_slice/u_rasterizer.g_function[0].walk_row_value[28]$_DFFE_PP_/D (slice 6)
     hold   5.6 ps  g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[1]$_DFFE_PP_/QN (slice 0) -> g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[0]$_DFFE_PP_/SI (slice 0)
 
-Two tops came before it on the same slice.
+Three tops came before it on the same slice, each timed by the slice's own views.
 The one with 5 ps of hold margin (commit cfb9e6b) missed flat hold at FF by 1.5 ps on 37 ends, all of them ``pri_data`` into the link decoder, where the top timed with the slice's views had +5.3 ps.
 The SDC counts the port budgets from the register nearest the mean clock arrival, and in a flat session that mean takes in the slices' registers as well, so the reference moves by a few picoseconds.
 The top's hold margin was raised from 5 to 12 ps, which met flat timing (+7.5 ps setup, +4.1 ps hold) but not the top's sign-off, whose own extraction put those inputs 2.4 ps short of hold.
-The ECO stage then repaired the inputs against a 15 ps earlier change, and this flat run is of its result.
+The ECO stage then repaired the inputs against a 15 ps earlier change (commit 8fd5880, flat +5.7 ps setup and +5.6 ps hold).
 
 Run on the second layouts
 -------------------------

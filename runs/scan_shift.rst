@@ -32,11 +32,10 @@ No chain has an inverter, and a chain inverts exactly when its flop count is odd
 Final layouts
 -------------
 
-On the final layouts (the slice of commit cfb9e6b, the top of commit 8fd5880 after its ECO) both levels pass again.
-The slice's chains are unchanged (1,422 flops, 1,423 on chains 3 and 7), and the top's chains hold 12,407 to 12,418 flops, since the top's placement differs::
+On the final layouts (the slice of commit cfb9e6b, the top of commit 130123c) both levels pass again.
+The slice's chains are unchanged (1,422 flops, 1,423 on chains 3 and 7), and the top's chains hold 12,407 to 12,419 flops, since the top's placement differs::
 
-  chain 3: 12418 flops, 12 latches, not inverting, length 12418, 12435 bits unloaded, 0 wrong
-  PASS scan_shift: 8 chains, 24852 shifts, 795088 stage values checked
+  PASS scan_shift: 8 chains, 24854 shifts, 795088 stage values checked
 
 The self-test caught all six damaged chains again.
 The damaged slice chain whose flop captures in shift showed as an output that never becomes known rather than as wrong bits on this netlist, and the self-test now accepts either.

@@ -26,15 +26,19 @@ Earliest times now take no share of the gap and never rise above 0 ps.
 Check on the routed top
 -----------------------
 
-The top's flow times the slices by their views, not by their budgets, so it spends what the views leave it.
-On the final top, built on the committed budgets (commit 8fd5880, after its ECO), two ports are outside them and ``make budget-check`` fails::
+The top's flow first timed the slices by their own views, so it spent what those views left it.
+On that top (commit 8fd5880, after its ECO) two ports were outside their budgets and ``make budget-check`` failed::
 
     output p2_mask uses -10.9 ps early at g_slice[4].u_slice/p2_mask[0], budget -10
     output sur_valid uses 528.0 ps late at g_slice[1].u_slice/sur_valid, budget 520
     FAIL slice budgets: 2 ports outside their budgets
 
-The paths themselves are met: flat timing of the same layouts gives +5.7 ps setup at SS and +5.6 ps hold at FF, and the paths from each slice's port registers to the stations have at least 56 ps of setup slack at SS and 29.8 ps of hold slack at FF.
-What fails is the split, so a slice rebuilt to use its whole budget on ``sur_valid`` could miss at the top by up to 8 ps.
-Timing the top's flow against budget views of the slice, in place of its real views, would hold the top to its share, and was not done.
+The paths themselves were met, in flat timing by +5.7 ps setup and +5.6 ps hold.
+The top's flow now reads budget views of the slice (``flow/budgets/budget_view.py``): the slice's own views with every arc of a budgeted port set to its budget, counted from the slice's mean register latency (183.3 ps at SS, 110.9 ps at FF).
+An input must arrive by the latency plus its latest time and may change from the latency plus its earliest time, and an output arrives at the latency plus the period less its latest time, or changes at the latency less its earliest time.
+Sign-off, flat timing, the hand-off views and the equivalence run keep the slice's own views.
+The top so built (commit 130123c) passes::
+
+    PASS slice budgets: 15 ports of every slice within the budgets of constraints/vru_slice.sdc
 
 The check was seen to fail on its self-test, with every latest time set to -100 ps and with a garbled budget line.
