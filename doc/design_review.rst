@@ -98,7 +98,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - S4
      - medium
      - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
-     - The port registers are to be clocked in a window matched to the clusters' 650 ps. Not met: the routed top clocks the east port registers at about 525 ps, because the sign-off holds port registers near the block's mean arrival and a mean of 650 ps would break the 650 ps insertion limit inside the slices.
+     - The port registers are to be clocked in a window matched to the clusters' 650 ps. Not met: the routed top clocks the east port registers at about 541 ps, because the sign-off holds port registers near the block's mean arrival and a mean of 650 ps would break the 650 ps insertion limit inside the slices.
      - Top routing run (open)
    * - S5
      - medium

@@ -10,7 +10,7 @@ Views
 
 ``make handoff`` gathers the views of the routed top into ``build/handoff``, with a list of their SHA-256 sums.
 The timing views are written one corner a session, from the SDC without the drivers on the inputs, so that no arc carries a driving cell's delay.
-Their clock tree paths give the block's insertion from ``clk`` (about 545 to 576 ps at the slow corner, 354 to 367 ps at the fast one).
+Their clock tree paths give the block's insertion from ``clk`` (about 561 to 590 ps at the slow corner, 371 to 383 ps at the fast one).
 
 ===========  ===================================================
 View         Contents
@@ -27,9 +27,9 @@ Clock
 -----
 
 The block has one clock pin, ``clk``, at the west edge, and no asynchronous input.
-Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (589 ps at the latest register in the routed layout, by the clock report of both levels).
+Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (609.5 ps at the latest register in the routed layout, by the clock report of both levels).
 The shader clusters balance their clocks to 650 ps, and the block's east port registers are meant to be clocked in a window matched to that figure.
-In the routed layout they are clocked at about 525 ps at the slow corner, so until that is closed the clusters must allow for about 125 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
+In the routed layout they are clocked at about 541 ps at the slow corner, so until that is closed the clusters must allow for about 110 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
 
 Reset
 -----

@@ -59,3 +59,5 @@ slice_route_budgets_committed,vru_slice,routed,0.6,0,1.8,,0,8083.2,"committed; u
 top_route_hold5,vru,routed,10.1,0,5.3,,0,,"on the committed slice; flat hold at FF -1.5 ps on 37 pri_data inputs"
 top_route_hold12,vru,routed,6.9,0,12.1,,0,6742.4,"hold margin 12 ps; flat timing met (+7.5 ps, +4.1 ps); sign-off: hold -2.4 ps at 18 input ports at FF, 6 scan-enable pins 0.1 ps over the slew limit"
 top_eco_trial,vru,ECO,7.5,0,8.4,,0,,"slew at SS with scan_en free against 290 ps (333 resized, 78 buffers), hold at FF alone; no slew over the limit"
+top_eco_own_views,vru,ECO,5.8,0,12.1,,0,6762.9,"slices by their own views; sign-off OPEN, setup +2.3 ps, hold +8.0 ps; budget-check: sur_valid 8 ps over its budget"
+top_eco_budget_views,vru,ECO,6.4,0,11.8,,0,6727.3,"committed; slices by their budget views; sign-off OPEN, setup +19.7 ps, hold +6.7 ps; budget-check passes; 306 station pairs beyond the 25 ps target"

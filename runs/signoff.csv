@@ -3,17 +3,17 @@ vru,bench_cycles,36415
 vru,bench_depth_pixels_per_clock,63.97
 vru,bench_depth_pixels_per_clock_interleaved,59.93
 vru,bench_p2_round_trip_cycles,10
-vru,cell_area_um2,6762.87
+vru,cell_area_um2,6727.33
 vru,core_area_um2,185120
 vru,die_area_um2,185120
 vru,excepted_endpoints,0
 vru,exceptions,2
-vru,hold_slack_ns,0.008017
+vru,hold_slack_ns,0.006705
 vru,period_ns,0.714
-vru,setup_slack_ns,0.002286
-vru,synth_cells,27413
+vru,setup_slack_ns,0.019666
+vru,synth_cells,27437
 vru,timed_endpoints,39932
-vru,wire_length_um,711789
+vru,wire_length_um,714923
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93

@@ -4,7 +4,7 @@ Top-level sign-off
 Final run
 ---------
 
-``signoff run signoff/vru.toml --record`` ran whole on the top of commit ``8fd5880`` (routed, then the ECO stage) on the slice of commit ``cfb9e6b``, after the slice's own run gave SIGNOFF PASS.
+``signoff run signoff/vru.toml --record`` ran whole on the top of commit ``130123c`` (timed in its flow by the slices' budget views, routed, then the ECO stage) on the slice of commit ``cfb9e6b``, after the slice's own run gave SIGNOFF PASS.
 It gave SIGNOFF OPEN: 23 checks passed, and every check that failed stands in ``signoff/pending``::
 
   PASS  slack        36 of 36 items passed
@@ -18,11 +18,11 @@ It gave SIGNOFF OPEN: 23 checks passed, and every check that failed stands in ``
   OPEN  power        0 of 1 items passed
   OPEN  ir           0 of 1 items passed
   OPEN  drc          3 of 4 items passed
-        fail rule/M4.W.3: 6345 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (507.01, 8.11) in vru, ...
+        fail rule/M4.W.3: 6063 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (507.01, 8.11) in vru, ...
   OPEN  goals        2 of 3 items passed
   SIGNOFF OPEN vru (not signed off): 23 passed; open: equiv, rtl, power, ir, drc, goals
 
-The two runs before it, on the tops of commits bc5e36c and b321de9, failed slack and electrical::
+The runs before it, on the tops of commits bc5e36c and b321de9, failed slack and electrical::
 
   fail hold/func/FF: -0.00244 ns (at least 0), pri_data[296] to u_spine.u_link_decode.skid_data[296]$_DFFE_PP_/D; 18 of 19884 endpoints miss
   fail slew/func/SS: 6 pins over; worst load_slew624/A 0.3201 ns (at most 0.32), rebuffer5887/A 0.3201 ns (at most 0.32)
@@ -30,21 +30,23 @@ The two runs before it, on the tops of commits bc5e36c and b321de9, failed slack
 The slew misses lay on the scan enable's buffer tree, which the case analysis on ``scan_en`` in both modes hid from the flow's timer, so the flow never repaired it; the ECO times that tree free against a 290 ps limit.
 The hold misses were the west input ports, which the flow's timer had at +8.4 ps: sign-off's own extraction clocks their capture registers about 11 ps later against the register that the input budgets count from.
 The ECO repairs them against inputs that may change 15 ps earlier, with both corners loaded so that hold buffers keep setup, since a first try at FF alone put them on the link decoder's shared inputs and left setup at SS at -57.5 ps.
+A run on the top of commit 8fd5880, timed by the slices' own views, gave the same verdict with setup +2.3 ps and hold +8.0 ps, and 6,345 M4.W.3 markers.
 
 ===========================  ==================  ==================
 Figure                       First run           Final run
 ===========================  ==================  ==================
-Setup slack at SS            -0.96 ps            +2.3 ps
-Hold slack at FF             +5.1 ps             +8.0 ps
-Clock latency (mean)         564.0 ps            544.8 ps
-Clock skew                   45.9 ps             47.0 ps
-Port register skew           8.9 ps              14.3 ps
-M4.W.3 markers               6,063               6,345
+Setup slack at SS            -0.96 ps            +19.7 ps
+Hold slack at FF             +5.1 ps             +6.7 ps
+Clock latency (mean)         564.0 ps            570.4 ps
+Clock skew                   45.9 ps             66.6 ps
+Port register skew           8.9 ps              16.2 ps
+M4.W.3 markers               6,063               6,063
 Coverage, lines/branches     100% / 100%         100% / 100%
 Mutants caught               29 of 30            29 of 30 (17 of 20 in control)
 ===========================  ==================  ==================
 
-The deck runs on a random draw of 383 of the die's 1,911 windows, so the count of M4.W.3 markers moves from run to run; ``make top-drc-markers`` finds all 6,345 over the slices' memories.
+The deck runs on a random draw of 383 of the die's 1,911 windows, so the count of M4.W.3 markers can move from run to run; ``make top-drc-markers`` finds every one of them over the slices' memories.
+Clock skew here counts the top's own registers alone; the clock report of both levels gives the skew that the specification limits.
 Power and IR drop did not run, for the reason in ``signoff/pending``.
 
 First run
