@@ -163,16 +163,18 @@ Budgets
 Cells and area
 ^^^^^^^^^^^^^^
 
-========================  ===========================================================
-Item                      Figure
-========================  ===========================================================
-Slice (estimate)          36,000 cells, about 8,300 of them flops (4,800 in the FIFO, 2,048 in the bitmaps)
-Spine (estimate)          26,000 cells
-Block (estimate)          314,000 cells at eight slices
-Macros                    18 a slice, 144 a block: 16 of 6.08 x 16.80 um and 2 of 16.72 x 42.00 um, 3,039 um2 a slice
-========================  ===========================================================
+========================  =================================  =============================================
+Item                      Estimate                           Measured at ``NUM_SLICES`` = 8
+========================  =================================  =============================================
+Slice                     36,000 cells, about 8,300 flops    40,480 synthesized, 49,173 placed
+Spine                     26,000 cells                       27,437 synthesized, about 50,000 placed
+Block                     314,000 cells at eight slices      about 351,000 synthesized, 443,000 placed
+Macros                    18 a slice, 144 a block            16 of 6.08 x 16.80 um and 2 of 16.72 x 42.00 um, 3,039 um2 a slice
+========================  =================================  =============================================
 
-The measured counts of the first synthesis replace these estimates in the run records, and ``NUM_SLICES`` is set from them.
+The planned size is the measured one.
+The design was neither padded nor cut to meet the estimate, which left out scan, the clock tree and repair.
+The specification's cell limit at each level is twice the estimate, as a ceiling on growth, and synthesis stays within it.
 
 Outline
 ^^^^^^^

@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", nargs=2, type=float, default=(55.0, 64.0), metavar=("MIN", "MAX"))
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--port-distance", type=float, default=10.0)
     parser.add_argument("--chain-spread", type=float, default=1.05)
     parser.add_argument("--enable-fanout", type=int, default=100)
@@ -180,6 +181,9 @@ def main():
     if "CORE_AREA" in settings:
         core_west, core_south, core_east, core_north = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core_east - core_west) * (core_north - core_south)
+    size = (die[2] - die[0], die[3] - die[1])
+    report.check("outline", all(abs(a - b) <= 0.01 for a, b in zip(size, args.die)),
+                 f"{size[0]:.3f} x {size[1]:.3f} um (planned {args.die[0]:g} x {args.die[1]:g})")
 
     # utilization: cells, taps and macros over the core
     macros = [name for name, entry in components.items() if masters[entry["master"]]["class"] == "BLOCK"]

@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--max-channel", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True, help="keep-out around the slices, in um")
     parser.add_argument("--top-layer", required=True)
+    parser.add_argument("--aspect", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="width over height of the die")
     args = parser.parse_args()
 
     sizes = read_sizes([args.lef, args.slice_lef])
@@ -126,6 +128,11 @@ def main():
     def check(name, passed, detail):
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+
+    aspect = die_width / die_height
+    low, high = args.aspect
+    check("outline", low <= aspect <= high,
+          f"{die_width:.3f} x {die_height:.3f} um, width {aspect:.2f} times the height, allowed {low:g} to {high:g}")
 
     # slices
     slices = {}

@@ -138,10 +138,13 @@ $(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/
 top-early: $(VRU_BUILD)/placed.def
 	signoff run signoff/vru.toml --early $< --out $(VRU_BUILD)/early -D slice=$(VRU_SLICE_VIEWS)
 
+# four slice pairs along the spine, about 4.5 times as wide as high
+VRU_ASPECT = 4.3 4.7
+
 top-check: $(VRU_BUILD)/placed.def
 	python3 flow/vru/check_top_floorplan.py --def $< --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
-	  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7
+	  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7 --aspect $(VRU_ASPECT)
 
 # clock tree
 .PHONY: top-cts

@@ -44,8 +44,11 @@ SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorpl
 slice-synth: $(SLICE_NETLIST)
 slice-place: $(SLICE_BUILD)/reports/place.txt slice-check
 
+# outline at RTL freeze
+SLICE_DIE = 212.76 85.86
+
 slice-check: $(SLICE_BUILD)/placed.def
-	python3 flow/check_floorplan.py --def $< --config flow/vru_slice/config.mk \
+	python3 flow/check_floorplan.py --def $< --config flow/vru_slice/config.mk --die $(SLICE_DIE) \
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(SLICE_LEFS)),--lef $(lef))
 
 $(SLICE_NETLIST): designs/vru_slice.json $(SLICE_RTL) constraints/vru_slice.sdc tools/synth_block.tcl
