@@ -7,8 +7,8 @@ EQUIV_CLOCKS = clk
 EQUIV_CONSTANTS = scan_en: 0
 EQUIV_IGNORED_CELLS = TAPCELL_ASAP7_75t_L
 
-# the top's scan lockup latches have no partner in the RTL, and the checker's guard against pulses on
-# clocks and resets stops at them, so the guard is off there and the verdict line says so
+# the lockup latches behind the last slice feed only scan_out, which is taken off the reference, so they have no
+# partner, and with the control rule on the checker ends without an answer; the verdict line says the rule is off
 SLICE_EQUIV_SETTINGS = EQUIV_CONTROL_RULE=on
 TOP_EQUIV_SETTINGS = EQUIV_CONTROL_RULE=off
 
