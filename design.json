@@ -3,6 +3,7 @@
   "files": [
     "rtl/vru_pkg.sv",
     "rtl/vru_clock_gate.sv",
+    "rtl/vru_scan_lockup.sv",
     "rtl/vru_tile_ram.sv",
     "rtl/vru_list_ram.sv",
     "rtl/vru_slice_ports.sv",

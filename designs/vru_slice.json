@@ -48,6 +48,7 @@
       "rtl/vru_sur_buffer.sv",
       "rtl/vru_spine_return.sv",
       "rtl/vru_spine.sv",
+      "rtl/vru_scan_lockup.sv",
       "rtl/vru.sv",
       "tb/vru_tb_pkg.sv",
       "tb/vru_tb.sv"

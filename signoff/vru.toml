@@ -39,14 +39,14 @@ model = ["macros/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's scan chains are stitched through the spine flops and the slices after global placement"
+reason = "the spine's scan flops are stitched by location between the last slice's lockup latches and scan_out after global placement"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches hold each scan word for half a cycle where a chain crosses between the spine and a slice"
+names = ["*u_scan_lockup.u_latch"]
+reason = "a lockup latch behind each slice's scan output holds the word until the falling edge, since the next slice or the spine flops may be clocked later than the slice that feeds them"
 
 [[allow]]
 what = "unread_input"

@@ -24,8 +24,6 @@ slice-equiv: $(SLICE_EQUIV_NETLIST) $(SLICE_RTL) flow/equiv/functional_copy.py t
 	  EQUIV_BLACKBOX= EQUIV_BLOCK_LIBS= EQUIV_TIE_PINS= EQUIV_NETLIST=$(SLICE_EQUIV_NETLIST) $(EQUIV_CHECK)
 
 # top: the routed netlist, with every slice compared at its pins through its view
-# the slices' scan inputs are tied off in the compared copy, since the slice's own proof shows that they
-# have no effect while scan is disabled
 TOP_EQUIV_ODB ?= $(VRU_BUILD)/final.odb
 TOP_EQUIV_STAGE ?= $(VRU_BUILD)/final.def
 TOP_EQUIV_NETLIST ?= $(EQUIV_BUILD)/top/netlist.v
@@ -38,12 +36,12 @@ $(EQUIV_BUILD)/top/netlist.v: $(TOP_EQUIV_STAGE) flow/equiv/write_netlist.tcl
 top-equiv: $(TOP_EQUIV_NETLIST) $(VRU_RTL) flow/equiv/functional_copy.py tools/equiv_check.sh
 	$(EQUIV_COMMON) $(TOP_EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_BUILD)/top/$(basename $(notdir $(TOP_EQUIV_NETLIST))) \
 	  EQUIV_TOP=vru EQUIV_RTL="$(VRU_RTL)" EQUIV_LIBS="$(VRU_LIBS)" EQUIV_BLACKBOX=vru_slice \
-	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_OWN_LIB) EQUIV_TIE_PINS=vru_slice/scan_in EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
+	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_OWN_LIB) EQUIV_TIE_PINS= EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
 
 # whole block from X: no unknown on the control outputs or the slice status after the reset
 XCHECK_BUILD = build/xcheck
 XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XCHECK_FILES = tests/icg_model.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv $(XCHECK_RTL) \
+XCHECK_FILES = tests/cell_models.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv $(XCHECK_RTL) \
   tests/reset_xcheck_tb.sv
 
 reset-xcheck:

@@ -56,7 +56,7 @@ dict for {index inst} $slices {
 tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) -distance 25 \
   -halo_width_x $::env(VRU_SLICE_HALO) -halo_width_y $::env(VRU_SLICE_HALO) -row_min_width 10
 
-source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/../common/scan_swap.tcl
 source [file dirname [info script]]/pdn.tcl
 
 # spine stations

@@ -1,10 +1,8 @@
-# scan chains
-# chain k runs from scan_in[k] east through the spine flops and chain k of every slice in pair order to scan_out[k];
-# the spine flops between two pairs are cut into one band a chain by height and ordered west to east
+# scan chains of the spine
+# the RTL runs chain k from scan_in[k] through chain k of every slice and a lockup latch behind each; here the
+# spine flops are cut into one band a chain by height and put between the last latch and scan_out[k], out west
+# along the lower half of the band and back east along the upper half, so no hop crosses the spine's length
 set block [ord::get_db_block]
-set db [ord::get_db]
-set lockup_master [$db findMaster $::env(VRU_LOCKUP_CELL)]
-set clock_net [$block findNet clk]
 
 proc center_x {inst} {
   set box [$inst getBBox]
@@ -25,116 +23,75 @@ proc output_net {iterm name} {
   return $net
 }
 
-# a lockup latch, open while the clock is low, holds each word across a change of level for half a cycle
-proc lockup {net name location} {
-  global block lockup_master clock_net
-  set latch [odb::dbInst_create $block $lockup_master $name]
-  [$latch findITerm D] connect $net
-  [$latch findITerm CLK] connect $clock_net
-  $latch setLocation {*}$location
-  $latch setPlacementStatus PLACED
-  return [output_net [$latch findITerm Q] ${name}_q]
-}
-
-# slices and spine flops
-set slices {}
 set flops {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "vru_slice"} {
-    regexp {\[(\d+)\\?\]} [$inst getName] -> index
-    dict set slices $index $inst
-  } elseif {[string match SDFH* $master]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
-set pair_count [expr {[dict size $slices] / 2}]
 set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
 
-# segments between pairs, split into bands
-set bounds {}
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-  lappend bounds [center_x [dict get $slices [expr {2 * $pair}]]]
-}
-set segments [lrepeat [expr {$pair_count + 1}] {}]
-foreach flop $flops {
-  set segment 0
-  foreach bound $bounds {
-    if {[center_x $flop] > $bound} { incr segment }
-  }
-  lset segments $segment [concat [lindex $segments $segment] [list $flop]]
-}
+# bands
+set by_height [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} $flops]
+set count [llength $by_height]
 set bands {}
-for {set segment 0} {$segment <= $pair_count} {incr segment} {
-  set by_height [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} [lindex $segments $segment]]
-  set count [llength $by_height]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$count * $chain / $chain_count}]
-    set last [expr {$count * ($chain + 1) / $chain_count - 1}]
-    set band [lsort -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [lrange $by_height $first $last]]
-    dict set bands $segment $chain $band
-  }
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set band [lrange $by_height [expr {$count * $chain / $chain_count}] [expr {$count * ($chain + 1) / $chain_count - 1}]]
+  set half [expr {[llength $band] / 2}]
+  set out [lsort -decreasing -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [lrange $band 0 [expr {$half - 1}]]]
+  set back [lsort -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [lrange $band $half end]]
+  dict set bands $chain [concat $out $back]
 }
 
 # stitching
-set latches 0
+# the last lockup latch, which drove the port in the RTL, drives the first flop, and the port takes the last
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$port_net getITerms]] != 1} {
+    error "scan stitch: scan_out\[$chain\] is not driven by one cell alone"
+  }
+  $driver disconnect
+  set net [odb::dbNet_create $block scan_${chain}_0]
+  $driver connect $net
   set step 0
-  for {set segment 0} {$segment <= $pair_count} {incr segment} {
-    foreach flop [dict get $bands $segment $chain] {
-      set si [$flop findITerm SI]
-      $si disconnect
-      $si connect $net
-      set net [output_net [$flop findITerm QN] scan_${chain}_[incr step]]
-    }
-    if {$segment == $pair_count} break
-    foreach index [list [expr {2 * $segment}] [expr {2 * $segment + 1}]] {
-      set slice [dict get $slices $index]
-      set pin [$slice findITerm "scan_in\[$chain\]"]
-      $pin disconnect
-      set location [lrange [$pin getAvgXY] 1 2]
-      set net [lockup $net scan_lockup_${chain}_[incr step] $location]
-      incr latches
-      $pin connect $net
-      set pin [$slice findITerm "scan_out\[$chain\]"]
-      set location [lrange [$pin getAvgXY] 1 2]
-      set net [output_net $pin scan_${chain}_[incr step]]
-    }
-    set net [lockup $net scan_lockup_${chain}_[incr step] $location]
-    incr latches
+  foreach flop [dict get $bands $chain] {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net [$flop findITerm QN] scan_${chain}_[incr step]]
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   $port disconnect
   $port connect $net
+  odb::dbNet_destroy $port_net
 }
-puts "scan stitch: $chain_count chains, [llength $flops] flops, $latches lockup latches"
 
-# ties and buffers that held the unstitched scan pins low now drive nothing
-proc idle {inst} {
+# lockup latches between slices
+# each latch goes next to the scan input that it feeds: its data can borrow into the low phase on the long hop
+# from the slice before, but from the latch on only the half cycle is left, which functional timing also counts
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vru_slice"} continue
   foreach iterm [$inst getITerms] {
+    if {![string match "scan_in*" [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] && [idle $inst]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      set found 1
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match DLL* [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+        [$driver getInst] setPlacementStatus PLACED
+        incr moved
+      }
     }
   }
 }
-puts "scan stitch: $removed idle ties and buffers removed"
+puts "scan stitch: $chain_count chains, $count spine flops, $moved lockup latches next to their slices"

@@ -3,7 +3,7 @@
 SCAN_BUILD = build/scan
 SCAN_CHAINS = 8
 SCAN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_SOURCES = rtl/vru_pkg.sv tests/icg_model.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv
+SCAN_SOURCES = rtl/vru_pkg.sv tests/cell_models.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
 
 # netlists of each level: the one that the level's faults are made in, and the blocks below it
@@ -31,7 +31,7 @@ define scan_prepare
 	python3 tests/scan/chains.py --top $(SCAN_$(1)_MODULE) --chains $(SCAN_CHAINS) \
 	  --report $(SCAN_BUILD)/$(1)/chains.txt --include $(SCAN_BUILD)/$(1)/chains.svh \
 	  $(SCAN_$(1)_NETLIST) $(SCAN_$(1)_BLOCKS)
-	python3 tests/scan/cell_models.py --models $(SCAN_CELL_MODELS) --exclude ICGx1_ASAP7_75t_L \
+	python3 tests/scan/cell_models.py --models $(SCAN_CELL_MODELS) --exclude ICGx1_ASAP7_75t_L DLLx1_ASAP7_75t_L \
 	  --output $(SCAN_BUILD)/$(1)/cells.v $(SCAN_$(1)_NETLIST) $(SCAN_$(1)_BLOCKS)
 endef
 

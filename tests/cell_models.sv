@@ -18,3 +18,16 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// lockup latch of the kit, open while CLK is low
+module DLLx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic Q
+);
+
+  always_latch begin
+    if (!CLK) Q = D;
+  end
+
+endmodule
