@@ -13,6 +13,7 @@ include flow/vru_slice/rules.mk
 -include flow/metrics/rules.mk
 -include flow/budgets/rules.mk
 -include flow/flat/rules.mk
+-include flow/power/rules.mk
 
 .PHONY: help
 help:
@@ -22,7 +23,7 @@ help:
 
 # checks of every landing
 CI_OUT = build/ci
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-own
 ci: tools-check ci-function ci-layout ci-own
@@ -44,9 +45,10 @@ ci-own:
 
 # sign-off of the built layouts: the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
-SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers
+SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
+  top-ir-spread
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
-  budget-check-selftest top-drc-markers-selftest
+  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top

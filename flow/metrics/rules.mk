@@ -36,3 +36,17 @@ layout-metrics:
 
 layout-metrics-selftest:
 	python3 -B $(METRICS_DIR)/selftest.py --out $(METRICS_OUT)/selftest
+
+# placed cells by kind at each stage, against the synthesized netlist
+CELL_KINDS_TOP_STAGES = placed cts grt route final
+CELL_KINDS_SLICE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+cell_kinds_run = CELL_KINDS_LEVEL=$(1) CELL_KINDS_ODB=$(2) CELL_KINDS_NETLIST=$(3) CELL_KINDS_OUT=$(4) \
+  $(LAYOUT_RUN) -threads 4 $(METRICS_DIR)/cell_kinds.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; };
+
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(METRICS_OUT)
+	@rm -f $(METRICS_OUT)/cell_kinds_vru.txt $(METRICS_OUT)/cell_kinds_vru_slice.txt
+	@$(foreach stage,$(CELL_KINDS_TOP_STAGES),$(call cell_kinds_run,vru,$(VRU_BUILD)/$(stage).odb,$(VRU_BUILD)/synth/vru.v,$(METRICS_OUT)/cell_kinds_vru.txt))
+	@$(foreach stage,$(CELL_KINDS_SLICE_STAGES),$(call cell_kinds_run,vru_slice,$(SLICE_RESULTS)/$(stage).odb,$(SLICE_NETLIST),$(METRICS_OUT)/cell_kinds_vru_slice.txt))
+	@cat $(METRICS_OUT)/cell_kinds_vru.txt $(METRICS_OUT)/cell_kinds_vru_slice.txt

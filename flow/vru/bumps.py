@@ -3,12 +3,13 @@
 import argparse
 
 # bump columns stand every 25 um in x, the rails taking turns, so each rail has a bump every 50 um in x and y;
-# each pad covers the M9 strap of its own rail 3.125 um off the column's centre, and feeds it along the pad
+# each pad covers two M9 straps of its own rail and feeds both along the pad
+# a point stands 0.8 um right of its strap's centre, as before the straps were widened
 COLUMN_PITCH = 25.0
 FIRST_COLUMN = 12.5
 ROW_PITCH = 50.0
 FIRST_ROW = 25.0
-STRAP_OFFSET = {"VDD": -3.125, "VSS": 3.125}
+STRAP_OFFSETS = {"VDD": (-3.125, 3.125), "VSS": (0.0, 6.25)}
 PAD = 16.0
 POINTS_PER_PAD = 5
 
@@ -19,14 +20,15 @@ def feed_points(width, height):
     x = FIRST_COLUMN
     while x < width:
         rail = "VDD" if column % 2 == 0 else "VSS"
-        strap = x + STRAP_OFFSET[rail]
-        y = FIRST_ROW
-        while y < height:
-            for step in range(POINTS_PER_PAD):
-                along = y - PAD / 2 + PAD * (step + 0.5) / POINTS_PER_PAD
-                if 0 < along < height:
-                    points[rail].append((strap, along))
-            y += ROW_PITCH
+        for offset in STRAP_OFFSETS[rail]:
+            strap = x + offset
+            y = FIRST_ROW
+            while y < height:
+                for step in range(POINTS_PER_PAD):
+                    along = y - PAD / 2 + PAD * (step + 0.5) / POINTS_PER_PAD
+                    if 0 < along < height:
+                        points[rail].append((strap, along))
+                y += ROW_PITCH
         column += 1
         x += COLUMN_PITCH
     return points

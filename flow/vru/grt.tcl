@@ -19,9 +19,13 @@ report_stage grt_before_repair
 
 # repair on the global routes
 # the routes of long nets, the scan enable's tree among them, load their drivers more than placement foretold
-repair_design
+if {$::env(VRU_GRT_DESIGN_REPAIR)} {
+  repair_design
+}
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(VRU_HOLD_MARGIN)
+# the global routes put the stations about 9 ps later against the slices at FF than the routed design does, so
+# hold is repaired here only where it fails by more than that, and finished by the ECO on extracted routes
+repair_timing -hold -hold_margin $::env(VRU_GRT_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt

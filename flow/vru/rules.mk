@@ -61,10 +61,14 @@ VRU_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *x
 VRU_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 VRU_TRUNK_SEGMENT = 160
 VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-VRU_TREE_SKEW = 25
+# a bound of 25 ps left each pair's tree 29 to 41 ps wide after routing, and every late station cost hold buffers on
+# the slices' outputs
+VRU_TREE_SKEW = 12
 # flat timing counts the port budgets from the mean over both levels, which read the inputs 7 ps shorter of hold
 # than the top timed with the slice views
 VRU_HOLD_MARGIN = 12
+VRU_GRT_DESIGN_REPAIR = 1
+VRU_GRT_HOLD_MARGIN = -9
 # the flow's extraction read 1 ps better than sign-off's on the worst path of the first routed top
 VRU_SETUP_MARGIN = 5
 VRU_LAYER_ADJUSTMENT = 0.25
@@ -95,7 +99,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
-  VRU_LOCKUP_CELL=DLLx1_ASAP7_75t_L \
+  SCAN_ENABLE_PORT=scan_en \
   VRU_FAST_LIBS="$(VRU_FAST_LIBS)" \
   VRU_SLICE_FAST_LIB=$(VRU_SLICE_FAST_LIB) \
   VRU_DONT_USE="$(VRU_DONT_USE)" \
@@ -104,6 +108,8 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
   VRU_HOLD_MARGIN=$(VRU_HOLD_MARGIN) \
+  VRU_GRT_DESIGN_REPAIR=$(VRU_GRT_DESIGN_REPAIR) \
+  VRU_GRT_HOLD_MARGIN=$(VRU_GRT_HOLD_MARGIN) \
   VRU_SETUP_MARGIN=$(VRU_SETUP_MARGIN) \
   VRU_LAYER_ADJUSTMENT=$(VRU_LAYER_ADJUSTMENT) \
   VRU_FILL_CELLS="$(VRU_FILL_CELLS)" \
@@ -124,7 +130,7 @@ $(VRU_BUILD)/synth/vru.v: $(VRU_DESIGN) $(VRU_RTL) constraints/vru.sdc tools/vru
 	  || { tail -20 $(@D)/log.txt; exit 1; }
 
 $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/floorplan.tcl flow/vru/pdn.tcl \
-  flow/vru/scan_swap.tcl flow/vru/port_registers.tcl $(wildcard $(VRU_SLICE_LEF))
+  flow/common/scan_swap.tcl flow/vru/port_registers.tcl $(wildcard $(VRU_SLICE_LEF))
 	@echo floorplan: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
@@ -273,7 +279,7 @@ $(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LEF = VRU_VIEW_LEF=$(VRU_HANDOFF)/vru.lef
 $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 	mkdir -p $(@D)
 	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_VIEW_LIBS)" VRU_VIEW_ODB=$(VRU_BUILD)/final.odb VRU_VIEW_SPEF=$(VRU_BUILD)/final.spef \
-	  VRU_VIEW_CORNER=$* VRU_VIEW_LIB=$@ $(VRU_VIEW_LEF) TIMING_VIEW=1 SIGNOFF_MODE=func \
+	  VRU_VIEW_CORNER=$* VRU_VIEW_LIB=$@ VRU_VIEW_CLOCKS=$(@D)/clocks_$*.txt $(VRU_VIEW_LEF) TIMING_VIEW=1 SIGNOFF_MODE=func \
 	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # what chip integration takes: GDS, abstract, timing views, netlists, parasitics and constraints

@@ -1,0 +1,53 @@
+# static IR drop of the routed top, each slice's power spread over its own supply straps by its power map
+ifndef LAYOUT_RUN
+include tools/tools.mk
+endif
+
+TOP_IR_BUILD ?= build/top_ir_spread
+TOP_IR_THREADS = 4
+TOP_IR_TOP ?= $(or $(VRU_BUILD),build/vru)/final.odb
+TOP_IR_SLICE_LEF ?= $(or $(VRU_SLICE_LEF),build/vru_slice/views/vru_slice.lef)
+TOP_IR_SLICE_RUN ?= build/signoff/vru_slice
+# the top's own cells, from its sign-off run or from an --only power run's folder
+TOP_IR_TOP_POWER ?= build/signoff/vru/power
+TOP_IR_BUMPS ?= signoff/vru.bumps.toml
+
+# a DEF top needs the LEFs, an .odb carries them
+TOP_IR_PLATFORM = $(FLOW_HOME)/platforms/asap7/lef
+TOP_IR_CELL_LEFS = $(TOP_IR_PLATFORM)/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_IR_PLATFORM)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_IR_PLATFORM)/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_IR_PLATFORM)/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+  $(TOP_IR_PLATFORM)/fakeregfile_32x46.lef $(TOP_IR_PLATFORM)/fakeram_256x64.lef
+TOP_IR_LEFS = $(TOP_IR_PLATFORM)/asap7_tech_1x_201209.lef $(TOP_IR_CELL_LEFS) $(TOP_IR_SLICE_LEF)
+
+TOP_IR_CHECK = python3 flow/power/top_ir_spread.py --layout-run "$(LAYOUT_RUN)" --threads $(TOP_IR_THREADS) \
+  --slice vru_slice --slice-lef $(TOP_IR_SLICE_LEF) --slice-def $(TOP_IR_SLICE_RUN)/layout/final.def \
+  $(foreach lef,$(TOP_IR_CELL_LEFS),--cell-lef $(lef)) \
+  --slice-power $(TOP_IR_SLICE_RUN)/power --slice-report $(TOP_IR_SLICE_RUN)/report.json \
+  --slice-limits signoff/vru_slice.limits.toml --limits signoff/vru.limits.toml \
+  $(if $(filter %.def,$(TOP_IR_TOP)),$(foreach lef,$(TOP_IR_LEFS),--lef $(lef)))
+
+.PHONY: top-ir-spread top-ir-spread-selftest
+
+# the layouts are no prerequisites, so that this never starts a layout flow
+top-ir-spread:
+	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_TOP_POWER) --bumps $(TOP_IR_BUMPS) --out $(TOP_IR_BUILD)
+
+# one bump a rail must miss the limit, and bumps moved onto the other rail's straps or a missing power table must
+# stop the check
+TOP_IR_SELFTEST = $(TOP_IR_BUILD)/selftest
+top-ir-spread-selftest:
+	rm -rf $(TOP_IR_SELFTEST) && mkdir -p $(TOP_IR_SELFTEST)
+	sed -E 's/^(sources\.(VDD|VSS) = \[\[[^]]*\]).*/\1]/' $(TOP_IR_BUMPS) > $(TOP_IR_SELFTEST)/one_bump.toml
+	test $$(grep -o '"M9"' $(TOP_IR_SELFTEST)/one_bump.toml | wc -l) -eq 2
+	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_TOP_POWER) --bumps $(TOP_IR_SELFTEST)/one_bump.toml \
+	  --out $(TOP_IR_SELFTEST)/one_bump; test $$? -eq 1
+	grep -c 'MISS$$' $(TOP_IR_SELFTEST)/one_bump/summary.txt | grep -qx 2
+
+	perl -pe 's/\["M9", ([\d.]+)/sprintf("[\"M9\", %.3f", $$1 + 3.125)/ge' $(TOP_IR_BUMPS) > $(TOP_IR_SELFTEST)/moved.toml
+	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_TOP_POWER) --bumps $(TOP_IR_SELFTEST)/moved.toml \
+	  --out $(TOP_IR_SELFTEST)/moved; test $$? -eq 2
+	grep -q 'lie off its M9 straps' $(TOP_IR_SELFTEST)/moved/VDD.log
+
+	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_SELFTEST)/no_power --bumps $(TOP_IR_BUMPS) \
+	  --out $(TOP_IR_SELFTEST)/no_power; test $$? -eq 2
+	@echo "top-ir-spread-selftest: one bump a rail missed the limit, moved bumps and a missing power table stopped the check"
