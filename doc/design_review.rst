@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the statement of work by reviewers who had no part in it, from the requirements and the plan alone.
 Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
 A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are changes that later models, layouts and tests called for.
+The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and F1 to F2 the review of a 40-entry primitive FIFO, which was not kept.
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -125,5 +126,35 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - The interface freed a released slot once its list had left the block, which the slice cannot see; requests after an early release came back zero (``early_release``).
      - The slot is freed once the list has left the slice, as the plan has it; a request after a release is outside the protocol and its two possible outcomes are stated.
      - ``early_release``
+   * - L1
+     - medium
+     - The plan gave the lockup latches' reason backwards: a capture clocked earlier than its launch eases hold. The latches, clocked by the spine's tree at 495 to 602 ps at SS against slice registers at 524 to 620 ps, needed 28 hold buffers at their own D pins.
+     - The reason now reads that the next slice or the spine flops can be clocked after the slice that feeds them, in the plan, the RTL and the sign-off entry; the flow repairs hold at the latches.
+     - Top routing run, flat timing in ``shift``
+   * - L2
+     - low
+     - Bands of the spine's flops cut by equal count left hops of up to 631 um, one chain of 4.4 mm against about 2.5 mm, and 1,845 hold buffers on the spine's scan paths.
+     - None in this change; ordering each band by clock leaf would cut the hold buffers.
+     - ``make scan-shift``, ``make layout-metrics``
+   * - L3
+     - low
+     - A slice's scan input is fed by a latch that opens at the falling edge, about 517 ps after the mean arrival, against the slice's functional budget of 400 ps; it passes only because the chain's first flop sits at the pin.
+     - None in this change; a later slice build should take the budget from the half cycle.
+     - Slice sign-off ``slack``
+   * - L4
+     - low
+     - Two pending rows and the tool notes still described the stitched scan inputs, and the scan simulation read two models of the latch cell.
+     - Rows removed once sign-off passed them, notes updated, and the simulation reads one model.
+     - Top sign-off ``equiv`` and ``rtl``, ``make scan-shift``
+   * - F1
+     - medium
+     - With 40 entries a finished bin can wait behind an older bin with up to 640 clocks of work, and the third full-rate condition leaves that wait out.
+     - Measured: the sustained workload stayed at 63.97 pixels a clock with 40 entries. The change was not kept (runs/interleaved_rate.rst).
+     - ``workload``
+   * - F2
+     - low
+     - Every FIFO entry keeps its own copy of the bin's configuration, and all entry clock gates are on during reset, which with 40 entries would cost about 1,060 flops and 11 mW a slice in reset.
+     - Not kept with the change; both apply at 16 entries in smaller measure.
+     - None
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.

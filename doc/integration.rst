@@ -1,53 +1,155 @@
 Integration notes
 =================
 
-Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters.
-The GPU places two copies.
-This page lists what the chip needs to connect and time the block; the port behaviour is in the interface specification.
+Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
+This page gives what the chip needs to connect, time, clock, reset, test and power the block.
+The port behaviour is in the interface specification.
+The figures come from the routed layouts named in the README's status section, through the runs named with each table.
 
 Views
 -----
 
-``make handoff`` gathers the views of the routed top into ``build/handoff``, with a list of their SHA-256 sums.
-The timing views are written one corner a session, from the SDC without the drivers on the inputs, so that no arc carries a driving cell's delay.
-Their clock tree paths give the block's insertion from ``clk`` (about 561 to 590 ps at the slow corner, 371 to 383 ps at the fast one).
+``make handoff`` builds the views of the routed top into ``build/handoff``, with ``manifest.sha256`` listing their SHA-256 sums.
 
-===========  ===================================================
+===========  ==================================================================================================
 View         Contents
-===========  ===================================================
+===========  ==================================================================================================
 GDS          ``vru.gds``: ``vru`` with the slice layout placed in all eight positions
-LEF          ``vru.lef``: outline, pins on the east and west edges, obstructions, supply pins
+LEF          ``vru.lef``: outline, signal pins on the west and east edges on M4, obstructions up to M7, supply pins on M9
 Liberty      ``vru_slow.lib``, ``vru_typical.lib``, ``vru_fast.lib``
-Netlist      ``vru.v`` and ``vru_slice.v``, with scan
-SPEF         ``vru.spef`` and ``vru_slice.spef``, for flat timing (``read_spef -path`` for each slice)
-SDC          ``vru.sdc``, the block's constraints by mode (``func`` and ``shift``, chosen by ``SIGNOFF_MODE``)
-===========  ===================================================
+Netlists     ``vru.v`` and ``vru_slice.v``, with scan
+SPEF         ``vru.spef`` and ``vru_slice.spef`` (one copy, read with ``read_spef -path`` for each slice instance)
+SDC          ``vru.sdc``, one file for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+===========  ==================================================================================================
 
-Clock
+Each Liberty view is written in a session of its own corner, from the SDC without the drivers on the inputs, so no arc carries another corner's clock-to-output or a driving cell's delay.
+The LEF leaves out the slices' inner wiring, which it covers with obstructions, and the Liberty views leave out every register-to-register path inside the block.
+Paths that touch the memories rest on their typical-only timing models at every corner, so the figures of the slices' internal timing are estimates.
+
+Ports
 -----
 
-The block has one clock pin, ``clk``, at the west edge, and no asynchronous input.
-Its insertion delay from the pin to any flop or macro is at most 650 ps at the slow corner (609.5 ps at the latest register in the routed layout, by the clock report of both levels).
-The shader clusters balance their clocks to 650 ps, and the block's east port registers are meant to be clocked in a window matched to that figure.
-In the routed layout they are clocked at about 541 ps at the slow corner, so until that is closed the clusters must allow for about 110 ps of clock offset at the east ports, in hold towards the block's outputs and in setup towards its inputs.
+Every budget is a share of the 714 ps period taken by the block, counted from the mean clock arrival at the block's registers (the budget reference below), as the sign-off times them.
+A budget on an input is the latest arrival after the clock edge that the block accepts, and on an output the latest time after the edge at which the block's value is valid.
+
+==================  ==========  =====  ====  =====  ===========  ============
+Interface           Ports       Dir    Edge  Layer  ``func``     ``shift``
+==================  ==========  =====  ====  =====  ===========  ============
+Clock               clk         in     west  M4     (clock)      (clock)
+Reset               rst_n       in     west  M4     250 ps       2,000 ps
+Primitive link      pri_valid   in     west  M4     250 ps       2,000 ps
+                    pri_data    in     west  M4     250 ps       2,000 ps
+                    pri_ready   out    west  M4     250 ps       2,000 ps
+Survivor stream     sur_valid   out    east  M4     320 ps       2,000 ps
+                    sur_data    out    east  M4     320 ps       2,000 ps
+                    sur_ready   in     east  M4     320 ps       2,000 ps
+Pass two            p2_req      in     east  M4     355 ps       2,000 ps
+                    p2_mask     out    east  M4     355 ps       2,000 ps
+Scan                scan_en     in     west  M4     held low     held high
+                    scan_in     in     west  M4     250 ps       2,000 ps
+                    scan_out    out    east  M4     250 ps       2,000 ps
+==================  ==========  =====  ====  =====  ===========  ============
+
+The widths are in the interface specification (``pri_data`` 352, ``sur_data`` 64, ``p2_req`` 64, ``p2_mask`` 8, the scan ports 8).
+The inputs are driven as by a ``BUFx4_ASAP7_75t_L`` and the outputs see 10 fF.
+
+Clocking
+--------
+
+The block has one clock pin, ``clk``, at the middle of its west edge, and no asynchronous input.
+The figures are arrivals from the ``clk`` pin, midway between early and late, from the hand-off views' sessions at each corner (``build/handoff/clocks_*.txt``) and, for the registers inside the slices, from the clock report of both levels at SS and FF (``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrival from ``clk``
+     - SS
+     - TT
+     - FF
+   * - Budget reference (mean over the top's flops)
+     - 539.6 ps
+     - 418.0 ps
+     - 349.0 ps
+   * - West port registers, mean (min to max)
+     - 537.2 (528.3 to 540.4) ps
+     - 420.0 (413.1 to 422.4) ps
+     - 353.2 (347.4 to 355.1) ps
+   * - East port registers, mean (min to max)
+     - 536.7 (534.5 to 538.0) ps
+     - 413.0 (411.5 to 414.3) ps
+     - 342.6 (340.9 to 344.1) ps
+   * - Latest register of the top
+     - 586.9 ps
+     - 453.6 ps
+     - 378.9 ps
+   * - Latest register or memory of both levels
+     - 605.6 ps
+     - not measured
+     - 389.6 ps
+
+The shader clusters balance their clocks to 650 ps at SS.
+Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
+At SS that is 650 - 536.7 = 113.3 ps.
+At TT and FF it is the clusters' insertion at that corner less 413.0 ps and 342.6 ps; if their tree scales as the block's does (0.77 and 0.64 of SS), that is about 87 ps and 73 ps, which is an estimate.
+The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
 Reset
 -----
 
-``rst_n`` is synchronous and must stay low for at least 16 cycles.
-A reset of the block alone drops every bin in flight and restarts tag generations.
-The shader rasterizer must forget every tag received before the reset, and shader dispatch must drop a partial survivor list.
+``rst_n`` is synchronous, active low, and must stay low for at least 16 cycles, which covers the link registers, the stations' three cycles to the east end and the spine's pipelines.
+The slices then clear their macros and bitmaps for 32 cycles before they report ready, and the block takes no packet (``pri_ready`` stays low) until then.
+A reset of the block alone drops every bin in flight, every queued survivor word and every pass-two request, and restarts the tag generations.
+Around it the shader rasterizer must forget every tag received before the reset and have no pass-two request in flight that it still waits for, and shader dispatch must drop a partial survivor list.
 The binner may send the rest of a bin that the reset cut, and the block discards it and counts it in ``LINK_ERRORS``.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` at the west through every slice to ``scan_out[k]`` at the east.
-Chains invert, because the scan flops have only an inverted output.
-``scan_en`` must be held low in functional operation.
+``scan_en`` selects shift for every scan flop and opens every clock gate; it must be held low in functional operation, and it has a buffer tree of its own straight from the pin.
+Shift runs at up to 100 MHz (the ``shift`` mode's 10 ns period), with 2,000 ps budgets on the scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Chain
+     - Flops
+     - Order
+   * - 0 to 7
+     - 12,409 to 12,418
+     - ``scan_in[k]``, chain ``k`` of slices 0 to 7 with a lockup latch behind each slice, an eighth of the spine's flops, ``scan_out[k]``
+
+Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,033 or 1,034.
+The lockup latches (``DLLx1``, open while ``clk`` is low) hold each word until the falling edge, because the next slice or the spine flops can be clocked after the slice that feeds them.
+Chains 0 to 2 and 4 to 6 invert from ``scan_in`` to ``scan_out`` and chains 3 and 7 do not, since the scan flops have only an inverted output.
+``make scan-shift`` shifts a pattern through every chain of the routed netlists.
 
 Power
 -----
 
-The block needs ``VDD`` and ``VSS`` from bumps at a 50 um pitch for each rail, over its M9 straps.
-The estimates behind the IR-drop budget are 1.2 mW for each of the 128 tile-buffer macros and 3.5 mW for each of the 16 list macros.
+The block takes ``VDD`` (0.7 V) and ``VSS`` from bumps at a 50 um pitch for each rail, the rails taking turns every 25 um in x, with rows every 50 um in y.
+The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0 um wide every 6.25 um, and the feed points are listed in ``signoff/vru.bumps.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Share or limit
+   * - Power, sign-off workload, TT
+     - see README
+     - none
+   * - IR drop in a slice (slice's own run)
+     - 0.31%
+     - 0.5%
+   * - IR drop at the top, slice power spread by its map
+     - 1.75% VDD, 1.99% VSS
+     - 2.5%
+   * - IR drop at the top, sign-off's model
+     - see README
+     - 2.5%
+
+The sign-off's model puts each slice's power on the centres of its supply pin rectangles, which the top's grid cannot spread within 2.5%; ``make top-ir-spread`` spreads it by the slice's own power map instead (runs/top_ir_spread.rst).
+The memories' power comes from their placeholder models and is an estimate.

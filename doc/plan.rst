@@ -42,6 +42,10 @@ Full rate needs every slice busy, which holds when:
 * a slot is turned around (resolve, compaction, streaming and release) in less time than the other slot's pass one.
 
 The link interleaves up to ``NUM_SLICES`` open bins, so a bin of any length keeps only its own slice busy and the others are fed beside it.
+The link is in order, so a primitive for a slice whose FIFO is full holds back the packets behind it for other slices.
+Where the binner picks among its open bins at random, each slice's share of the link wanders, and its FIFO has to absorb that walk.
+With 16 entries the slices idled 6% of the time on the interleaved workload (59.93 pixels a clock), most of it with an empty FIFO while the link waited on another slice's full one.
+A FIFO of 40 entries reached 60.8 pixels a clock on seeds 1 to 4 of the testbench (61.2 to 62.1), at 44% more standard-cell area in the slice, and a dealer that prefers a slice whose FIFO has drained gained nothing (runs/interleaved_rate.rst).
 The sustained workload of the testbench meets these conditions with bins of 16 primitives of 16 stamps, about 32 pass-two requests a bin, and bins of 32 primitives sent interleaved.
 
 Slice
@@ -257,9 +261,9 @@ At the top a buffered trunk on M6 in the spine channel, with a non-default rule,
 Spine stations hang on the nearest tap, delayed to the slices' internal latency so that they land in the skew window of the slice port registers.
 In the slice, the clock pin is at the middle of the pin edge, and the 34 macro clock pins (25 fF each, against about 0.6 fF for a flop) are balanced with the flops on one tree.
 
-The shader clusters balance their clocks to 650 ps.
-The block's east port registers must therefore be clocked near 650 ps at the slow corner, or a register next to the pin changes its output before the cluster's flop has captured the old value.
-The clock tree gives the port registers a latency window matched to 650 ps, and the integration notes give the figure to the clusters.
+The shader clusters balance their clocks to 650 ps, and aligning the block with them is a rule of integration, not a target of the block.
+The block's port budgets count from the mean clock arrival at its registers, as sign-off times them, and its insertion stays at most 650 ps, so the chip's clock tree can always align the block by delaying its ``clk`` pin.
+The delay to add is 650 ps less the mean arrival at the port registers of the edge that faces the clusters, at each corner; the integration notes give the figures.
 
 Hold and power
 ^^^^^^^^^^^^^^
@@ -299,8 +303,12 @@ Scan
 
 Every flop is a scan flop (``SDFH``, which has only QN, so chains invert), and every clock gate is an ICG cell with its test enable on ``scan_en``.
 Each slice has eight chains.
-Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of every slice in pair order, with spine flops along the way, to ``scan_out[k]`` at the east.
-Lockup latches stand where a chain crosses between levels.
+Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of slices 0 to 7 in pair order, then through an eighth of the spine's flops, to ``scan_out[k]`` at the east.
+The slices' part of each chain is connected in the top's RTL, with a lockup latch (``DLLx1``, open while the clock is low) behind every slice, the last one included, because the next slice or the spine flops can be clocked after the slice that feeds them, and the latch holds the word until the falling edge.
+The layout places each latch next to the scan input that it feeds, so that the long hop between pairs lies ahead of the latch, where it can borrow into the low phase.
+The layout stitches only the spine's flops, after a first global placement, between the last latch and ``scan_out[k]``.
+They are cut into one band a chain by height, and each chain runs west along the lower half of its band and back east along the upper half, so that no hop spans the spine.
+Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
 

@@ -61,3 +61,10 @@ top_route_hold12,vru,routed,6.9,0,12.1,,0,6742.4,"hold margin 12 ps; flat timing
 top_eco_trial,vru,ECO,7.5,0,8.4,,0,,"slew at SS with scan_en free against 290 ps (333 resized, 78 buffers), hold at FF alone; no slew over the limit"
 top_eco_own_views,vru,ECO,5.8,0,12.1,,0,6762.9,"slices by their own views; sign-off OPEN, setup +2.3 ps, hold +8.0 ps; budget-check: sur_valid 8 ps over its budget"
 top_eco_budget_views,vru,ECO,6.4,0,11.8,,0,6727.3,"committed; slices by their budget views; sign-off OPEN, setup +19.7 ps, hold +6.7 ps; budget-check passes; 306 station pairs beyond the 25 ps target"
+top_trial_scan_rtl,vru,clock tree,-50.5,-338.4,12.0,,,,"scan chains through the slices in the RTL; latches placed by the placer: latch-to-slice paths miss setup"
+top_trial_latches_placed,vru,ECO,0.0,0,12.1,,0,,"latches next to the scan inputs they feed; without design repair on the global routes: grt hold buffers 8.2%, route 9.4%"
+top_trial_skew12_norepair,vru,ECO,-7.9,,11.2,,0,6251.5,"tree bound 12 ps, no design repair on the global routes: 41,328 cells at grt, hold buffers 8.1% after routing; rejected"
+top_trial_skew12,vru,ECO,0.0,0,11.3,,0,6836.3,"tree bound 12 ps with design repair (4 threads); sign-off equiv, rtl, structure, crossings pass"
+top_grid_skew12,vru,ECO,0.0,0,11.9,,0,7029.0,"new top grid and bumps, 8 threads; hold buffers 8.1% of cell area after routing"
+top_grid_grt_hold,vru,ECO,0.0,0,12.0,,0,,"hold on the global routes repaired only beyond -9 ps; hold buffers 6.3% (layout metrics); 0 station pairs beyond 25 ps; committed"
+slice_fifo40,vru_slice,routed,15.1,0,-8.4,,0,12039.7,"40-entry primitive FIFO, die 246.402 x 99.36 um; reset input short of hold; three repairs tried; not kept"

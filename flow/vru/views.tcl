@@ -16,7 +16,7 @@ if {[info exists ::env(VRU_VIEW_CLOCKS)]} {
   set sides {}
   foreach side {west east} {
     foreach inst [[$block findGroup port_registers_$side] getInsts] {
-      dict set sides [$inst getName] $side
+      dict set sides [string map {\\ ""} [$inst getName]] $side
     }
   }
   set arrivals {}
