@@ -99,13 +99,13 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - S4
      - medium
      - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
-     - The port registers are to be clocked in a window matched to the clusters' 650 ps. Not met: the routed top clocks the east port registers at about 541 ps, because the sign-off holds port registers near the block's mean arrival and a mean of 650 ps would break the 650 ps insertion limit inside the slices.
-     - Top routing run (open)
+     - Aligning the block with the clusters is a rule of integration: the budgets count from the block's mean arrival as sign-off times them, the insertion stays within 650 ps, and the chip's tree delays ``clk`` by 650 ps less the east port registers' mean arrival (113.3 ps at SS on the routed top).
+     - Hand-off views' clock figures, doc/integration.rst
    * - S5
      - medium
      - Bins of more than 16 primitives held the link for one slice, and the rate fell to about 17 pixels a clock.
-     - The binner may interleave up to ``NUM_SLICES`` open bins, and bins leave in the order in which they close. The interleaved rate is 59.93 pixels a clock against 60.8, since the in-order link waits on one slice's full FIFO.
-     - ``workload`` (open)
+     - The binner may interleave up to ``NUM_SLICES`` open bins, and bins leave in the order in which they close. The interleaved rate is 59.93 pixels a clock against 60.8, since the in-order link waits on one slice's full FIFO while the random binner starves others; a 40-entry FIFO reached 61.44 but was not kept (runs/interleaved_rate.rst).
+     - ``workload`` (open), ``link`` (one long bin beside 15 short ones)
    * - S6
      - medium
      - After a reset of the block alone, old pass-two requests matched new bins with the same tag.
