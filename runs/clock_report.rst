@@ -24,35 +24,23 @@ Port register against the spine station it talks to         25 ps, both corners 
 Final layouts
 -------------
 
-On the final layouts (the slice of commit cfb9e6b, the top of commit 130123c, timed in its flow by the slices' budget views) every limit is met, but 306 station pairs at SS and 129 at FF lie beyond the 25 ps design target.
+On the final layouts (the slice of commit cfb9e6b, the top of commit 10a8108, whose tree is built with a skew bound of 12 ps a tap) every limit and the 25 ps station target are met.
 
 ================================  ======================  ======================
 Figure                            SS                      FF
 ================================  ======================  ======================
-Latest arrival (late)             609.5 ps                398.1 ps
+Latest arrival (late)             605.6 ps                389.6 ps
 Skew within each slice            18.1 ps                 14.4 ps
-Port register less top register   -34.0 to +12.9 ps       -31.7 to +17.3 ps
-Station pairs beyond 25 ps        306 of 9,508            129 of 9,508
+Port register less top register   -22.1 to +8.9 ps        -14.0 to +10.1 ps
+Station pairs beyond 25 ps        0 of 9,508              0 of 9,508
 ================================  ======================  ======================
 
-The latest arrival is at a register of pair 2's broadcast station (``u_spine.g_pair[2].u_bcast_station.out_data[239]``) at both corners.
-The slices' clock pins are reached at 350.7 to 359.4 ps at SS.
-The stations of pairs 1 and 2 are clocked 13 to 21 ps after their slices' port registers on the mean at SS, and their latest registers up to 34 ps after, all of them stations that drive a slice's inputs.
-On the top before it (commit 8fd5880, timed by the slices' own views) every station pair lay within 25 ps, with a latest arrival of 589.1 ps.
-The cause was not traced; the tree builder trades skew for timing within its bound of 25 ps a tree, and the budget views change the timing it trades against, which is the likely route.
-The limit of 120 ps holds with 86 ps to spare, and the top's hold buffers fell from 3.79% to 3.38% of its cell area.
+The latest arrival at SS is at ``u_spine.g_pair[0].u_p2_station.mask_out[0]``, and at FF inside slice 2's compactor.
+The slices' port registers are clocked at 545.5 to 550.8 ps at SS on the mean, and the stations of each pair at 555.0 to 560.6 ps, so the stations now lie 5 to 13 ps after the port registers they talk to.
 
-======================  ======  ======  =======  ======  ======  =======  ======
-Group                   Pins    SS min  SS mean  SS max  FF min  FF mean  FF max
-======================  ======  ======  =======  ======  ======  =======  ======
-Slice port registers    3,808   535.1   542.8    549.7   340.1   349.9    357.9
-Slice memories          272     535.1   543.7    555.8   345.6   352.1    358.3
-Slice other flops       87,216  532.9   544.9    560.1   339.3   351.2    361.5
-Stations, all pairs     5,370   534.3   552.3    571.1   339.1   353.8    373.5
-Other top registers     2,992   532.4   544.4    567.6   339.0   346.7    370.7
-======================  ======  ======  =======  ======  ======  =======  ======
-
-The groups are those of the table by slice below, taken over all eight slices and four pairs; the means are of the slices' or pairs' means.
+The top before it (commit 130123c) had 306 station pairs at SS and 129 at FF beyond the target, up to 34 ps.
+Each pair's tree had come out 29 to 41 ps wide at a bound of 25 ps, because the tree builder keeps about 18 ps of that bound back for routing and spends the rest on timing; the stations that drive a slice's inputs landed late.
+With a bound of 12 ps the trees are narrower and no station pair misses the target, at no cost to a port budget (``make budget-check`` passes) and with fewer hold buffers on the slices' outputs (runs/top_repair_buffers.rst).
 
 Run on the second layouts
 -------------------------

@@ -16,30 +16,33 @@ The 2,107 driver pins without them are unconnected outputs (unread memory bits, 
 Final layouts
 -------------
 
-The final layouts are the slice of commit cfb9e6b (on its derived port budgets) and the top of commit 130123c, whose flow times the slices by their budget views, with 12 ps of hold margin and the ECO stage.
+The final layouts are the slice of commit cfb9e6b (on its derived port budgets) and the top of commit 10a8108, with the scan chains through the slices in the RTL, a clock tree bound of 12 ps, 12 ps of hold margin and the ECO stage.
 
 =============  ==========  ==========  =================  ==========  ==========  ================
 Session        Setup WNS   Setup TNS   Setup ends missed  Hold WNS    Hold TNS    Hold ends missed
 =============  ==========  ==========  =================  ==========  ==========  ================
-SS, func       +8.9 ps     0           0                  +18.9 ps    0           0
-SS, shift      +4,690 ps   0           0                  +18.9 ps    0           0
-FF, func       +157.3 ps   0           0                  +5.6 ps     0           0
-FF, shift      +4,800 ps   0           0                  +5.6 ps     0           0
+SS, func       +0.0 ps     0           0                  +18.9 ps    0           0
+SS, shift      +4,614 ps   0           0                  +18.9 ps    0           0
+FF, func       +143.7 ps   0           0                  +5.6 ps     0           0
+FF, shift      +4,787 ps   0           0                  +5.6 ps     0           0
 =============  ==========  ==========  =================  ==========  ==========  ================
 
 ==========================================  ==============  ==============
 Paths, worst of the eight slices            Setup at SS     Hold at FF
 ==========================================  ==============  ==============
-Station to slice port register              +145.7 ps       +47.1 ps
-Slice port register to station              +99.0 ps        +52.3 ps
-Any path into a slice                       +47.2 ps        +47.1 ps
-Any path out of a slice                     +99.0 ps        +12.5 ps
+Station to slice port register              +149.1 ps       +54.5 ps
+Slice port register to station              +95.8 ps        +64.2 ps
+Any path into a slice                       +32.9 ps        +30.1 ps
+Any path out of a slice                     +0.0 ps         +27.0 ps
 ==========================================  ==============  ==============
 
-The worst setup and hold paths both lie inside a slice::
+The worst setup figure, 0.0 ps, is a lockup latch that borrows into its low phase (from slice 3's chain 1 into ``g_slice[3].g_chain[1].u_scan_lockup.u_latch/D``), where a latch's slack ends at zero and the borrowed time is checked at the next slice's scan input; the worst path that ends at a flop has +5.4 ps (pair 1's survivor station).
+The earlier final layouts (the top of commit 130123c) gave +8.9 ps setup and +5.6 ps hold.
 
-    setup  8.9 ps  g_slice[6].u_slice/u_rasterizer.g_function[0].walk_b[0]$_DFFE_PP_/QN (slice 6) -> g_slice[6].u_slice/u_rasterizer.g_function[0].walk_row_value[28]$_DFFE_PP_/D (slice 6)
-    hold   5.6 ps  g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[1]$_DFFE_PP_/QN (slice 0) -> g_slice[0].u_slice/u_rasterizer.g_function[0].walk_value[0]$_DFFE_PP_/SI (slice 0)
+The two worst setup paths::
+
+    setup  0.0 ps  g_slice[3].u_slice/u_fifo.g_entry[8].stored[103]$_DFF_P_/QN (slice 3) -> g_slice[3].g_chain[1].u_scan_lockup.u_latch/D (top)
+    setup  5.4 ps  u_spine.g_pair[1].u_sur_station.order_write[0]$_DFFE_PP_/QN (top) -> u_spine.g_pair[1].u_sur_station.out_data[16]$_DFFE_PP_/D (top)
 
 Three tops came before it on the same slice, each timed by the slice's own views.
 The one with 5 ps of hold margin (commit cfb9e6b) missed flat hold at FF by 1.5 ps on 37 ends, all of them ``pri_data`` into the link decoder, where the top timed with the slice's views had +5.3 ps.

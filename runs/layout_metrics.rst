@@ -9,21 +9,21 @@ Each script prints one line a figure and fails when a figure misses its limit, o
 Final layouts
 -------------
 
-On the final layouts (the slice of commit cfb9e6b, the top of commit 130123c) every figure passes:
+On the final layouts (the slice of commit cfb9e6b, the top of commit 10a8108) every figure passes:
 
 ====================================  ====================  ==================================================
 Figure                                Limit                 Value
 ====================================  ====================  ==================================================
 SLVT share, slice                     at most 32% of cells  3,641 of 49,173 cells, 7.40%
-SLVT share, top                       at most 32% of cells  0 of 50,138 cells, 0.00%
-SLVT share, block (top and 8 slices)  at most 32% of cells  29,128 of 443,522 cells, 6.57%
+SLVT share, top                       at most 32% of cells  0 of 54,242 cells, 0.00%
+SLVT share, block (top and 8 slices)  at most 32% of cells  29,128 of 447,626 cells, 6.51%
 Hold buffers, slice                   under 7% (target 5%)  3,750 cells, 243.5 of 8,011.9 um2, 3.04%
-Hold buffers, top                     under 7% (target 5%)  3,411 cells, 227.6 of 6,727.3 um2, 3.38%
+Hold buffers, top                     under 7% (target 5%)  6,998 cells, 441.0 of 6,980.0 um2, 6.32%
 Slice utilization                     62%                   63.10% (8,083.2 um2 cells, 3,038.8 um2 macros)
 Plain channels between slices         at most 10 um         5.016 um, all six, no cell in them
 ====================================  ====================  ==================================================
 
-The slice uses more SLVT than before (7.4% against 1.9%), because its derived budgets ask more of it at ``bcast_data`` and ``rst_n``, and the top more hold buffers (3.38% against 1.76%), because its hold margin went from 5 to 12 ps and its ECO repaired the inputs with 15 ps more.
+The slice uses more SLVT than before (7.4% against 1.9%), because its derived budgets ask more of it at ``bcast_data`` and ``rst_n``, and the top more hold buffers (6.32%, against 3.38% on the top of commit 130123c and 1.76% before that), over the 5% design target: its hold margin went from 5 to 12 ps, its ECO repaired the inputs with 15 ps more, and the spine's scan chains, now one band a chain from the last slice back to the east edge, need about 2,100 of them (runs/top_repair_buffers.rst).
 
 First layouts
 -------------

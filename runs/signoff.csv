@@ -2,18 +2,20 @@ name,figure,value
 vru,bench_cycles,36415
 vru,bench_depth_pixels_per_clock,63.97
 vru,bench_depth_pixels_per_clock_interleaved,59.93
+vru,bench_long_bin_stall_cycles,102
 vru,bench_p2_round_trip_cycles,10
-vru,cell_area_um2,6727.33
+vru,cell_area_um2,6979.96
 vru,core_area_um2,185120
 vru,die_area_um2,185120
 vru,excepted_endpoints,0
 vru,exceptions,2
-vru,hold_slack_ns,0.006705
+vru,hold_slack_ns,0.011546
 vru,period_ns,0.714
-vru,setup_slack_ns,0.019666
-vru,synth_cells,27437
-vru,timed_endpoints,39932
-vru,wire_length_um,714923
+vru,power_mw,1435.46
+vru,setup_slack_ns,0
+vru,synth_cells,27461
+vru,timed_endpoints,39868
+vru,wire_length_um,721594
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93

@@ -4,6 +4,36 @@ Top-level sign-off
 Final run
 ---------
 
+``signoff run signoff/vru.toml --record`` ran whole on the top of commit ``10a8108`` (scan chains through the slices in the RTL, a clock tree bound of 12 ps, the widened top grid, routed, then the ECO stage) on the slice of commit ``cfb9e6b``, after the slice's own whole run gave SIGNOFF PASS with 28 checks.
+It gave SIGNOFF OPEN: 26 checks passed, and every check that failed stands in ``signoff/pending``::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  power        3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 5.1339 % (at most 2.5), 35.9 mV at g_slice[6].u_slice (780.732, 42.477)
+        fail drop/VSS: 4.9549 % (at most 2.5), 34.7 mV at g_slice[5].u_slice (562.956, 161.757)
+  OPEN  drc          3 of 4 items passed
+        fail rule/M4.W.3: 6058 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+  OPEN  goals        3 of 4 items passed
+        fail bench_depth_pixels_per_clock_interleaved: 59.93 (at least 60.8)
+  SIGNOFF OPEN vru (not signed off): 26 passed; open: ir, drc, goals
+
+Figures: setup 0.0 ps (a lockup latch that borrows into its low phase), hold +11.5 ps, power 1,435.5 mW, die 185,120 um2 (the locked outline goal holds), 27,461 synthesized cells, 29 of 30 mutants and 18 of 20 in control logic caught.
+The equivalence and RTL items on the slices' scan inputs passed once the chains ran through the slices in the RTL (runs/top_scan_rtl.rst).
+Power and IR ran at the top once the locked limits dropped the memories' table; the IR item counts each slice on the centre line of its pins, and the spread figures stand in (runs/top_ir_spread.rst).
+``make top-drc-markers`` holds all 6,058 M4.W.3 markers to the memories inside the slices.
+
+Run of the top of commit 130123c
+--------------------------------
+
 ``signoff run signoff/vru.toml --record`` ran whole on the top of commit ``130123c`` (timed in its flow by the slices' budget views, routed, then the ECO stage) on the slice of commit ``cfb9e6b``, after the slice's own run gave SIGNOFF PASS.
 It gave SIGNOFF OPEN: 23 checks passed, and every check that failed stands in ``signoff/pending``::
 

@@ -1,6 +1,12 @@
 Slice sign-off
 ==============
 
+Run on the final top
+--------------------
+
+The slice of commit cfb9e6b was run whole again (``--record``) before the top of commit 10a8108, since its bench file list had gained the lockup latch and the top's levels check needs the slice's run on the same GDS and RTL.
+It gave SIGNOFF PASS with 28 checks and the same figures: setup +3.5 ps, hold +0.4 ps, power 175.46 mW, IR 0.31%.
+
 Third pass, with derived port budgets
 -------------------------------------
 

@@ -57,7 +57,8 @@ scan-shift-top:
 	$(call scan_prepare,top)
 	$(call scan_shift,top)
 
-# self-test: each fault is made in a copy of the netlist and checked against the intact netlist's chains,
+# self-test: each fault is made in a copy of the netlist and checked against the intact netlist's chains, the top's
+# in the spine's part of a chain, which follows the eight slices,
 # and must end the simulation with a failure and the line given
 SCAN_SELFTEST = $(SCAN_BUILD)/selftest
 
@@ -84,7 +85,7 @@ scan-shift-selftest:
 	$(call scan_fault,slice_capture,slice,--capture 1:200,chain 1: ([0-9]+ of [0-9]+ unloaded bits wrong|scan_out never known))
 	$(call scan_fault,slice_swap,slice,--swap 2:500 5:900,chain 2: first known bit after [0-9]+ shifts)
 	$(call scan_fault,slice_reorder,slice,--reorder 0:600,chain 0 stage 60[01]: holds)
-	$(call scan_fault,top_skip,top,--skip 4:10,chain 4: first known bit after [0-9]+ shifts)
+	$(call scan_fault,top_skip,top,--skip 4:12000,chain 4: first known bit after [0-9]+ shifts)
 	@if python3 tests/scan/chains.py --top vru_slice --chains $(SCAN_CHAINS) \
 	  --report $(SCAN_SELFTEST)/slice_cut/chains.txt --include $(SCAN_SELFTEST)/slice_cut/chains.svh \
 	  $(SCAN_SELFTEST)/slice_cut/netlist.v > $(SCAN_SELFTEST)/slice_cut/chains.log 2>&1; \
