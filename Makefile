@@ -17,7 +17,8 @@ include flow/vru_slice/rules.mk
 
 .PHONY: help
 help:
-	@echo "sign-off: make signoff (both levels, then the project's own checks); make signoff-selftest"
+	@echo "sign-off: make signoff (both levels built and signed off, then the project's own checks); make signoff-selftest signoff-release"
+	@echo "hand-off: make handoff"
 	@echo "slice: make slice-synth slice-place slice-early slice-check slice-picture"
 	@echo "top:   make top-synth top-place top-early top-check top-picture"
 
@@ -43,7 +44,7 @@ ci-own:
 	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
 	  flat-timing clock-report clock-report-selftest budget-check-selftest
 
-# sign-off of the built layouts: the slice's whole run, then the top's, then the project's own checks of what the
+# sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
   top-ir-spread
@@ -54,13 +55,20 @@ SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-sel
 signoff: signoff-slice signoff-top
 	$(MAKE) -k signoff-own
 
-signoff-slice:
+# each level is built to GDS first (the top with its ECO stage); on built layouts make redoes nothing
+signoff-slice: slice-layout slice-views
 	signoff run signoff/vru_slice.toml
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice top-layout
 	signoff run signoff/vru.toml
 
 signoff-own: $(SIGNOFF_OWN_CHECKS)
+
+# the release bars at each level, on the layouts that make signoff built; an open row fails them
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/vru_slice.toml --release --out build/release/vru_slice
+	signoff run signoff/vru.toml --release --out build/release/vru
 
 # each own check on a bad input, where it must fail
 signoff-selftest:

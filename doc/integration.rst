@@ -9,18 +9,24 @@ The figures come from the routed layouts named in the README's status section, t
 Views
 -----
 
-``make handoff`` builds the views of the routed top into ``build/handoff``, with ``manifest.sha256`` listing their SHA-256 sums.
+``make handoff`` builds the views of the routed top into ``build/handoff``, from committed files and the installed tools.
+``manifest.sha256`` gives the commit that built them and the SHA-256 sum of each file.
 
 ===========  ==================================================================================================
 View         Contents
 ===========  ==================================================================================================
 GDS          ``vru.gds``: ``vru`` with the slice layout placed in all eight positions
 LEF          ``vru.lef``: outline, signal pins on the west and east edges on M4, obstructions up to M7, supply pins on M9
-Liberty      ``vru_slow.lib``, ``vru_typical.lib``, ``vru_fast.lib``
-Netlists     ``vru.v`` and ``vru_slice.v``, with scan
-SPEF         ``vru.spef`` and ``vru_slice.spef`` (one copy, read with ``read_spef -path`` for each slice instance)
-SDC          ``vru.sdc``, one file for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+Liberty      ``vru_slow.lib`` (SS), ``vru_typical.lib`` (TT), ``vru_fast.lib`` (FF)
+Netlists     ``vru.v`` and ``vru_slice.v``, routed, with scan
+SPEF         ``vru_ss.spef`` and ``vru_ff.spef`` for the top, ``vru_slice_ss.spef`` and ``vru_slice_ff.spef`` for one
+             slice, read with ``read_spef -path`` for each slice instance
+SDC          ``vru_func.sdc`` and ``vru_shift.sdc``, one for each mode
 ===========  ==================================================================================================
+
+The kit has one set of extraction rules, so the SS and FF parasitics are one extraction, given under both names (their sums in the manifest are equal).
+Each SDC is written from the project's constraints on the routed top, with its clock tree built: every port budget counts from the register clock pin that the constraints chose as the budget reference (``-reference_pin``), so the file needs no other script.
+The SDCs keep the drivers on the inputs (``BUFx4_ASAP7_75t_L``) and the 10 fF loads, which the Liberty views leave out.
 
 Each Liberty view is written in a session of its own corner, from the SDC without the drivers on the inputs, so no arc carries another corner's clock-to-output or a driving cell's delay.
 The LEF leaves out the slices' inner wiring, which it covers with obstructions, and the Liberty views leave out every register-to-register path inside the block.

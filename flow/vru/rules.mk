@@ -282,16 +282,30 @@ $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 	  VRU_VIEW_CORNER=$* VRU_VIEW_LIB=$@ VRU_VIEW_CLOCKS=$(@D)/clocks_$*.txt $(VRU_VIEW_LEF) TIMING_VIEW=1 SIGNOFF_MODE=func \
 	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
+# the SDC of each mode, self-contained: written on the routed top, so that each budget names its reference pin
+$(VRU_HANDOFF)/vru_%.sdc: $(VRU_BUILD)/final.def flow/vru/mode_sdc.tcl $(VRU_SDC)
+	mkdir -p $(@D)
+	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_LIBS) $(VRU_SLICE_OWN_LIB)" VRU_VIEW_ODB=$(VRU_BUILD)/final.odb VRU_MODE_SDC=$@ SIGNOFF_MODE=$* \
+	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -20 $(@D)/sdc_$*.log; exit 1; }
+
 # what chip integration takes: GDS, abstract, timing views, netlists, parasitics and constraints
+# the kit has one set of extraction rules, so the SPEF at SS and at FF is one extraction, given under both names
+VRU_HANDOFF_FILES = vru.gds vru.lef vru_slow.lib vru_typical.lib vru_fast.lib vru.v vru_slice.v vru_ss.spef vru_ff.spef \
+  vru_slice_ss.spef vru_slice_ff.spef vru_func.sdc vru_shift.sdc
 .PHONY: handoff
-handoff: $(VRU_HANDOFF)/vru_slow.lib $(VRU_HANDOFF)/vru_typical.lib $(VRU_HANDOFF)/vru_fast.lib top-gds
+handoff: $(VRU_HANDOFF)/vru_slow.lib $(VRU_HANDOFF)/vru_typical.lib $(VRU_HANDOFF)/vru_fast.lib \
+  $(VRU_HANDOFF)/vru_func.sdc $(VRU_HANDOFF)/vru_shift.sdc top-gds
 	cp $(VRU_BUILD)/final.gds $(VRU_HANDOFF)/vru.gds
 	cp $(VRU_BUILD)/final.v $(VRU_HANDOFF)/vru.v
-	cp $(VRU_BUILD)/final.spef $(VRU_HANDOFF)/vru.spef
 	cp $(SLICE_RESULTS)/6_final.v $(VRU_HANDOFF)/vru_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(VRU_HANDOFF)/vru_slice.spef
-	cp $(VRU_SDC) $(VRU_HANDOFF)/vru.sdc
-	for file in vru.gds vru.lef vru_slow.lib vru_typical.lib vru_fast.lib vru.v vru.spef vru_slice.v vru_slice.spef vru.sdc; do \
+	for corner in ss ff; do \
+	  cp $(VRU_BUILD)/final.spef $(VRU_HANDOFF)/vru_$$corner.spef; \
+	  cp $(SLICE_RESULTS)/6_final.spef $(VRU_HANDOFF)/vru_slice_$$corner.spef; \
+	done
+	rm -f $(VRU_HANDOFF)/vru.spef $(VRU_HANDOFF)/vru_slice.spef $(VRU_HANDOFF)/vru.sdc
+	for file in $(VRU_HANDOFF_FILES); do \
 	  test -s $(VRU_HANDOFF)/$$file || { echo "missing hand-off file $$file"; exit 1; }; \
 	done
-	cd $(VRU_HANDOFF) && sha256sum vru.gds vru.lef vru_*.lib vru.v vru.spef vru_slice.v vru_slice.spef vru.sdc > manifest.sha256
+	commit=$$(git rev-parse HEAD) && changed=$$(git status --porcelain --untracked-files=no | wc -l) && \
+	  { echo "# built from commit $$commit$$(test $$changed -eq 0 || echo ", with $$changed changed files")"; \
+	    cd $(VRU_HANDOFF) && sha256sum $(VRU_HANDOFF_FILES); } > $(VRU_HANDOFF)/manifest.sha256
