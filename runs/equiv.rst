@@ -74,7 +74,7 @@ Reset check
 At cycle 60 after the release it sends one bin of one primitive over the whole tile.
 It fails on any unknown on ``pri_ready``, ``sur_valid`` and ``p2_mask`` and on every slice's ``fifo_pop``, ``ready``, ``slot_freed``, ``sur_valid``, ``p2_mask`` and ``p2_error``, in every cycle after the release.
 It also fails on an unknown ``sur_data`` while ``sur_valid`` is high, and if the bin is not taken or leaves no survivor word.
-The kit has no simulation model of ``ICGx1_ASAP7_75t_L``, so ``tests/icg_model.sv`` gives one written from the cell's Liberty statetable (the enable latch is open while ``CLK`` is low and takes ``ENA`` or ``SE``, and ``GCLK`` is ``CLK`` and the latch).
+The kit has no simulation model of ``ICGx1_ASAP7_75t_L``, so ``tests/cell_models.sv`` gives one written from the cell's Liberty statetable (the enable latch is open while ``CLK`` is low and takes ``ENA`` or ``SE``, and ``GCLK`` is ``CLK`` and the latch).
 
 =============================  ======  ==================================================================
 Input                          Time    Result
