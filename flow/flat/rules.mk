@@ -98,3 +98,17 @@ clock-report-selftest: $(FLAT_BUILD)/slow_func/summary.txt $(FLAT_BUILD)/fast_fu
 	$(FLAT_CHECK) timing --slices $(FLAT_SLICES) --report $(FLAT_SELFTEST)/cut/timing.txt \
 	  --session $(FLAT_SELFTEST)/cut/slow_func --session $(FLAT_SELFTEST)/cut/fast_func; test $$? -eq 2
 	@echo "clock-report-selftest: the doctored inputs were refused"
+
+# timing of scan_en at SS and FF, flat, for the integration notes: a report, not a check
+.PHONY: scan-enable-timing
+scan-enable-timing: $(FLAT_BUILD)/scan_enable_slow.txt $(FLAT_BUILD)/scan_enable_fast.txt
+	cat $^
+
+$(FLAT_BUILD)/scan_enable_%.txt: $(FLAT_BUILD)/inputs.txt flow/flat/scan_enable.tcl
+	@mkdir -p $(@D)
+	@FLAT_CORNER=$* SIGNOFF_MODE=func FLAT_LIBS="$(if $(filter slow,$*),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
+	  FLAT_OUT=$@ FLAT_TOP=vru FLAT_SLICE=vru_slice FLAT_SLICES=$(FLAT_SLICES) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+	  $(LAYOUT_RUN) -threads 4 flow/flat/scan_enable.tcl > $(@D)/scan_enable_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/scan_enable_$*.log; exit 1; }
