@@ -115,6 +115,19 @@ Scan
 ``scan_en`` selects shift for every scan flop and opens every clock gate; it must be held low in functional operation, and it has a buffer tree of its own straight from the pin.
 Shift runs at up to 100 MHz (the ``shift`` mode's 10 ns period), with 2,000 ps budgets on the scan ports.
 
+Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
+``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 99,930 scan-flop and clock-gate pins that it reaches:
+
+=====================================================  ==========  ==========
+``scan_en`` from the budget reference                  SS          FF
+=====================================================  ==========  ==========
+Time it needs before the next clock edge               2,923 ps    1,680 ps
+Time it must stay unchanged after the reference edge   16 ps       20 ps
+=====================================================  ==========  ==========
+
+Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3 ns at SS: it may switch one shift period (10 ns) ahead of the capture edge, and capture at the functional 714 ps period with a ``scan_en`` that switches between edges is not supported.
+The latest pin is in slice 6's tile buffer, the earliest in the spine's link decoder.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 70
