@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from the routed layouts named in the README's status section, through the runs named with each table.
+The figures come from release 1.0, built from commit ``194c97b`` (runs/release.rst), through the runs named with each table.
 
 Views
 -----
@@ -157,18 +157,21 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
    * - Figure
      - Value
      - Share or limit
-   * - Power, sign-off workload, TT
-     - see README
+   * - Power of the block, sign-off workload at 714 ps, TT
+     - 1,435.5 mW (each slice 175.5 mW, of which 156.7 mW in its memories)
      - none
-   * - IR drop in a slice (slice's own run)
-     - 0.31%
+   * - IR drop in a slice, slice's own run
+     - 0.31% VDD (2.16 mV), 0.28% VSS (1.99 mV)
      - 0.5%
-   * - IR drop at the top, slice power spread by its map
+   * - IR drop at the top, each slice's power spread by its map (``make top-ir-spread``)
      - 1.75% VDD, 1.99% VSS
      - 2.5%
-   * - IR drop at the top, sign-off's model
-     - see README
+   * - IR drop at the top, sign-off's model (open, ``tool:``)
+     - 5.13% VDD, 4.95% VSS
      - 2.5%
+
+The figures come from the release run (runs/release.rst).
+The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
 The sign-off's model puts each slice's power on the centres of its supply pin rectangles, which the top's grid cannot spread within 2.5%; ``make top-ir-spread`` spreads it by the slice's own power map instead (runs/top_ir_spread.rst).
 The memories' power comes from their placeholder models and is an estimate.
