@@ -16,7 +16,7 @@ Views
 View         Contents
 ===========  ==================================================================================================
 GDS          ``vru.gds``: ``vru`` with the slice layout placed in all eight positions
-LEF          ``vru.lef``: outline, signal pins on the west and east edges on M4, obstructions up to M7, supply pins on M9
+LEF          ``vru.lef``: outline, signal pins on the west and east edges on M4, obstructions on M1 to M7, supply pins on M9
 Liberty      ``vru_slow.lib`` (SS), ``vru_typical.lib`` (TT), ``vru_fast.lib`` (FF)
 Netlists     ``vru.v`` and ``vru_slice.v``, routed, with scan
 SPEF         ``vru_ss.spef`` and ``vru_ff.spef`` for the top, ``vru_slice_ss.spef`` and ``vru_slice_ff.spef`` for one
@@ -28,9 +28,6 @@ The kit has one set of extraction rules, so the SS and FF parasitics are one ext
 Each SDC is written from the project's constraints on the routed top, with its clock tree built: every port budget counts from the register clock pin that the constraints chose as the budget reference (``-reference_pin``), so the file needs no other script.
 The SDCs keep the drivers on the inputs (``BUFx4_ASAP7_75t_L``) and the 10 fF loads, which the Liberty views leave out.
 
-Each Liberty view is written in a session of its own corner, from the SDC without the drivers on the inputs, so no arc carries another corner's clock-to-output or a driving cell's delay.
-The LEF leaves out the slices' inner wiring, which it covers with obstructions, and the Liberty views leave out every register-to-register path inside the block.
-Paths that touch the memories rest on their typical-only timing models at every corner, so the figures of the slices' internal timing are estimates.
 
 Ports
 -----
@@ -175,3 +172,19 @@ The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% a
 
 The sign-off's model puts each slice's power on the centres of its supply pin rectangles, which the top's grid cannot spread within 2.5%; ``make top-ir-spread`` spreads it by the slice's own power map instead (runs/top_ir_spread.rst).
 The memories' power comes from their placeholder models and is an estimate.
+
+Abstracts
+---------
+
+The LEF gives the outline, the 511 signal pins (M4, on the west and east edges only), and ``VDD`` and ``VSS`` as pins made of the block's supply straps: 2.0 um wide every 6.25 um on M9 (the layer the chip feeds), with the M8 straps under them in the same pins.
+It covers the whole block with obstructions on M1 to M7 and on the threshold-voltage layers, and leaves out all the wiring under them; above M7 the block has only its supply straps, so M8 and M9 carry no obstruction.
+The pin slivers that the layout leaves where the supply rails meet the die's edge are not in it.
+
+Each Liberty view is written in a session of its own corner, from the SDC without the drivers on the inputs, so no arc carries another corner's clock-to-output or a driving cell's delay.
+The views give each input's setup and hold and each output's clock-to-output against ``clk``, with the clock insertion inside, and the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``; they leave out every register-to-register path inside the block, and give no power.
+
+These figures are estimates:
+
+* every timing of a path through a memory, at every corner, since the memories have typical-only timing models;
+* the memories' power and so the block's power and IR drop, from the memories' placeholder models;
+* the chip's clock delay at TT and FF, which assumes that the clusters' tree scales as the block's does.
