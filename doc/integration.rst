@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.0, built from commit ``194c97b`` (runs/release.rst), through the runs named with each table.
+The figures come from release 1.0, built from commit ``6cf9a58`` (runs/release.rst), through the runs named with each table.
 
 Views
 -----

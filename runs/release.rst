@@ -1,20 +1,28 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is built from commit ``194c97b``.
+Release 1.0 is built from commit ``6cf9a58``.
 A clean clone of that commit, with ``build/`` an empty folder and an empty ``HOME``, ran these commands in turn on this machine (15 cores, 8 threads a layout step):
 
 ==========================  ==========  ================================================================================
 Command                     Result      Time
 ==========================  ==========  ================================================================================
-``make signoff``            exit 0      2,390 s: both levels from synthesis to GDS, the top's ECO stage, the slice's and the top's whole sign-off runs, every own check
-``make handoff``            exit 0      about 2 minutes
-``make signoff-release``    see below   the release bars at each level
-``make signoff-selftest``   see below   every own check on its bad input
+``make signoff``            see below   2,572 s: both levels from synthesis to GDS, the top's ECO stage, the slice's and the top's whole sign-off runs, every own check
+``make handoff``            exit 0      38 s
+``make signoff-release``    exit 2      2,392 s: slice SIGNOFF PASS; top SIGNOFF FAIL on ``ir``, ``drc`` and ``goals`` alone (below)
+``make signoff-selftest``   exit 0      87 s: every own check failed on each of its bad inputs, as it must
+``make signoff``, again     AGAIN
 ==========================  ==========  ================================================================================
 
-Both levels came out bit for bit as the layouts of the earlier runs: the slice's final DEF has MD5 ``ca963a8b8a5d662b30e3cf2d1c989c7c`` and the top's ``f5e8b84dc8f14acc839d1dbc3d8b2d75``, as before.
+The first ``make signoff`` ran to its end with no error line in its log, but its exit status was lost: the shell that ran the sequence was stopped by mistake while ``make`` went on, so the commands after it did not start.
+They were started again on the same clone, and ``make signoff`` was run a second time at the end, so that its exit status stands on record.
+
+Both levels came out bit for bit as the layouts of the earlier runs: the slice's final DEF has MD5 ``ca963a8b8a5d662b30e3cf2d1c989c7c`` and the top's ``f5e8b84dc8f14acc839d1dbc3d8b2d75``.
 The clone has no locked limits beside it, so the ``lock`` check of each run had nothing to compare (N/A); ``signoff lock`` in the working tree passes.
+
+An earlier clean-clone run of commit ``194c97b`` gave the same verdicts, figures and own-check results, and its ``signoff run --release`` passed the slice and failed the top on ``ir``, ``drc`` and ``goals`` alone.
+Reading its hand-off views found a fault in the top's abstract: the supply pins were slivers where the rails meet the die's edge (M1, M2, M6, M7 and M8) and the obstructions covered M8 and M9 as well.
+Commit ``6cf9a58`` makes the block's M8 and M9 straps the supply pins and stops the obstructions at M7, and changes nothing that feeds the layouts.
 
 Sign-off verdicts
 -----------------
@@ -30,6 +38,16 @@ The top's open items, each a row of ``signoff/pending``::
                  fail drop/VSS: 4.9549 % (at most 2.5), 34.7 mV at g_slice[5].u_slice (562.956, 161.757)
     OPEN  drc    fail rule/M4.W.3: 6058 of 'M4 vertical width may not be an even integer multiple of its minimum width'
     OPEN  goals  fail bench_depth_pixels_per_clock_interleaved: 59.93 (at least 60.8)
+
+Release bars (``signoff run --release`` at each level)::
+
+    SIGNOFF PASS vru_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  ir           0 of 2 items passed
+    FAIL  drc          3 of 4 items passed
+    FAIL  goals        3 of 4 items passed
+    SIGNOFF FAIL vru (not signed off): 26 passed; failed: ir, drc, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars an open row fails, so the top fails on exactly its three rows of ``signoff/pending`` and on nothing else: the two ``tool:`` rows (the IR drop of the slices' power lumped at their pin centres, and the M4.W.3 markers over the memories inside the slices) and the interleaved rate's goal.
 
 Figures of the sign-off runs::
 
@@ -66,9 +84,9 @@ Hand-off views
 
 ``make handoff`` wrote the views listed in the integration notes with this manifest::
 
-    # built from commit 194c97b19be9a1c88aa00756df369bc1d34e9161
-    7c6c940d350f70cd05145014efce551a80b8df6a3c8a8d7b27c6185949d2ab7a  vru.gds
-    2967fb4e87a4250a929b20db092d7aed4055a8c6eccdd6eb9620ec814ee3cfbf  vru.lef
+    # built from commit 6cf9a58d6f79097b50442bbea70fc4d318247f76
+    db9348a8fb55c7902936eedef2d44b4d66a81d6d77eff5fd768c52e34fc4aa32  vru.gds
+    ef2e6b262e20fe550c54eca4953fddba09dd7843ff591c56a3fb7a505891a142  vru.lef
     a97b4b0790d0b280a3d257095c6caea93fdb7ebbeac01fe5e98d89c8a2e13a30  vru_slow.lib
     dd0891993da1aaab6dabca3971f414c9d5a1c88cd3a6120f3d7e64a8fa70c2d5  vru_typical.lib
     cfde1dac4292aa76d095ebb9bd2b419994258a86fafca8001e6b366dadb9a284  vru_fast.lib
@@ -81,5 +99,6 @@ Hand-off views
     1a6e4417b7d9ca509fb966d9dc1027d074386aa694e28831f174f41852641af6  vru_func.sdc
     31a53c15c568f6d780796a59a44e27c4f98557146e62186ed77b251ed4c941e6  vru_shift.sdc
 
-The Liberty views, the LEF, the netlists and the SPEF have the same sums as those of the earlier hand-off of the same layouts; the GDS stream carries the time at which it was written, so its sum changes with every merge.
+The Liberty views, the netlists, the SPEF and the SDCs have the same sums as those of the run of commit ``194c97b``; the LEF differs by its supply pins and obstructions as above, and the GDS stream carries the time at which it was written, so its sum changes with every merge.
+The LEF's ``VDD`` pin has 177 straps and ``VSS`` 176, on M8 and M9.
 The clock arrivals of the views' sessions equal those in the integration notes.
