@@ -68,3 +68,5 @@ top_trial_skew12,vru,ECO,0.0,0,11.3,,0,6836.3,"tree bound 12 ps with design repa
 top_grid_skew12,vru,ECO,0.0,0,11.9,,0,7029.0,"new top grid and bumps, 8 threads; hold buffers 8.1% of cell area after routing"
 top_grid_grt_hold,vru,ECO,0.0,0,12.0,,0,,"hold on the global routes repaired only beyond -9 ps; hold buffers 6.3% (layout metrics); 0 station pairs beyond 25 ps; committed"
 slice_fifo40,vru_slice,routed,15.1,0,-8.4,,0,12039.7,"40-entry primitive FIFO, die 246.402 x 99.36 um; reset input short of hold; three repairs tried; not kept"
+release_1_0_slice,vru_slice,sign-off,3.5,0,0.4,,0,8011.9,"clean clone of 6cf9a58, make signoff whole: SIGNOFF PASS, 28 checks; --release PASS; final DEF as signed off (runs/release.rst)"
+release_1_0_top,vru,sign-off,0.0,0,11.5,,0,6980.0,"clean clone of 6cf9a58: SIGNOFF OPEN, 26 passed; --release fails on ir, drc (6,058 M4.W.3 over memories) and the interleaved goal alone; final DEF as signed off"
