@@ -11,7 +11,7 @@ Command                     Result      Time
 ``make handoff``            exit 0      38 s
 ``make signoff-release``    exit 2      2,392 s: slice SIGNOFF PASS; top SIGNOFF FAIL on ``ir``, ``drc`` and ``goals`` alone (below)
 ``make signoff-selftest``   exit 0      87 s: every own check failed on each of its bad inputs, as it must
-``make signoff``, again     AGAIN
+``make signoff``, again     exit 0      2,522 s on the built layouts: the same verdicts, figures and own-check results
 ==========================  ==========  ================================================================================
 
 The first ``make signoff`` ran to its end with no error line in its log, but its exit status was lost: the shell that ran the sequence was stopped by mistake while ``make`` went on, so the commands after it did not start.
