@@ -14,7 +14,7 @@ Command                     Result      Time
 ``make signoff``, again     exit 0      2,522 s on the built layouts: the same verdicts, figures and own-check results
 ==========================  ==========  ================================================================================
 
-The first ``make signoff`` ran to its end with no error line in its log, but its exit status was lost: the shell that ran the sequence was stopped by mistake while ``make`` went on, so the commands after it did not start.
+The first ``make signoff`` ran to its end with no error line in its log, but its exit status was lost: the shell that ran the sequence was stopped by a process kill meant for the run on an earlier clone, whose pattern matched its command line, while ``make`` went on, so the commands after it did not start.
 They were started again on the same clone, and ``make signoff`` was run a second time at the end, so that its exit status stands on record.
 
 Both levels came out bit for bit as the layouts of the earlier runs: the slice's final DEF has MD5 ``ca963a8b8a5d662b30e3cf2d1c989c7c`` and the top's ``f5e8b84dc8f14acc839d1dbc3d8b2d75``.
