@@ -110,7 +110,33 @@ Reset clearing
 
 After reset each slice writes every word of both slots to zero and clears one bitmap word a slot a clock, 32 clocks in all, before it reports ready.
 Macro contents and bitmaps are unknown at power-up and after a reset in mid-bin, and a set bitmap bit would stream a primitive that owns no pixel.
-Clock gates are enabled while reset is asserted, so every flop with a reset sees clock edges.
+The register clock gates are enabled while reset is asserted, so every flop with a reset sees clock edges.
+The memories have no reset, and their gates follow their accesses in reset too: the clearing starts while reset is asserted and opens the write gates through the write enables.
+
+Memory clock gating
+-------------------
+
+Each memory clock pin has a clock gate of its own inside its wrapper, 34 a slice.
+
+==================  =========  ==========================  ==========================================
+Memory              Pin        Gate                        Enable
+==================  =========  ==========================  ==========================================
+Tile-buffer macro   ``rclk``   ``u_ram.u_read_gate``       read enable (pass one, resolve, pass two)
+Tile-buffer macro   ``wclk``   ``u_ram.u_write_gate``      write enable (clearing, pass one, resolve)
+Survivor list       ``clk``    ``u_ram.u_gate``            chip enable (packer write, survivor read)
+==================  =========  ==========================  ==========================================
+
+A gate opens for exactly the cycles in which its port is accessed, and its test enable is ``scan_en``, as for the register gates.
+The gate latches its enable while ``clk`` is low, so the enable must settle before the rising edge at the gate, which leads the macro's clock pin by the gate and its short output wire.
+The enables come from the access stage itself: the list memory's chip enable is a register, and the tile buffer's enables are a few gates behind the depth-test, resolve and pass-two registers, which leaves more than 500 ps of the period for a register-to-gate path.
+No enable is taken a cycle early, so no enable register has a reset value to get right.
+Each wrapper asserts that every read or write has its gate open at that edge.
+
+The macros' internal power in the kit's placeholder models is charged on every clock edge at their clock pins, about 1.35 pJ an edge and pin for a tile-buffer macro, whether the port is used or not.
+The gates remove the edges of idle cycles, so the memories' clock power follows the share of clocks in which each port is used.
+These figures rest on the placeholder models, to which the specification's estimates (1.2 mW a tile-buffer macro and 3.5 mW a list macro) are added by sign-off, so both the memories' power and the saving are estimates.
+
+Each gate is placed in a region about 4 by 2 um just outside the pin mouth of the macro that it clocks, and the tree builder balances the gated macro pins with the flops on one tree.
 
 Spine
 -----
@@ -259,7 +285,7 @@ Skew between a station and its slice ports  25 ps at both corners       120 ps a
 The clock enters at the west pin.
 At the top a buffered trunk on M6 in the spine channel, with a non-default rule, runs to the block centre and then splits symmetrically along the spine to a tap for each pair, so every slice clock pin sees the same arrival.
 Spine stations hang on the nearest tap, delayed to the slices' internal latency so that they land in the skew window of the slice port registers.
-In the slice, the clock pin is at the middle of the pin edge, and the 34 macro clock pins (25 fF each, against about 0.6 fF for a flop) are balanced with the flops on one tree.
+In the slice, the clock pin is at the middle of the pin edge, and the 34 memory clock gates, each beside the macro clock pin that it drives (25 fF, against about 0.6 fF for a flop), are balanced with the flops on one tree.
 
 The shader clusters balance their clocks to 650 ps, and aligning the block with them is a rule of integration, not a target of the block.
 The block's port budgets count from the mean clock arrival at its registers, as sign-off times them, and its insertion stays at most 650 ps, so the chip's clock tree can always align the block by delaying its ``clk`` pin.
