@@ -50,6 +50,11 @@ export MACRO_PIN_KEEPOUT = 2.16
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+# one gate a memory clock pin: two a tile-buffer macro, one a list macro
+export MEMORY_GATE_CELLS = ICG*
+export MEMORY_GATE_COUNT = 34
+export MEMORY_GATE_DEPTH = 4.32
+export MEMORY_GATE_HEIGHT = 2.16
 
 # power grid
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl

@@ -91,3 +91,5 @@ foreach inst [$block getInsts] {
   incr blockages
 }
 puts "macros: $lanes lane pairs, lists at the $::env(LIST_PLACEMENT), $blockages pin-mouth blockages"
+
+source [file join [file dirname [file normalize [info script]]] memory_gates.tcl]

@@ -36,7 +36,7 @@ SLICE_ORFS_ARGS = WORK_HOME=$(SLICE_ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(
   DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) \
   SLICE_NETLIST=$(SLICE_NETLIST) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk $(SLICE_ORFS_ARGS)
-SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
+SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorplan.tcl pins.tcl macros.tcl memory_gates.tcl pdn.tcl \
   scan_chains.tcl repair_place.tcl) $(wildcard flow/common/*.tcl)
 
 .PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-route-picture slice-views
