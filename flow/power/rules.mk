@@ -51,3 +51,11 @@ top-ir-spread-selftest:
 	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_SELFTEST)/no_power --bumps $(TOP_IR_BUMPS) \
 	  --out $(TOP_IR_SELFTEST)/no_power; test $$? -eq 2
 	@echo "top-ir-spread-selftest: one bump a rail missed the limit, moved bumps and a missing power table stopped the check"
+
+# the slice's and the block's power with each memory at the specification's estimate alone, from the sign-off runs
+.PHONY: memory-estimate
+MEMORY_ESTIMATE_SLICE_RUN ?= build/signoff/vru_slice
+MEMORY_ESTIMATE_TOP_RUN ?= build/signoff/vru
+memory-estimate:
+	python3 flow/power/memory_estimate.py --slice-run $(MEMORY_ESTIMATE_SLICE_RUN) --top-run $(MEMORY_ESTIMATE_TOP_RUN) \
+	  --slice-limits signoff/vru_slice.limits.toml --slices 8 --out build/memory_estimate
