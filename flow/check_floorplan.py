@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--port-distance", type=float, default=10.0)
     parser.add_argument("--chain-spread", type=float, default=1.05)
     parser.add_argument("--enable-fanout", type=int, default=100)
+    parser.add_argument("--gate-distance", type=float, default=8.0, help="um from a memory gate to its macro's pin edge")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -285,6 +286,25 @@ def main():
                 mouths += 1
                 break
     report.check("pin mouths", mouths == len(macros), f"{mouths} of {len(macros)} macros have a soft blockage at their pins")
+
+    # memory clock gates: each beside the macro whose clock pin it drives
+    gate_loads = {}
+    for net, terms in design["nets"].items():
+        gates = [term[0] for term in terms if term[1] == "GCLK" and term[0] in components]
+        memories = [term[0] for term in terms if term[0] in macros]
+        if len(gates) == 1 and memories:
+            gate_loads[gates[0]] = memories
+    far = []
+    for gate, memories in gate_loads.items():
+        west, south, east, north = box(gate)
+        for memory in memories:
+            pin_x = box(memory)[2] if components[memory]["orient"] == "FN" else box(memory)[0]
+            if min(abs(west - pin_x), abs(east - pin_x)) > args.gate_distance or len(memories) != 1:
+                far.append(gate)
+    expected = int(settings.get("MEMORY_GATE_COUNT", -1))
+    report.check("memory gates", len(gate_loads) == expected and not far,
+                 f"{len(gate_loads)} gates drive a memory clock pin ({expected} expected), {len(far)} over "
+                 f"{args.gate_distance:g} um from its pin edge or with more than one memory {far[:3]}")
 
     # port registers: the flops bound to the band at the pin edge
     members = [name for name, entry in components.items()
