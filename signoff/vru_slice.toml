@@ -35,16 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the slice's eight scan chains are stitched by location after the first global placement"
 
-# scan shift at 100 MHz
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
 [[crossing]]
 scheme = "static"
 from = ["slice_id"]
 reason = "slice_id is tied to a constant at each copy in the top and never changes, so it has no input delay and only a one-period bound"
+
+[[extra_bench]]
+top = "vru_reset_cases_tb"
+files = ["rtl/vru_link_decode.sv", "rtl/vru_config_regs.sv", "rtl/vru_dealer.sv", "rtl/vru_spine_credits.sv", "rtl/vru_order_queue.sv", "rtl/vru_bcast_station.sv", "rtl/vru_sur_station.sv", "rtl/vru_p2_station.sv", "rtl/vru_sur_buffer.sv", "rtl/vru_spine_return.sv", "rtl/vru_spine.sv", "rtl/vru_scan_lockup.sv", "rtl/vru.sv", "tests/vru_reset_cases_tb.sv"]
+plusargs = ["+case=reset_mid_pass", "+case=reset_sweep", "+case=reset_sweep +slot=1", "+case=first_write", "+case=pass_two +seed=1", "+case=pass_two +seed=2"]

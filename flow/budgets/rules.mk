@@ -11,12 +11,14 @@ BUDGET_ARGS = --top-slow $(BUDGET_BUILD)/top_slow.tsv --top-fast $(BUDGET_BUILD)
 
 $(BUDGET_BUILD)/top_slow.tsv: BUDGET_LIBS = $(VRU_LIBS) $(VRU_SLICE_OWN_LIB)
 $(BUDGET_BUILD)/top_fast.tsv: BUDGET_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_OWN_FAST_LIB)
+$(BUDGET_BUILD)/top_fast_shift.tsv: BUDGET_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_OWN_FAST_LIB)
+$(BUDGET_BUILD)/top_fast_shift.tsv: BUDGET_MODE = shift
 $(BUDGET_BUILD)/slice_slow.tsv: BUDGET_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)
 $(BUDGET_BUILD)/slice_fast.tsv: BUDGET_LIBS = $(SLICE_FAST_LIBS) $(SLICE_MACRO_LIBS)
 
 # each corner in a session of its own
 # the top's tables are always taken again; the slice's follow its layout, and the budget views depend on them
-BUDGET_TOP_TABLES = $(BUDGET_BUILD)/top_slow.tsv $(BUDGET_BUILD)/top_fast.tsv
+BUDGET_TOP_TABLES = $(BUDGET_BUILD)/top_slow.tsv $(BUDGET_BUILD)/top_fast.tsv $(BUDGET_BUILD)/top_fast_shift.tsv
 BUDGET_TABLES = $(BUDGET_TOP_TABLES) $(BUDGET_BUILD)/slice_slow.tsv $(BUDGET_BUILD)/slice_fast.tsv
 .PHONY: budget-tables
 budget-tables:
@@ -26,7 +28,7 @@ budget-tables:
 
 $(BUDGET_BUILD)/top_%.tsv:
 	BUDGET_LIBS="$(BUDGET_LIBS)" BUDGET_ODB=$(BUDGET_TOP_ODB) BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC=$(VRU_SDC) \
-	  SIGNOFF_MODE=func BUDGET_BLOCK=vru_slice BUDGET_TABLE=$@ $(LAYOUT_RUN) -threads 4 flow/budgets/top_ports.tcl \
+	  SIGNOFF_MODE=$(or $(BUDGET_MODE),func) BUDGET_BLOCK=vru_slice BUDGET_TABLE=$@ $(LAYOUT_RUN) -threads 4 flow/budgets/top_ports.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # the slice's latency is measured without the driver on its clock, as its views are written
@@ -43,15 +45,20 @@ slice-budgets: budget-tables
 	  --report $(BUDGET_BUILD)/report.tsv
 
 budget-check: budget-tables
-	python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc constraints/vru_slice.sdc --report $(BUDGET_BUILD)/report.tsv
+	python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --top-fast-shift $(BUDGET_BUILD)/top_fast_shift.tsv \
+	  --sdc constraints/vru_slice.sdc --report $(BUDGET_BUILD)/report.tsv
 
-# the committed budgets less 100 ps on every late bound must fail
+# the committed budgets less 100 ps on every late bound, a garbled line and every earliest input time at 100 ps must
+# fail
 budget-check-selftest: budget-tables
 	mkdir -p $(BUDGET_BUILD)
 	sed -E 's/-max ([0-9]+) /-max -100 /' constraints/vru_slice.sdc > $(BUDGET_BUILD)/tight.sdc
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/tight.sdc
 	sed -E '/derived port budgets/,/end of derived/s/(-min -?[0-9]+) \[/\1 x[/' constraints/vru_slice.sdc > $(BUDGET_BUILD)/garbled.sdc
 	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --sdc $(BUDGET_BUILD)/garbled.sdc
+	sed -E '/earliest input times/,/end of derived/s/-min -?[0-9]+ /-min 100 /' constraints/vru_slice.sdc > $(BUDGET_BUILD)/early.sdc
+	! python3 flow/budgets/slice_budgets.py check $(BUDGET_ARGS) --top-fast-shift $(BUDGET_BUILD)/top_fast_shift.tsv \
+	  --sdc $(BUDGET_BUILD)/early.sdc
 
 # budget views of the slice for the top's flow, from its own views, its latency and its budgets
 .SECONDARY: $(BUDGET_BUILD)/views/vru_slice_slow.lib $(BUDGET_BUILD)/views/vru_slice_fast.lib $(BUDGET_BUILD)/slice_slow.tsv \

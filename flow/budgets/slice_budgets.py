@@ -111,7 +111,7 @@ def measure(pins, latency, period, corner):
 
 def derive(late, early, margin, step, share):
     """Each latest time is the top's worst use plus a share of the gap to the bound that the slice's side leaves.
-    Each earliest time is the top's earliest use less the margin, and never above 0."""
+    Each earliest time is the top's earliest use less the margin; an output's is never above 0."""
     budgets = {}
     for entry in sorted(set(late) | set(early)):
         if entry not in late or entry not in early:
@@ -120,11 +120,16 @@ def derive(late, early, margin, step, share):
         gap = max(0.0, bound - use) if bound is not None else 0.0
         high = int(math.ceil((use + share * gap + margin) / step) * step)
         use = early[entry][0]
-        # never above the flat budget's 0, which shift mode keeps and the flow does not time
-        low = min(0, int(math.floor((use - margin) / step) * step))
+        low = int(math.floor((use - margin) / step) * step)
+        # an input's earliest time holds in both modes, because the top drives these pins from the same registers in
+        # each; an output's stays at most the flat 0, which would otherwise ask the slice to hold it longer
+        if entry[1] == "output":
+            low = min(0, low)
         budgets[entry] = (low, high)
     return budgets
 
+
+SHIFT_BUDGET = 2000
 
 BEGIN = "# derived port budgets"
 END = "# end of derived port budgets"
@@ -174,8 +179,15 @@ def write_sdc(path, budgets, pins, source):
     for (port, direction), (low, high) in budgets.items():
         name = f"{port}[*]" if has_bus(pins, port) else port
         block.append(f"  set_{direction}_delay {{*}}$outside -max {high} [get_ports {{{name}}}]")
-        block.append(f"  set_{direction}_delay {{*}}$outside -min {low} [get_ports {{{name}}}]")
-    block += ["}", END]
+        if direction == "output":
+            block.append(f"  set_{direction}_delay {{*}}$outside -min {low} [get_ports {{{name}}}]")
+    block.append("}")
+    block.append("# earliest input times, in both modes")
+    for (port, direction), (low, high) in budgets.items():
+        name = f"{port}[*]" if has_bus(pins, port) else port
+        if direction == "input":
+            block.append(f"set_{direction}_delay {{*}}$outside -min {low} [get_ports {{{name}}}]")
+    block.append(END)
     open(path, "w").write("\n".join(lines[:begin] + block + lines[end + 1:]))
 
 
@@ -194,12 +206,24 @@ def write_toml(path, budgets, pins):
             key = "input_ns" if direction == "input" else "output_ns"
             out.write(f'\n[[timing.port]]\nname = "{name}"\nmodes = ["func"]\n{key} = [{low / 1000:.3f}, {high / 1000:.3f}]\n')
 
+        # scan shift at 100 MHz, with the earliest input times of the functional mode
+        input_lows = [low for (_, direction), (low, _) in budgets.items() if direction == "input"]
+        out.write(f'\n[[timing.port]]\nname = "*"\nmodes = ["shift"]\n')
+        out.write(f"input_ns = [{max(input_lows + [0]) / 1000:.3f}, {SHIFT_BUDGET / 1000:.3f}]\n")
+        out.write(f"output_ns = [0.000, {SHIFT_BUDGET / 1000:.3f}]\n")
+        out.write('driver = "BUFx4_ASAP7_75t_L"\nload_ff = 10\n')
+        for (port, direction), (low, _) in budgets.items():
+            if direction == "input":
+                name = f"{port}*" if has_bus(pins, port) else port
+                out.write(f'\n[[timing.port]]\nname = "{name}"\nmodes = ["shift"]\ninput_ns = [{low / 1000:.3f}, {SHIFT_BUDGET / 1000:.3f}]\n')
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=["derive", "check"])
     parser.add_argument("--top-slow", required=True, help="pin times of the top at the slow corner")
     parser.add_argument("--top-fast", required=True, help="pin times of the top at the fast corner")
+    parser.add_argument("--top-fast-shift", help="pin times of the top at the fast corner in scan shift")
     parser.add_argument("--slice-slow", required=True, help="the slice's mean latency at the slow corner")
     parser.add_argument("--slice-fast", required=True, help="the slice's mean latency at the fast corner")
     parser.add_argument("--period", type=float, required=True, help="ps")
@@ -246,6 +270,13 @@ def main():
         if early[entry][0] < low:
             misses.append(f"{entry[1]} {entry[0]} uses {early[entry][0]:.1f} ps early at {early[entry][1]}/{early[entry][2]}, "
                           f"budget {low}")
+    # the earliest input times hold in scan shift too
+    if args.top_fast_shift:
+        shift = measure(read_pins(args.top_fast_shift), read_latency(args.slice_fast), args.period, "min")
+        for entry in sorted(shift):
+            if entry[1] == "input" and entry in committed and shift[entry][0] < committed[entry][0]:
+                misses.append(f"input {entry[0]} uses {shift[entry][0]:.1f} ps early in shift at "
+                              f"{shift[entry][1]}/{shift[entry][2]}, budget {committed[entry][0]}")
     if misses:
         for miss in misses:
             print("  " + miss)
