@@ -5,6 +5,7 @@ The plan was reviewed against the statement of work by reviewers who had no part
 Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
 A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are changes that later models, layouts and tests called for.
 The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and F1 to F2 the review of a 40-entry primitive FIFO, which was not kept.
+For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -156,5 +157,52 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - Every FIFO entry keeps its own copy of the bin's configuration, and all entry clock gates are on during reset, which with 40 entries would cost about 1,060 flops and 11 mW a slice in reset.
      - Not kept with the change; both apply at 16 entries in smaller measure.
      - None
+   * - E1
+     - high
+     - The 156.7 mW and 130 mW that motivate the memory clock gating come from the kit's placeholder memory models with the specification's 1.2 and 3.5 mW added, so a saving stated as fact would be a model figure.
+     - The plan marks the memories' power and the saving as estimates, and the release record gives each port's measured clock share beside the power.
+     - Slice sign-off ``power``, runs/release_1_1.rst
+   * - E2
+     - high
+     - An enable registered a cycle early that resets to 0 gives the first clearing write after reset no edge, so after a reset in mid-bin word 0 keeps the dropped bin's index, which a later bin can stream.
+     - No enable is taken early: every gate follows its access stage's own enable, and each wrapper asserts that every access has its gate open.
+     - Assertions in every run; extra bench ``+case=reset_mid_pass``, ``+case=first_write``
+   * - E3
+     - medium
+     - 59,074 placed top cells against the cells ceiling of 52,000, which a register for each load would raise.
+     - No fault: the ceiling applies to the synthesized netlist.
+     - Top sign-off ``size``
+   * - E4
+     - low
+     - A gate shared by a lane pair saves nothing, because one slot is in pass one on nearly every clock, and it cannot sit inside a wrapper.
+     - One gate a clock pin, 34 a slice, each in its memory's wrapper and beside its macro.
+     - ``make slice-check`` (memory gates)
+   * - G1
+     - medium
+     - The wrapper's assertion sees only the enable that the tile buffer hands it, so a read source left out of the read enable would return a stale word without a failed assertion.
+     - None in the RTL: the assertion holds the gate to the macro's own port enable, which is what the wrapper sees. A missing source changes the survivor lists and masks, which the testbench compares with its model.
+     - Every testbench run, ``gatesim``, ``mutants``
+   * - G2
+     - medium
+     - The IR split was sized on 26.2 mW of memory power a slice, while sign-off charged 156.7 mW to the memories.
+     - With the gates the slice's sign-off power is 60.2 mW, of which 42.7 mW in its memories, and the drop is measured at both levels on that power; the split stands.
+     - Sign-off ``ir`` at both levels, ``make top-ir-spread``
+   * - G3
+     - low
+     - Clock activity propagated through a gate without simulation would charge the gated pins at the full clock rate and show no saving.
+     - Sign-off annotates each pin with the workload simulation's activity, so the gated pins carry their measured rates (17.8% and 6.0% of clock edges on a tile macro's read and write pins).
+     - Slice sign-off ``power``
+   * - G4
+     - low
+     - If the list memory's chip-enable register had no reset, its gate's latch would stay unknown through reset in a four-state simulation.
+     - It resets to 0, and the plan now says so.
+     - ``make reset-xcheck``
+   * - G5
+     - low
+     - The slice's port budgets and the stations' delays were derived from the ungated tree, and the gates move the slice's mean clock arrival.
+     - The budgets are derived again from the top built on the gated slice, and the top's tree is balanced to the new views.
+     - ``make slice-budgets budget-check clock-report``
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
+
+For release 1.1 the review also found to hold: the first clearing write at the second edge of a slice reset, forwarding with separate read and write gates, the resolve write-back, pass-two reads of an idle slot, the survivor list under stalls, scan shift with every gate open, and the gates' enable setup.

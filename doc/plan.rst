@@ -129,7 +129,7 @@ Survivor list       ``clk``    ``u_ram.u_gate``            chip enable (packer w
 A gate opens for exactly the cycles in which its port is accessed, and its test enable is ``scan_en``, as for the register gates.
 The gate latches its enable while ``clk`` is low, so the enable must settle before the rising edge at the gate, which leads the macro's clock pin by the gate and its short output wire.
 The enables come from the access stage itself: the list memory's chip enable is a register, and the tile buffer's enables are a few gates behind the depth-test, resolve and pass-two registers, which leaves more than 500 ps of the period for a register-to-gate path.
-No enable is taken a cycle early, so no enable register has a reset value to get right.
+No enable is taken a cycle early; the list memory's chip enable is a register of the access stage itself and resets to 0, like the other registers that drive a gate.
 Each wrapper asserts that every read or write has its gate open at that edge.
 
 The macros' internal power in the kit's placeholder models is charged on every clock edge at their clock pins, about 1.35 pJ an edge and pin for a tile-buffer macro, whether the port is used or not.
