@@ -1,5 +1,12 @@
 # the layout tool's own commands, called by the top's flow scripts
 
+# repair settings, kept in the database from placement on
+# the crosstalk cures on nets into and over the slices are turned off, because sign-off times without crosstalk
+# and they buffered about 11,000 nets that met every limit
+proc vru_repair_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
 # layers of the clock trunk's nets
 proc vru_hold_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
