@@ -1,8 +1,10 @@
 source [file dirname [info script]]/read.tcl
+source $::env(VRU_LAYOUT_HOOKS)
 read_db $::env(VRU_OUT)/floorplan.odb
 read_sdc $::env(VRU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DLL* DHL* SDFL*}
+vru_repair_settings
 
 # until the tree is built, the slices' clock pins lead the spine's registers by the insertion that their views
 # state, as the top's tree will lead the stations by it; this setting adds to that lead, and is 0 on the routed views

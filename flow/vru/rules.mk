@@ -64,9 +64,10 @@ VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # a bound of 25 ps left each pair's tree 29 to 41 ps wide after routing, and every late station cost hold buffers on
 # the slices' outputs
 VRU_TREE_SKEW = 12
-# flat timing counts the port budgets from the mean over both levels, which read the inputs 7 ps shorter of hold
-# than the top timed with the slice views
-VRU_HOLD_MARGIN = 12
+# the ECO pads every end to its own hold margin on extracted routes, so the stages before it aim at the same; flat
+# timing reads the slices' inputs 7 ps shorter of hold than the top with the slice views, and these keep over 20 ps
+# at FF, while 12 ps here padded about 2,000 more ends, most of them survivor stations behind the slices' outputs
+VRU_HOLD_MARGIN = 8
 VRU_GRT_DESIGN_REPAIR = 1
 VRU_GRT_HOLD_MARGIN = -9
 # the flow's extraction read 1 ps better than sign-off's on the worst path of the first routed top
@@ -135,7 +136,7 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
