@@ -43,4 +43,4 @@ reason = "slice_id is tied to a constant at each copy in the top and never chang
 [[extra_bench]]
 top = "vru_reset_cases_tb"
 files = ["rtl/vru_link_decode.sv", "rtl/vru_config_regs.sv", "rtl/vru_dealer.sv", "rtl/vru_spine_credits.sv", "rtl/vru_order_queue.sv", "rtl/vru_bcast_station.sv", "rtl/vru_sur_station.sv", "rtl/vru_p2_station.sv", "rtl/vru_sur_buffer.sv", "rtl/vru_spine_return.sv", "rtl/vru_spine.sv", "rtl/vru_scan_lockup.sv", "rtl/vru.sv", "tests/vru_reset_cases_tb.sv"]
-plusargs = ["+case=reset_mid_pass", "+case=reset_sweep", "+case=reset_sweep +slot=1", "+case=first_write", "+case=pass_two +seed=1", "+case=pass_two +seed=2"]
+plusargs = ["+case=reset_mid_pass", "+case=reset_sweep", "+case=reset_sweep +slot=1", "+case=first_write", "+case=pass_two +seed=1", "+case=pass_two +seed=2", "+case=list_overlap"]
