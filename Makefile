@@ -42,14 +42,14 @@ ci-layout:
 # own checks of the routed layouts that need no sign-off run, and the self-tests of the checks
 ci-own:
 	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
-	  flat-timing clock-report clock-report-selftest budget-check-selftest
+	  flat-timing clock-report clock-report-selftest budget-check-selftest top-check-selftest
 
 # sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
   top-ir-spread
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
-  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest
+  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top
@@ -63,6 +63,11 @@ signoff-top: signoff-slice top-layout
 	signoff run signoff/vru.toml
 
 signoff-own: $(SIGNOFF_OWN_CHECKS)
+
+# the figures that sign-off's record check holds later runs to, from the last whole runs of both levels
+.PHONY: signoff-record
+signoff-record:
+	python3 flow/signoff_record.py --csv runs/signoff.csv build/signoff/vru_slice build/signoff/vru
 
 # the release bars at each level, on the layouts that make signoff built; an open row fails them
 .PHONY: signoff-release

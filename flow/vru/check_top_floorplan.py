@@ -69,6 +69,14 @@ def read_connections(nets):
     return pins_of_net, net_of_pin
 
 
+def center(name, where, sizes, pins):
+    if name == "PIN":
+        return pins
+    master, x, y = where[name]
+    width, height = sizes.get(master, (0.0, 0.0))
+    return x + width / 2, y + height / 2
+
+
 def trace_chain(chain, masters, pins_of_net, net_of_pin):
     """Follows scan_in[chain] to scan_out[chain] through flops, lockup latches, slices and buffers."""
     def step_in(net, seen):
@@ -83,7 +91,7 @@ def trace_chain(chain, masters, pins_of_net, net_of_pin):
                 found.append((inst, "Q"))
             elif master == "vru_slice" and pin == f"scan_in[{chain}]":
                 found.append((inst, f"scan_out[{chain}]"))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and (inst, "Y") not in seen:
+            elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A" and (inst, "Y") not in seen:
                 seen.add((inst, "Y"))
                 found += step_in(net_of_pin.get((inst, "Y")), seen)
         return found
@@ -117,7 +125,15 @@ def main():
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--aspect", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
                         help="width over height of the die")
+    parser.add_argument("--max-scan-hop", type=float, required=True,
+                        help="longest hop between the spine's scan flops and on to scan_out, in um")
+    parser.add_argument("--pending", help="open rows: a failed item whose key stands there is reported OPEN")
     args = parser.parse_args()
+
+    pending = set()
+    if args.pending:
+        with open(args.pending) as rows:
+            pending = {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
 
     sizes = read_sizes([args.lef, args.slice_lef])
     die, components, pins, nets = read_def(args.def_file)
@@ -125,9 +141,17 @@ def main():
     top = LAYERS.index(args.top_layer)
     results = []
 
+    # a pending row keeps a known miss open, and one under which nothing fails is itself a fault
     def check(name, passed, detail):
-        results.append(passed)
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        key = "top_check_" + name.replace(" ", "_")
+        if key in pending:
+            verdict = "FAIL" if passed else "OPEN"
+            detail += f" (pending row {key}" + (", which must go)" if passed else ")")
+            results.append(not passed)
+        else:
+            verdict = "PASS" if passed else "FAIL"
+            results.append(passed)
+        print(f"{verdict}  {name}: {detail}")
 
     aspect = die_width / die_height
     low, high = args.aspect
@@ -236,8 +260,12 @@ def main():
           f"{len(scan_flops)} scan flops, {len(plain)} plain flops, {len(open_inputs)} scan inputs open")
 
     chains = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name, *_ in pins if name.startswith("scan_in["))
+    where = {name: (master, x, y) for name, master, x, y, orient in components}
+    pin_places = {name: (x, y) for name, layer, x, y in pins}
     faults = []
     lengths = []
+    long_hops = []
+    longest = 0.0
     reached = set()
     for chain in chains:
         order, fault = trace_chain(chain, masters, pins_of_net, net_of_pin)
@@ -249,12 +277,31 @@ def main():
         if visited != sorted(slices):
             faults.append(f"chain {chain}: slices in the order {visited}")
         lengths.append(sum(1 for name in order if name in scan_flops))
+
+        # hops of the spine's part, from its first flop on; the hop from the last latch into it is left out
+        spine = order[max(index for index, name in enumerate(order) if masters[name] == "vru_slice") + 1:]
+        spine = [name for name in spine if name in scan_flops] + ["PIN"]
+        port = pin_places.get(f"scan_out[{chain}]")
+        if port is None or port[0] is None:
+            faults.append(f"chain {chain}: scan_out[{chain}] unplaced")
+            continue
+        for source, sink in zip(spine, spine[1:]):
+            (x1, y1), (x2, y2) = center(source, where, sizes, port), center(sink, where, sizes, port)
+            length = abs(x1 - x2) + abs(y1 - y2)
+            longest = max(longest, length)
+            if length > args.max_scan_hop:
+                long_hops.append((length, f"chain {chain} {source} to {sink} {length:.1f} um"))
     left = scan_flops - reached
     if left:
         faults.append(f"{len(left)} scan flops on no chain")
     check("scan chains", chains and not faults,
           "; ".join(faults[:4]) or f"{len(chains)} chains through every slice in order, "
           f"{min(lengths, default=0)} to {max(lengths, default=0)} spine flops each")
+    check("scan hops", chains and lengths and not faults and not long_hops,
+          f"{len(long_hops)} hops over {args.max_scan_hop:g} um, the longest {'; '.join(text for length, text in sorted(long_hops, reverse=True)[:3])}"
+          if long_hops
+          else f"longest hop {longest:.1f} um between the spine's flops and to scan_out, limit {args.max_scan_hop:g} um"
+          if not faults else "chains not traced")
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

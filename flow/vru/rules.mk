@@ -88,7 +88,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_SDC=$(VRU_SDC) \
   VRU_NETLIST=$(VRU_BUILD)/synth/vru.v \
   VRU_OUT=$(VRU_BUILD) \
-  VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) \
+  VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) VRU_SCAN_STRAY=$(VRU_SCAN_STRAY) \
   VRU_SLICE_GAP=$(VRU_SLICE_GAP) \
   VRU_END_WIDTH=$(VRU_END_WIDTH) \
   VRU_SLICE_HALO=$(VRU_SLICE_HALO) \
@@ -148,10 +148,25 @@ top-early: $(VRU_BUILD)/placed.def
 # four slice pairs along the spine, about 4.5 times as wide as high
 VRU_ASPECT = 4.3 4.7
 
+# longest hop between the spine's scan flops, in um
+VRU_SCAN_MAX_HOP = 50
+# flops further than this from the middle of the die, in um, start chain 0 (the spine channel is 32 um high)
+VRU_SCAN_STRAY = 30
+VRU_CHECK_TOP = python3 flow/vru/check_top_floorplan.py --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
+  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7 --aspect $(VRU_ASPECT) --max-scan-hop $(VRU_SCAN_MAX_HOP)
+
+.PHONY: top-check-selftest
 top-check: $(VRU_BUILD)/placed.def
-	python3 flow/vru/check_top_floorplan.py --def $< --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
-	  --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7 --aspect $(VRU_ASPECT)
+	$(VRU_CHECK_TOP) --def $< --pending signoff/pending
+
+# one spine flop moved 200 um along the spine must show as a long scan hop
+top-check-selftest: $(VRU_BUILD)/placed.def
+	mkdir -p build/selftest
+	awk '!done && $$3 ~ /^SDFH/ && $$2 ~ /^u_spine/ && $$5 == "PLACED" { flop = $$2; $$7 += ($$7 < 450000 ? 200000 : -200000); done = 1 } \
+	  { print } END { print flop > "build/selftest/moved_flop.txt" }' $< > build/selftest/scan_hop.def
+	! $(VRU_CHECK_TOP) --def build/selftest/scan_hop.def > build/selftest/scan_hop.txt
+	grep "^FAIL  scan hops: .*$$(sed 's/[][\\$$.]/./g' build/selftest/moved_flop.txt)" build/selftest/scan_hop.txt
 
 # clock tree
 .PHONY: top-cts

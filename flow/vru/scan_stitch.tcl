@@ -1,8 +1,11 @@
 # scan chains of the spine
 # the RTL runs chain k from scan_in[k] through chain k of every slice and a lockup latch behind each; here the
-# spine flops are cut into one band a chain by height and put between the last latch and scan_out[k], out west
-# along the lower half of the band and back east along the upper half, so no hop crosses the spine's length
+# spine flops are put between the last latch and scan_out[k]. Every chain runs out west from the east end and back,
+# and the chains are nested: the outermost takes the lowest and highest lanes and turns at the west end, and the
+# inner ones turn further east, one after another as each has its share. East of its turn a chain takes one flop a
+# window on each leg, so that it crosses the sparse stretches between the stations on short hops.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc center_x {inst} {
   set box [$inst getBBox]
@@ -23,31 +26,188 @@ proc output_net {iterm name} {
   return $net
 }
 
+proc hop {a b} {
+  expr {abs([center_x $a] - [center_x $b]) + abs([center_y $a] - [center_y $b])}
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+    lappend flops [list $inst [center_x $inst] [center_y $inst]]
   }
 }
+set count [llength $flops]
+
+# strays
+# a few flops that placement left far outside the spine channel (three survivor-buffer flops beside the end column's
+# latches) start chain 0, where the hop from its latch costs nothing, instead of forcing two long hops on a lane
+set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set strays {}
+set channel {}
+foreach flop $flops {
+  if {abs([lindex $flop 2] - $middle) > $::env(VRU_SCAN_STRAY) * $units} {
+    lappend strays $flop
+  } else {
+    lappend channel $flop
+  }
+}
+set flops $channel
 set chain_count 0
 while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
 
-# bands
-set by_height [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} $flops]
-set count [llength $by_height]
-set bands {}
+# windows, east to west
+set window [expr {20 * $units}]
+set east [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]]
+set windows [dict create]
+foreach flop $flops {
+  dict lappend windows [expr {($east - [lindex $flop 1]) / $window}] $flop
+}
+
+set active {}
+set tail [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set band [lrange $by_height [expr {$count * $chain / $chain_count}] [expr {$count * ($chain + 1) / $chain_count - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set out [lsort -decreasing -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [lrange $band 0 [expr {$half - 1}]]]
-  set back [lsort -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [lrange $band $half end]]
-  dict set bands $chain [concat $out $back]
+  lappend active $chain
+  dict set left $chain [expr {$count * ($chain + 1) / $chain_count - $count * $chain / $chain_count - ($chain == 0 ? [llength $strays] : 0)}]
+  dict set last [list $chain out] $east
+  dict set last [list $chain back] $east
+  dict set lanes [list $chain out] {}
+  dict set lanes [list $chain back] {}
+}
+
+# lanes of each window, bottom to top: the out legs from the outermost chain in, then the back legs from the innermost out
+# a lane is walked in bands of about 2 um, alternately west and east, and a back lane later in reverse
+set band [expr {2 * $units}]
+foreach key [lsort -integer [dict keys $windows]] {
+  set members [lsort -integer -index 2 [dict get $windows $key]]
+  set size [llength $members]
+  set legs {}
+  foreach chain $active {
+    lappend legs [list $chain out]
+  }
+  foreach chain [lreverse $active] {
+    lappend legs [list $chain back]
+  }
+  set quota [dict create]
+  foreach leg $legs {
+    dict set quota $leg 0
+  }
+
+  if {$size < [llength $legs]} {
+    # too few flops for every leg: the legs that have gone longest without one take them
+    set waiting [lsort -integer -decreasing -index 1 [lmap leg $legs {list $leg [dict get $last $leg]}]]
+    set taken 0
+    foreach entry $waiting {
+      set leg [lindex $entry 0]
+      set chain [lindex $leg 0]
+      if {$taken < $size && [dict get $left $chain] > [dict get $quota [list $chain out]] + [dict get $quota [list $chain back]]} {
+        dict set quota $leg 1
+        incr taken
+      }
+    }
+  } else {
+    set rest $size
+    foreach chain $active {
+      set out [expr {min(1, [dict get $left $chain])}]
+      set back [expr {min(1, [dict get $left $chain] - $out)}]
+      dict set quota [list $chain out] $out
+      dict set quota [list $chain back] $back
+      incr rest [expr {-$out - $back}]
+    }
+    # the innermost chain takes the rest of the window, and the next one what is left when it has its share
+    foreach chain [lreverse $active] {
+      set take [expr {min($rest, [dict get $left $chain] - [dict get $quota [list $chain out]] - [dict get $quota [list $chain back]])}]
+      dict incr quota [list $chain out] [expr {$take / 2}]
+      dict incr quota [list $chain back] [expr {$take - $take / 2}]
+      incr rest -$take
+    }
+    if {$rest != 0} {
+      error "scan stitch: $rest flops of window $key on no chain"
+    }
+  }
+
+  # a leg that takes one flop here takes the one nearest its last, so that it keeps to its lane where the window's
+  # flops lie unevenly, as in the survivor buffer at the east end
+  set picked [dict create]
+  foreach leg $legs {
+    if {[dict get $quota $leg] != 1 || ![dict exists $tail $leg]} continue
+    lassign [dict get $tail $leg] tail_x tail_y
+    set best 0
+    set nearest ""
+    set index 0
+    foreach flop $members {
+      set distance [expr {abs([lindex $flop 1] - $tail_x) + abs([lindex $flop 2] - $tail_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set best $index
+      }
+      incr index
+    }
+    dict set picked $leg [list [lindex $members $best]]
+    set members [lreplace $members $best $best]
+  }
+
+  set start 0
+  foreach leg $legs {
+    set take [dict get $quota $leg]
+    if {$take == 0} continue
+    if {[dict exists $picked $leg]} {
+      set part [dict get $picked $leg]
+    } else {
+      set part [lrange $members $start [expr {$start + $take - 1}]]
+      incr start $take
+    }
+    set chain [lindex $leg 0]
+    dict incr left $chain -$take
+    dict set last $leg [tcl::mathfunc::min {*}[lmap flop $part {lindex $flop 1}]]
+
+    set low [lindex $part 0 2]
+    set span [expr {[lindex $part end 2] - $low + 1}]
+    set bands [expr {max(1, round(double($span) / $band))}]
+    if {$bands % 2 == 0} {
+      incr bands
+    }
+    set walk {}
+    foreach flop $part {
+      set index [expr {min($bands - 1, (([lindex $flop 2] - $low) * $bands) / $span)}]
+      if {$key % 2} {
+        set index [expr {$bands - 1 - $index}]
+      }
+      lappend walk [list [lindex $flop 0] $index [expr {$index % 2 ? [lindex $flop 1] : -[lindex $flop 1]}]]
+    }
+    set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
+    dict set lanes $leg [concat [dict get $lanes $leg] [list [lmap step $walk {lindex $step 0}]]]
+    set end [lindex $walk end 0]
+    dict set tail $leg [list [center_x $end] [center_y $end]]
+  }
+  set remaining {}
+  foreach chain $active {
+    if {[dict get $left $chain] > 0} {
+      lappend remaining $chain
+    }
+  }
+  set active $remaining
+}
+
+set orders [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [concat {*}[dict get $lanes [list $chain out]]]
+  foreach part [lreverse [dict get $lanes [list $chain back]]] {
+    lappend order {*}[lreverse $part]
+  }
+  if {$chain == 0 && [llength $strays]} {
+    set first [lindex $order 0]
+    set ranked [lsort -integer -decreasing -index 1 [lmap flop $strays {list [lindex $flop 0] [hop [lindex $flop 0] $first]}]]
+    set order [concat [lmap flop $ranked {lindex $flop 0}] $order]
+  }
+  dict set orders $chain $order
 }
 
 # stitching
-# the last lockup latch, which drove the port in the RTL, drives the first flop, and the port takes the last
+# the last lockup latch, which drove the port in the RTL, drives the first flop and goes next to it, and the port
+# takes the last flop
+set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver ""
@@ -62,17 +222,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $driver disconnect
   set net [odb::dbNet_create $block scan_${chain}_0]
   $driver connect $net
+  set order [dict get $orders $chain]
+  set first [[lindex $order 0] findITerm SI]
+  if {[string match DLL* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setLocation {*}[lrange [$first getAvgXY] 1 2]
+    [$driver getInst] setPlacementStatus PLACED
+  }
+
   set step 0
-  foreach flop [dict get $bands $chain] {
+  set previous ""
+  foreach flop $order {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $net
     set net [output_net [$flop findITerm QN] scan_${chain}_[incr step]]
+    if {$previous ne ""} {
+      set longest [expr {max($longest, [hop $previous $flop])}]
+    }
+    set previous $flop
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   $port disconnect
   $port connect $net
   odb::dbNet_destroy $port_net
+  puts "scan chain $chain: [llength $order] spine flops"
 }
 
 # lockup latches between slices
@@ -94,4 +267,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan stitch: $chain_count chains, $count spine flops, $moved lockup latches next to their slices"
+puts [format "scan stitch: %d chains, %d spine flops, longest hop between them %.1f um, %d lockup latches next to their slices" \
+  $chain_count $count [expr {double($longest) / $units}] $moved]
