@@ -119,13 +119,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 [get_ports {sur_valid}]
 }
 # earliest input times, in both modes
-set_input_delay {*}$outside -min 15 [get_ports {bcast_data[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {bcast_valid}]
-set_input_delay {*}$outside -min 10 [get_ports {grant_tag[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {grant_valid}]
-set_input_delay {*}$outside -min 10 [get_ports {p2_req[*]}]
-set_input_delay {*}$outside -min 45 [get_ports {rst_n}]
-set_input_delay {*}$outside -min 15 [get_ports {sur_ready}]
+set_input_delay {*}$outside -min 5 [get_ports {bcast_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {bcast_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {grant_tag[*]}]
+set_input_delay {*}$outside -min 5 [get_ports {grant_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {p2_req[*]}]
+set_input_delay {*}$outside -min 35 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 5 [get_ports {sur_ready}]
 # end of derived port budgets
 
 # slice position

@@ -244,7 +244,10 @@ For an input the top's use is the arrival at the slice's pin, and for an output 
 The slack through the pin shows how much the slice's side needs.
 Each latest time is the top's worst use over every copy and bit plus 40% of the gap between the two sides, with 5 ps of margin, rounded out to 5 ps, so the slice keeps the larger share.
 The slice's own timing, with its assumed drivers at the pins, needs more than the top's view of it shows, and half of the gap left it 0.1 ps short on ``bcast_data``.
-Each earliest time is the top's earliest use less 5 ps, and never above 0 ps, the flat budget that ``shift`` keeps.
+Each earliest time of an input is the top's earliest use less 15 ps, in both modes, because the top drives the slice's inputs from the same registers in each.
+The 15 ps cover the 8 ps to which the top's flow repairs hold beyond its budget views, so that the top pads no pin that already arrives late enough.
+An earlier derivation capped every earliest time at 0 ps, which made the slice pad its inputs for the 20 to 55 ps of wire that the top already gives them, and the gated slice then missed hold on ``rst_n`` at sign-off.
+An output's earliest time stays at most 0 ps.
 ``make slice-budgets`` writes the budgets into the slice's SDC and sign-off entries, and ``make budget-check`` holds a later routed top to them.
 A slice port register sits within 10 um of its pin, so the slice needs well under 200 ps of the period at each boundary, and the spine keeps the rest for the wire from its station.
 Every other port of the slice keeps a flat 400 ps in and out, and 2.0 ns in ``shift``.
@@ -332,8 +335,10 @@ Each slice has eight chains.
 Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of slices 0 to 7 in pair order, then through an eighth of the spine's flops, to ``scan_out[k]`` at the east.
 The slices' part of each chain is connected in the top's RTL, with a lockup latch (``DLLx1``, open while the clock is low) behind every slice, the last one included, because the next slice or the spine flops can be clocked after the slice that feeds them, and the latch holds the word until the falling edge.
 The layout places each latch next to the scan input that it feeds, so that the long hop between pairs lies ahead of the latch, where it can borrow into the low phase.
-The layout stitches only the spine's flops, after a first global placement, between the last latch and ``scan_out[k]``.
-They are cut into one band a chain by height, and each chain runs west along the lower half of its band and back east along the upper half, so that no hop spans the spine.
+The layout stitches only the spine's flops, after a first global placement, between the last latch and ``scan_out[k]``, and places that latch next to the chain's first spine flop.
+Each chain then runs one way, east along a lane of its own to ``scan_out[k]`` on the east edge, taking at least one flop in every 20 um of the spine that it crosses, and the chains start one after another from the west end.
+The hops stay short wherever the spine has flops; the longest is set by a sparse stretch of the spine east of the third pair's stations, where only about 15 flops stand in 83 um.
+A chain that ran out and back from the east end would cross that stretch twice, and the four chains that serve the western half would need eight crossings, while its flops allow at most six within 50 um.
 Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.

@@ -109,9 +109,9 @@ def measure(pins, latency, period, corner):
     return worst
 
 
-def derive(late, early, margin, step, share):
+def derive(late, early, margin, early_margin, step, share):
     """Each latest time is the top's worst use plus a share of the gap to the bound that the slice's side leaves.
-    Each earliest time is the top's earliest use less the margin; an output's is never above 0."""
+    Each earliest time is the top's earliest use less the early margin; an output's is never above 0."""
     budgets = {}
     for entry in sorted(set(late) | set(early)):
         if entry not in late or entry not in early:
@@ -120,7 +120,7 @@ def derive(late, early, margin, step, share):
         gap = max(0.0, bound - use) if bound is not None else 0.0
         high = int(math.ceil((use + share * gap + margin) / step) * step)
         use = early[entry][0]
-        low = int(math.floor((use - margin) / step) * step)
+        low = int(math.floor((use - early_margin) / step) * step)
         # an input's earliest time holds in both modes, because the top drives these pins from the same registers in
         # each; an output's stays at most the flat 0, which would otherwise ask the slice to hold it longer
         if entry[1] == "output":
@@ -228,6 +228,9 @@ def main():
     parser.add_argument("--slice-fast", required=True, help="the slice's mean latency at the fast corner")
     parser.add_argument("--period", type=float, required=True, help="ps")
     parser.add_argument("--margin", type=float, default=5.0, help="ps added to each budget")
+    # the top's flow repairs hold to 8 ps beyond each earliest time of its budget views, so an earliest time close
+    # to the top's use would have it pad pins that already arrive late enough
+    parser.add_argument("--early-margin", type=float, default=15.0, help="ps taken off each earliest use")
     parser.add_argument("--share", type=float, default=0.4, help="share of the slack through a pin that the top keeps")
     parser.add_argument("--step", type=float, default=5.0)
     parser.add_argument("--sdc", required=True, help="the slice's SDC, whose block of budgets derive writes and check reads")
@@ -249,7 +252,7 @@ def main():
                           f"{early[entry][0]:.1f}\t{early[entry][3]:.1f}\t{early[entry][1]}/{early[entry][2]}\n")
 
     if args.command == "derive":
-        budgets = derive(late, early, args.margin, args.step, args.share)
+        budgets = derive(late, early, args.margin, args.early_margin, args.step, args.share)
         write_sdc(args.sdc, budgets, slow, args.source)
         if args.toml:
             write_toml(args.toml, budgets, slow)
