@@ -247,7 +247,7 @@ The slice's own timing, with its assumed drivers at the pins, needs more than th
 Each earliest time of an input is the top's earliest use less 15 ps, in both modes, because the top drives the slice's inputs from the same registers in each.
 The 15 ps cover the 8 ps to which the top's flow repairs hold beyond its budget views, so that the top pads no pin that already arrives late enough.
 An earlier derivation capped every earliest time at 0 ps, which made the slice pad its inputs for the 20 to 55 ps of wire that the top already gives them, and the gated slice then missed hold on ``rst_n`` at sign-off.
-An output's earliest time stays at most 0 ps.
+An output's earliest time is what the slice can promise: its own earliest change after the mean clock arrival, at FF with no uncertainty, less the same 15 ps, and at most 0 ps. The top can then count on the slice's clock-to-output when it repairs hold at its survivor and pass-two stations.
 ``make slice-budgets`` writes the budgets into the slice's SDC and sign-off entries, and ``make budget-check`` holds a later routed top to them.
 A slice port register sits within 10 um of its pin, so the slice needs well under 200 ps of the period at each boundary, and the spine keeps the rest for the wire from its station.
 Every other port of the slice keeps a flat 400 ps in and out, and 2.0 ns in ``shift``.
@@ -336,9 +336,10 @@ Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of slic
 The slices' part of each chain is connected in the top's RTL, with a lockup latch (``DLLx1``, open while the clock is low) behind every slice, the last one included, because the next slice or the spine flops can be clocked after the slice that feeds them, and the latch holds the word until the falling edge.
 The layout places each latch next to the scan input that it feeds, so that the long hop between pairs lies ahead of the latch, where it can borrow into the low phase.
 The layout stitches only the spine's flops, after a first global placement, between the last latch and ``scan_out[k]``, and places that latch next to the chain's first spine flop.
-Each chain then runs one way, east along a lane of its own to ``scan_out[k]`` on the east edge, taking at least one flop in every 20 um of the spine that it crosses, and the chains start one after another from the west end.
-The hops stay short wherever the spine has flops; the longest is set by a sparse stretch of the spine east of the third pair's stations, where only about 15 flops stand in 83 um.
-A chain that ran out and back from the east end would cross that stretch twice, and the four chains that serve the western half would need eight crossings, while its flops allow at most six within 50 um.
+Every chain runs out west from the east end along a lower lane and back east along an upper lane to its port, and the chains are nested: the outermost turns at the west end and each inner chain turns as soon as it has its 1,033 or 1,034 flops.
+East of its turn a chain takes at least one flop in every 20 um window on each leg, so that it crosses the sparse stretches between the stations on short hops.
+The few flops that placement leaves well outside the spine channel start chain 0, behind its latch.
+The design target is no hop over 50 um; a sparse stretch of the spine east of the third pair's stations, with about 15 flops in 83 um, and the survivor buffer's spread at the east end leave a few hops of up to about 57 um (runs/top_scan_order.rst).
 Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.

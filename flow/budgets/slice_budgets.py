@@ -41,6 +41,25 @@ def read_latency(path):
     fail(f"no mean register latency in {path}")
 
 
+def read_output_holds(path):
+    """{port: ps} the earliest change of each output after the slice's mean register clock, over its bits."""
+    holds = {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] != "output":
+            continue
+        if len(words) != 3:
+            fail(f"{path}: unparsed line: {line.strip()}")
+        value = number(words[2], path)
+        if value is None:
+            continue
+        port = port_of(words[1].replace("\\", ""))
+        holds[port] = min(value, holds.get(port, value))
+    if not holds:
+        fail(f"no output hold times in {path}")
+    return holds
+
+
 def read_pins(path):
     rows = {}
     with open(path) as table:
@@ -109,7 +128,7 @@ def measure(pins, latency, period, corner):
     return worst
 
 
-def derive(late, early, margin, early_margin, step, share):
+def derive(late, early, margin, early_margin, step, share, holds=None):
     """Each latest time is the top's worst use plus a share of the gap to the bound that the slice's side leaves.
     Each earliest time is the top's earliest use less the early margin; an output's is never above 0."""
     budgets = {}
@@ -124,6 +143,10 @@ def derive(late, early, margin, early_margin, step, share):
         # an input's earliest time holds in both modes, because the top drives these pins from the same registers in
         # each; an output's stays at most the flat 0, which would otherwise ask the slice to hold it longer
         if entry[1] == "output":
+            # an output's earliest time is what the slice can promise, its own earliest change less the margin,
+            # so that the top need not pad its capture registers for the slice's clock-to-output
+            if holds is not None and entry[0] in holds:
+                low = int(math.ceil(-(holds[entry[0]] - early_margin) / step) * step)
             low = min(0, low)
         budgets[entry] = (low, high)
     return budgets
@@ -252,7 +275,7 @@ def main():
                           f"{early[entry][0]:.1f}\t{early[entry][3]:.1f}\t{early[entry][1]}/{early[entry][2]}\n")
 
     if args.command == "derive":
-        budgets = derive(late, early, args.margin, args.early_margin, args.step, args.share)
+        budgets = derive(late, early, args.margin, args.early_margin, args.step, args.share, read_output_holds(args.slice_fast))
         write_sdc(args.sdc, budgets, slow, args.source)
         if args.toml:
             write_toml(args.toml, budgets, slow)

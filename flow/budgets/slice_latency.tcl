@@ -10,3 +10,13 @@ read_spef $::env(BUDGET_SPEF)
 set out [open $::env(BUDGET_TABLE) w]
 puts $out "mean_register\t[mean_clock_arrival clk]"
 close $out
+
+# earliest change of each output after the mean arrival, with no budget or uncertainty in the way, which is how long
+# the slice can promise to hold it
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
+set out [open $::env(BUDGET_TABLE) a]
+foreach port [all_outputs] {
+  puts $out "output\t[get_full_name $port]\t[get_property $port slack_min]"
+}
+close $out
