@@ -64,6 +64,10 @@ VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # a bound of 25 ps left each pair's tree 29 to 41 ps wide after routing, and every late station cost hold buffers on
 # the slices' outputs
 VRU_TREE_SKEW = 12
+# slew that the trees below the taps aim at on register clock pins, in ps: at the libraries' 32.6 ps each tap put a
+# buffer ahead of every slice clock pin (6.7 fF with the gated slice, 5.2 fF before), which made the whole block 20 ps
+# later and put a station register 20 ps over the 650 ps insertion limit
+VRU_TREE_SLEW = 40
 # the ECO pads every end to its own hold margin on extracted routes, so the stages before it aim at the same; flat
 # timing reads the slices' inputs 7 ps shorter of hold than the top with the slice views, and these keep over 20 ps
 # at FF, while 12 ps here padded about 2,000 more ends, most of them survivor stations behind the slices' outputs
