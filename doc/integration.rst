@@ -122,7 +122,9 @@ Time it needs before the next clock edge               2,923 ps    1,680 ps
 Time it must stay unchanged after the reference edge   16 ps       20 ps
 =====================================================  ==========  ==========
 
-Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3 ns at SS: it may switch one shift period (10 ns) ahead of the capture edge, and capture at the functional 714 ps period with a ``scan_en`` that switches between edges is not supported.
+Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3 ns at SS to reach every pin.
+The supported capture scheme is launch-on-capture: after the last shift edge ``scan_en`` falls and settles for at least the time in the table before the launch edge (one shift period of 10 ns is enough), and the launch and capture edges may then come at the functional period of 714 ps with ``scan_en`` held low.
+Launch-on-shift, in which ``scan_en`` falls between the last shift edge and a capture edge at 714 ps, is not supported.
 The latest pin is in slice 6's tile buffer, the earliest in the spine's link decoder.
 
 .. list-table::

@@ -4,32 +4,32 @@ vru,bench_depth_pixels_per_clock,63.97
 vru,bench_depth_pixels_per_clock_interleaved,59.93
 vru,bench_long_bin_stall_cycles,102
 vru,bench_p2_round_trip_cycles,10
-vru,cell_area_um2,6979.96
+vru,cell_area_um2,5538.69
 vru,core_area_um2,185120
 vru,die_area_um2,185120
 vru,excepted_endpoints,0
 vru,exceptions,2
-vru,hold_slack_ns,0.011546
+vru,hold_slack_ns,0.007762
 vru,period_ns,0.714
-vru,power_mw,1435.46
-vru,setup_slack_ns,0
-vru,synth_cells,27461
+vru,power_mw,511.68
+vru,setup_slack_ns,-0.003035
+vru,synth_cells,27396
 vru,timed_endpoints,39868
-vru,wire_length_um,721594
+vru,wire_length_um,668886
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93
 vru_slice,bench_p2_round_trip_cycles,10
-vru_slice,cell_area_um2,8011.87
+vru_slice,cell_area_um2,7981.51
 vru_slice,core_area_um2,17627.2
 vru_slice,die_area_um2,18267.6
-vru_slice,excepted_endpoints,1984
+vru_slice,excepted_endpoints,2048
 vru_slice,exceptions,4
-vru_slice,hold_slack_ns,0.00043
+vru_slice,hold_slack_ns,0.007785
 vru_slice,max_delays_ns,10.714
 vru_slice,period_ns,0.714
-vru_slice,power_mw,175.461
-vru_slice,setup_slack_ns,0.003522
-vru_slice,synth_cells,40968
-vru_slice,timed_endpoints,47588
-vru_slice,wire_length_um,357843
+vru_slice,power_mw,60.3226
+vru_slice,setup_slack_ns,0.041532
+vru_slice,synth_cells,40198
+vru_slice,timed_endpoints,47656
+vru_slice,wire_length_um,351896

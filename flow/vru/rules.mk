@@ -74,8 +74,9 @@ VRU_TREE_SLEW = 40
 VRU_HOLD_MARGIN = 8
 VRU_GRT_DESIGN_REPAIR = 1
 VRU_GRT_HOLD_MARGIN = -9
-# the flow's extraction read 1 ps better than sign-off's on the worst path of the first routed top
-VRU_SETUP_MARGIN = 5
+# sign-off, which takes the budget reference at each corner in a session of its own, read the west link's inputs about
+# 8 ps worse than the flow with both corners loaded
+VRU_SETUP_MARGIN = 14
 VRU_LAYER_ADJUSTMENT = 0.25
 VRU_FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_L
