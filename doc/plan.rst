@@ -256,21 +256,21 @@ The budgets in use are these:
 ================  =========  ==============  ==============
 Port              Direction  Latest (ps)     Earliest (ps)
 ================  =========  ==============  ==============
-bcast_data        in         490             0
-bcast_valid       in         365             0
-grant_tag         in         320             0
-grant_valid       in         320             0
-p2_req            in         360             0
-rst_n             in         565             0
-sur_ready         in         320             0
-fifo_pop          out        380             0
-ready             out        410             0
-slot_freed        out        375             0
-slot_freed_slot   out        390             0
-sur_valid         out        520             0
-sur_data          out        480             -10
-p2_mask           out        330             -10
-p2_error          out        345             -10
+bcast_data        in         460             10
+bcast_valid       in         350             10
+grant_tag         in         355             0
+grant_valid       in         355             0
+p2_req            in         380             5
+rst_n             in         525             45
+sur_ready         in         355             5
+fifo_pop          out        340             -30
+ready             out        335             -35
+slot_freed        out        325             -35
+slot_freed_slot   out        325             -35
+sur_valid         out        490             -25
+sur_data          out        440             -30
+p2_mask           out        320             -40
+p2_error          out        345             -50
 ================  =========  ==============  ==============
 
 Clock
