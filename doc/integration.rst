@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.0, built from commit ``6cf9a58`` (runs/release.rst), through the runs named with each table.
+The figures come from release 1.1, built from commit ``5ee2fc0`` (runs/release_1_1.rst), through the runs named with each table.
 
 Views
 -----
@@ -71,30 +71,30 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - TT
      - FF
    * - Budget reference (mean over the top's flops)
-     - 539.6 ps
-     - 418.0 ps
-     - 349.0 ps
+     - 571.8 ps
+     - 440.9 ps
+     - 367.1 ps
    * - West port registers, mean (min to max)
-     - 537.2 (528.3 to 540.4) ps
-     - 420.0 (413.1 to 422.4) ps
-     - 353.2 (347.4 to 355.1) ps
+     - 576.4 (571.1 to 581.4) ps
+     - 443.6 (439.1 to 448.0) ps
+     - 368.9 (364.7 to 373.1) ps
    * - East port registers, mean (min to max)
-     - 536.7 (534.5 to 538.0) ps
-     - 413.0 (411.5 to 414.3) ps
-     - 342.6 (340.9 to 344.1) ps
+     - 566.7 (564.3 to 569.1) ps
+     - 437.9 (435.6 to 440.3) ps
+     - 365.8 (363.4 to 368.2) ps
    * - Latest register of the top
-     - 586.9 ps
-     - 453.6 ps
-     - 378.9 ps
+     - 625.1 ps
+     - 488.0 ps
+     - 411.1 ps
    * - Latest register or memory of both levels
-     - 605.6 ps
+     - 641.6 ps
      - not measured
-     - 389.6 ps
+     - 418.0 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
 Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 536.7 = 113.3 ps.
-At TT and FF it is the clusters' insertion at that corner less 413.0 ps and 342.6 ps; if their tree scales as the block's does (0.77 and 0.64 of SS), that is about 87 ps and 73 ps, which is an estimate.
+At SS that is 650 - 566.7 = 83.3 ps.
+At TT and FF it is the clusters' insertion at that corner less 437.9 ps and 365.8 ps; if their tree scales as the block's does (0.77 and 0.65 of SS), that is about 64 ps and 54 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
 Reset
@@ -113,19 +113,19 @@ Scan
 Shift runs at up to 100 MHz (the ``shift`` mode's 10 ns period), with 2,000 ps budgets on the scan ports.
 
 Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
-``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 99,930 scan-flop and clock-gate pins that it reaches:
+``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 100,202 scan-flop and clock-gate pins that it reaches:
 
 =====================================================  ==========  ==========
 ``scan_en`` from the budget reference                  SS          FF
 =====================================================  ==========  ==========
-Time it needs before the next clock edge               2,923 ps    1,680 ps
-Time it must stay unchanged after the reference edge   16 ps       20 ps
+Time it needs before the next clock edge               2,120 ps    1,275 ps
+Time it must stay unchanged after the reference edge   92 ps       53 ps
 =====================================================  ==========  ==========
 
-Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3 ns at SS to reach every pin.
+Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 2.1 ns at SS to reach every pin.
 The supported capture scheme is launch-on-capture: after the last shift edge ``scan_en`` falls and settles for at least the time in the table before the launch edge (one shift period of 10 ns is enough), and the launch and capture edges may then come at the functional period of 714 ps with ``scan_en`` held low.
 Launch-on-shift, in which ``scan_en`` falls between the last shift edge and a capture edge at 714 ps, is not supported.
-The latest pin is in slice 6's tile buffer, the earliest in the spine's link decoder.
+The latest pin at SS is a bitmap register of slice 7 and at FF a memory write gate of slice 7, the earliest in the spine's link decoder.
 
 .. list-table::
    :header-rows: 1
@@ -156,24 +156,29 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
    * - Figure
      - Value
      - Share or limit
-   * - Power of the block, sign-off workload at 714 ps, TT
-     - 1,435.5 mW (each slice 175.5 mW, of which 156.7 mW in its memories)
+   * - Power of the block, sign-off workload at 714 ps, TT, as sign-off measures it
+     - 511.7 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 29.1 mW)
+     - none
+   * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate``)
+     - 379.8 mW (each slice 43.8 mW), an estimate
      - none
    * - IR drop in a slice, slice's own run
-     - 0.31% VDD (2.16 mV), 0.28% VSS (1.99 mV)
+     - 0.15% VDD (1.03 mV), 0.14% VSS (0.98 mV)
      - 0.5%
-   * - IR drop at the top, each slice's power spread by its map (``make top-ir-spread``)
-     - 1.75% VDD, 1.99% VSS
+   * - IR drop at the top, sign-off's model
+     - 1.77% VDD, 1.71% VSS
      - 2.5%
-   * - IR drop at the top, sign-off's model (open, ``tool:``)
-     - 5.13% VDD, 4.95% VSS
+   * - IR drop at the top, each slice's power spread by its map (``make top-ir-spread``)
+     - 0.51% VDD and 0.57% VSS
      - 2.5%
 
-The figures come from the release run (runs/release.rst).
+The figures come from the release 1.1 run (runs/release_1_1.rst).
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
-The sign-off's model puts each slice's power on the centres of its supply pin rectangles, which the top's grid cannot spread within 2.5%; ``make top-ir-spread`` spreads it by the slice's own power map instead (runs/top_ir_spread.rst).
-The memories' power comes from their placeholder models and is an estimate.
+Sign-off counts each memory as its placeholder Liberty power, mostly charged on the clock pins at every edge they see, plus the specification's estimate (1.2 mW a tile-buffer macro and 3.5 mW a list macro).
+Each memory clock pin has a clock gate of its own, so the pins see only the edges of their accesses, and the memories' share of a slice fell from 156.7 mW in release 1.0 to 42.7 mW.
+The second row takes the placeholder share out and keeps the specification's estimate alone.
+Both figures are estimates, since the memories have no power model of their own.
 
 Abstracts
 ---------

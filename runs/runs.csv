@@ -70,3 +70,15 @@ top_grid_grt_hold,vru,ECO,0.0,0,12.0,,0,,"hold on the global routes repaired onl
 slice_fifo40,vru_slice,routed,15.1,0,-8.4,,0,12039.7,"40-entry primitive FIFO, die 246.402 x 99.36 um; reset input short of hold; three repairs tried; not kept"
 release_1_0_slice,vru_slice,sign-off,3.5,0,0.4,,0,8011.9,"clean clone of 6cf9a58, make signoff whole: SIGNOFF PASS, 28 checks; --release PASS; final DEF as signed off (runs/release.rst)"
 release_1_0_top,vru,sign-off,0.0,0,11.5,,0,6980.0,"clean clone of 6cf9a58: SIGNOFF OPEN, 26 passed; --release fails on ir, drc (6,058 M4.W.3 over memories) and the interleaved goal alone; final DEF as signed off"
+slice_gated_first,vru_slice,routed,13.7,0,-4.8,,0,8093.7,"memory clock gates; rst_n short of hold at FF against its 0 ps earliest time (sign-off -8.5 ps on rst_n, -2.3 ps on bcast_data)"
+slice_gated_skew20,vru_slice,routed,1.2,0,-7.6,,0,8114.9,"tree bound 20 ps: mean arrival 222 ps at SS, over the 200 ps share; rejected"
+slice_gated_earliest,vru_slice,routed,23.2,0,7.2,,0,8087.2,"earliest input times from the top's use (rst_n 45 ps); sign-off +29.5 ps setup, +7.2 ps hold, power 60.2 mW"
+top_gated_first,vru,ECO,0.0,0,11.1,,0,,"release 1.0 settings on the gated slice: hold buffers 5.39%, repair buffers 19,065"
+top_noise_cures_off,vru,ECO,6.2,0,8.0,,0,5677.7,"crosstalk cures off, hold margin 8 ps: repair buffers 4,105; hold buffers 6.52% against the slice's 0 ps output times"
+top_scan_nested,vru,ECO,5.9,0,8.5,,0,,"spine scan out and back, nested: 5 hops over 50 um (77.6 um)"
+top_output_budgets,vru,ECO,4.6,0,0.4,,0,5503.5,"slice output times from its own clock-to-output: hold buffers 3.65%; one scan hop of 50.2 um; insertion 670.0 ps at SS (clock report over 650)"
+top_tree_slew40,vru,ECO,5.4,0,8.1,,0,5538.7,"tree slew aim 40 ps: taps drive the slice pins directly, insertion 641.3 ps; sign-off setup -3.0 ps on two west inputs"
+top_tree_slew36,vru,ECO,6.0,0,8.3,,0,,"slew aim 36 ps: two taps still buffer the slice pins; rejected"
+top_setup_margin14,vru,ECO,7.6,0,8.2,,0,,"setup margin 14 ps: sign-off setup -2.2 ps on two west inputs; committed"
+release_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 5ee2fc0, make signoff whole: SIGNOFF PASS, 28 checks; power 60.3 mW; final DEF as in the work tree (runs/release_1_1.rst)"
+release_1_1_top,vru,sign-off,-2.2,0,7.8,,0,5546.7,"clean clone of 5ee2fc0: SIGNOFF OPEN, 26 passed; open slack (2 west inputs), drc (6,774 M4.W.3 over memories), interleaved goal; power 511.7 mW"

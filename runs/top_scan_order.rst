@@ -61,11 +61,11 @@ Figure                                      Release 1.0        Release 1.1 top
 ==========================================  =================  ====================
 Longest spine hop (placed)                  630.0 um           50.2 um
 Spine hops over 50 um (placed)              43                 1
-Longest hop from the last latch (routed)    149.1 um           17.1 um
+Longest hop from the last latch (routed)    149.1 um           17.1 um (work tree)
 Spine flops a chain                         1,033 to 1,034     1,033 to 1,034
-Hold buffers on spine scan hops             2,308              413
-Hold buffers on all scan hops of the top    2,331              415
-Hold buffers of the top (layout metrics)    6,998 (6.32%)      3,245 (3.65%)
+Hold buffers on spine scan hops             2,308              505
+Hold buffers on all scan hops of the top    2,331              512
+Hold buffers of the top (layout metrics)    6,998 (6.32%)      3,121 (3.67%)
 ==========================================  =================  ====================
 
 The top's hold buffers also fell for the other changes of release 1.1 (runs/top_repair_causes.rst and the slice's output budgets), so only the scan rows are this change's alone.
