@@ -336,10 +336,12 @@ Top chain ``k`` runs from ``scan_in[k]`` at the west through chain ``k`` of slic
 The slices' part of each chain is connected in the top's RTL, with a lockup latch (``DLLx1``, open while the clock is low) behind every slice, the last one included, because the next slice or the spine flops can be clocked after the slice that feeds them, and the latch holds the word until the falling edge.
 The layout places each latch next to the scan input that it feeds, so that the long hop between pairs lies ahead of the latch, where it can borrow into the low phase.
 The layout stitches only the spine's flops, after a first global placement, between the last latch and ``scan_out[k]``, and places that latch next to the chain's first spine flop.
-Every chain runs out west from the east end along a lower lane and back east along an upper lane to its port, and the chains are nested: the outermost turns at the west end and each inner chain turns as soon as it has its 1,033 or 1,034 flops.
-East of its turn a chain takes at least one flop in every 20 um window on each leg, so that it crosses the sparse stretches between the stations on short hops.
-The few flops that placement leaves well outside the spine channel start chain 0, behind its latch.
-The design target is no hop over 50 um; a sparse stretch of the spine east of the third pair's stations, with about 15 flops in 83 um, and the survivor buffer's spread at the east end leave a few hops of up to about 57 um (runs/top_scan_order.rst).
+Chains 4 to 7 run out west from the east end along a lower lane and back east along an upper lane to their ports, nested: chain 4 turns furthest west and each inner chain turns as soon as it has its 1,033 or 1,034 flops.
+Chains 0 to 3, which serve the west half of the spine, run one way, east from their west end to their ports along the upper lanes, and their last latch stands next to their first flop there, so that the long wire from slice 7 lies ahead of the latch.
+Out and back, these four chains would cross the sparse stretch east of the third pair's stations (about 15 flops in 83 um) eight times, which its flops do not allow on hops of 50 um; one way, they cross it four times.
+East of its turn or start a chain takes at least one flop in every 20 um window on each leg, so that it crosses the sparse stretches between the stations on short hops, and each window's part of a leg starts from the end of the lane nearer the leg's last flop.
+The few flops that placement leaves well outside the spine channel start chain 4, behind its latch.
+The design target is no hop over 50 um between spine flops and on to ``scan_out``, the hop from the last latch aside (runs/top_scan_order.rst).
 Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.

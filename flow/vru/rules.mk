@@ -93,7 +93,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_SDC=$(VRU_SDC) \
   VRU_NETLIST=$(VRU_BUILD)/synth/vru.v \
   VRU_OUT=$(VRU_BUILD) \
-  VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) VRU_SCAN_STRAY=$(VRU_SCAN_STRAY) \
+  VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) VRU_SCAN_STRAY=$(VRU_SCAN_STRAY) VRU_SCAN_ONE_WAY=$(VRU_SCAN_ONE_WAY) \
   VRU_SLICE_GAP=$(VRU_SLICE_GAP) \
   VRU_END_WIDTH=$(VRU_END_WIDTH) \
   VRU_SLICE_HALO=$(VRU_SLICE_HALO) \
@@ -155,8 +155,14 @@ VRU_ASPECT = 4.3 4.7
 
 # longest hop between the spine's scan flops, in um
 VRU_SCAN_MAX_HOP = 50
-# flops further than this from the middle of the die, in um, start chain 0 (the spine channel is 32 um high)
+# flops further than this from the middle of the die, in um, start the outermost chain that starts at the east end
+# (the spine channel is 32 um high)
 VRU_SCAN_STRAY = 30
+# outer chains that run one way, east from a latch placed at their west end: about 3,960 of the 8,266 spine flops
+# lie west of the sparse stretch between the stations of pairs 2 and 3 (x = 507 to 590 um, some 15 flops), so four
+# chains serve them, and out and back they crossed it eight times, where a maximum flow over its flops found fewer
+# than eight crossings within 50 um
+VRU_SCAN_ONE_WAY = 4
 VRU_CHECK_TOP = python3 flow/vru/check_top_floorplan.py --lef $(VRU_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   --slice-lef $(VRU_SLICE_LEF) --flow flow/vru/floorplan.tcl --max-utilization $(VRU_MAX_UTILIZATION) \
   --max-channel 10 --halo $(VRU_SLICE_HALO) --top-layer M7 --aspect $(VRU_ASPECT) --max-scan-hop $(VRU_SCAN_MAX_HOP)

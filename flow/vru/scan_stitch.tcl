@@ -1,9 +1,13 @@
 # scan chains of the spine
 # the RTL runs chain k from scan_in[k] through chain k of every slice and a lockup latch behind each; here the
-# spine flops are put between the last latch and scan_out[k]. Every chain runs out west from the east end and back,
-# and the chains are nested: the outermost takes the lowest and highest lanes and turns at the west end, and the
-# inner ones turn further east, one after another as each has its share. East of its turn a chain takes one flop a
-# window on each leg, so that it crosses the sparse stretches between the stations on short hops.
+# spine flops are put between the last latch and scan_out[k]. The inner chains run out west from the east end and
+# back, and are nested: the outermost of them takes the lowest and highest lanes, and each turns further east than
+# the one outside it, as soon as it has its share. The outer VRU_SCAN_ONE_WAY chains run one way, east from their
+# west end to the port, with their last latch moved next to their first flop, so that the long wire from the last
+# slice lies ahead of the latch, where the hop is left out of the bound. Out and back, the four chains that serve the
+# west half crossed the sparse stretch between two pairs' stations eight times, more often than its few flops allowed
+# on hops of 50 um; one way, they cross it four times. East of its turn or start a chain takes one flop a window on
+# each leg, so that it crosses the sparse stretches between the stations on short hops.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -56,6 +60,12 @@ set chain_count 0
 while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
+set one_way $::env(VRU_SCAN_ONE_WAY)
+if {$one_way < 0 || $one_way >= $chain_count} {
+  error "scan stitch: VRU_SCAN_ONE_WAY is $one_way for $chain_count chains; the strays need a chain that starts at the east end"
+}
+# the strays start the outermost chain that starts at the east end
+set stray_chain $one_way
 
 # windows, east to west
 set window [expr {20 * $units}]
@@ -69,7 +79,7 @@ set active {}
 set tail [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend active $chain
-  dict set left $chain [expr {$count * ($chain + 1) / $chain_count - $count * $chain / $chain_count - ($chain == 0 ? [llength $strays] : 0)}]
+  dict set left $chain [expr {$count * ($chain + 1) / $chain_count - $count * $chain / $chain_count - ($chain == $stray_chain ? [llength $strays] : 0)}]
   dict set last [list $chain out] $east
   dict set last [list $chain back] $east
   dict set lanes [list $chain out] {}
@@ -84,14 +94,17 @@ foreach key [lsort -integer [dict keys $windows]] {
   set size [llength $members]
   set legs {}
   foreach chain $active {
-    lappend legs [list $chain out]
+    if {$chain >= $one_way} {
+      lappend legs [list $chain out]
+    }
   }
   foreach chain [lreverse $active] {
     lappend legs [list $chain back]
   }
   set quota [dict create]
-  foreach leg $legs {
-    dict set quota $leg 0
+  foreach chain $active {
+    dict set quota [list $chain out] 0
+    dict set quota [list $chain back] 0
   }
 
   if {$size < [llength $legs]} {
@@ -109,7 +122,7 @@ foreach key [lsort -integer [dict keys $windows]] {
   } else {
     set rest $size
     foreach chain $active {
-      set out [expr {min(1, [dict get $left $chain])}]
+      set out [expr {$chain < $one_way ? 0 : min(1, [dict get $left $chain])}]
       set back [expr {min(1, [dict get $left $chain] - $out)}]
       dict set quota [list $chain out] $out
       dict set quota [list $chain back] $back
@@ -118,8 +131,9 @@ foreach key [lsort -integer [dict keys $windows]] {
     # the innermost chain takes the rest of the window, and the next one what is left when it has its share
     foreach chain [lreverse $active] {
       set take [expr {min($rest, [dict get $left $chain] - [dict get $quota [list $chain out]] - [dict get $quota [list $chain back]])}]
-      dict incr quota [list $chain out] [expr {$take / 2}]
-      dict incr quota [list $chain back] [expr {$take - $take / 2}]
+      set out [expr {$chain < $one_way ? 0 : $take / 2}]
+      dict incr quota [list $chain out] $out
+      dict incr quota [list $chain back] [expr {$take - $out}]
       incr rest -$take
     }
     if {$rest != 0} {
@@ -151,6 +165,9 @@ foreach key [lsort -integer [dict keys $windows]] {
   set start 0
   foreach leg $legs {
     set take [dict get $quota $leg]
+    if {[lindex $leg 1] eq "out" && [lindex $leg 0] < $one_way && $take} {
+      error "scan stitch: chain [lindex $leg 0] runs one way but got flops on an out leg"
+    }
     if {$take == 0} continue
     if {[dict exists $picked $leg]} {
       set part [dict get $picked $leg]
@@ -168,10 +185,17 @@ foreach key [lsort -integer [dict keys $windows]] {
     if {$bands % 2 == 0} {
       incr bands
     }
+    # the walk starts from the end of the lane nearer the leg's last flop, which it leaves at the other end; where a
+    # leg skips a window, alternating by window would start it at the far end
+    set from_top [expr {$key % 2}]
+    if {[dict exists $tail $leg]} {
+      set tail_y [lindex [dict get $tail $leg] 1]
+      set from_top [expr {abs($tail_y - [lindex $part end 2]) < abs($tail_y - $low)}]
+    }
     set walk {}
     foreach flop $part {
       set index [expr {min($bands - 1, (([lindex $flop 2] - $low) * $bands) / $span)}]
-      if {$key % 2} {
+      if {$from_top} {
         set index [expr {$bands - 1 - $index}]
       }
       lappend walk [list [lindex $flop 0] $index [expr {$index % 2 ? [lindex $flop 1] : -[lindex $flop 1]}]]
@@ -196,7 +220,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach part [lreverse [dict get $lanes [list $chain back]]] {
     lappend order {*}[lreverse $part]
   }
-  if {$chain == 0 && [llength $strays]} {
+  if {$chain == $stray_chain && [llength $strays]} {
     set first [lindex $order 0]
     set ranked [lsort -integer -decreasing -index 1 [lmap flop $strays {list [lindex $flop 0] [hop [lindex $flop 0] $first]}]]
     set order [concat [lmap flop $ranked {lindex $flop 0}] $order]
