@@ -26,11 +26,30 @@ if {$step eq "design"} {
   set_max_transition $::env(VRU_ECO_MAX_SLEW) [current_design]
   vru_repair_routed_design $rules M2 M7
 } else {
-  # sign-off's extraction clocks the west port registers about 11 ps later than this timer does, against the
-  # register that the input budgets count from, and found 18 inputs 2.4 ps short of hold at FF, so the inputs
-  # are repaired here as if they could change that much earlier
+  # sign-off, with its own extraction and budget reference, once found 18 inputs 2.4 ps short of hold at FF that
+  # this timer passed, so the inputs into port registers are repaired here as if they could change
+  # VRU_ECO_INPUT_HOLD earlier; the ports without a
+  # register are left out, since scan_in[k], taken so, had its input buffer sized down to a hold cell, and flat
+  # timing found its path into slice 0 7.2 ps short of setup at SS
+  set registered {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set unregistered 0
+    foreach pattern $::env(VRU_UNREGISTERED_PORTS) {
+      if {[string match $pattern $name]} {
+        set unregistered 1
+      }
+    }
+    if {!$unregistered} {
+      lappend registered $port
+    }
+  }
+  if {![llength $registered]} {
+    error "eco: no input with a port register"
+  }
   set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -min -$::env(VRU_ECO_INPUT_HOLD) [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min -$::env(VRU_ECO_INPUT_HOLD) $registered
+  puts "eco: [llength $registered] inputs into port registers repaired for hold $::env(VRU_ECO_INPUT_HOLD) ps early"
   vru_repair_routed_hold $rules $::env(VRU_ECO_HOLD_MARGIN) $::env(VRU_SETUP_MARGIN) M2 M7
 }
 

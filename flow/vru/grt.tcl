@@ -17,6 +17,11 @@ estimate_parasitics -global_routing
 source [file dirname [info script]]/report.tcl
 report_stage grt_before_repair
 
+# hold cells that setup can't spare, on the global routes' parasitics (see hold_recovery.tcl)
+source [file dirname [info script]]/hold_recovery.tcl
+vru_recover_hold_cells $::env(VRU_HOLD_RECOVERY_SETUP) $::env(VRU_HOLD_MARGIN) $::env(VRU_HOLD_RECOVERY_GUARD)
+estimate_parasitics -global_routing
+
 # repair on the global routes
 # the routes of long nets, the scan enable's tree among them, load their drivers more than placement foretold
 if {$::env(VRU_GRT_DESIGN_REPAIR)} {

@@ -77,6 +77,11 @@ VRU_GRT_HOLD_MARGIN = -9
 # sign-off, which takes the budget reference at each corner in a session of its own, read the west link's inputs about
 # 8 ps worse than the flow with both corners loaded
 VRU_SETUP_MARGIN = 14
+# hold cells come out again on ends under this setup slack at SS, in ps, where the hold slack through them less their
+# delay keeps the hold margin and this guard at both corners: the clock tree's hold repair padded the west link's
+# inputs for the later of two registers ahead of both, and the earlier one's own padding stayed behind it
+VRU_HOLD_RECOVERY_SETUP = 30
+VRU_HOLD_RECOVERY_GUARD = 4
 VRU_LAYER_ADJUSTMENT = 0.25
 VRU_FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_L
@@ -117,6 +122,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_GRT_DESIGN_REPAIR=$(VRU_GRT_DESIGN_REPAIR) \
   VRU_GRT_HOLD_MARGIN=$(VRU_GRT_HOLD_MARGIN) \
   VRU_SETUP_MARGIN=$(VRU_SETUP_MARGIN) \
+  VRU_HOLD_RECOVERY_SETUP=$(VRU_HOLD_RECOVERY_SETUP) VRU_HOLD_RECOVERY_GUARD=$(VRU_HOLD_RECOVERY_GUARD) \
   VRU_LAYER_ADJUSTMENT=$(VRU_LAYER_ADJUSTMENT) \
   VRU_FILL_CELLS="$(VRU_FILL_CELLS)" \
   VRU_CTS_ARGS="$(VRU_CTS_ARGS)" \
@@ -194,7 +200,7 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 .PHONY: top-grt
 top-grt: $(VRU_BUILD)/grt.odb
 
-$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/report.tcl
+$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recovery.tcl flow/vru/report.tcl
 	@echo global route: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/grt.tcl > $(VRU_BUILD)/grt.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/grt.log; exit 1; }
@@ -211,7 +217,10 @@ $(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.
 # sign-off found 6 scan-enable pins 0.1 ps over the slew limit at SS, and 18 input ports 2.4 ps short of hold at FF
 VRU_ECO_MAX_SLEW = 290
 VRU_ECO_HOLD_MARGIN = 8
-VRU_ECO_INPUT_HOLD = 15
+# inputs into port registers are padded for hold as if they changed this much earlier, in ps: 15 left sign-off's
+# worst input hold at FF at +20.2 ps against the 23 ps aimed at, while the padding cost flat timing 0.6 ps of setup
+# on pri_data[209]; with 5 sign-off's worst input hold is +9.4 ps and flat timing meets setup
+VRU_ECO_INPUT_HOLD = 5
 VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN) \
   VRU_ECO_INPUT_HOLD=$(VRU_ECO_INPUT_HOLD)
 $(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl flow/vru/read_corners.tcl \
