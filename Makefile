@@ -3,6 +3,8 @@
 
 .DEFAULT_GOAL := help
 FLOW_HOME ?= /opt/orfs/flow
+# the layout scripts that run outside the flow's own make read it from the environment
+export FLOW_HOME
 
 include tools/tools.mk
 include flow/vru_slice/rules.mk
