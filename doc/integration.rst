@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.1, built from commit ``5ee2fc0`` (runs/release_1_1.rst), through the runs named with each table.
+The figures come from release 1.1.1, from a whole build of its content in the working tree (rows ``work_1_1_1_slice`` and ``work_1_1_1_top`` of runs/runs.csv), through the runs named with each table.
 
 Views
 -----
@@ -71,30 +71,30 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - TT
      - FF
    * - Budget reference (mean over the top's flops)
-     - 571.8 ps
-     - 440.9 ps
-     - 367.1 ps
+     - 545.9 ps
+     - 421.8 ps
+     - 352.0 ps
    * - West port registers, mean (min to max)
-     - 576.4 (571.1 to 581.4) ps
-     - 443.6 (439.1 to 448.0) ps
-     - 368.9 (364.7 to 373.1) ps
+     - 556.3 (554.5 to 558.2) ps
+     - 428.2 (426.3 to 430.3) ps
+     - 356.0 (353.6 to 358.3) ps
    * - East port registers, mean (min to max)
-     - 566.7 (564.3 to 569.1) ps
-     - 437.9 (435.6 to 440.3) ps
-     - 365.8 (363.4 to 368.2) ps
+     - 533.1 (531.5 to 535.1) ps
+     - 411.6 (409.9 to 413.6) ps
+     - 343.5 (341.7 to 345.5) ps
    * - Latest register of the top
-     - 625.1 ps
-     - 488.0 ps
-     - 411.1 ps
+     - 597.1 ps
+     - 461.9 ps
+     - 387.5 ps
    * - Latest register or memory of both levels
-     - 641.6 ps
+     - 614.5 ps
      - not measured
-     - 418.0 ps
+     - 395.2 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
 Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 566.7 = 83.3 ps.
-At TT and FF it is the clusters' insertion at that corner less 437.9 ps and 365.8 ps; if their tree scales as the block's does (0.77 and 0.65 of SS), that is about 64 ps and 54 ps, which is an estimate.
+At SS that is 650 - 533.1 = 116.9 ps.
+At TT and FF it is the clusters' insertion at that corner less 411.6 ps and 343.5 ps; if their tree scales as the block's does (0.77 and 0.65 of SS), that is about 89 ps and 79 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
 Reset
@@ -118,14 +118,15 @@ Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
 =====================================================  ==========  ==========
 ``scan_en`` from the budget reference                  SS          FF
 =====================================================  ==========  ==========
-Time it needs before the next clock edge               2,120 ps    1,275 ps
-Time it must stay unchanged after the reference edge   92 ps       53 ps
+Time it needs before the next clock edge               3,352 ps    2,059 ps
+Time it must stay unchanged after the reference edge   0 ps        0 ps
 =====================================================  ==========  ==========
 
-Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 2.1 ns at SS to reach every pin.
+Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3.4 ns at SS to reach every pin; the latest pin is a survivor station register of pair 3, behind a chain of small repeaters that the global-route repair put on the branch to the east end of the spine (2.1 ns in release 1.1).
+Its hold is met with 33.4 ps at SS and 5.2 ps at FF to spare when it changes at the reference edge itself.
 The supported capture scheme is launch-on-capture: after the last shift edge ``scan_en`` falls and settles for at least the time in the table before the launch edge (one shift period of 10 ns is enough), and the launch and capture edges may then come at the functional period of 714 ps with ``scan_en`` held low.
 Launch-on-shift, in which ``scan_en`` falls between the last shift edge and a capture edge at 714 ps, is not supported.
-The latest pin at SS is a bitmap register of slice 7 and at FF a memory write gate of slice 7, the earliest in the spine's link decoder.
+The earliest pin is in the spine's link decoder.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +158,10 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - Value
      - Share or limit
    * - Power of the block, sign-off workload at 714 ps, TT, as sign-off measures it
-     - 511.7 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 29.1 mW)
+     - 511.3 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 28.7 mW)
      - none
    * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate``)
-     - 379.8 mW (each slice 43.8 mW), an estimate
+     - 379.4 mW (each slice 43.8 mW), an estimate
      - none
    * - IR drop in a slice, slice's own run
      - 0.15% VDD (1.03 mV), 0.14% VSS (0.98 mV)
@@ -172,7 +173,7 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - 0.51% VDD and 0.57% VSS
      - 2.5%
 
-The figures come from the release 1.1 run (runs/release_1_1.rst).
+The figures come from the working tree's run of release 1.1.1; the slice's layout and figures are those of release 1.1.
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
 Sign-off counts each memory as its placeholder Liberty power, mostly charged on the clock pins at every edge they see, plus the specification's estimate (1.2 mW a tile-buffer macro and 3.5 mW a list macro).

@@ -82,3 +82,9 @@ top_tree_slew36,vru,ECO,6.0,0,8.3,,0,,"slew aim 36 ps: two taps still buffer the
 top_setup_margin14,vru,ECO,7.6,0,8.2,,0,,"setup margin 14 ps: sign-off setup -2.2 ps on two west inputs; committed"
 release_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 5ee2fc0, make signoff whole: SIGNOFF PASS, 28 checks; power 60.3 mW; final DEF as in the work tree (runs/release_1_1.rst)"
 release_1_1_top,vru,sign-off,-2.2,0,7.8,,0,5546.7,"clean clone of 5ee2fc0: SIGNOFF OPEN, 26 passed; open slack (2 west inputs), drc (6,774 M4.W.3 over memories), interleaved goal; power 511.7 mW"
+top_recovery_a,vru,sign-off timing,9.1,0,8.7,,,,"hold-cell recovery on the global routes and one-way outer scan chains; one spine hop 52.7 um (runs/top_hold_recovery.rst, runs/top_scan_order.rst)"
+top_scan_walk_b,vru,sign-off timing,2.4,0,8.4,,,,"scan parts walked from the nearer lane end: longest spine hop 47.0 um; flat timing -7.2 ps on scan_in[5] into slice 0 (ECO had sized its input buffer to HB1xp67)"
+top_eco_inputs_c,vru,sign-off timing,7.2,0,8.4,,,,"ECO early inputs on port-register inputs alone: flat timing -0.6 ps on pri_data[209]; sign-off input hold +20.2 ps"
+top_eco_inputs_e,vru,sign-off timing,15.1,0,8.4,,,,"ECO early inputs 5 ps: sign-off input hold +9.4 ps, flat timing met; top hold cells 3,030 (3.57%)"
+work_1_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"working tree, release 1.1.1 content, make signoff whole from an empty build/ (2,951 s with the top): SIGNOFF PASS, 29 checks with lock; the release 1.1 slice layout"
+work_1_1_1_top,vru,sign-off,15.1,0,8.4,,0,5475.5,"working tree, release 1.1.1 content: SIGNOFF OPEN, 28 passed with lock; open drc (6,471 M4.W.3 over memories, tool row, tried again), interleaved goal; power 511.3 mW; latches at 0.0 ps borrow"

@@ -4,18 +4,18 @@ vru,bench_depth_pixels_per_clock,63.97
 vru,bench_depth_pixels_per_clock_interleaved,59.93
 vru,bench_long_bin_stall_cycles,102
 vru,bench_p2_round_trip_cycles,10
-vru,cell_area_um2,5538.69
+vru,cell_area_um2,5475.55
 vru,core_area_um2,185120
 vru,die_area_um2,185120
 vru,excepted_endpoints,0
 vru,exceptions,2
-vru,hold_slack_ns,0.007762
+vru,hold_slack_ns,0.008402
 vru,period_ns,0.714
-vru,power_mw,511.68
-vru,setup_slack_ns,-0.003035
+vru,power_mw,511.285
+vru,setup_slack_ns,0
 vru,synth_cells,27396
 vru,timed_endpoints,39868
-vru,wire_length_um,668886
+vru,wire_length_um,666480
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93
