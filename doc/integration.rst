@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.1.1, from a whole build of its content in the working tree (rows ``work_1_1_1_slice`` and ``work_1_1_1_top`` of runs/runs.csv), through the runs named with each table.
+The figures come from release 1.1.1, built from commit ``04126c7`` (runs/release_1_1_1.rst), through the runs named with each table.
 
 Views
 -----
@@ -173,7 +173,7 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - 0.51% VDD and 0.57% VSS
      - 2.5%
 
-The figures come from the working tree's run of release 1.1.1; the slice's layout and figures are those of release 1.1.
+The figures come from the release 1.1.1 run (runs/release_1_1_1.rst); the slice's layout and figures are those of release 1.1.
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
 Sign-off counts each memory as its placeholder Liberty power, mostly charged on the clock pins at every edge they see, plus the specification's estimate (1.2 mW a tile-buffer macro and 3.5 mW a list macro).

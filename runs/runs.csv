@@ -88,3 +88,5 @@ top_eco_inputs_c,vru,sign-off timing,7.2,0,8.4,,,,"ECO early inputs on port-regi
 top_eco_inputs_e,vru,sign-off timing,15.1,0,8.4,,,,"ECO early inputs 5 ps: sign-off input hold +9.4 ps, flat timing met; top hold cells 3,030 (3.57%)"
 work_1_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"working tree, release 1.1.1 content, make signoff whole from an empty build/ (2,951 s with the top): SIGNOFF PASS, 29 checks with lock; the release 1.1 slice layout"
 work_1_1_1_top,vru,sign-off,15.1,0,8.4,,0,5475.5,"working tree, release 1.1.1 content: SIGNOFF OPEN, 28 passed with lock; open drc (6,471 M4.W.3 over memories, tool row, tried again), interleaved goal; power 511.3 mW; latches at 0.0 ps borrow"
+release_1_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 04126c7, make signoff whole (2,933 s with the top): SIGNOFF PASS, 28 checks; the release 1.1 slice layout (runs/release_1_1_1.rst)"
+release_1_1_1_top,vru,sign-off,15.1,0,8.4,,0,5475.5,"clean clone of 04126c7: SIGNOFF OPEN, 27 passed; open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; power 511.3 mW; latches at 0.0 ps borrow; routed DEF as the working tree's"
