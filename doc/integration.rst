@@ -106,6 +106,36 @@ A reset of the block alone drops every bin in flight, every queued survivor word
 Around it the shader rasterizer must forget every tag received before the reset and have no pass-two request in flight that it still waits for, and shader dispatch must drop a partial survivor list.
 The binner may send the rest of a bin that the reset cut, and the block discards it and counts it in ``LINK_ERRORS``.
 
+Slice mask
+----------
+
+New in release 1.2: a block with a defective slice can ship with that slice left out by ``SLICE_MASK`` (address 6), one bit a slice, which the interface specification describes.
+
+* A reset sets every bit, so the chip writes ``SLICE_MASK`` after each reset of the block and before the first bin, and reads it back if it wants to confirm the write.
+  A write that would leave no slice in the mask is refused and counted in ``LINK_ERRORS``.
+* With k slices in the mask the binner keeps at most k bins open, and opens a bin only while fewer than k are open; a bin beyond that finds no slice and stops the link for good.
+  After a write that lowers k below the number of open bins, it opens no bin until the count has fallen below k.
+* The block then depth-tests 8k pixel positions a clock instead of 64; the tag format, the stream order and the pass-two latency are unchanged, and no bin is dealt to a slice out of the mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Defect in a slice
+     - Left out by the mask
+   * - In its memories (tile buffers, lists, bitmaps), when the reset clearing still ends
+     - Yes
+   * - In logic that a slice without bins leaves idle, such as its rasterizer, depth test or resolve
+     - Yes
+   * - Reset clearing that never ends
+     - No: ``pri_ready`` waits for every slice's clearing, so the write that would mask it is never taken
+   * - Broken scan chain
+     - No: each of the top's chains runs through every slice
+   * - Outputs that disturb the spine while the slice holds no bin, such as wrong slice status, survivor words or pass-two answers
+     - No
+
+The reset behaviour is that of release 1.1.1.
+
 Scan
 ----
 

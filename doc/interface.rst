@@ -109,7 +109,8 @@ Any other write changes nothing and adds one to ``LINK_ERRORS``.
 A read is answered on the survivor stream.
 A read is taken only while no bin is open on the link (see Bins).
 A read that arrives while a bin is open is discarded and counted in ``LINK_ERRORS``, because its answer would wait behind the open bin and could stop the link.
-A read of an address with no register returns zero and is counted in ``LINK_ERRORS``.
+A read of an address with no register (7 to 15) returns zero and is counted in ``LINK_ERRORS``.
+A read of a register, ``SLICE_MASK`` included, is not counted unless it arrives while a bin is open.
 
 Registers
 ^^^^^^^^^
@@ -123,15 +124,50 @@ Address  Name             Access  Reset           Contents
 3        ``P2_ERRORS``    RW      0               Bits 15:0 refused pass-two requests, saturating
 4        ``SCRATCH``      RW      0               Bits 31:0 free
 5        ``BLOCK_ID``     RO      see text        Bits 3:0 slice count, bits 31:16 ``0x5652``
+6        ``SLICE_MASK``   RW      ``0x000000FF``  Bits ``NUM_SLICES``-1:0, one a slice: the slice can
+                                                  take bins. New in release 1.2; see Slice mask
 =======  ===============  ======  ==============  =====================================================
+
+The reset value of ``SLICE_MASK`` has one bit set for each built slice, ``0x000000FF`` at eight slices.
 
 Bits not listed read as zero and ignore writes.
 A write to a counter sets the written bytes, so software clears a counter by writing zero.
 When a write to a counter and an event that it counts fall on one edge, the write wins.
-A write to ``BLOCK_ID`` or to addresses 6 to 15 is refused and counted.
+A write to ``BLOCK_ID`` or to addresses 7 to 15 is refused and counted, and so is a write to ``SLICE_MASK`` that would leave no slice in the mask (see Slice mask).
 
 The depth functions are never (0), less (1), equal (2), less or equal (3), greater (4), not equal (5), greater or equal (6) and always (7).
 The test passes when ``new FUNCTION stored`` holds, where ``new`` is the primitive's depth and ``stored`` the word's depth.
+
+Slice mask
+^^^^^^^^^^
+
+New in release 1.2.
+``SLICE_MASK`` lets a block with a defective slice ship with that slice left out.
+Bit s, for s from 0 to ``NUM_SLICES`` - 1, is set when slice s can take bins, and a slice is in the mask while its bit is set.
+The slice count in ``BLOCK_ID`` is still the number of built slices, whatever the mask.
+
+* A reset sets every bit from 0 to ``NUM_SLICES`` - 1.
+* Bits ``NUM_SLICES`` to 31 read as zero and ignore writes.
+* A write follows the size, offset and byte-strobe rule of every register: with a legal size and offset it is taken, and the bits of the bytes whose strobes are set take the data.
+  A write with a legal size whose strobes leave byte 0 unwritten (size 1 at offset 1, 2 or 3, size 2 at offset 2) is taken, is not counted, and leaves the mask as it is.
+  A write with an illegal size or offset changes nothing and is counted, as for any register.
+* A write that would leave no slice in the mask, that is whose merged value has bits ``NUM_SLICES``-1:0 all zero, changes nothing and is counted in ``LINK_ERRORS``.
+  Only the bits of built slices count: at six slices a write of ``0xC0`` is refused.
+  The write is refused because no bin could then be dealt, and the next bin's first packet would stop the link ahead of any write that could set a bit again.
+* A read returns the mask in bits ``NUM_SLICES``-1:0 and zeros above, and is not counted.
+
+Besides which slices take bins, the mask changes only how many bins may be open and the rate.
+It takes effect as every configuration register does: a bin is dealt by the mask as it stands after every earlier link packet, so a write followed in the next link clock by the first packet of a bin deals that bin by the new mask.
+With k slices in the mask the binner may keep at most k bins open (see Bins), and the block depth-tests 8k pixel positions a clock (64 with all eight slices).
+The tag format, the order of the stream and the pass-two latency are unchanged; a tag names the slice that took the bin, as before.
+
+A slice whose bit clears takes no new bin, and finishes every bin that it holds: a bin open on it still takes its primitives, routed by identifier, and closes, and every bin that it holds resolves, sends its list in its place in the stream, answers pass-two requests and is freed by its release as before.
+Setting the bit again lets the slice take bins from the next bin on.
+
+With fewer slices in the mask each slot takes bins more often, so the time in which the two-bit generation catches a request sent after a release (see Pass two) is shorter: with one slice in the mask, the slot of a released bin can take each of the next four bins on the link, and a request with the released bin's tag is then answered by the fourth.
+
+A reset of the block sets every bit again, so the chip writes ``SLICE_MASK`` after each reset and before the first bin.
+A write taken after the reset counts, including a write that was offered before the reset and waited through it with ``pri_ready`` low; a write taken at edge E (see Reset) is dropped.
 
 Bins
 ----
@@ -140,15 +176,22 @@ A bin opens with its first packet, a primitive with the first bit set or an empt
 It closes with a primitive with the last bit set; an empty bin, or a primitive with both bits set, opens and closes at once.
 A bin of N primitives therefore takes exactly N link transfers.
 
-Up to ``NUM_SLICES`` bins may be open at once, each with its own identifier, and the binner may interleave their primitives in any order.
+Up to k bins may be open at once, where k is the number of slices in ``SLICE_MASK`` (``NUM_SLICES`` after a reset; see below for a write that lowers k), each with its own identifier, and the binner may interleave their primitives in any order.
 Primitives of one bin take effect in link order.
 The block routes each primitive to its bin by the identifier.
 
 When a bin opens, it is dealt to one slot of one slice, and it takes the configuration as it stands after every earlier link packet.
-A slice can take a bin when it has finished its reset clearing, has a free slot, has no open bin and has room in its primitive FIFO.
+A slice can take a bin when its bit in ``SLICE_MASK`` is set, it has finished its reset clearing, has a free slot, has no open bin and has room in its primitive FIFO (the mask bit is new in release 1.2).
 The bin goes to the first such slice counting up from the slice after the one that took the previous bin (from slice 0 after a reset), wrapping round, and takes that slice's lower free slot.
+A slice out of the mask is passed over like any slice that cannot take the bin: with the mask ``0x25``, after a bin on slice 2, the next bins go to slices 5, 0, 2 and 5 while each of these can take them.
 The tag on the survivor stream shows the slice, slot and generation that the bin took; the generation of a slot counts the bins that it has taken since reset, modulo 4, starting at 0.
 A configuration write therefore changes only bins whose first packet comes after it, including bins that are open at the time of the write.
+
+Each slice holds one open bin at a time, so a bin may open only while fewer than k bins are open, with k the number of slices in the mask as it stands after every earlier link packet.
+A bin that opened beyond that would find no slice that can take it, and the packets that close the others would wait behind its first packet for good, as with more than ``NUM_SLICES`` open bins.
+A write of ``SLICE_MASK`` that leaves fewer slices in the mask than there are open bins is taken, and the open bins stay open and close as usual, including those on slices whose bits it cleared.
+The binner then opens no bin until the count of open bins has fallen below the new k.
+A block reset sets k back to ``NUM_SLICES``.
 
 The block discards and counts in ``LINK_ERRORS``:
 
@@ -157,7 +200,7 @@ The block discards and counts in ``LINK_ERRORS``:
 
 After a reset, the block therefore discards the remainder of any bin that the binner was sending, until a bin opens again.
 
-``pri_ready`` is low while the packet in the link register cannot be placed: a primitive whose slice has no room for it, or a new bin while no slice has a free slot.
+``pri_ready`` is low while the packet in the link register cannot be placed: a primitive whose slice has no room for it, or a new bin while no slice can take it.
 The link does not reorder packets, so one stalled packet holds the ones behind it.
 
 Depth test

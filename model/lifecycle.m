@@ -1,4 +1,4 @@
--- bin lifecycle of the block at two slices of two slots
+-- bin lifecycle of the block at two slices of two slots, with the slice mask of release 1.2
 
 const
   NUM_SLICES: 2;
@@ -7,6 +7,8 @@ const
   NUM_READS: 1;
   NUM_RESETS: 0;
   NUM_STALE: 1;
+  NUM_MASK_WRITES: 0;
+  MASK_VALUES: 4;
   MAX_WORDS: 2;
   ORDER_DEPTH: 5;
   READ_ENTRIES: 1;
@@ -18,6 +20,9 @@ const
   ORDER_AT_CLOSE: true;
   REFUSE_READS_IN_BIN: true;
   FORGET_AFTER_RESET: true;
+  OPEN_LIMIT_BY_MASK: true;
+  REFUSE_EMPTY_MASK: true;
+  KEEP_OFFERED_WRITE: true;
 
 type
   slice_t: 0..NUM_SLICES-1;
@@ -28,6 +33,8 @@ type
   order_t: 0..ORDER_DEPTH;
   stream_t: 0..STREAM_DEPTH;
   p2_t: 0..P2_DEPTH;
+  mask_value_t: 0..MASK_VALUES-1;
+  mask_t: array [slice_t] of boolean;
 
   tag_t: record
     slice: slice_t;
@@ -44,13 +51,14 @@ type
   -- shader view of a bin
   shader_phase_t: enum { Unseen, Active, Released, Finished, Forgotten };
 
-  packet_kind_t: enum { Primitive, ConfigRead };
+  packet_kind_t: enum { Primitive, ConfigRead, MaskWrite };
 
   packet_t: record
     kind: packet_kind_t;
     bin: bin_t;
     first: boolean;
     last: boolean;
+    value: mask_value_t;
   end;
 
   slot_state_t: record
@@ -94,6 +102,8 @@ var
   link_phase: array [bin_t] of link_phase_t;
   next_bin: 0..NUM_BINS;
   reads_left: 0..NUM_READS;
+  mask_writes_left: 0..NUM_MASK_WRITES;
+  binner_mask: mask_t;
   link_valid: boolean;
   link: packet_t;
 
@@ -101,6 +111,7 @@ var
   busy: array [slice_t] of array [slot_t] of boolean;
   next_gen: array [slice_t] of array [slot_t] of gen_t;
   round_robin: slice_t;
+  mask: mask_t;
   open_tag: array [bin_t] of tag_t;
   is_open: array [bin_t] of boolean;
   order: array [0..ORDER_DEPTH-1] of order_entry_t;
@@ -242,6 +253,52 @@ begin
   return count;
 end;
 
+-- bit s of a written mask value
+function value_bit(v: mask_value_t; s: slice_t): boolean;
+var x: 0..MASK_VALUES;
+begin
+  x := v;
+  for k: slice_t do
+    if k < s then
+      x := x / 2;
+    endif;
+  end;
+  return x % 2 = 1;
+end;
+
+function mask_count(m: mask_t): 0..NUM_SLICES;
+var count: 0..NUM_SLICES;
+begin
+  count := 0;
+  for s: slice_t do
+    if m[s] then
+      count := count + 1;
+    endif;
+  end;
+  return count;
+end;
+
+-- the binner opens a bin only while fewer bins are open than the mask has slices
+function open_limit(): 0..NUM_SLICES;
+begin
+  if OPEN_LIMIT_BY_MASK then
+    return mask_count(binner_mask);
+  endif;
+  return NUM_SLICES;
+end;
+
+function spine_open_count(): 0..NUM_BINS;
+var count: 0..NUM_BINS;
+begin
+  count := 0;
+  for b: bin_t do
+    if is_open[b] then
+      count := count + 1;
+    endif;
+  end;
+  return count;
+end;
+
 function any_bin_open(): boolean;
 begin
   return exists b: bin_t do is_open[b] endexists;
@@ -259,7 +316,7 @@ end;
 
 function can_deal(s: slice_t): boolean;
 begin
-  return has_free_slot(s) & !open_on_slice(s);
+  return mask[s] & has_free_slot(s) & !open_on_slice(s);
 end;
 
 function can_answer(tag: tag_t): boolean;
@@ -312,12 +369,22 @@ var t: slot_t;
 begin
   s := request.tag.slice;
   t := request.tag.slot;
+  -- the generation tells a late message from a new bin only until its slot has
+  -- taken three more bins; one that arrives later, when four or more bins have
+  -- been sent after its own and a bin of the same generation holds the slot,
+  -- is out of the specification's promise and is left out
+  if !request.live & request.bin + 4 < next_bin & can_answer(request.tag) then
+    if slot[s][t].bin != request.bin then
+      return;
+    endif;
+  endif;
   if can_answer(request.tag) then
     if slot[s][t].bin != request.bin then
       error "pass-two request answered by another bin";
     endif;
     -- a second release of a bin whose release is held changes nothing
     if request.release & !slot[s][t].released then
+      cover "release reaches a masked slice" NUM_MASK_WRITES = 0 | !mask[s];
       cover "release held while the list streams" slot[s][t].phase != Drained;
       if slot[s][t].phase = Drained then
         free_slot(s, t);
@@ -395,7 +462,7 @@ end;
 
 ruleset closed: boolean do
   rule "binner opens a bin"
-    !link_valid & next_bin < NUM_BINS & binner_open_count() < NUM_SLICES
+    !link_valid & next_bin < NUM_BINS & binner_open_count() < open_limit()
   ==>
   begin
     cover "second bin opens inside an open bin" !closed & binner_open_count() = 1;
@@ -435,10 +502,39 @@ begin
   reads_left := reads_left - 1;
 end;
 
+-- a write of SLICE_MASK with any value; the binner knows that a write that
+-- leaves no slice in the mask is refused
+ruleset v: mask_value_t do
+  rule "binner writes the slice mask"
+    !link_valid & mask_writes_left > 0
+  ==>
+  begin
+    link_valid := true;
+    link.kind := MaskWrite;
+    undefine link.bin;
+    undefine link.first;
+    undefine link.last;
+    link.value := v;
+    mask_writes_left := mask_writes_left - 1;
+    if v != 0 then
+      for s: slice_t do
+        binner_mask[s] := value_bit(v, s);
+      end;
+    endif;
+  end;
+end;
+
 -- spine link decoder
 
 procedure take_link();
 begin
+  -- the covers of the mask hold at once in runs without mask writes
+  cover "mask write refused"
+    NUM_MASK_WRITES = 0 | (link.kind = MaskWrite & REFUSE_EMPTY_MASK & link.value = 0);
+  cover "more bins open than the mask has slices"
+    NUM_MASK_WRITES = 0 | spine_open_count() > mask_count(mask);
+  cover "open bin on a masked slice"
+    NUM_MASK_WRITES = 0 | exists s: slice_t do !mask[s] & open_on_slice(s) endexists;
   link_valid := false;
   undefine link;
 end;
@@ -448,6 +544,11 @@ var tag: tag_t;
 var b: bin_t;
 begin
   b := link.bin;
+  -- the bin takes the mask as it stands after every earlier link packet, which is
+  -- the binner's last mask when it sent this one, since the link holds one packet
+  if !binner_mask[s] then
+    error "bin dealt to a slice outside the mask of its link position";
+  endif;
   tag.slice := s;
   tag.slot := 0;
   if busy[s][0] then
@@ -493,6 +594,7 @@ var b: bin_t;
 begin
   b := link.bin;
   tag := open_tag[b];
+  cover "bin closes on a masked slice" NUM_MASK_WRITES = 0 | !mask[tag.slice];
   is_open[b] := false;
   undefine open_tag[b];
   if ORDER_AT_CLOSE then
@@ -532,6 +634,23 @@ begin
   take_link();
 end;
 
+rule "spine takes a mask write"
+  link_valid & link.kind = MaskWrite & !(REFUSE_EMPTY_MASK & link.value = 0)
+==>
+begin
+  for s: slice_t do
+    mask[s] := value_bit(link.value, s);
+  end;
+  take_link();
+end;
+
+rule "spine refuses a mask write that leaves no slice"
+  link_valid & link.kind = MaskWrite & REFUSE_EMPTY_MASK & link.value = 0
+==>
+begin
+  take_link();
+end;
+
 -- slices
 
 ruleset s: slice_t; t: slot_t; words: words_t do
@@ -562,6 +681,7 @@ ruleset s: slice_t; t: slot_t do
     word.is_read := false;
     word.bin := slot[s][t].bin;
     word.tag := order[0].tag;
+    cover "list streams from a masked slice" NUM_MASK_WRITES = 0 | !mask[s];
     word.number := slot[s][t].sent;
     word.first := slot[s][t].sent = 0;
     word.last := slot[s][t].sent + 1 = total;
@@ -654,6 +774,11 @@ ruleset drop: boolean do
       end;
     end;
     round_robin := 0;
+    -- the reset sets every bit, and the chip knows it
+    for s: slice_t do
+      mask[s] := true;
+      binner_mask[s] := true;
+    end;
     for b: bin_t do
       is_open[b] := false;
       undefine open_tag[b];
@@ -681,6 +806,16 @@ ruleset drop: boolean do
         lost[link.bin] := true;
       endif;
       take_link();
+    endif;
+
+    -- a mask write still offered is taken after the reset, so it counts
+    -- in the binner's view as well as one sent after the reset
+    if link_valid then
+      if link.kind = MaskWrite & link.value != 0 & KEEP_OFFERED_WRITE then
+        for s: slice_t do
+          binner_mask[s] := value_bit(link.value, s);
+        end;
+      endif;
     endif;
 
     -- the binner goes on with the bins it was sending
@@ -746,6 +881,12 @@ begin
   end;
   next_bin := 0;
   reads_left := NUM_READS;
+  mask_writes_left := NUM_MASK_WRITES;
+  assert MASK_VALUES = 4 & NUM_SLICES = 2 "MASK_VALUES must be 2 to the power NUM_SLICES";
+  for s: slice_t do
+    binner_mask[s] := true;
+    mask[s] := true;
+  end;
   link_valid := false;
   undefine link;
   for s: slice_t do

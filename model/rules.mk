@@ -43,6 +43,21 @@ $(eval $(call murphi_variant,lifecycle_reads_close_order,lifecycle,$(call model_
 # shader keeps its tags through a block reset
 $(eval $(call murphi_variant,lifecycle_keep_tags,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,0) $(call model_set,NUM_RESETS,1) $(call model_set,FORGET_AFTER_RESET,false),stuck,answered by another bin))
 
+# slice mask of release 1.2: mask writes at any point of the link stream, with
+# the refused write that would leave no slice, and the binner's open-bin limit
+$(eval $(call murphi_variant,lifecycle_mask,lifecycle,$(call model_set,NUM_BINS,4) $(call model_set,NUM_READS,0) $(call model_set,NUM_MASK_WRITES,2),stuck,No error found))
+$(eval $(call murphi_variant,lifecycle_mask_reads,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,1) $(call model_set,NUM_MASK_WRITES,2),stuck,No error found))
+$(eval $(call murphi_variant,lifecycle_mask_reset,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,0) $(call model_set,NUM_MASK_WRITES,2) $(call model_set,NUM_RESETS,1),stuck,No error found))
+
+# a binner that opens bins up to NUM_SLICES whatever the mask
+$(eval $(call murphi_variant,lifecycle_mask_open_limit,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,0) $(call model_set,NUM_MASK_WRITES,1) $(call model_set,OPEN_LIMIT_BY_MASK,false),stuck,deadlock))
+
+# a spine that takes the write that leaves no slice in the mask
+$(eval $(call murphi_variant,lifecycle_mask_empty,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,0) $(call model_set,NUM_MASK_WRITES,1) $(call model_set,REFUSE_EMPTY_MASK,false),stuck,deadlock))
+
+# a binner that takes the mask for all ones after a reset although its write waited through it
+$(eval $(call murphi_variant,lifecycle_mask_reset_offered,lifecycle,$(call model_set,NUM_BINS,3) $(call model_set,NUM_READS,0) $(call model_set,NUM_MASK_WRITES,1) $(call model_set,NUM_RESETS,1) $(call model_set,KEEP_OFFERED_WRITE,false),stuck,deadlock))
+
 # depth-test pipeline
 $(eval $(call murphi_variant,rmw,rmw,,off,No error found))
 $(eval $(call murphi_variant,rmw_youngest_only,rmw,$(call model_set,FORWARD_LANDED,false),off,from sequential testing))

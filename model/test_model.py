@@ -268,6 +268,132 @@ class PassTwoTest(unittest.TestCase):
         self.assertEqual(self.block.registers[m.REG_P2_ERRORS], 7)
 
 
+class SliceMaskTest(unittest.TestCase):
+    """SLICE_MASK at address 6, new in release 1.2."""
+
+    def mask_write(self, block, data, size=4, offset=0):
+        block.link(ConfigWrite(m.REG_SLICE_MASK, size, offset, data).encode())
+        return block.registers[m.REG_SLICE_MASK]
+
+    def read(self, block, address):
+        block.link(ConfigRead(address).encode())
+        return block.stream.pop() >> m.SUR_READ_DATA_LSB
+
+    def deal_empty_bins(self, block, count, first=0):
+        for n in range(count):
+            block.link(EmptyBin(first + n).encode())
+        return [bin_.slice for bin_ in block.bins[-count:]]
+
+    def test_reset_value(self):
+        for slices, value in ((8, 0xFF), (6, 0x3F), (1, 0x01)):
+            block = Block(num_slices=slices)
+            self.assertEqual(self.read(block, m.REG_SLICE_MASK), value)
+            self.assertEqual(self.read(block, m.REG_BLOCK_ID), 0x56520000 | slices)
+            self.assertEqual(block.registers[m.REG_LINK_ERRORS], 0)
+        block = Block()
+        self.mask_write(block, 0x21)
+        block.reset()
+        self.assertEqual(block.slice_mask, 0xFF)
+        self.assertEqual(self.deal_empty_bins(block, 2), [0, 1])
+
+    def test_writes_follow_the_strobes(self):
+        block = Block()
+        self.assertEqual(self.mask_write(block, 0xFFFF0F0F), 0x0F)
+        self.assertEqual(self.mask_write(block, 0x000000F0, 1, 0), 0xF0)
+        # a taken write whose strobes miss byte 0 leaves the mask as it is
+        for size, offset in ((1, 1), (1, 2), (1, 3), (2, 2)):
+            self.assertEqual(self.mask_write(block, 0xFFFFFFFF, size, offset), 0xF0, (size, offset))
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 0)
+        # an illegal size or offset is counted as for any register
+        for size, offset in ((3, 0), (2, 1), (4, 2), (0, 0)):
+            self.assertEqual(self.mask_write(block, 0x01, size, offset), 0xF0, (size, offset))
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 4)
+
+    def test_write_that_leaves_no_slice_is_refused(self):
+        block = Block()
+        self.mask_write(block, 0x81)
+        for data, size in ((0, 4), (0xFFFFFF00, 4), (0x00, 1), (0x0000FF00, 2)):
+            self.assertEqual(self.mask_write(block, data, size), 0x81, hex(data))
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 4)
+        # bits of slices that are not built do not count
+        block = Block(num_slices=6)
+        self.assertEqual(self.mask_write(block, 0xC0), 0x3F)
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 1)
+        self.assertEqual(self.mask_write(block, 0xC4), 0x04)
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 1)
+
+    def test_reads_and_refused_addresses(self):
+        block = Block()
+        self.mask_write(block, 0x5A)
+        block.link(ConfigRead(m.REG_SLICE_MASK).encode())
+        self.assertEqual(block.stream.pop(), m.read_response(m.REG_SLICE_MASK, 0x5A))
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 0)
+        for address in range(7, 16):
+            self.assertEqual(self.read(block, address), 0, address)
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 9)
+        for address in [m.REG_BLOCK_ID] + list(range(7, 16)):
+            block.link(ConfigWrite(address, 4, 0, 0xFF).encode())
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 19)
+        self.assertEqual(block.slice_mask, 0x5A)
+
+    def test_release_1_1_1_has_no_register_at_6(self):
+        block = Block(release="1.1.1")
+        block.link(ConfigWrite(m.REG_SLICE_MASK, 4, 0, 0x01).encode())
+        self.assertEqual(self.read(block, m.REG_SLICE_MASK), 0)
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 2)
+        self.assertEqual(self.deal_empty_bins(block, 3), [0, 1, 2])
+
+    def test_dealing_with_a_mask(self):
+        block = Block()
+        self.assertEqual(self.deal_empty_bins(block, 3), [0, 1, 2])
+        self.mask_write(block, 0x25)
+        # the next bin counts up from the slice after the previous one (3)
+        self.assertEqual(self.deal_empty_bins(block, 4, 10), [5, 0, 2, 5])
+        # a slice with an open bin is passed over
+        block.link(flat_box(20, 0, 0, 0, 0, 0, 1, first=True).encode())
+        self.assertEqual(block.bins[-1].slice, 0)
+        self.assertEqual(self.deal_empty_bins(block, 3, 30), [2, 5, 2])
+        block.link(flat_box(20, 1, 0, 0, 0, 0, 1, last=True).encode())
+        self.assertEqual(self.deal_empty_bins(block, 1, 40), [5])
+        self.assertEqual(self.deal_empty_bins(block, 1, 41), [0])
+
+    def test_write_and_next_bin(self):
+        block = Block()
+        self.mask_write(block, 0x80)
+        block.link(EmptyBin(1).encode())
+        self.mask_write(block, 0x02)
+        block.link(EmptyBin(2).encode())
+        self.assertEqual([bin_.slice for bin_ in block.bins], [7, 1])
+
+    def test_open_bin_limit(self):
+        block = Block()
+        self.mask_write(block, 0x01)
+        block.link(flat_box(1, 0, 0, 0, 0, 0, 1, first=True).encode())
+        with self.assertRaises(m.ProtocolError):
+            block.link(flat_box(2, 0, 0, 0, 0, 0, 1, first=True).encode())
+
+    def test_lowered_mask_drains_open_bins(self):
+        block = Block()
+        for bin_id in range(3):
+            block.link(flat_box(bin_id, bin_id, bin_id, bin_id, 0, 0, 1, first=True).encode())
+        self.assertEqual([bin_.slice for bin_ in block.bins], [0, 1, 2])
+        self.mask_write(block, 0x09)
+        self.assertEqual(block.registers[m.REG_LINK_ERRORS], 0)
+        # three bins are open and the mask has two slices: no bin may open
+        with self.assertRaises(m.ProtocolError):
+            block.link(EmptyBin(9).encode())
+        # the bins of the slices whose bits cleared still close and stream
+        block.link(flat_box(1, 11, 0, 0, 0, 0, 1, last=True).encode())
+        with self.assertRaises(m.ProtocolError):
+            block.link(EmptyBin(9).encode())
+        block.link(flat_box(2, 12, 0, 0, 0, 0, 1, last=True).encode())
+        block.link(EmptyBin(9).encode())
+        self.assertEqual(block.bins[-1].slice, 3)
+        block.link(flat_box(0, 10, 0, 0, 0, 0, 1, last=True).encode())
+        words = [decode_word(word) for word in drain(block)]
+        self.assertEqual([(word["bin"], word["places"]) for word in words], [(1, [1, 11]), (2, [2, 12]), (9, []), (0, [0])])
+
+
 class VectorFileTest(unittest.TestCase):
     def test_cases_are_small_and_well_formed(self):
         total = 0

@@ -4,7 +4,15 @@
 The model follows doc/interface.rst. It has no clock: a link packet takes
 effect when it is given to the model, a bin is tested and resolved when it
 closes, and its survivor words join the stream at once. Tags depend on how
-bins are dealt, which the model does not predict, so it writes them as zero.
+bins are dealt, which the model does not predict in full (slots and FIFO room
+depend on timing), so it writes them as zero. It does predict the slice that
+the dealer gives a bin by the slice mask and the open bins alone, which is the
+slice that the bin takes whenever every slice in the mask without an open bin
+has a free slot and room in its FIFO.
+
+Release 1.2 adds SLICE_MASK at address 6. The committed cases in tests/cases
+are those of release 1.1.1 and are written with its register map
+(release="1.1.1"), in which address 6 has no register.
 """
 
 import argparse
@@ -62,6 +70,12 @@ REG_LINK_ERRORS = 2
 REG_P2_ERRORS = 3
 REG_SCRATCH = 4
 REG_BLOCK_ID = 5
+REG_SLICE_MASK = 6
+
+# releases: 1.2 adds SLICE_MASK
+RELEASES = ("1.1.1", "1.2")
+RELEASE = "1.2"
+LOCKED_RELEASE = "1.1.1"
 
 WRITABLE_BITS = {
     REG_DEPTH_CTRL: 0x0000000F,
@@ -299,6 +313,7 @@ class Bin:
     function: int
     write_enable: bool
     clear_depth: int
+    slice: int = 0
     tile: dict = field(default_factory=dict)
     survivors: list = field(default_factory=list)
     words_left: int = 0
@@ -332,23 +347,45 @@ class Bin:
 
 
 class Block:
-    """One Douro-VRU block seen from its ports."""
+    """One Douro-VRU block seen from its ports.
 
-    def __init__(self):
+    num_slices is the built slice count (BLOCK_ID), and release chooses the
+    register map: "1.2" has SLICE_MASK at address 6, "1.1.1" has not.
+    """
+
+    def __init__(self, num_slices=NUM_SLICES, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        if not 1 <= num_slices <= NUM_SLICES:
+            raise ValueError(f"{num_slices} slices")
+        self.num_slices = num_slices
+        self.release = release
+        self.built = (1 << num_slices) - 1
+        self.writable = dict(WRITABLE_BITS)
+        self.reset_values = dict(RESET_VALUES)
+        if release != "1.1.1":
+            self.writable[REG_SLICE_MASK] = self.built
+            self.reset_values[REG_SLICE_MASK] = self.built
         self.reset()
 
     def reset(self):
-        self.registers = dict(RESET_VALUES)
+        self.registers = dict(self.reset_values)
         self.open_bins = {}
         self.stream = []
         self.pending = []
         self.bins = []
+        self.pointer = 0
 
     # registers
 
+    @property
+    def slice_mask(self):
+        """Slices that can take a bin: every built slice before release 1.2."""
+        return self.registers.get(REG_SLICE_MASK, self.built)
+
     def read_register(self, address):
         if address == REG_BLOCK_ID:
-            return BLOCK_ID_VALUE
+            return (0x5652 << 16) | self.num_slices
         return self.registers.get(address)
 
     def count_link_error(self):
@@ -359,14 +396,19 @@ class Block:
 
     def config_write(self, packet):
         size, offset = packet.size, packet.offset
-        if size not in (1, 2, 4) or offset % size or packet.address not in WRITABLE_BITS:
+        if size not in (1, 2, 4) or offset % size or packet.address not in self.writable:
             self.count_link_error()
             return False
         strobes = ((1 << size) - 1) << offset
         byte_mask = sum(0xFF << (8 * b) for b in range(4) if strobes >> b & 1)
         old = self.registers[packet.address]
         new = (old & ~byte_mask) | (packet.data & byte_mask)
-        self.registers[packet.address] = new & WRITABLE_BITS[packet.address]
+        new &= self.writable[packet.address]
+        if packet.address == REG_SLICE_MASK and new == 0:
+            # no built slice left: no bin could be dealt, so the write is refused
+            self.count_link_error()
+            return False
+        self.registers[packet.address] = new
         return True
 
     def config_read(self, packet):
@@ -411,15 +453,35 @@ class Block:
                 del self.open_bins[packet.bin]
                 self.close(bin_)
 
+    def open_limit(self):
+        """Bins that may be open at once: one for each slice in the mask."""
+        return bin(self.slice_mask).count("1")
+
+    def deal(self):
+        """Slice of the next bin by the mask and the open bins, from the pointer."""
+        held = {bin_.slice for bin_ in self.open_bins.values()}
+        for step in range(self.num_slices):
+            s = (self.pointer + step) % self.num_slices
+            if self.slice_mask >> s & 1 and s not in held:
+                self.pointer = (s + 1) % self.num_slices
+                return s
+        return None
+
     def open_bin(self, bin_id):
-        if len(self.open_bins) >= NUM_SLICES:
-            raise ProtocolError(f"bin {bin_id} opens while {NUM_SLICES} bins are open")
+        limit = self.open_limit()
+        if len(self.open_bins) >= limit:
+            raise ProtocolError(f"bin {bin_id} opens while {len(self.open_bins)} bins are open "
+                                f"and the slice mask {self.slice_mask:#x} has {limit} slices")
+        slice_ = self.deal()
+        if slice_ is None:
+            raise ProtocolError(f"bin {bin_id} finds no slice in the mask {self.slice_mask:#x}")
         control = self.registers[REG_DEPTH_CTRL]
         bin_ = Bin(
             bin=bin_id,
             function=control & 0x7,
             write_enable=bool(control & 0x8),
             clear_depth=self.registers[REG_CLEAR_DEPTH],
+            slice=slice_,
         )
         self.open_bins[bin_id] = bin_
         self.bins.append(bin_)
@@ -493,8 +555,8 @@ def write_hex(path, words, digits):
             out.write(f"{word:0{digits}x}\n")
 
 
-def run(words):
-    block = Block()
+def run(words, release=RELEASE):
+    block = Block(release=release)
     for word in words:
         block.link(word)
     stream = []
@@ -508,19 +570,22 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     run_parser = commands.add_parser("run", help="print the stream that a link file gives")
     run_parser.add_argument("link", help="NAME.link.hex")
+    run_parser.add_argument("--release", choices=RELEASES, default=RELEASE, help="register map")
     vector_parser = commands.add_parser("vectors", help="write the test vectors")
     vector_parser.add_argument("folder", help="folder for NAME.link.hex and NAME.expect.hex")
+    vector_parser.add_argument("--release", choices=RELEASES, default=LOCKED_RELEASE,
+                               help="register map of the expected words (the committed cases are 1.1.1's)")
     args = parser.parse_args(argv)
 
     if args.command == "run":
-        for word in run(read_hex(args.link, PRI_W // 4)):
+        for word in run(read_hex(args.link, PRI_W // 4), args.release):
             print(f"{word:0{SUR_W // 4}x}")
         return 0
 
     import cases
     for name, words in cases.all_cases():
         write_hex(f"{args.folder}/{name}.link.hex", words, PRI_W // 4)
-        write_hex(f"{args.folder}/{name}.expect.hex", run(words), SUR_W // 4)
+        write_hex(f"{args.folder}/{name}.expect.hex", run(words, args.release), SUR_W // 4)
     return 0
 
 
