@@ -59,3 +59,63 @@ MEMORY_ESTIMATE_TOP_RUN ?= build/signoff/vru
 memory-estimate:
 	python3 flow/power/memory_estimate.py --slice-run $(MEMORY_ESTIMATE_SLICE_RUN) --top-run $(MEMORY_ESTIMATE_TOP_RUN) \
 	  --slice-limits signoff/vru_slice.limits.toml --slices 8 --out build/memory_estimate
+
+# share of clocks with each memory enable of slice 0 asserted, over the sustained window of the workload run and over
+# the whole run
+MEMORY_SHARES_BUILD ?= build/power_window
+MEMORY_SHARES_TRACE = $(MEMORY_SHARES_BUILD)/trace
+MEMORY_SHARES_VCD = $(MEMORY_SHARES_TRACE)/memory.vcd
+MEMORY_SHARES_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+MEMORY_SHARES_COUNT = python3 flow/power/memory_shares.py count
+MEMORY_SHARES_RUN_LOG = $(MEMORY_SHARES_TRACE)/run.log
+
+.PHONY: memory-shares memory-shares-selftest
+
+# sign-off's activity comes from a Verilator run of the bench, and the bench's random traffic follows the
+# simulator's own generator, so the run is repeated in Verilator with sign-off's seed to see the same bins
+$(MEMORY_SHARES_VCD): flow/power/memory_shares.py design.json $(MEMORY_SHARES_SOURCES) $(wildcard tb/*.svh) \
+  tests/cell_models.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv
+	rm -rf $(MEMORY_SHARES_TRACE) && mkdir -p $(MEMORY_SHARES_TRACE)
+	python3 flow/power/memory_shares.py probe --slice 0 --out $(MEMORY_SHARES_TRACE)/memory_probe.sv
+	printf '`verilator_config\ntracing_off -scope "vru_tb*"\n' > $(MEMORY_SHARES_TRACE)/probe.vlt
+	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -Itb -Irtl -I. \
+	  --Mdir $(MEMORY_SHARES_TRACE)/obj -o bench $(MEMORY_SHARES_TRACE)/probe.vlt \
+	  tests/cell_models.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv $(MEMORY_SHARES_SOURCES) \
+	  $(MEMORY_SHARES_TRACE)/memory_probe.sv > $(MEMORY_SHARES_TRACE)/build.log 2>&1
+	$(MEMORY_SHARES_TRACE)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.714 +memory_vcd=$@.part \
+	  > $(MEMORY_SHARES_RUN_LOG)
+	mv $@.part $@
+
+memory-shares: $(MEMORY_SHARES_VCD)
+	$(MEMORY_SHARES_COUNT) --vcd $< --log $(MEMORY_SHARES_RUN_LOG) --out $(MEMORY_SHARES_BUILD)/shares
+
+# a missing trace, a trace cut off in its header, a run log whose window is one cycle longer than the trace's
+# transfers give, and window figures that the run does not print must all stop the count
+MEMORY_SHARES_SELFTEST = $(MEMORY_SHARES_BUILD)/selftest
+memory-shares-selftest: $(MEMORY_SHARES_VCD)
+	rm -rf $(MEMORY_SHARES_SELFTEST) && mkdir -p $(MEMORY_SHARES_SELFTEST)
+	$(MEMORY_SHARES_COUNT) --vcd $(MEMORY_SHARES_SELFTEST)/none.vcd --log $(MEMORY_SHARES_RUN_LOG) \
+	  --out $(MEMORY_SHARES_SELFTEST)/none 2> $(MEMORY_SHARES_SELFTEST)/none.log; test $$? -eq 2
+	grep -q "can't read" $(MEMORY_SHARES_SELFTEST)/none.log
+
+	head -c 2000 $< > $(MEMORY_SHARES_SELFTEST)/cut.vcd
+	$(MEMORY_SHARES_COUNT) --vcd $(MEMORY_SHARES_SELFTEST)/cut.vcd --log $(MEMORY_SHARES_RUN_LOG) \
+	  --out $(MEMORY_SHARES_SELFTEST)/cut 2> $(MEMORY_SHARES_SELFTEST)/cut.log; test $$? -eq 2
+	grep -q 'no header end' $(MEMORY_SHARES_SELFTEST)/cut.log
+
+	perl -pe 's/^(workload window: )(\d+)/$$1 . ($$2 + 1)/e' $(MEMORY_SHARES_RUN_LOG) > $(MEMORY_SHARES_SELFTEST)/longer_run.log
+	$(MEMORY_SHARES_COUNT) --vcd $< --log $(MEMORY_SHARES_SELFTEST)/longer_run.log \
+	  --out $(MEMORY_SHARES_SELFTEST)/longer 2> $(MEMORY_SHARES_SELFTEST)/longer.log; test $$? -eq 2
+	grep -q 'span .* cycles, the run' $(MEMORY_SHARES_SELFTEST)/longer.log
+
+	$(MEMORY_SHARES_COUNT) --vcd $< --log $(MEMORY_SHARES_RUN_LOG) --from-ns depth_window_from_ns \
+	  --to-ns depth_window_to_ns --out $(MEMORY_SHARES_SELFTEST)/figures 2> $(MEMORY_SHARES_SELFTEST)/figures.log; \
+	  test $$? -eq 2
+	grep -q 'prints no FIGURE depth_window_from_ns' $(MEMORY_SHARES_SELFTEST)/figures.log
+
+	$(MEMORY_SHARES_COUNT) --vcd $< --log $(MEMORY_SHARES_RUN_LOG) --out $(MEMORY_SHARES_SELFTEST)/good \
+	  > $(MEMORY_SHARES_SELFTEST)/good.log
+	grep -q "^window .* $$(sed -n 's/^workload window: \([0-9]*\) cycles.*/\1/p' $(MEMORY_SHARES_RUN_LOG)) clocks" \
+	  $(MEMORY_SHARES_SELFTEST)/good.log
+	@echo "memory-shares-selftest: a missing or cut trace, a window that the transfers don't give and unprinted window figures stopped the count"
