@@ -111,9 +111,11 @@ Slice mask
 
 New in release 1.2: a block with a defective slice can ship with that slice left out by ``SLICE_MASK`` (address 6), one bit a slice, which the interface specification describes.
 
-* A reset sets every bit, so the chip writes ``SLICE_MASK`` after each reset of the block and before the first bin, and reads it back if it wants to confirm the write.
+* A reset sets every bit, so after each reset of the block the binner must send the ``SLICE_MASK`` write before any packet that opens a bin, and the chip can read the mask back to confirm the write.
   A write that would leave no slice in the mask is refused and counted in ``LINK_ERRORS``.
-* With k slices in the mask the binner keeps at most k bins open, and opens a bin only while fewer than k are open; a bin beyond that finds no slice and stops the link for good.
+  A packet that opens a bin and was offered when the reset began must be withdrawn (``pri_valid`` may fall while ``pri_ready`` is low) or held back behind the write.
+  The chip resets the block, so it knows when this applies.
+* With k slices in the mask the binner keeps at most k bins open, and opens a bin only while fewer than k are open, because a bin beyond that may find no slice and stop the link for good.
   After a write that lowers k below the number of open bins, it opens no bin until the count has fallen below k.
 * The block then depth-tests 8k pixel positions a clock instead of 64; the tag format, the stream order and the pass-two latency are unchanged, and no bin is dealt to a slice out of the mask.
 
@@ -123,14 +125,14 @@ New in release 1.2: a block with a defective slice can ship with that slice left
 
    * - Defect in a slice
      - Left out by the mask
-   * - In its memories (tile buffers, lists, bitmaps), when the reset clearing still ends
+   * - In its memory arrays (tile buffers and survivor lists), when the reset clearing still ends
      - Yes
-   * - In logic that a slice without bins leaves idle, such as its rasterizer, depth test or resolve
+   * - In logic that a slice without bins leaves idle, such as its rasterizer, depth test or resolve, when every scan chain still shifts
      - Yes
    * - Reset clearing that never ends
      - No: ``pri_ready`` waits for every slice's clearing, so the write that would mask it is never taken
-   * - Broken scan chain
-     - No: each of the top's chains runs through every slice
+   * - Broken scan chain, including a fault on a flop's output or scan path
+     - No: a flop's output is also its scan path, and each of the top's chains runs through every slice
    * - Outputs that disturb the spine while the slice holds no bin, such as wrong slice status, survivor words or pass-two answers
      - No
 

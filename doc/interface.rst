@@ -100,17 +100,18 @@ Bits       Field    Meaning
 63:32      data     Write only: register bytes in their own byte lanes
 =========  =======  =============================================================
 
-A write is taken when its size is 1, 2 or 4, its offset is a multiple of its size, and it names a writable register.
+A write is taken when its size is 1, 2 or 4, its offset is a multiple of its size, it names a writable register, and, for ``SLICE_MASK``, its merged value leaves a slice in the mask.
 Its byte strobes are then ``((1 << size) - 1) << offset``, with size counted in bytes, and each byte whose strobe is set takes the data byte in the same lane (bits ``8b+7:8b`` for byte ``b``).
 This is the size-and-offset derivation of "Write Strobes in Bridges" (AMBA AHB, Module 9), section 4, with the size given as a byte count.
 A halfword written at offset 2 therefore carries its data in bits 63:48 of the packet.
 Any other write changes nothing and adds one to ``LINK_ERRORS``.
 
-A read is answered on the survivor stream.
+A read is answered on the survivor stream with the register as it stands after every earlier link packet (a read of ``SLICE_MASK`` just after a write to it returns the new mask, and a read of ``LINK_ERRORS`` just after a refused write counts that write).
 A read is taken only while no bin is open on the link (see Bins).
 A read that arrives while a bin is open is discarded and counted in ``LINK_ERRORS``, because its answer would wait behind the open bin and could stop the link.
 A read of an address with no register (7 to 15) returns zero and is counted in ``LINK_ERRORS``.
 A read of a register, ``SLICE_MASK`` included, is not counted unless it arrives while a bin is open.
+A refused or discarded packet, a read of an address from 7 to 15 while a bin is open included, adds exactly one to ``LINK_ERRORS``.
 
 Registers
 ^^^^^^^^^
@@ -154,7 +155,7 @@ The slice count in ``BLOCK_ID`` is still the number of built slices, whatever th
 * A write that would leave no slice in the mask, that is whose merged value has bits ``NUM_SLICES``-1:0 all zero, changes nothing and is counted in ``LINK_ERRORS``.
   Only the bits of built slices count: at six slices a write of ``0xC0`` is refused.
   The write is refused because no bin could then be dealt, and the next bin's first packet would stop the link ahead of any write that could set a bit again.
-* A read returns the mask in bits ``NUM_SLICES``-1:0 and zeros above, and is not counted.
+* A read returns the mask in bits ``NUM_SLICES``-1:0 and zeros above, and is not counted unless it arrives while a bin is open.
 
 Besides which slices take bins, the mask changes only how many bins may be open and the rate.
 It takes effect as every configuration register does: a bin is dealt by the mask as it stands after every earlier link packet, so a write followed in the next link clock by the first packet of a bin deals that bin by the new mask.
@@ -164,9 +165,10 @@ The tag format, the order of the stream and the pass-two latency are unchanged; 
 A slice whose bit clears takes no new bin, and finishes every bin that it holds: a bin open on it still takes its primitives, routed by identifier, and closes, and every bin that it holds resolves, sends its list in its place in the stream, answers pass-two requests and is freed by its release as before.
 Setting the bit again lets the slice take bins from the next bin on.
 
-With fewer slices in the mask each slot takes bins more often, so the time in which the two-bit generation catches a request sent after a release (see Pass two) is shorter: with one slice in the mask, the slot of a released bin can take each of the next four bins on the link, and a request with the released bin's tag is then answered by the fourth.
+With fewer slices in the mask each slot takes bins more often, so the time in which the two-bit generation catches a request sent after a release (see Pass two) is shorter.
+With one slice in the mask, the slot of a released bin can take each of the next four bins on the link.
 
-A reset of the block sets every bit again, so the chip writes ``SLICE_MASK`` after each reset and before the first bin.
+A reset of the block sets every bit again, so after each reset the binner must send the ``SLICE_MASK`` write before any packet that opens a bin (see Reset for a packet offered when the reset began).
 A write taken after the reset counts, including a write that was offered before the reset and waited through it with ``pri_ready`` low; a write taken at edge E (see Reset) is dropped.
 
 Bins
@@ -185,10 +187,11 @@ A slice can take a bin when its bit in ``SLICE_MASK`` is set, it has finished it
 The bin goes to the first such slice counting up from the slice after the one that took the previous bin (from slice 0 after a reset), wrapping round, and takes that slice's lower free slot.
 A slice out of the mask is passed over like any slice that cannot take the bin: with the mask ``0x25``, after a bin on slice 2, the next bins go to slices 5, 0, 2 and 5 while each of these can take them.
 The tag on the survivor stream shows the slice, slot and generation that the bin took; the generation of a slot counts the bins that it has taken since reset, modulo 4, starting at 0.
-A configuration write therefore changes only bins whose first packet comes after it, including bins that are open at the time of the write.
+A configuration write therefore changes only bins whose first packet comes after it, and a bin that is open at the time of the write keeps the configuration and the slice that it opened with.
 
 Each slice holds one open bin at a time, so a bin may open only while fewer than k bins are open, with k the number of slices in the mask as it stands after every earlier link packet.
-A bin that opened beyond that would find no slice that can take it, and the packets that close the others would wait behind its first packet for good, as with more than ``NUM_SLICES`` open bins.
+A bin that opens beyond that may find no slice that can take it, and the packets that close the others then wait behind its first packet for good, as with more than ``NUM_SLICES`` open bins.
+The limit is the binner's rule, and the dealing rule above decides what the block does with a bin that breaks it.
 A write of ``SLICE_MASK`` that leaves fewer slices in the mask than there are open bins is taken, and the open bins stay open and close as usual, including those on slices whose bits it cleared.
 The binner then opens no bin until the count of open bins has fallen below the new k.
 A block reset sets k back to ``NUM_SLICES``.
@@ -282,7 +285,7 @@ A release for a bin that cannot answer is ignored and counted.
 A second release for a bin whose release is already held changes nothing and is not counted.
 The shader must send nothing with a tag after its release.
 A request that breaks this rule is answered while the slot has not yet been freed and is refused and counted once it has, and the shader cannot see which, because the slot is freed inside the block.
-The two-bit generation catches such a request only until its slot has taken three more bins.
+The two-bit generation catches such a request only while its slot has taken at most three more bins, since the fourth bin that the slot takes has the released bin's tag and can answer it.
 
 Requests do not change the tile buffer, so requests to one word may come in any order and in consecutive cycles.
 
@@ -304,6 +307,8 @@ These are ordinary words and answers of bins that the reset then drops.
 These conditions hold until the block has cleared its tile buffers and bitmaps, at most 48 cycles after ``rst_n`` rises.
 ``pri_ready`` then rises, and a packet may be taken in the first cycle in which it is high.
 A packet taken at edge E is dropped.
+``pri_valid`` may fall while ``pri_ready`` is low, and the block then takes nothing.
+A packet that opens a bin and was offered when the reset began must be withdrawn in this way or held back behind the ``SLICE_MASK`` write, because it would otherwise be taken as soon as ``pri_ready`` rises and dealt by the reset mask (see Slice mask).
 
 The shader rasterizer must forget every tag that it received before the reset and send no request with one after ``rst_n`` rises, because the tags of new bins restart at generation zero and an old request would be answered from a new bin.
 Shader dispatch must likewise drop a partial list, since the block does not complete it.

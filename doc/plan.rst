@@ -41,7 +41,7 @@ Full rate needs every slice busy, which holds when:
 * the single pass-two link keeps up: each request costs one link clock, so a bin needs at least eight stamps of pass one for each request;
 * a slot is turned around (resolve, compaction, streaming and release) in less time than the other slot's pass one.
 
-The link interleaves up to ``NUM_SLICES`` open bins, so a bin of any length keeps only its own slice busy and the others are fed beside it.
+The link interleaves up to one open bin for each slice in ``SLICE_MASK`` (``NUM_SLICES`` after a reset), so a bin of any length keeps only its own slice busy and the others are fed beside it.
 The link is in order, so a primitive for a slice whose FIFO is full holds back the packets behind it for other slices.
 Where the binner picks among its open bins at random, each slice's share of the link wanders, and its FIFO has to absorb that walk.
 With 16 entries the slices idled 6% of the time on the interleaved workload (59.93 pixels a clock), most of it with an empty FIFO while the link waited on another slice's full one.
@@ -147,8 +147,8 @@ The spine registers the link, decodes its packets, deals bins, broadcasts primit
 Unit                Function
 ==================  ============================================================================
 Link decoder        Packet kinds; open-bin table of up to ``NUM_SLICES`` bins by identifier; discards and counts stray primitives
-Registers           Configuration registers, byte strobes from size and offset, error counters, reads in link order
-Dealer              First slice from a round-robin pointer that is ready, has a free slot and no open bin; tag = slice, slot, two-bit generation
+Registers           Configuration registers and ``SLICE_MASK``, byte strobes from size and offset, error counters, reads in link order
+Dealer              First slice from a round-robin pointer that is in ``SLICE_MASK``, ready, has a free slot and no open bin; tag = slice, slot, two-bit generation
 Broadcast stations  One a pair, west to east, carrying the packet, the bin's configuration and its tag
 FIFO credits        16 a slice, one spent a word, one back a ``fifo_pop``
 Order queue         Tags in the order in which bins close, and read responses in link order; grants bins ahead of its head, one a slice at a time
