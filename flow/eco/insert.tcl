@@ -178,11 +178,12 @@ set reset_n [gate eco_mask_reset_n $cell_inv [list A $reset_active]]
 set uncounted [gate eco_mask_uncounted $cell_and3 [list A $here B $handled C $reset_n]]
 set uncounted_n [gate eco_mask_uncounted_n $cell_inv [list A $uncounted]]
 
-# the register: set in reset, loaded from byte 0, scan flops like every other
+# the register: set in reset, loaded from byte 0, scan flops like every other; the names keep the base's escaped
+# brackets, or the DEF would write them as bus bits that its readers do not match with the netlist
 set regs u_spine.u_config_regs
 set scan_enable [pin_net "$regs.link_errors\[0\]\$_DFFE_PP_" SE]
 for {set i 0} {$i < 8} {incr i} {
-  set flop_name "$regs.slice_mask\[$i\]\$_DFFE_PP_"
+  set flop_name "$regs.slice_mask\\\[$i\\\]\$_DFFE_PP_"
   set next [gate "eco_mask_next_$i" AOI22x1_ASAP7_75t_L \
     [list A1 $load A2 $data_n($i) B1 $load_n B2 $mask_n($i)]]
   set d [gate "eco_mask_d_$i" $cell_or2 [list A $reset_active B $next]]

@@ -24,14 +24,20 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells {eco_mask_* u_spine.u_config_regs.slice_mask*}]
 
+# setup is judged at the flops, since a lockup latch that borrows ends at zero slack by design
 extract_parasitics -ext_model_file $rules
+set flop_path [lindex [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins]] 0]
+set setup [expr {[$flop_path slack] * 1e12}]
 set out [open $reports/repair_before.txt w]
-puts $out [format "setup_wns_slow %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $out [format "setup_wns_flops_slow %.2f" $setup]
 puts $out [format "hold_wns_fast %.2f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $out
 
 global_route -start_incremental
-vru_mask_eco_repair $::env(ECO_SETUP_MARGIN) $::env(VRU_ECO_HOLD_MARGIN)
+if {$setup < $::env(ECO_SETUP_MARGIN)} {
+  vru_mask_eco_repair_setup $::env(ECO_SETUP_MARGIN)
+}
+vru_mask_eco_repair_hold $::env(VRU_ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
