@@ -64,6 +64,12 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/repair.odb flow/eco/finish.tcl flow/vru/eco
 	@$(VRU_ECO_ENV) VRU_OUT=$(ECO_BUILD) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" \
 	  $(VRU_LAYOUT) flow/vru/eco_check.tcl > $(ECO_BUILD)/check_fast.log 2>&1 || { tail -20 $(ECO_BUILD)/check_fast.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/final_slow.txt $(ECO_BUILD)/reports/final_fast.txt
+	@awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
+	  $(ECO_BUILD)/reports/final_slow.txt $(ECO_BUILD)/reports/final_fast.txt
+	@for report in insert repair final; do \
+	  test -f $(ECO_BUILD)/reports/$${report}_drc.rpt || exit 1; \
+	  test ! -s $(ECO_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
+	done
 
 # equivalence of the ECO's routed netlist with the patched RTL, every slice compared at its pins
 ECO_EQUIV_NETLIST = $(EQUIV_BUILD)/eco/netlist.v
@@ -178,3 +184,14 @@ eco-drc-markers-selftest:
 # crosstalk bound of the ECO's top, a finding and no sign-off target
 eco-crosstalk:
 	$(MAKE) --no-print-directory crosstalk-bound CROSSTALK_TOP_BUILD=$(ECO_BUILD)
+
+# the vector case of the patched bench is the reference model's at release 1.2, which must give it again
+.PHONY: eco-vectors
+eco-vectors: $(ECO_DESIGN)
+	rm -rf $(ECO_BUILD)/vectors && mkdir -p $(ECO_BUILD)/vectors
+	python3 -B model/vru_model.py vectors --release 1.2 $(ECO_BUILD)/vectors
+	cmp $(ECO_BUILD)/vectors/config_strobes.link.hex $(ECO_SRC)/tests/cases/config_strobes_mask.link.hex
+	cmp $(ECO_BUILD)/vectors/config_strobes.expect.hex $(ECO_SRC)/tests/cases/config_strobes_mask.expect.hex
+	for case in open_bin_holds_slots random_workload read_in_open_bin stamps_then_repeat; do \
+	  cmp $(ECO_BUILD)/vectors/$$case.expect.hex $(ECO_SRC)/tests/cases/$$case.expect.hex || exit 1; \
+	done
