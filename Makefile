@@ -48,7 +48,7 @@ ci-layout:
 # own checks of the ECO's routed top that need no sign-off run, and the self-tests of the checks
 ci-own:
 	$(MAKE) -k reset-xcheck-selftest eco-reset-xcheck eco-scan-shift eco-scan-shift-selftest eco-layout-metrics \
-	  layout-metrics-selftest eco-flat-timing eco-clock-report-selftest eco-budget-check-selftest eco-top-check \
+	  layout-metrics-selftest eco-flat-timing eco-clock-report-selftest eco-budget-check-selftest eco-top-check eco-vectors \
 	  top-check-selftest
 
 # sign-off of release 1.2: the slice and the base top built to GDS, the ECO on the base's routed top, the slice's

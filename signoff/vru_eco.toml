@@ -32,6 +32,14 @@ max = 0
 figure = "bench_depth_pixels_per_clock_masked"
 min = 53.2
 
+# power and IR drop over the sustained window of the workload run, which draws more than the whole run's average;
+# each slice is charged its power over the same window, from its own sign-off power check with this window on the
+# layout of release 1.1.1 (runs/memory_shares.rst), in place of its whole run's 60.3 mW
+[power]
+from_ns = "depth_window_from_ns"
+to_ns = "depth_window_to_ns"
+macro_mw.vru_slice = 68.575
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vru.sdc"]
