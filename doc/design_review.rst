@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the statement of work by reviewers who had no part in it, from the requirements and the plan alone.
 Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
 A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are changes that later models, layouts and tests called for.
-The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and F1 to F2 the review of a 40-entry primitive FIFO, which was not kept.
+The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and P1 to P2 the review of a 40-entry primitive FIFO, which was not kept.
 For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
+For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -147,12 +148,12 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - Two pending rows and the tool notes still described the stitched scan inputs, and the scan simulation read two models of the latch cell.
      - Rows removed once sign-off passed them, notes updated, and the simulation reads one model.
      - Top sign-off ``equiv`` and ``rtl``, ``make scan-shift``
-   * - F1
+   * - P1
      - medium
      - With 40 entries a finished bin can wait behind an older bin with up to 640 clocks of work, and the third full-rate condition leaves that wait out.
      - Measured: the sustained workload stayed at 63.97 pixels a clock with 40 entries. The change was not kept (runs/interleaved_rate.rst).
      - ``workload``
-   * - F2
+   * - P2
      - low
      - Every FIFO entry keeps its own copy of the bin's configuration, and all entry clock gates are on during reset, which with 40 entries would cost about 1,060 flops and 11 mW a slice in reset.
      - Not kept with the change; both apply at 16 entries in smaller measure.
@@ -202,7 +203,84 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - The slice's port budgets and the stations' delays were derived from the ungated tree, and the gates move the slice's mean clock arrival.
      - The budgets are derived again from the top built on the gated slice, and the top's tree is balanced to the new views.
      - ``make slice-budgets budget-check clock-report``
+   * - F1
+     - high
+     - With ``SLICE_MASK`` at ``0x7F`` the binner could still keep eight bins open; the eighth finds no slice, ``pri_ready`` falls, and the packets that would close the seven wait behind it for good.
+     - The interface limits open bins to the number of slices in the mask: a bin may open only while fewer are open, and a write that lowers the count leaves open bins open.
+     - Model variants ``lifecycle_mask`` and ``lifecycle_mask_open_limit`` (deadlock when the binner breaks the limit), ``+test=mask`` (count lowered under open bins, masked workload over at most seven open bins)
+   * - F2
+     - medium
+     - An AND with the mask on each slice's eligibility, on the late slice status from the far pairs, adds a logic level to a path with about 15 ps of setup margin, which sizing and buffers can't take out again.
+     - The mask joins each slice's eligibility at the gate that combines its own two busy bits, an early input; the late status keeps its path.
+     - ``make eco-dealer-paths``: the worst path through each slice's gate starts at the mask for six slices, the worst of them at +12.7 ps (slice 0), and where the status stays the worst start it keeps its slack (slice 7, +79.0 against +80.2 ps); sign-off ``slack``
+   * - F3
+     - medium
+     - A stuck flop in one slice's part of a top chain makes the chain unusable for every slice, and a slice whose clearing never ends keeps ``pri_ready`` low, so the write that would mask it is never taken.
+     - No change to the reset or the scan chains: the integration notes list the defects that the mask can and can't leave out.
+     - Integration notes, Slice mask
+   * - F4
+     - low
+     - At a legal ``NUM_SLICES`` of 6, bits 7 and 6 would be writable, so a write of ``0xC0`` is taken and no built slice can take a bin.
+     - Only bits ``NUM_SLICES``-1:0 are writable and reset to one, and the refused write counts built bits alone.
+     - ``+test=mask`` (a write with unbuilt bits alone is refused), ``make model-test`` at six slices
+   * - F5
+     - low
+     - The nearest leaf buffer can lie below a clock gate that opens only for writes to other registers, and the new flops would never take a write.
+     - The new flops take a leaf with no gate above it, and the ECO script walks each leaf's path to the clock root and skips a gated one.
+     - ECO insertion log (each flop's path to the root), sign-off ``clocks``, ``+test=mask`` on the routed netlist in sign-off ``gatesim``
+   * - F6
+     - medium
+     - A first packet that the binner was offering when a reset began is taken as soon as ``pri_ready`` rises, before the mask write, and is dealt by the reset mask, possibly to the defective slice.
+     - After a reset the binner sends the mask write before any packet that opens a bin; ``pri_valid`` may fall while ``pri_ready`` is low, so a packet offered at the reset is withdrawn or held back.
+     - Interface, Reset and Slice mask; integration notes; ``+test=mask`` (reset with a slice masked)
+   * - F7
+     - medium
+     - The sentence that a configuration write changes bins opened after it, including bins open at the time of the write, read as changing open bins.
+     - A bin open at the time of a write keeps the configuration and the slice that it opened with.
+     - Interface, Bins; ``+test=config``
+   * - F8
+     - medium
+     - A stuck flop output in a slice's idle logic breaks the chain that runs through it, while the defect table called such logic maskable.
+     - The table limits the mask to memory arrays and to logic faults that leave every chain shifting.
+     - Integration notes, Slice mask
+   * - F9
+     - low
+     - A write of zero to address 6 with a legal size met the general rule for a taken write.
+     - The rule for a taken write carries the mask's condition.
+     - Interface, Configuration packets; ``+test=mask``
+   * - F10
+     - low
+     - A read of ``SLICE_MASK`` while a bin is open was said to be uncounted.
+     - Such a read is discarded and counted like any read in an open bin.
+     - Interface, Slice mask; ``+test=mask``
+   * - F11
+     - low
+     - After a write that raises k, a bin beyond the old limit is dealt, while the interface said such a bin stops the link.
+     - A bin beyond the limit may find no slice; the limit is the binner's rule and the dealing rule decides the outcome.
+     - Interface, Bins; model variant ``lifecycle_mask``
+   * - F12
+     - low
+     - A read of an address from 7 to 15 while a bin is open is both discarded and refused, and the count was not stated.
+     - Every refused or discarded packet adds exactly one.
+     - Interface, Configuration packets; ``+test=mask``
+   * - F13
+     - low
+     - The value that a read returns after a write in the link clock before it was not stated, and the integration notes rely on reading the mask back.
+     - A read returns the register as it stands after every earlier link packet.
+     - Interface, Configuration packets; ``+test=mask``
+   * - F14
+     - low
+     - With one slice in the mask the pass-two section and the mask section disagreed on how long the generation catches a request sent after a release.
+     - The rule is stated once, in Pass two, and the mask section gives the case of one slice.
+     - Interface, Pass two
+   * - F15
+     - low
+     - The design specification's dealer, registers and open-bin sentence left out the mask.
+     - The three places name ``SLICE_MASK``.
+     - Design specification, Rate and Spine
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 
 For release 1.1 the review also found to hold: the first clearing write at the second edge of a slice reset, forwarding with separate read and write gates, the resolve write-back, pass-two reads of an idle slot, the survivor list under stalls, scan shift with every gate open, and the gates' enable setup.
+
+For release 1.2 the reviews also found to hold: every size and offset of a write to address 6, the reset values at four, six and eight slices, the dealing example with the mask ``0x25``, a mask write followed in the next link clock by a bin's first packet, the safety of the open-bin limit after writes that lower or raise the count, a masked slice that holds bins in both slots with pass-two requests and a release outstanding, the generation wrap with one slice in the mask, the peak rate of 8k pixel positions a clock, the ECO's size (about 80 cells against 500 in the plan, 151 in the layout) and the ``[frozen]`` table that keeps pins, outline and placement.

@@ -346,6 +346,30 @@ Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compar
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
 
+Slice mask ECO
+--------------
+
+Release 1.2 adds ``SLICE_MASK`` to the spine as an ECO on the routed top of release 1.1.1, which has no spare cells, so every new cell takes free sites and no placed cell moves.
+The RTL, scripts and constraints of release 1.1.1 are unchanged, and make rebuilds the base top from them.
+The RTL change is the patch ``eco/rtl.patch``, and the testbench's the patch ``eco/tb.patch``, which make applies to a copy under ``build/eco/src``.
+The patched RTL, synthesized as the base was, is the reference of the ECO's equivalence and sign-off.
+The ECO script (``flow/eco/insert.tcl``) builds the same function on the base's routed netlist, gate by gate and by name:
+
+* the register, eight scan flops that a reset sets and a taken write at address 6 loads from data byte 0;
+* the decode of address 6, of a legal size and offset, of a strobe on byte 0 and of a refused write, from the fields of the packet in the link register;
+* a hold on ``LINK_ERRORS`` where the base counts a packet at address 6 that the mask takes (a read with no bin open, or a legal write that is not refused), behind the counter's reset;
+* the read data, ORed into data bits 39:32 of the first broadcast station, since the base reads zero at address 6;
+* each slice's eligibility, at the gate that combines the slice's two busy bits: an AND with the mask where the gate takes the inverted bits, an OR with the inverted mask where it takes them true.
+
+The last item keeps the mask off the slice status that arrives late from the far pairs, since the ECO can repair timing only by sizes and buffers.
+The mask's path through the dealer's pick to the link register is a single cycle, because a write and a bin's first packet in the next link clock must deal the bin by the new mask.
+Each flop of the register is placed at its slice's gate in the dealer and clocked from the nearest leaf of the tree, so that it launches with the dealer's own registers; the script walks each leaf's path to the clock root and takes no leaf that a clock gate lies above.
+The register joins the spine's scan chain at the hop that passes nearest to it, in order of x.
+Only the touched nets are routed again, after which hold is repaired by buffers and setup by sizes and buffers where a flop misses.
+
+The ECO's own targets are at most 500 cells added and no start cell moved or removed, with pins and outline kept (the ``[frozen]`` table of its sign-off configuration), and every target of release 1.1.1.
+The script adds 133 cells (8 flops and 125 gates) and the hold repair 18 buffers; runs/eco.rst gives the cells, nets and timing of the run.
+
 Verification
 ------------
 
