@@ -181,7 +181,6 @@ set uncounted_n [gate eco_mask_uncounted_n $cell_inv [list A $uncounted]]
 # the register: set in reset, loaded from byte 0, scan flops like every other; the names keep the base's escaped
 # brackets, or the DEF would write them as bus bits that its readers do not match with the netlist
 set regs u_spine.u_config_regs
-set scan_enable [pin_net "$regs.link_errors\[0\]\$_DFFE_PP_" SE]
 for {set i 0} {$i < 8} {incr i} {
   set flop_name "$regs.slice_mask\\\[$i\\\]\$_DFFE_PP_"
   set next [gate "eco_mask_next_$i" AOI22x1_ASAP7_75t_L \
@@ -192,8 +191,6 @@ for {set i 0} {$i < 8} {incr i} {
   set flops($i) $flop
   [$flop findITerm D] connect $d
   [$flop findITerm QN] connect $mask_n($i)
-  [$flop findITerm SE] connect $scan_enable
-  touch $scan_enable
   set mask($i) [gate "eco_mask_q_$i" INVx2_ASAP7_75t_L [list A $mask_n($i)]]
 }
 
@@ -321,7 +318,7 @@ for {set round 0} {$round < 8} {incr round} {
     set n 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $scan_enable} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
@@ -443,7 +440,7 @@ for {set i 0} {$i < 8} {incr i} {
     [$chosen getName] [expr {$distance / double($unit)}] [join [lreverse $path] " <- "]]
 }
 
-# scan: the new flops go into the spine chain between two flops whose hop passes nearest to them, ordered by x
+# distances between flops, in um
 proc flop_xy {inst} {
   return [pin_xy [$inst findITerm CLK]]
 }
@@ -452,6 +449,32 @@ proc distance {a b} {
   lassign $b bx by
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::unit)}]
 }
+
+# scan enable: each new flop takes the branch of the nearest flop of the base, since the eight flops on one
+# branch left 18 of its pins at 347 ps of slew at SS, over the 320 ps limit
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend base_flops $inst
+  }
+}
+for {set i 0} {$i < 8} {incr i} {
+  set here [pin_xy [$flops($i) findITerm CLK]]
+  set nearest ""
+  foreach inst $base_flops {
+    set d [distance $here [pin_xy [$inst findITerm CLK]]]
+    if {$nearest eq "" || $d < [lindex $nearest 0]} {
+      set nearest [list $d $inst]
+    }
+  }
+  set enable [[[lindex $nearest 1] findITerm SE] getNet]
+  [$flops($i) findITerm SE] connect $enable
+  touch $enable
+  puts [format "eco: %s takes the scan enable of %s, %.1f um away" [$flops($i) getName] [[lindex $nearest 1] getName] \
+    [lindex $nearest 0]]
+}
+
+# scan: the new flops go into the spine chain between two flops whose hop passes nearest to them, ordered by x
 set order {}
 for {set i 0} {$i < 8} {incr i} {
   lappend order [list [lindex [flop_xy $flops($i)] 0] $flops($i)]

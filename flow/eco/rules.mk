@@ -66,6 +66,7 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/repair.odb flow/eco/finish.tcl flow/vru/eco
 	@cat $(ECO_BUILD)/reports/final_slow.txt $(ECO_BUILD)/reports/final_fast.txt
 	@awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
 	  $(ECO_BUILD)/reports/final_slow.txt $(ECO_BUILD)/reports/final_fast.txt
+	@! grep -q VIOLATED $(ECO_BUILD)/reports/final_slow_electrical.txt || { echo "slew or load over in final_slow_electrical.txt"; exit 1; }
 	@for report in insert repair final; do \
 	  test -f $(ECO_BUILD)/reports/$${report}_drc.rpt || exit 1; \
 	  test ! -s $(ECO_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
