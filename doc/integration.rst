@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.1.1, built from commit ``04126c7`` (runs/release_1_1_1.rst), through the runs named with each table.
+The figures come from release 1.2, the slice-mask ECO on the routed top of release 1.1.1, through the runs named with each table (runs/eco.rst); where a table names release 1.1.1 (commit ``04126c7``, runs/release_1_1_1.rst), the ECO does not change its figure.
 
 Views
 -----
@@ -60,7 +60,7 @@ Clocking
 --------
 
 The block has one clock pin, ``clk``, at the middle of its west edge, and no asynchronous input.
-The figures are arrivals from the ``clk`` pin, midway between early and late, from the hand-off views' sessions at each corner (``build/handoff/clocks_*.txt``) and, for the registers inside the slices, from the clock report of both levels at SS and FF (``make clock-report``).
+The figures are arrivals from the ``clk`` pin, midway between early and late, from the hand-off views' sessions at each corner (``build/handoff/clocks_*.txt``) and, for the registers inside the slices, from the clock report of both levels at SS and FF (``make eco-flat-timing``, its clock report).
 
 .. list-table::
    :header-rows: 1
@@ -71,29 +71,29 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - TT
      - FF
    * - Budget reference (mean over the top's flops)
-     - 545.9 ps
+     - 546.0 ps
      - 421.8 ps
      - 352.0 ps
    * - West port registers, mean (min to max)
-     - 556.3 (554.5 to 558.2) ps
-     - 428.2 (426.3 to 430.3) ps
-     - 356.0 (353.6 to 358.3) ps
+     - 556.4 (554.6 to 558.3) ps
+     - 428.3 (426.4 to 430.4) ps
+     - 356.0 (353.7 to 358.4) ps
    * - East port registers, mean (min to max)
-     - 533.1 (531.5 to 535.1) ps
+     - 533.2 (531.5 to 535.1) ps
      - 411.6 (409.9 to 413.6) ps
-     - 343.5 (341.7 to 345.5) ps
+     - 343.5 (341.7 to 345.6) ps
    * - Latest register of the top
-     - 597.1 ps
+     - 597.2 ps
      - 461.9 ps
      - 387.5 ps
    * - Latest register or memory of both levels
-     - 614.5 ps
+     - 614.6 ps
      - not measured
      - 395.2 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
 Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 533.1 = 116.9 ps.
+At SS that is 650 - 533.2 = 116.8 ps.
 At TT and FF it is the clusters' insertion at that corner less 411.6 ps and 343.5 ps; if their tree scales as the block's does (0.77 and 0.65 of SS), that is about 89 ps and 79 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
@@ -145,12 +145,12 @@ Scan
 Shift runs at up to 100 MHz (the ``shift`` mode's 10 ns period), with 2,000 ps budgets on the scan ports.
 
 Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
-``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 100,202 scan-flop and clock-gate pins that it reaches:
+``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 100,210 scan-flop and clock-gate pins that it reaches (``make eco-scan-enable-timing`` on the ECO's top):
 
 =====================================================  ==========  ==========
 ``scan_en`` from the budget reference                  SS          FF
 =====================================================  ==========  ==========
-Time it needs before the next clock edge               3,352 ps    2,059 ps
+Time it needs before the next clock edge               3,353 ps    2,060 ps
 Time it must stay unchanged after the reference edge   0 ps        0 ps
 =====================================================  ==========  ==========
 
@@ -171,7 +171,7 @@ The earliest pin is in the spine's link decoder.
      - 12,409 to 12,418
      - ``scan_in[k]``, chain ``k`` of slices 0 to 7 with a lockup latch behind each slice, an eighth of the spine's flops, ``scan_out[k]``
 
-Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,033 or 1,034.
+Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,033 or 1,034 (1,041 in chain 0, which also holds the eight flops of ``SLICE_MASK``).
 The lockup latches (``DLLx1``, open while ``clk`` is low) hold each word until the falling edge, because the next slice or the spine flops can be clocked after the slice that feeds them.
 Chains 0 to 2 and 4 to 6 invert from ``scan_in`` to ``scan_out`` and chains 3 and 7 do not, since the scan flops have only an inverted output.
 ``make scan-shift`` shifts a pattern through every chain of the routed netlists.
@@ -189,23 +189,28 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
    * - Figure
      - Value
      - Share or limit
-   * - Power of the block, sign-off workload at 714 ps, TT, as sign-off measures it
-     - 511.3 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 28.7 mW)
+   * - Power of the block over the sustained window of the workload, 714 ps, TT, as sign-off measures it (signed off)
+     - 578.8 mW (each slice 68.6 mW, of which 50.0 mW in its memories; top cells 30.2 mW), an estimate
      - none
-   * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate``)
-     - 379.4 mW (each slice 43.8 mW), an estimate
+   * - Power of the block over the whole workload run, as release 1.1.1 signed it off
+     - 511.3 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 28.7 mW), an estimate
      - none
-   * - IR drop in a slice, slice's own run
-     - 0.15% VDD (1.03 mV), 0.14% VSS (0.98 mV)
+   * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate``), window and whole run
+     - 388.1 mW and 379.4 mW (each slice 44.7 and 43.8 mW), estimates
+     - none
+   * - IR drop in a slice, slice's own run over the whole run, and over the window
+     - 0.15% VDD (1.03 mV), 0.14% VSS (0.98 mV); 0.16% and 0.15%
      - 0.5%
-   * - IR drop at the top, sign-off's model
-     - 1.77% VDD, 1.71% VSS
+   * - IR drop at the top, sign-off's model over the window (signed off), and over the whole run
+     - 2.01% VDD, 1.94% VSS; 1.77% and 1.71%
      - 2.5%
-   * - IR drop at the top, each slice's power spread by its map (``make top-ir-spread``)
-     - 0.51% VDD and 0.57% VSS
+   * - IR drop at the top, each slice's power spread by its map (``make eco-ir-spread``, slice maps of the whole run)
+     - 0.51% VDD and 0.57% VSS (0.59% and 0.67% with the slice's map over the window)
      - 2.5%
 
-The figures come from the release 1.1.1 run (runs/release_1_1_1.rst); the slice's layout and figures are those of release 1.1.
+The window is the stretch over which the sustained rate is measured, 2,303 clocks of the workload run, and it draws more than the whole run's average (runs/memory_shares.rst).
+The top's sign-off charges each slice its power over the window (68.6 mW), from the slice's own power check over the same window; the slice's own sign-off stays that of release 1.1.1, over the whole run.
+The window figures other than the top's sign-off come from the runs of runs/memory_shares.rst, on the layouts of release 1.1.1; the slice's layout is that of release 1.1.
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
 Sign-off counts each memory as its placeholder Liberty power, mostly charged on the clock pins at every edge they see, plus the specification's estimate (1.2 mW a tile-buffer macro and 3.5 mW a list macro).

@@ -123,5 +123,25 @@ The clock tree takes the same factor at launch and capture, with the common part
 The top's extraction sees a slice by its abstract, so couplings between the top's wires over a slice and the slice's own wires are in neither SPEF.
 The typical corner was not run, and the memories have a typical view only.
 
-The ECO top of release 1.2 has not been timed yet.
-Its figures come from ``make crosstalk-bound CROSSTALK_TOP_BUILD=build/eco`` and are to be added to this record, next to those of the base top.
+The ECO's top of release 1.2
+-----------------------------
+
+``make eco-crosstalk`` (``crosstalk-bound`` with ``CROSSTALK_TOP_BUILD=build/eco``) ran the bound on the ECO's routed top, in ``build/crosstalk/eco``::
+
+  session     factor  setup WNS  hold WNS  flop setup  worst setup path to a flop
+  slow_func        2    -120.11     20.37    -120.11  u_spine.g_pair[1].u_bcast_station.out_data[310]$_DFF_P_/QN -> ...
+  fast_func        0      68.74      0.67     160.40  ...
+  crosstalk bound MISS: setup slow func: WNS -120.11 ps, 167 ends
+
+=========================================  ================  ================
+Figure, ps                                 Base top          ECO's top
+=========================================  ================  ================
+Setup at SS, coupling x2, worst end        -120.1            -120.1
+Setup at SS, coupling x2, ends missed      160               167
+Setup at SS, coupling x2, total            -2,823            -2,862
+Hold at FF, coupling x0                    +0.7              +0.7
+Setup at SS, coupling x1, worst flop       +7.7              +8.7
+=========================================  ================  ================
+
+The worst paths are those of the base top, since the ECO keeps its placement and routes; the ECO adds seven ends to the miss.
+The miss is listed as a weakness in the README, and is no sign-off target.

@@ -107,27 +107,25 @@ Sign-off over the window
 ------------------------
 
 The slice's configuration of release 1.1.1 stays as it is.
-For the top of release 1.2 the keys below are proposed for its configuration, so that its power and IR drop are signed off at the sustained rate::
+The top of release 1.2 is signed off over the window with these keys in ``signoff/vru_eco.toml``::
 
   [power]
   from_ns = "depth_window_from_ns"
   to_ns = "depth_window_to_ns"
   macro_mw.vru_slice = 68.575
 
-The two FIGURE names need the bench to print the window's bounds, which it does not yet.
-They would be printed by ``test_workload``, beside the ``workload window`` line, from the simulation times of link transfers ``first`` and ``sequential_packets - 1`` (a ``transfer_times`` queue filled with ``$realtime`` where ``transfer_cycles`` is filled)::
+The patched bench prints the two bounds in ``test_workload``, beside the ``workload window`` line, from the simulation times of the window's first and last link transfers::
 
   FIGURE depth_window_from_ns 792.183
   FIGURE depth_window_to_ns 2436.525
 
-Sign-off also records them as the figures ``bench_depth_window_from_ns`` and ``bench_depth_window_to_ns``.
-Until the bench prints them, the times themselves can stand in, as in the copies above, but they hold only for this bench's traffic.
+Sign-off records them as ``bench_depth_window_from_ns`` and ``bench_depth_window_to_ns``, and its power check on the ECO's top counts the activity from 792.183 to 2,436.53 ns and gives 578.8 mW, with 2.01% and 1.94% of IR drop (runs/eco.rst).
 ``macro_mw.vru_slice`` must follow the slice: it is the slice's power over the same window (``build/power_window/slice_window``), and it has to be measured again whenever the slice or the bench changes.
 A later release of the slice can take the same ``from_ns`` and ``to_ns``, and the top can then drop ``macro_mw.vru_slice``, since it takes each slice's power from the slice's own run by default.
 
 Not run
 -------
 
-The whole sign-off of either level was not run over the window, only its ``power`` and ``ir`` checks, and the top of release 1.2 had no layout to measure, so the top's figures are those of the release 1.1.1 top.
+The slice's whole sign-off was not run over the window, only its ``power`` and ``ir`` checks; the top's figures in the table above are those of the release 1.1.1 top, and the ECO's top gave the same power and drop in its own sign-off.
 The window's power was not measured on the other seven slices; they take slice 0's figure, as sign-off does for the whole run.
 Glitch power is left out, as in sign-off, because the activity comes from a run without cell delays.

@@ -90,3 +90,9 @@ work_1_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"working tree, release 
 work_1_1_1_top,vru,sign-off,15.1,0,8.4,,0,5475.5,"working tree, release 1.1.1 content: SIGNOFF OPEN, 28 passed with lock; open drc (6,471 M4.W.3 over memories, tool row, tried again), interleaved goal; power 511.3 mW; latches at 0.0 ps borrow"
 release_1_1_1_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 04126c7, make signoff whole (2,933 s with the top): SIGNOFF PASS, 28 checks; the release 1.1 slice layout (runs/release_1_1_1.rst)"
 release_1_1_1_top,vru,sign-off,15.1,0,8.4,,0,5475.5,"clean clone of 04126c7: SIGNOFF OPEN, 27 passed; open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; power 511.3 mW; latches at 0.0 ps borrow; routed DEF as the working tree's"
+eco_first,vru,ECO,-62.0,,,,0,,"slice mask inserted on the routed top: register where its loads averaged, clocked from leaves 76 ps late, INVx1 into 8.4 fF; setup at SS from slice_mask[2] to main_data[58] (runs/eco.rst)"
+eco_anchored,vru,ECO,-18.8,,,,0,,"register at each slice's dealer gate and on the dealer's leaves; SDFHx1 QN slew 165 ps"
+eco_sized,vru,ECO,-12.0,,,,0,,"SDFHx3 flops; counter hold AO22x1 on link_errors[9]"
+eco_equiv,vru,ECO,0.0,,9.0,,0,,"AO22x2; equivalence INCONCLUSIVE twice (counter reset priority, refused write on a zero mask), then EQUIVALENT"
+eco_electrical,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree: sign-off electrical FAIL, 18 scan_en pins at 347 ps on the one branch the mask flops took"
+work_1_2_top,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree, release 1.2 content: SIGNOFF OPEN, 29 passed with lock (record first in error, rows then recorded); open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; frozen: 151 cells added, none moved; power 578.8 mW over the sustained window; masked rate 56.01"

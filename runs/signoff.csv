@@ -16,6 +16,26 @@ vru,setup_slack_ns,0
 vru,synth_cells,27396
 vru,timed_endpoints,39868
 vru,wire_length_um,666480
+vru_eco,bench_cycles,36415
+vru_eco,bench_depth_pixels_per_clock,63.97
+vru_eco,bench_depth_pixels_per_clock_interleaved,59.93
+vru_eco,bench_depth_pixels_per_clock_masked,56.01
+vru_eco,bench_depth_window_from_ns,792.183
+vru_eco,bench_depth_window_to_ns,2436.53
+vru_eco,bench_long_bin_stall_cycles,102
+vru_eco,bench_p2_round_trip_cycles,10
+vru_eco,cell_area_um2,5490.62
+vru_eco,core_area_um2,185120
+vru_eco,die_area_um2,185120
+vru_eco,excepted_endpoints,0
+vru_eco,exceptions,2
+vru_eco,hold_slack_ns,0.008448
+vru_eco,period_ns,0.714
+vru_eco,power_mw,578.776
+vru_eco,setup_slack_ns,0
+vru_eco,synth_cells,27694
+vru_eco,timed_endpoints,39900
+vru_eco,wire_length_um,668659
 vru_slice,bench_cycles,36415
 vru_slice,bench_depth_pixels_per_clock,63.97
 vru_slice,bench_depth_pixels_per_clock_interleaved,59.93

@@ -196,3 +196,15 @@ eco-vectors: $(ECO_DESIGN)
 	for case in open_bin_holds_slots random_workload read_in_open_bin stamps_then_repeat; do \
 	  cmp $(ECO_BUILD)/vectors/$$case.expect.hex $(ECO_SRC)/tests/cases/$$case.expect.hex || exit 1; \
 	done
+
+# flat timing of the scan enable on the ECO's top, for the integration notes
+.PHONY: eco-scan-enable-timing
+eco-scan-enable-timing:
+	$(MAKE) --no-print-directory scan-enable-timing $(ECO_FLAT)
+
+# picture of the ECO's routed top, signal wires without the supply nets
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def
+	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_routed.png VRU_PICTURE_RESOLUTION=0.6 \
+	  VRU_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
