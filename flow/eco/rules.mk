@@ -101,7 +101,9 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt flow/vru
 .PHONY: eco-gds eco-layout
 eco-gds: $(ECO_BUILD)/final.gds
 	python3 flow/vru/check_gds.py --gds $< --def $(ECO_BUILD)/final.def --slice-gds $(VRU_SLICE_GDS)
-eco-layout: eco-gds
+
+# the ECO's top and the reference netlist that sign-off compares it with
+eco-layout: eco-gds eco-synth
 
 # the dealer's paths through each slice's eligibility gate, on the base's top and on the ECO's, at SS
 ECO_DEALER_ENV = VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" VRU_SDC=$(VRU_SDC) DEALER_GATES=$(ECO_BUILD)/reports/dealer_gates.txt
