@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.2, the slice-mask ECO on the routed top of release 1.1.1, through the runs named with each table (runs/eco.rst); where a table names release 1.1.1 (commit ``04126c7``, runs/release_1_1_1.rst), the ECO does not change its figure.
+The figures come from release 1.2, the slice-mask ECO on the routed top of release 1.1.1, built from commit ``75af3fe`` (runs/release_1_2.rst, runs/eco.rst), through the runs named with each table; where a table names release 1.1.1 (commit ``04126c7``, runs/release_1_1_1.rst), the ECO does not change its figure.
 
 Views
 -----

@@ -96,3 +96,5 @@ eco_sized,vru,ECO,-12.0,,,,0,,"SDFHx3 flops; counter hold AO22x1 on link_errors[
 eco_equiv,vru,ECO,0.0,,9.0,,0,,"AO22x2; equivalence INCONCLUSIVE twice (counter reset priority, refused write on a zero mask), then EQUIVALENT"
 eco_electrical,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree: sign-off electrical FAIL, 18 scan_en pins at 347 ps on the one branch the mask flops took"
 work_1_2_top,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree, release 1.2 content: SIGNOFF OPEN, 29 passed with lock (record first in error, rows then recorded); open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; frozen: 151 cells added, none moved; power 578.8 mW over the sustained window; masked rate 56.01"
+release_1_2_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 75af3fe, make signoff whole (3,696 s with the ECO top): SIGNOFF PASS, 28 checks; the release 1.1 slice layout (runs/release_1_2.rst)"
+release_1_2_top,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"clean clone of 75af3fe: SIGNOFF OPEN, 28 passed; open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; frozen 151 cells added, none moved; base top's routed DEF as release 1.1.1's, ECO's as the working tree's"
