@@ -16,25 +16,23 @@ include flow/vru_slice/rules.mk
 -include flow/budgets/rules.mk
 -include flow/flat/rules.mk
 -include flow/power/rules.mk
--include flow/eco/rules.mk
 
 .PHONY: help
 help:
-	@echo "sign-off: make signoff (the slice and the ECO's top built and signed off, then the project's own checks); make signoff-selftest signoff-release"
-	@echo "hand-off: make handoff (the ECO's top)"
+	@echo "sign-off: make signoff (both levels built and signed off, then the project's own checks); make signoff-selftest signoff-release"
+	@echo "hand-off: make handoff"
 	@echo "slice: make slice-synth slice-place slice-early slice-check slice-picture"
-	@echo "top:   make top-synth top-place top-early top-check top-picture (the base top of release 1.1.1)"
-	@echo "ECO:   make eco-source eco-synth eco-insert eco-layout eco-early eco-equiv eco-dealer-paths eco-own eco-selftest"
+	@echo "top:   make top-synth top-place top-early top-check top-picture"
 
-# checks of every landing: the function of the patched RTL, both levels and the ECO through detailed routing
+# checks of every landing
 CI_OUT = build/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-own
 ci: tools-check ci-function ci-layout ci-own
 
-ci-function: eco-source
-	signoff run signoff/vru_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/vru_eco_function
+ci-function:
+	signoff run signoff/vru.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/vru_function
 	signoff run signoff/vru_slice.toml --only lock,design,bench --out $(CI_OUT)/vru_slice_function
 
 ci-layout:
@@ -42,55 +40,43 @@ ci-layout:
 	$(MAKE) slice-route slice-views
 	$(MAKE) top-place top-check top-early
 	$(MAKE) top-route
-	$(MAKE) eco-insert eco-early
-	$(MAKE) eco-layout eco-equiv
 
-# own checks of the ECO's routed top that need no sign-off run, and the self-tests of the checks
+# own checks of the routed layouts that need no sign-off run, and the self-tests of the checks
 ci-own:
-	$(MAKE) -k reset-xcheck-selftest eco-reset-xcheck eco-scan-shift eco-scan-shift-selftest eco-layout-metrics \
-	  layout-metrics-selftest eco-flat-timing eco-clock-report-selftest eco-budget-check-selftest eco-top-check eco-vectors \
-	  top-check-selftest
+	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
+	  flat-timing clock-report clock-report-selftest budget-check-selftest top-check-selftest top-final-check vectors
 
-# sign-off of release 1.2: the slice and the base top built to GDS, the ECO on the base's routed top, the slice's
-# whole run, then the ECO top's, then the project's own checks of what the sign-off command does not measure, on the
-# ECO's top
-SIGNOFF_OWN_CHECKS = $(ECO_OWN_CHECKS)
+# sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
+# sign-off command does not measure
+SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
+  top-ir-spread top-final-check
+SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
+  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest
 
-.PHONY: signoff signoff-slice signoff-top signoff-eco signoff-own signoff-selftest
-signoff: signoff-slice signoff-eco
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
+signoff: signoff-slice signoff-top
 	$(MAKE) -k signoff-own
 
-# each level is built to GDS first; on built layouts make redoes nothing
+# each level is built to GDS first (the top with its ECO stage); on built layouts make redoes nothing
 signoff-slice: slice-layout slice-views
 	signoff run signoff/vru_slice.toml
 
-# the base top of release 1.1.1 alone, as that release signed it off
 signoff-top: signoff-slice top-layout
 	signoff run signoff/vru.toml
 
-signoff-eco: signoff-slice top-layout eco-layout
-	signoff run signoff/vru_eco.toml
-
 signoff-own: $(SIGNOFF_OWN_CHECKS)
 
-# the figures that sign-off's record check holds later runs to, from the last whole runs of the slice and the ECO's top
+# the figures that sign-off's record check holds later runs to, from the last whole runs of both levels
 .PHONY: signoff-record
 signoff-record:
-	python3 flow/signoff_record.py --csv runs/signoff.csv build/signoff/vru_slice build/signoff/vru_eco
+	python3 flow/signoff_record.py --csv runs/signoff.csv build/signoff/vru_slice build/signoff/vru
 
 # the release bars at each level, on the layouts that make signoff built; an open row fails them
 .PHONY: signoff-release
 signoff-release:
 	signoff run signoff/vru_slice.toml --release --out build/release/vru_slice
-	signoff run signoff/vru_eco.toml --release --out build/release/vru_eco
+	signoff run signoff/vru.toml --release --out build/release/vru
 
 # each own check on a bad input, where it must fail
 signoff-selftest:
-	$(MAKE) -k eco-selftest
-
-# release 1.2 hands off the ECO's top: the base's hand-off rules read the ECO's files, and its views follow them,
-# while the base's own GDS check keeps its own top
-handoff: VRU_BUILD = $(ECO_BUILD)
-handoff: eco-gds
-top-gds: VRU_BUILD := $(VRU_BUILD)
-$(foreach view,vru_slow.lib vru_typical.lib vru_fast.lib vru_func.sdc vru_shift.sdc,$(VRU_HANDOFF)/$(view)): $(ECO_BUILD)/final.def
+	$(MAKE) -k $(SIGNOFF_SELFTESTS)

@@ -70,9 +70,9 @@
       "+test=stream +seed=11",
       "+test=random +seeds=31,32",
       "+test=reset",
-      "+test=reset_random +seed=21",
-      "+test=reset_random +seed=22",
-      "+test=vectors +case=config_strobes,open_bin_holds_slots,random_workload,read_in_open_bin,stamps_then_repeat"
+      "+test=reset_random +seeds=21,22",
+      "+test=vectors +case=config_strobes_mask,open_bin_holds_slots,random_workload,read_in_open_bin,stamps_then_repeat",
+      "+test=mask"
     ]
   },
   "spec": "doc/interface.rst",

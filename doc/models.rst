@@ -198,9 +198,8 @@ Test vectors
 ------------
 
 ``python3 model/vru_model.py vectors tests/cases`` (``make vectors``) writes the files below, and the target fails unless they equal the committed ones.
-The committed cases are those of release 1.1.1 and are locked, so the command writes them with the register map of release 1.1.1 (``--release 1.1.1``, its default).
-Only ``config_strobes`` touches address 6, and with the map of release 1.2 (``--release 1.2``) four of its 34 words differ (lines 10, 13, 17 and 27 of ``config_strobes.expect.hex``): the read of ``LINK_ERRORS`` after the refused writes and its read in the sweep of all 16 addresses give 18 instead of 19, because the write of ``0xFFFFFFFF`` to address 6 is now taken; the read of address 6 gives ``0x000000FF`` instead of zero; and the read of ``LINK_ERRORS`` after its byte 1 is written gives ``0x121B`` instead of ``0x121D``, because neither the write nor the read of address 6 is counted.
-These cases therefore check release 1.1.1, and ``config_strobes`` does not pass on release 1.2 as it stands.
+The committed cases are written with the register map of release 1.2 (``--release 1.2``, its default), in which ``SLICE_MASK`` stands at address 6; ``--release 1.1.1`` gives the map of the earlier releases.
+Only the strobe case touches address 6, and it is named ``config_strobes_mask`` since release 1.2: against release 1.1.1's ``config_strobes`` four of its 34 words differ (lines 10, 13, 17 and 27 of the expected file): the read of ``LINK_ERRORS`` after the refused writes and its read in the sweep of all 16 addresses give 18 instead of 19, because the write of ``0xFFFFFFFF`` to address 6 is now taken; the read of address 6 gives ``0x000000FF`` instead of zero; and the read of ``LINK_ERRORS`` after its byte 1 is written gives ``0x121B`` instead of ``0x121D``, because neither the write nor the read of address 6 is counted.
 The files are plain hexadecimal and cannot carry a comment.
 ``NAME.link.hex`` has one 352-bit link packet a line as 88 hexadecimal digits, most significant first.
 ``NAME.expect.hex`` has one 64-bit stream word a line as 16 digits, in stream order.
@@ -214,7 +213,7 @@ random_workload          178    48     40 bins with up to three open at once, fi
                                        six depth functions (all but greater and greater or equal) and several clear
                                        depths, the depth write enable off once, and five reads, three of them refused
                                        inside open bins
-config_strobes           75     34     Every size and offset on ``SCRATCH``, every refused write, reads of all 16
+config_strobes_mask      75     34     Every size and offset on ``SCRATCH``, every refused write, reads of all 16
                                        addresses, counter writes, and bins that keep the configuration they opened with
 open_bin_holds_slots     47     38     One bin held open while 36 bins pass (``lifecycle_first_order``)
 read_in_open_bin         6      3      Two reads inside an open bin, refused and counted (``lifecycle_reads_in_bin``)

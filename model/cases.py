@@ -238,7 +238,7 @@ def stamps_then_repeat():
 def all_cases():
     return [
         ("random_workload", random_workload()),
-        ("config_strobes", config_strobes()),
+        ("config_strobes_mask", config_strobes()),
         ("open_bin_holds_slots", open_bin_holds_slots()),
         ("read_in_open_bin", read_in_open_bin()),
         ("stamps_then_repeat", stamps_then_repeat()),

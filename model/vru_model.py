@@ -11,8 +11,8 @@ slice that the bin takes whenever every slice in the mask without an open bin
 has a free slot and room in its FIFO.
 
 Release 1.2 adds SLICE_MASK at address 6. The committed cases in tests/cases
-are those of release 1.1.1 and are written with its register map
-(release="1.1.1"), in which address 6 has no register.
+are written with that register map (release="1.2"); release="1.1.1" gives the
+map of the earlier releases, in which address 6 has no register.
 """
 
 import argparse
@@ -75,7 +75,6 @@ REG_SLICE_MASK = 6
 # releases: 1.2 adds SLICE_MASK
 RELEASES = ("1.1.1", "1.2")
 RELEASE = "1.2"
-LOCKED_RELEASE = "1.1.1"
 
 WRITABLE_BITS = {
     REG_DEPTH_CTRL: 0x0000000F,
@@ -573,8 +572,8 @@ def main(argv=None):
     run_parser.add_argument("--release", choices=RELEASES, default=RELEASE, help="register map")
     vector_parser = commands.add_parser("vectors", help="write the test vectors")
     vector_parser.add_argument("folder", help="folder for NAME.link.hex and NAME.expect.hex")
-    vector_parser.add_argument("--release", choices=RELEASES, default=LOCKED_RELEASE,
-                               help="register map of the expected words (the committed cases are 1.1.1's)")
+    vector_parser.add_argument("--release", choices=RELEASES, default=RELEASE,
+                               help="register map of the expected words (the committed cases are 1.2's)")
     args = parser.parse_args(argv)
 
     if args.command == "run":

@@ -11,6 +11,19 @@ synth = "$build/synth/vru.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# sustained workload with one slice out of the mask: 0.95 of 7 slices at 8 pixel positions
+[[goal]]
+figure = "bench_depth_pixels_per_clock_masked"
+min = 53.2
+
+# power and IR drop over the sustained window of the workload run, which draws more than the whole run's average;
+# each slice is charged its power over the same window, from its own sign-off power check with this window
+# (runs/memory_shares.rst), in place of its whole run's average
+[power]
+from_ns = "depth_window_from_ns"
+to_ns = "depth_window_to_ns"
+macro_mw.vru_slice = 68.575
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vru.sdc"]

@@ -177,6 +177,12 @@ VRU_CHECK_TOP = python3 flow/vru/check_top_floorplan.py --lef $(VRU_PLATFORM)/le
 top-check: $(VRU_BUILD)/placed.def
 	$(VRU_CHECK_TOP) --def $< --pending signoff/pending
 
+# spine scan hops and the floorplan targets on the routed top; the utilization target holds the placed top, and the
+# routed rows also hold the clock tree, the repair and hold cells and the fillers, so that bound alone is lifted here
+.PHONY: top-final-check
+top-final-check: $(VRU_BUILD)/final.def
+	$(subst --max-utilization $(VRU_MAX_UTILIZATION),--max-utilization 1,$(VRU_CHECK_TOP)) --def $< --pending signoff/pending
+
 # one spine flop moved 200 um along the spine must show as a long scan hop
 top-check-selftest: $(VRU_BUILD)/placed.def
 	mkdir -p build/selftest
