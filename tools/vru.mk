@@ -6,4 +6,3 @@ VRU_LAYOUT = laypnr -threads $(NUM_CORES) -exit
 VRU_CTS_ARGS = -max_skew $(VRU_TREE_SKEW) -max_slew $(VRU_TREE_SLEW)
 VRU_LAYOUT_HOOKS = tools/vru_hooks.tcl
 VRU_ECO_HOOKS = tools/vru_eco_hooks.tcl
-VRU_MASK_ECO_HOOKS = tools/vru_mask_eco_hooks.tcl
