@@ -119,3 +119,63 @@ memory-shares-selftest: $(MEMORY_SHARES_VCD)
 	grep -q "^window .* $$(sed -n 's/^workload window: \([0-9]*\) cycles.*/\1/p' $(MEMORY_SHARES_RUN_LOG)) clocks" \
 	  $(MEMORY_SHARES_SELFTEST)/good.log
 	@echo "memory-shares-selftest: a missing or cut trace, a window that the transfers don't give and unprinted window figures stopped the count"
+
+# the masked rate with the binner picking open bins at random, on a copy of the bench that the added run is patched
+# into, in Verilator as sign-off runs the bench; the run of the mask test beside it gives the rate with picks in turn
+MASKED_RATE_BUILD ?= build/masked_rate
+MASKED_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+MASKED_RATE_GOAL = 53.2
+MASKED_RATE_BENCH = $(MASKED_RATE_BUILD)/bench
+MASKED_RATE_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+MASKED_RATE_SUMMARY = python3 tests/masked_rate/summary.py --goal $(MASKED_RATE_GOAL)
+
+.PHONY: masked-rate-random masked-rate-random-selftest
+
+$(MASKED_RATE_BENCH)/obj/bench: design.json $(MASKED_RATE_SOURCES) $(wildcard tb/*.svh) tests/masked_rate/bench.patch \
+  tests/masked_rate/masked_random.svh tests/masked_rate/slice_clocks.sv tests/cell_models.sv \
+  macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv
+	rm -rf $(MASKED_RATE_BENCH) && mkdir -p $(MASKED_RATE_BENCH)
+	cp -r tb $(MASKED_RATE_BENCH)/tb
+	patch -d $(MASKED_RATE_BENCH) -p1 --no-backup-if-mismatch < tests/masked_rate/bench.patch
+	cp tests/masked_rate/masked_random.svh $(MASKED_RATE_BENCH)/tb/
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  -I$(MASKED_RATE_BENCH)/tb -Irtl -I. --Mdir $(MASKED_RATE_BENCH)/obj -o bench \
+	  tests/cell_models.sv macros/fakeregfile_32x46.sv macros/fakeram_256x64.sv \
+	  $(patsubst tb/%,$(MASKED_RATE_BENCH)/tb/%,$(MASKED_RATE_SOURCES)) tests/masked_rate/slice_clocks.sv \
+	  > $(MASKED_RATE_BENCH)/build.log 2>&1 || { tail -20 $(MASKED_RATE_BENCH)/build.log; exit 1; }
+
+masked-rate-random: $(MASKED_RATE_BENCH)/obj/bench
+	rm -rf $(MASKED_RATE_BUILD)/runs && mkdir -p $(MASKED_RATE_BUILD)/runs
+	for seed in $(MASKED_RATE_SEEDS); do \
+	  $< +verilator+seed+$$seed +seed=$$seed +test=masked_random +period_ns=0.714 \
+	    > $(MASKED_RATE_BUILD)/runs/random_$$seed.log 2>&1; \
+	  $< +verilator+seed+$$seed +seed=$$seed +test=mask +period_ns=0.714 \
+	    > $(MASKED_RATE_BUILD)/runs/turn_$$seed.log 2>&1; \
+	done
+	$(MASKED_RATE_SUMMARY) $(foreach seed,$(MASKED_RATE_SEEDS),--seed $(seed) $(MASKED_RATE_BUILD)/runs/random_$(seed).log \
+	  $(MASKED_RATE_BUILD)/runs/turn_$(seed).log) > $(MASKED_RATE_BUILD)/summary.txt; \
+	  status=$$?; cat $(MASKED_RATE_BUILD)/summary.txt; exit $$status
+
+# a run without its figure, a failed run and a goal above the measured rate must each stop the summary
+MASKED_RATE_SELFTEST = $(MASKED_RATE_BUILD)/selftest
+masked-rate-random-selftest:
+	test -f $(MASKED_RATE_BUILD)/runs/random_1.log -a -f $(MASKED_RATE_BUILD)/runs/turn_1.log
+	rm -rf $(MASKED_RATE_SELFTEST) && mkdir -p $(MASKED_RATE_SELFTEST)
+	grep -v '^FIGURE depth_pixels_per_clock_masked_random' $(MASKED_RATE_BUILD)/runs/random_1.log \
+	  > $(MASKED_RATE_SELFTEST)/no_figure.log
+	$(MASKED_RATE_SUMMARY) --seed 1 $(MASKED_RATE_SELFTEST)/no_figure.log $(MASKED_RATE_BUILD)/runs/turn_1.log \
+	  2> $(MASKED_RATE_SELFTEST)/no_figure.txt; test $$? -eq 2
+	grep -q 'prints no FIGURE depth_pixels_per_clock_masked_random' $(MASKED_RATE_SELFTEST)/no_figure.txt
+
+	sed 's/^BENCH PASS$$/BENCH FAIL 1 errors/' $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/failed.log
+	$(MASKED_RATE_SUMMARY) --seed 1 $(MASKED_RATE_BUILD)/runs/random_1.log $(MASKED_RATE_SELFTEST)/failed.log \
+	  2> $(MASKED_RATE_SELFTEST)/failed.txt; test $$? -eq 2
+	grep -q 'no BENCH PASS' $(MASKED_RATE_SELFTEST)/failed.txt
+
+	python3 tests/masked_rate/summary.py --goal 0 --seed 1 $(MASKED_RATE_BUILD)/runs/random_1.log \
+	  $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/low_goal.txt
+	python3 tests/masked_rate/summary.py --goal 1000 --seed 1 $(MASKED_RATE_BUILD)/runs/random_1.log \
+	  $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/high_goal.txt; test $$? -eq 1
+	grep -q 'SHORT$$' $(MASKED_RATE_SELFTEST)/high_goal.txt
+	@echo "masked-rate-random-selftest: a run without its figure and a failed run stopped the summary, and a goal above the rate failed it"
