@@ -50,3 +50,28 @@ cell-kinds:
 	@$(foreach stage,$(CELL_KINDS_TOP_STAGES),$(call cell_kinds_run,vru,$(VRU_BUILD)/$(stage).odb,$(VRU_BUILD)/synth/vru.v,$(METRICS_OUT)/cell_kinds_vru.txt))
 	@$(foreach stage,$(CELL_KINDS_SLICE_STAGES),$(call cell_kinds_run,vru_slice,$(SLICE_RESULTS)/$(stage).odb,$(SLICE_NETLIST),$(METRICS_OUT)/cell_kinds_vru_slice.txt))
 	@cat $(METRICS_OUT)/cell_kinds_vru.txt $(METRICS_OUT)/cell_kinds_vru_slice.txt
+
+# the mask register's paths through the dealer on one routed top at SS, by the flow's timer; a report, not a check
+DEALER_BUILD ?= $(METRICS_OUT)/dealer_paths
+DEALER_TOP ?= $(VRU_BUILD)
+DEALER_ENV = DEALER_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" DEALER_SDC=$(VRU_SDC) DEALER_SLICES=8 \
+  DEALER_ODB=$(DEALER_TOP)/final.odb DEALER_SPEF=$(DEALER_TOP)/final.spef DEALER_REPORT=$(DEALER_BUILD)/dealer_paths.txt
+
+.PHONY: dealer-paths
+dealer-paths:
+	@mkdir -p $(DEALER_BUILD) && rm -f $(DEALER_BUILD)/dealer_paths.txt*
+	@for file in $(DEALER_TOP)/final.odb $(DEALER_TOP)/final.spef $(VRU_SLICE_LIB); do \
+	  test -f $$file || { echo "dealer paths: no $$file" >&2; exit 1; }; done
+	$(DEALER_ENV) $(LAYOUT_RUN) -threads 4 $(METRICS_DIR)/dealer_paths.tcl > $(DEALER_BUILD)/log.txt 2>&1 \
+	  || { tail -20 $(DEALER_BUILD)/log.txt; exit 1; }
+	@grep -q '^dealer paths done' $(DEALER_BUILD)/log.txt || { tail -20 $(DEALER_BUILD)/log.txt; exit 1; }
+	@column -t $(DEALER_BUILD)/dealer_paths.txt
+
+# a mask bit that the top lacks must stop the report
+.PHONY: dealer-paths-selftest
+dealer-paths-selftest:
+	@mkdir -p $(DEALER_BUILD)/selftest
+	$(DEALER_ENV) DEALER_SLICES=9 DEALER_REPORT=$(DEALER_BUILD)/selftest/nine.txt $(LAYOUT_RUN) -threads 4 \
+	  $(METRICS_DIR)/dealer_paths.tcl > $(DEALER_BUILD)/selftest/nine.log 2>&1; test $$? -ne 0
+	grep -q 'no flop for mask bit 8' $(DEALER_BUILD)/selftest/nine.log
+	@echo "dealer-paths-selftest: a ninth mask bit, which the top lacks, stopped the report"
