@@ -1,10 +1,14 @@
-include = ["signoff/vru.limits.toml", "signoff/vru.bumps.toml"]
+include = ["signoff/vru.limits.toml", "signoff/vru.bumps.toml", "$slice_power"]
 design = "design.json"
 
 [vars]
 build = "build/vru"
 slice = "build/vru_slice/views"
 slice_layout = "build/vru_slice"
+# make signoff-top passes the slice's window power, written from the slice's sign-off run, with
+# -D slice_power=build/power/slice_window.toml; an include that is missing stops every check, CI's included, so the
+# default is an empty file, and the top then charges each slice its own run's power, which is the same window's
+slice_power = "/dev/null"
 
 [files]
 synth = "$build/synth/vru.v"
@@ -17,12 +21,10 @@ figure = "bench_depth_pixels_per_clock_masked"
 min = 53.2
 
 # power and IR drop over the sustained window of the workload run, which draws more than the whole run's average;
-# each slice is charged its power over the same window, from its own sign-off power check with this window
-# (runs/memory_shares.rst), in place of its whole run's average
+# each slice is charged its power over the same window from its own sign-off run, through $slice_power
 [power]
 from_ns = "depth_window_from_ns"
 to_ns = "depth_window_to_ns"
-macro_mw.vru_slice = 68.575
 
 [[mode]]
 name = "func"

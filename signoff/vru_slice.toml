@@ -9,6 +9,12 @@ synth = "$build/synth/vru_slice.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# power and IR drop over the sustained window of the workload run, which draws more than the whole run's average;
+# the top charges each slice this power and spreads its IR map, so that both levels count the same clocks
+[power]
+from_ns = "depth_window_from_ns"
+to_ns = "depth_window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vru_slice.sdc"]

@@ -52,6 +52,47 @@ top-ir-spread-selftest:
 	  --out $(TOP_IR_SELFTEST)/no_power; test $$? -eq 2
 	@echo "top-ir-spread-selftest: one bump a rail missed the limit, moved bumps and a missing power table stopped the check"
 
+# each slice's power over the sustained window, from the slice's own sign-off run, for the top's sign-off to include
+# (signoff run signoff/vru.toml -D slice_power=$(SLICE_POWER))
+SLICE_POWER_RUN ?= build/signoff/vru_slice
+SLICE_POWER = build/power/slice_window.toml
+SLICE_POWER_WRITE = python3 flow/power/slice_power.py --macro vru_slice --from-ns depth_window_from_ns \
+  --to-ns depth_window_to_ns
+
+.PHONY: slice-power slice-power-selftest
+slice-power:
+	$(SLICE_POWER_WRITE) --run $(SLICE_POWER_RUN) --out $(SLICE_POWER)
+
+# a missing run, a report cut short, a power figure that is missing or no number, a failed power check and power
+# counted over another window must each stop the script and leave no file
+SLICE_POWER_SELFTEST = build/power/selftest
+slice_power_case = mkdir -p $(SLICE_POWER_SELFTEST)/$(1) && \
+  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); $(2); json.dump(report, sys.stdout)' \
+  $(SLICE_POWER_RUN)/report.json > $(SLICE_POWER_SELFTEST)/$(1)/report.json && \
+  { $(SLICE_POWER_WRITE) --run $(SLICE_POWER_SELFTEST)/$(1) --out $(SLICE_POWER_SELFTEST)/$(1).toml \
+    2> $(SLICE_POWER_SELFTEST)/$(1).log; test $$? -eq 2; } && test ! -e $(SLICE_POWER_SELFTEST)/$(1).toml && \
+  grep -q $(3) $(SLICE_POWER_SELFTEST)/$(1).log
+
+slice-power-selftest:
+	rm -rf $(SLICE_POWER_SELFTEST) && mkdir -p $(SLICE_POWER_SELFTEST)
+	$(SLICE_POWER_WRITE) --run $(SLICE_POWER_SELFTEST)/none --out $(SLICE_POWER_SELFTEST)/none.toml \
+	  2> $(SLICE_POWER_SELFTEST)/none.log; test $$? -eq 2
+	grep -q "can't read" $(SLICE_POWER_SELFTEST)/none.log
+	mkdir -p $(SLICE_POWER_SELFTEST)/cut && head -c 300 $(SLICE_POWER_RUN)/report.json > $(SLICE_POWER_SELFTEST)/cut/report.json
+	$(SLICE_POWER_WRITE) --run $(SLICE_POWER_SELFTEST)/cut --out $(SLICE_POWER_SELFTEST)/cut.toml \
+	  2> $(SLICE_POWER_SELFTEST)/cut.log; test $$? -eq 2
+	grep -q 'not JSON' $(SLICE_POWER_SELFTEST)/cut.log
+	$(call slice_power_case,no_figure,del report["figures"]["power_mw"],'power_mw is missing')
+	$(call slice_power_case,text,report["figures"]["power_mw"] = "68.6 mW",'power_mw is .68.6 mW.')
+	$(call slice_power_case,failed,report["checks"]["power"]["status"] = "fail",'the power check ended')
+	$(call slice_power_case,whole_run,report["checks"]["power"]["notes"] = [],'counts the whole run')
+	$(call slice_power_case,other_window,report["figures"]["bench_depth_window_from_ns"] = 0.0,'not the window')
+	$(SLICE_POWER_WRITE) --run $(SLICE_POWER_RUN) --out $(SLICE_POWER_SELFTEST)/good.toml
+	sed 's#^slice_power = .*#slice_power = "$(SLICE_POWER_SELFTEST)/good.toml"#' signoff/vru.toml \
+	  > $(SLICE_POWER_SELFTEST)/vru.toml
+	signoff validate $(SLICE_POWER_SELFTEST)/vru.toml
+	@echo "slice-power-selftest: a missing or cut report, a missing or unparsable figure, a failed power check, a whole-run power and another window stopped the script"
+
 # the slice's and the block's power with each memory at the specification's estimate alone, from the sign-off runs
 .PHONY: memory-estimate
 MEMORY_ESTIMATE_SLICE_RUN ?= build/signoff/vru_slice
