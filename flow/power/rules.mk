@@ -7,9 +7,11 @@ TOP_IR_BUILD ?= build/top_ir_spread
 TOP_IR_THREADS = 4
 TOP_IR_TOP ?= $(or $(VRU_BUILD),build/vru)/final.odb
 TOP_IR_SLICE_LEF ?= $(or $(VRU_SLICE_LEF),build/vru_slice/views/vru_slice.lef)
+# the slice's sign-off counts power over the sustained window, as the top's does, so its map is the window's
 TOP_IR_SLICE_RUN ?= build/signoff/vru_slice
-# the top's own cells, from its sign-off run or from an --only power run's folder
+# the top's own cells, from its sign-off run or from an --only power run's folder, and the run's report for its window
 TOP_IR_TOP_POWER ?= build/signoff/vru/power
+TOP_IR_TOP_REPORT ?= $(patsubst %/,%,$(dir $(TOP_IR_TOP_POWER)))/report.json
 TOP_IR_BUMPS ?= signoff/vru.bumps.toml
 
 # a DEF top needs the LEFs, an .odb carries them
@@ -22,7 +24,7 @@ TOP_IR_LEFS = $(TOP_IR_PLATFORM)/asap7_tech_1x_201209.lef $(TOP_IR_CELL_LEFS) $(
 TOP_IR_CHECK = python3 flow/power/top_ir_spread.py --layout-run "$(LAYOUT_RUN)" --threads $(TOP_IR_THREADS) \
   --slice vru_slice --slice-lef $(TOP_IR_SLICE_LEF) --slice-def $(TOP_IR_SLICE_RUN)/layout/final.def \
   $(foreach lef,$(TOP_IR_CELL_LEFS),--cell-lef $(lef)) \
-  --slice-power $(TOP_IR_SLICE_RUN)/power --slice-report $(TOP_IR_SLICE_RUN)/report.json \
+  --slice-power $(TOP_IR_SLICE_RUN)/power --slice-report $(TOP_IR_SLICE_RUN)/report.json --top-report $(TOP_IR_TOP_REPORT) \
   --slice-limits signoff/vru_slice.limits.toml --limits signoff/vru.limits.toml \
   $(if $(filter %.def,$(TOP_IR_TOP)),$(foreach lef,$(TOP_IR_LEFS),--lef $(lef)))
 
@@ -32,8 +34,8 @@ TOP_IR_CHECK = python3 flow/power/top_ir_spread.py --layout-run "$(LAYOUT_RUN)" 
 top-ir-spread:
 	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_TOP_POWER) --bumps $(TOP_IR_BUMPS) --out $(TOP_IR_BUILD)
 
-# one bump a rail must miss the limit, and bumps moved onto the other rail's straps or a missing power table must
-# stop the check
+# one bump a rail must miss the limit, and bumps moved onto the other rail's straps, a missing power table or a slice
+# map over the whole run must stop the check
 TOP_IR_SELFTEST = $(TOP_IR_BUILD)/selftest
 top-ir-spread-selftest:
 	rm -rf $(TOP_IR_SELFTEST) && mkdir -p $(TOP_IR_SELFTEST)
@@ -50,7 +52,13 @@ top-ir-spread-selftest:
 
 	$(TOP_IR_CHECK) --top $(TOP_IR_TOP) --top-power $(TOP_IR_SELFTEST)/no_power --bumps $(TOP_IR_BUMPS) \
 	  --out $(TOP_IR_SELFTEST)/no_power; test $$? -eq 2
-	@echo "top-ir-spread-selftest: one bump a rail missed the limit, moved bumps and a missing power table stopped the check"
+
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["power"]["notes"] = []; \
+	  json.dump(report, sys.stdout)' $(TOP_IR_SLICE_RUN)/report.json > $(TOP_IR_SELFTEST)/whole_run.json
+	$(TOP_IR_CHECK) --slice-report $(TOP_IR_SELFTEST)/whole_run.json --top $(TOP_IR_TOP) --top-power $(TOP_IR_TOP_POWER) \
+	  --bumps $(TOP_IR_BUMPS) --out $(TOP_IR_SELFTEST)/whole_run 2> $(TOP_IR_SELFTEST)/whole_run.log; test $$? -eq 2
+	grep -q "the slice's map counts the whole run" $(TOP_IR_SELFTEST)/whole_run.log
+	@echo "top-ir-spread-selftest: one bump a rail missed the limit, and moved bumps, a missing power table and a whole-run slice map stopped the check"
 
 # each slice's power over the sustained window, from the slice's own sign-off run, for the top's sign-off to include
 # (signoff run signoff/vru.toml -D slice_power=$(SLICE_POWER))

@@ -57,6 +57,23 @@ def read_powers(folder):
     return powers
 
 
+# sign-off states the window of the activity only in a note of its power check; a run without one counts the whole run
+def power_window(path):
+    report = json.load(open(need(path)))
+    check = report.get("checks", {}).get("power")
+    if not isinstance(check, dict):
+        raise InputError(f"{path}: no power check")
+    for note in check.get("notes", []):
+        match = re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's \S+", str(note))
+        if match:
+            return float(match[1]), float(match[2])
+    return None
+
+
+def window_text(window):
+    return "the whole run" if window is None else f"{window[0]} to {window[1]} ns"
+
+
 def lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -156,13 +173,11 @@ def slice_map(args, rail, sizes, places, powers, macro_mw):
     total = grid.sum() + unplaced
     if unplaced > 0.001 * total:
         raise InputError(f"{unplaced * 1e3:.2f} mW of the slice's power table has no place in its layout")
-    report = args.slice_report and json.load(open(need(args.slice_report)))
-    if report:
-        signed = report.get("figures", {}).get("power_mw")
-        if signed is None:
-            raise InputError(f"{args.slice_report}: no power_mw")
-        if abs(total * 1e3 - signed) > 0.01 * signed:
-            raise InputError(f"the slice's map holds {total * 1e3:.1f} mW, its sign-off run {signed:.1f} mW")
+    signed = json.load(open(need(args.slice_report))).get("figures", {}).get("power_mw")
+    if signed is None:
+        raise InputError(f"{args.slice_report}: no power_mw")
+    if abs(total * 1e3 - signed) > 0.01 * signed:
+        raise InputError(f"the slice's map holds {total * 1e3:.1f} mW, its sign-off run {signed:.1f} mW")
     grid *= total / grid.sum()
 
     pieces = []
@@ -209,8 +224,9 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--slice-power", required=True)
     parser.add_argument("--slice-limits", required=True)
-    parser.add_argument("--slice-report")
+    parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-power", required=True)
+    parser.add_argument("--top-report", required=True)
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--volts", type=float, default=0.7)
@@ -232,6 +248,13 @@ def main():
         for stale in ("summary.txt", "VDD.voltage.csv", "VSS.voltage.csv"):
             if os.path.exists(os.path.join(args.out, stale)):
                 os.remove(os.path.join(args.out, stale))
+
+        # the slice's map must count the clocks that the top's power counts
+        slice_window = power_window(args.slice_report)
+        top_window = power_window(args.top_report)
+        if slice_window is None or top_window is None or max(abs(a - b) for a, b in zip(slice_window, top_window)) > 0.001:
+            raise InputError(f"the slice's map counts {window_text(slice_window)}, the top's power {window_text(top_window)}")
+        print(f"power window: {window_text(slice_window)} at both levels")
 
         # slice map and taps
         sizes = lef_sizes(args.cell_lef)
