@@ -129,3 +129,52 @@ Not run
 The slice's whole sign-off was not run over the window, only its ``power`` and ``ir`` checks; the top's figures in the table above are those of the release 1.1.1 top, and the ECO's top gave the same power and drop in its own sign-off.
 The window's power was not measured on the other seven slices; they take slice 0's figure, as sign-off does for the whole run.
 Glitch power is left out, as in sign-off, because the activity comes from a run without cell delays.
+
+Slice and top over the same window
+----------------------------------
+
+From release 1.3 the slice's own sign-off counts power and IR drop over the sustained window too, with the same keys as the top's configuration::
+
+  [power]
+  from_ns = "depth_window_from_ns"
+  to_ns = "depth_window_to_ns"
+
+The slice's bench is the top's ``+test=workload`` run, which prints both bounds, so both levels count exactly the same clocks.
+The window draws more than the whole run (the table above), and the slice's limits are therefore judged at the higher figure.
+
+The top no longer carries a typed ``macro_mw.vru_slice``.
+``make slice-power`` reads ``power_mw`` and the counted window from the ``report.json`` of the slice's sign-off run (``build/signoff/vru_slice``, or ``SLICE_POWER_RUN``) and writes ``build/power/slice_window.toml``, whose first line names the run, its verdict and the commit::
+
+  # power_mw of vru_slice over 792.183 to 2436.53 ns from build/power/slice_run/report.json (PARTIAL), written at commit 4dcb969
+  [power]
+  macro_mw.vru_slice = 68.575
+
+The top's configuration includes that file through the variable ``slice_power``, which ``make signoff-top`` sets with ``-D slice_power=build/power/slice_window.toml``.
+Included files add up, so the generated ``[power]`` key joins ``from_ns`` and ``to_ns`` of the top's own ``[power]``, and a key that both set to different values stops the run.
+A missing include stops every check with ``SIGNOFF ERROR``, ``signoff validate`` included, and ``include`` takes no wildcard.
+The variable's default is therefore ``/dev/null``, an empty file, so that a clean clone's CI (``--only lock,design,bench,coverage,mutants``) and ``signoff validate`` run before the slice has been signed off.
+Without the generated file sign-off charges each slice the power of its own run, which is now the same window's, so the default cannot charge a whole-run figure either.
+``signoff run signoff/vru.toml --only lock,design`` passed with the default (``build/try/top_design``).
+
+The script stops with exit code 2 and writes nothing on a missing or cut report, a missing ``power_mw`` or one that is no number, a power check that did not pass, a power check that counted the whole run, and a window other than the bench's ``depth_window_from_ns`` and ``depth_window_to_ns`` where a whole run records them.
+``make slice-power-selftest`` feeds it each of these and then checks that the top's configuration, with the good file included, passes ``signoff validate``.
+
+=========================================  ==============================  ==============================
+Slice, sustained window, TT                Release 1.1.1 slice             This tree's slice
+=========================================  ==============================  ==============================
+Power                                      68.575 mW                       68.575 mW
+Memories, of that                          50.0 mW                         50.03 mW
+IR drop, VDD / VSS (limit 0.5%)            0.156% / 0.148%                 0.156% / 0.148%
+=========================================  ==============================  ==============================
+
+The right-hand column comes from ``signoff run signoff/vru_slice.toml --only power,ir --out build/power/slice_run``, on the slice that ``make slice-layout slice-views`` built from commit ``2a83399``, run from the working tree at commit ``bc0c48b`` with the ``[power]`` keys that commit ``90fe5aa`` adds.
+The check counted the window that the keys name::
+
+  PASS  power        3 of 3 items passed, 880 s
+          note: activity is counted from 792.183 to 2436.53 ns of the run's 26000.7
+  PASS  ir           2 of 2 items passed, 980 s
+  drop/VDD: 0.156 % (at most 0.5), 1.09 mV at rebuffer4192 (131.328, 20.79)
+
+The figures, and the worst point of the drop, are those of the window run on the slice of release 1.1.1.
+The next whole run of the slice will record 68.6 mW in place of 60.3 mW, more than the record check's 2%, so ``runs/signoff.csv`` must be recorded again with that run.
+The top's sign-off with the generated file was not run, and neither was ``make top-ir-spread`` with it, since both need the top's power run.

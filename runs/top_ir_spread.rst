@@ -71,3 +71,22 @@ The power is that of the typical corner on one workload (test ``workload``, mode
 The slice's map comes from its own run, on the slice's own testbench, so every copy of the slice carries the same map whatever the top feeds it.
 The drop inside the slice below its M6 pins is the slice's own check and is not added here.
 Current density on the supply wires is not checked.
+
+Window map
+----------
+
+The top's sign-off counts power over the sustained window of the workload run, and from release 1.3 the slice's sign-off counts the same window (Memory enable shares and power at the sustained rate, section Slice and top over the same window).
+The slice's map from ``build/signoff/vru_slice`` is therefore the window's map, and both levels count the same clocks.
+Before, the check spread each slice's whole-run map (60.3 mW) under the top's cells over the window.
+
+The check now reads the window of each run from the note of its power check (``activity is counted from 792.183 to 2436.53 ns``) in the slice run's ``report.json`` and in the top run's, given by ``TOP_IR_TOP_REPORT`` and by default beside ``TOP_IR_TOP_POWER``.
+It stops with exit code 2, before any session starts, when either run counted the whole run or the two windows differ by more than 1 ps::
+
+  top-ir-spread: cannot run: the slice's map counts the whole run, the top's power 792.183 to 2436.53 ns
+
+The slice run's ``power_mw`` stays the total that the map must reach within 1%.
+On the slice built in this tree the window's map holds 68.6 mW on each rail, 16 straps of 156 pieces, from ``build/power/slice_run``.
+
+``make top-ir-spread-selftest`` adds a fourth case, the slice run's report with the window note taken out, which must stop the check.
+The check and its self-test were not run on the top of this tree, which has no power run of its own yet.
+The window case was run by hand with the slice run's report standing in for the top's, and the check printed ``power window: 792.183 to 2436.53 ns at both levels`` and stopped only at the missing power table.
