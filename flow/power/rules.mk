@@ -175,7 +175,7 @@ MASKED_RATE_BUILD ?= build/masked_rate
 MASKED_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
 MASKED_RATE_GOAL = 53.2
 MASKED_RATE_BENCH = $(MASKED_RATE_BUILD)/bench
-MASKED_RATE_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+MASKED_RATE_SOURCES = $(MEMORY_SHARES_SOURCES)
 MASKED_RATE_SUMMARY = python3 tests/masked_rate/summary.py --goal $(MASKED_RATE_GOAL)
 
 .PHONY: masked-rate-random masked-rate-random-selftest
