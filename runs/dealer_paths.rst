@@ -22,7 +22,7 @@ The report checks no limit, since sign-off's ``slack`` holds every path of the t
 Results
 -------
 
-Top built by ``make slice-layout slice-views top-layout NUM_CORES=4 SLICE_CORES=4`` from commit ``2a83399`` (``build/vru``), reported by ``make dealer-paths`` at commit ``7264b05``.
+Top built by ``make slice-layout slice-views top-layout NUM_CORES=4 SLICE_CORES=4`` from commit ``2a83399`` (``build/vru``), reported by ``make dealer-paths`` with the script of commit ``7264b05``.
 Times are in ps at SS, and release 1.2's columns are those of the ECO's record.
 
 =====  ==============================  ========  ==========  ==============================  ========

@@ -28,7 +28,7 @@ The summary stops with exit code 2 on a run without its figure or without ``BENC
 Results
 -------
 
-From ``make masked-rate-random`` at commit ``bc0c48b`` (``build/masked_rate/summary.txt``):
+From ``make masked-rate-random`` with the bench files of commit ``bc0c48b`` (``build/masked_rate/summary.txt``):
 
 ====  ==============  ==============  ==========
 Seed  Random picks    Picks in turn   Goal 53.2
