@@ -51,7 +51,8 @@ ci-own:
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
   top-ir-spread top-final-check
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
-  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest
+  budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest slice-power-selftest \
+  dealer-paths-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top
@@ -61,8 +62,11 @@ signoff: signoff-slice signoff-top
 signoff-slice: slice-layout slice-views
 	signoff run signoff/vru_slice.toml
 
-signoff-top: signoff-slice top-layout
-	signoff run signoff/vru.toml
+# the top charges each slice its power over the sustained window from the slice's own sign-off run of the same layout
+slice-power: signoff-slice
+
+signoff-top: signoff-slice top-layout slice-power
+	signoff run signoff/vru.toml -D slice_power=$(SLICE_POWER)
 
 signoff-own: $(SIGNOFF_OWN_CHECKS)
 
@@ -75,7 +79,7 @@ signoff-record:
 .PHONY: signoff-release
 signoff-release:
 	signoff run signoff/vru_slice.toml --release --out build/release/vru_slice
-	signoff run signoff/vru.toml --release --out build/release/vru
+	signoff run signoff/vru.toml --release --out build/release/vru -D slice_power=$(SLICE_POWER)
 
 # each own check on a bad input, where it must fail
 signoff-selftest:
