@@ -17,6 +17,7 @@ file mkdir $reports
 # global placement, then the chains by location
 global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
 global_connect
 
 # repair

@@ -68,6 +68,13 @@ VRU_TREE_SKEW = 12
 # buffer ahead of every slice clock pin (6.7 fF with the gated slice, 5.2 fF before), which made the whole block 20 ps
 # later and put a station register 20 ps over the 650 ps insertion limit
 VRU_TREE_SLEW = 40
+# scan enable tree: trunk repeater and its longest spacing in um, from the wire's RC on M6 and the repeater's drive at
+# SS; branch and leaf cells, and spine pins behind each leaf
+VRU_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
+VRU_SCAN_ENABLE_SEGMENT = 135
+VRU_SCAN_ENABLE_BRANCH = BUFx24_ASAP7_75t_L
+VRU_SCAN_ENABLE_LEAF = BUFx12f_ASAP7_75t_L
+VRU_SCAN_ENABLE_FANOUT = 96
 # the ECO pads every end to its own hold margin on extracted routes, so the stages before it aim at the same; flat
 # timing reads the slices' inputs 7 ps shorter of hold than the top with the slice views, and these keep over 20 ps
 # at FF, while 12 ps here padded about 2,000 more ends, most of them survivor stations behind the slices' outputs
@@ -118,6 +125,9 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
+  VRU_SCAN_ENABLE_BUFFER=$(VRU_SCAN_ENABLE_BUFFER) VRU_SCAN_ENABLE_SEGMENT=$(VRU_SCAN_ENABLE_SEGMENT) \
+  VRU_SCAN_ENABLE_BRANCH=$(VRU_SCAN_ENABLE_BRANCH) VRU_SCAN_ENABLE_LEAF=$(VRU_SCAN_ENABLE_LEAF) \
+  VRU_SCAN_ENABLE_FANOUT=$(VRU_SCAN_ENABLE_FANOUT) \
   VRU_HOLD_MARGIN=$(VRU_HOLD_MARGIN) \
   VRU_GRT_DESIGN_REPAIR=$(VRU_GRT_DESIGN_REPAIR) \
   VRU_GRT_HOLD_MARGIN=$(VRU_GRT_HOLD_MARGIN) \
@@ -147,7 +157,8 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_enable_tree.tcl \
+  $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
