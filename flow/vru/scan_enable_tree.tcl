@@ -9,27 +9,25 @@ proc center {inst} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# one buffer, placed for detailed placement to legalize; returns its input pin and its output net
+# one buffer and its output net, placed for detailed placement to legalize
 proc new_buffer {name master x y} {
   global block
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   # nets are named apart from their drivers, since parasitics files share one name map between instances and nets
-  set output [odb::dbNet_create $block ${name}_out]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    } elseif {[$iterm isInputSignal]} {
-      set input $iterm
-    }
-  }
-  return [list $input $output]
+  list $inst [odb::dbNet_create $block ${name}_out]
 }
 
-proc add_buffer {name master x y net} {
-  lassign [new_buffer $name $master $x $y] input output
-  $input connect $net
+proc add_buffer {name master x y input} {
+  lassign [new_buffer $name $master $x $y] inst output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
   return $output
 }
 
@@ -93,11 +91,17 @@ proc group_loads {prefix master loads groups} {
     set part [lrange $loads [expr {[llength $loads] * $group / $groups}] [expr {[llength $loads] * ($group + 1) / $groups - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-    lassign [new_buffer ${prefix}_$group $master $x $y] input net
+    lassign [new_buffer ${prefix}_$group $master $x $y] inst net
     foreach load $part {
       [lindex $load 0] connect $net
     }
-    lappend inputs [list $input $x $y]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs [list $iterm $x $y]
+      }
+    }
   }
   return $inputs
 }
