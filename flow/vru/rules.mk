@@ -74,7 +74,7 @@ VRU_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 VRU_SCAN_ENABLE_SEGMENT = 135
 VRU_SCAN_ENABLE_BRANCH = BUFx24_ASAP7_75t_L
 VRU_SCAN_ENABLE_LEAF = BUFx12f_ASAP7_75t_L
-VRU_SCAN_ENABLE_FANOUT = 96
+VRU_SCAN_ENABLE_FANOUT = 64
 # the ECO pads every end to its own hold margin on extracted routes, so the stages before it aim at the same; flat
 # timing reads the slices' inputs 7 ps shorter of hold than the top with the slice views, and these keep over 20 ps
 # at FF, while 12 ps here padded about 2,000 more ends, most of them survivor stations behind the slices' outputs
