@@ -84,9 +84,11 @@ Flat, worst setup into the top from a port, SS       +21.1 ps (``pri_data[158]``
 Flat, hold WNS SS / FF                               +21.33 / +7.94 ps               +21.33 / +7.94 ps
 Flat, setup WNS SS / FF, ``shift``                   +4,544.25 / +4,723.29 ps        +4,533.73 / +4,714.28 ps
 Hold buffers of the top (layout metrics)             2,820, 3.43%                    2,620, 3.04%
+Spine scan hops over 50 um, longest (final check)    5, 57.3 um                      2, 63.8 um
 ===================================================  ==============================  ==============================
 
 The setup WNS of 0 ps in ``func`` is at the last lockup latches of chains 0 to 3, which borrow into their low phase.
+The scan hops come from the floorplan check of ``make top-final-check``, run on each final DEF, and miss the 50 um target on both tops; the longest now runs between the status returns of pairs 1 and 2, across the sparse stretch between their stations.
 The latest pin stays inside slice 7.
 At SS the top now takes ``scan_en`` from the port to the output of the branch of pair 3 in 429 ps, against 1,330 ps to the last spine repeater ahead of slice 7 before, and the wire into slice 7 and the slice's own tree take 945 ps more.
 The slow path after the change::
