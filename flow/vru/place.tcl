@@ -16,6 +16,9 @@ file mkdir $reports
 
 # global placement, then the chains by location
 global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)
+# the station and status-return registers are legalized into their regions first, which can move them tens of um,
+# so that the stitch sees where they stay
+detailed_placement
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable_tree.tcl
 global_connect
@@ -29,6 +32,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
+source [file dirname [info script]]/scan_hops.tcl
 
 # reports
 estimate_parasitics -placement

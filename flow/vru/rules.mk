@@ -106,6 +106,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_NETLIST=$(VRU_BUILD)/synth/vru.v \
   VRU_OUT=$(VRU_BUILD) \
   VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) VRU_SCAN_STRAY=$(VRU_SCAN_STRAY) VRU_SCAN_ONE_WAY=$(VRU_SCAN_ONE_WAY) \
+  VRU_SCAN_HOP_TARGET=$(VRU_SCAN_HOP_TARGET) \
   VRU_SLICE_GAP=$(VRU_SLICE_GAP) \
   VRU_END_WIDTH=$(VRU_END_WIDTH) \
   VRU_SLICE_HALO=$(VRU_SLICE_HALO) \
@@ -157,7 +158,7 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_enable_tree.tcl \
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_hops.tcl flow/vru/scan_enable_tree.tcl \
   $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
@@ -170,8 +171,9 @@ top-early: $(VRU_BUILD)/placed.def
 # four slice pairs along the spine, about 4.5 times as wide as high
 VRU_ASPECT = 4.3 4.7
 
-# longest hop between the spine's scan flops, in um
+# longest hop between the spine's scan flops, in um; the stitch aims under it, since the repairs after it move flops
 VRU_SCAN_MAX_HOP = 50
+VRU_SCAN_HOP_TARGET = 44
 # flops further than this from the middle of the die, in um, start the outermost chain that starts at the east end
 # (the spine channel is 32 um high)
 VRU_SCAN_STRAY = 30

@@ -11,14 +11,32 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# a station or status-return register is legalized into its region after the stitch, so it counts where its
+# region puts it: global placement can leave it tens of um outside
+proc clamp {value low high} {
+  expr {min(max($value, $low), $high)}
+}
+
 proc center_x {inst} {
   set box [$inst getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    set area [lindex [[$group getRegion] getBoundaries] 0]
+    set x [clamp $x [$area xMin] [$area xMax]]
+  }
+  return $x
 }
 
 proc center_y {inst} {
   set box [$inst getBBox]
-  expr {([$box yMin] + [$box yMax]) / 2}
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    set area [lindex [[$group getRegion] getBoundaries] 0]
+    set y [clamp $y [$area yMin] [$area yMax]]
+  }
+  return $y
 }
 
 proc output_net {iterm name} {
@@ -227,6 +245,113 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   dict set orders $chain $order
 }
+
+# long hops
+# where a sparse stretch leaves a hop over the target, a flop of another chain that lies between its ends is moved
+# into it, and that chain takes back a flop of this one where both hops stay short, so that every chain keeps its
+# length; the first and last flop of each chain stay where they are
+proc order_hops {order} {
+  set hops {}
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    lappend hops [hop [lindex $order $index] [lindex $order $index+1]]
+  }
+  return $hops
+}
+
+proc longest_hop {orders} {
+  set worst {}
+  dict for {chain order} $orders {
+    set index 0
+    foreach length [order_hops $order] {
+      if {$worst eq "" || $length > [lindex $worst 0]} {
+        set worst [list $length $chain $index]
+      }
+      incr index
+    }
+  }
+  return $worst
+}
+
+# the cheapest place in a chain for a flop: the largest of the two new hops, and the index it goes after
+proc best_insertion {order flop} {
+  set best {}
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set cost [expr {max([hop [lindex $order $index] $flop], [hop $flop [lindex $order $index+1]])}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $index]
+    }
+  }
+  return $best
+}
+
+set hop_target [expr {$::env(VRU_SCAN_HOP_TARGET) * $units}]
+set moves 0
+for {set round 0} {$round < 40} {incr round} {
+  lassign [longest_hop $orders] length chain index
+  if {$length <= $hop_target} break
+  set order [dict get $orders $chain]
+  set from [lindex $order $index]
+  set to [lindex $order $index+1]
+
+  # a flop of another chain between the two ends
+  set best {}
+  dict for {other other_order} $orders {
+    for {set at 1} {$at < [llength $other_order] - 1} {incr at} {
+      if {$other == $chain && $at >= $index - 1 && $at <= $index + 2} continue
+      set flop [lindex $other_order $at]
+      set cost [expr {max([hop $from $flop], [hop $flop $to], [hop [lindex $other_order $at-1] [lindex $other_order $at+1]])}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $other $at]
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 0] >= $length} {
+    puts "scan stitch: no flop shortens the [format %.1f [expr {double($length) / $units}]] um hop of chain $chain from [$from getName]"
+    break
+  }
+  lassign $best cost other at
+  set other_order [dict get $orders $other]
+  set flop [lindex $other_order $at]
+  if {$other == $chain} {
+    # a flop of the same chain moves, which keeps its length
+    set order [lreplace $order $at $at]
+    set order [linsert $order [expr {$at < $index ? $index : $index + 1}] $flop]
+    dict set orders $chain $order
+    incr moves
+    continue
+  }
+  set order [linsert $order [expr {$index + 1}] $flop]
+  set other_order [lreplace $other_order $at $at]
+
+  # a flop of this chain back into the other one
+  set back {}
+  for {set at 1} {$at < [llength $order] - 1} {incr at} {
+    set candidate [lindex $order $at]
+    if {$candidate eq $flop} continue
+    set bypass [hop [lindex $order $at-1] [lindex $order $at+1]]
+    if {$bypass > $hop_target} continue
+    lassign [best_insertion $other_order $candidate] insertion after
+    set cost [expr {max($bypass, $insertion)}]
+    if {$back eq "" || $cost < [lindex $back 0]} {
+      set back [list $cost $at $after]
+    }
+    if {$cost <= [expr {10 * $units}]} break
+  }
+  if {$back eq "" || [lindex $back 0] > $hop_target} {
+    puts "scan stitch: chain $chain has no flop for chain $other in return"
+    break
+  }
+  lassign $back cost at after
+  set candidate [lindex $order $at]
+  set order [lreplace $order $at $at]
+  set other_order [linsert $other_order [expr {$after + 1}] $candidate]
+  dict set orders $chain $order
+  dict set orders $other $other_order
+  incr moves
+}
+lassign [longest_hop $orders] length
+puts [format "scan stitch: %d flops moved for long hops, longest hop now %.1f um" $moves \
+  [expr {double($length) / $units}]]
 
 # stitching
 # the last lockup latch, which drove the port in the RTL, drives the first flop and goes next to it, and the port
