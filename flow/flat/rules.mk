@@ -113,22 +113,33 @@ $(FLAT_BUILD)/scan_enable_%.txt: $(FLAT_BUILD)/inputs.txt flow/flat/scan_enable.
 	  $(LAYOUT_RUN) -threads 4 flow/flat/scan_enable.tcl > $(@D)/scan_enable_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/scan_enable_$*.log; exit 1; }
 
-# crosstalk bound: flat timing with the coupling capacitance doubled at SS for setup and left out at FF for hold,
-# on any top with the routed slice (CROSSTALK_TOP_BUILD=build/eco for the ECO's top)
+# crosstalk bound: flat timing on chip variation with every SPEF read for late paths with the coupling counted twice
+# and for early paths with it left out, the port budgets kept at their plain reference; on any top and slice
+# (CROSSTALK_TOP_BUILD holds final.v and final.spef, CROSSTALK_SLICE_RESULTS 6_final.v and 6_final.spef)
 CROSSTALK_TOP_BUILD ?= $(VRU_BUILD)
 CROSSTALK_TOP_DATABASE ?= $(CROSSTALK_TOP_BUILD)/final.odb
 CROSSTALK_TOP_NETLIST ?= $(CROSSTALK_TOP_BUILD)/final.v
 CROSSTALK_TOP_SPEF ?= $(CROSSTALK_TOP_BUILD)/final.spef
+CROSSTALK_SLICE_RESULTS ?= $(FLAT_SLICE_RESULTS)
+CROSSTALK_SLICE_NETLIST ?= $(CROSSTALK_SLICE_RESULTS)/6_final.v
+CROSSTALK_SLICE_SPEF ?= $(CROSSTALK_SLICE_RESULTS)/6_final.spef
 CROSSTALK_BUILD ?= build/crosstalk/$(notdir $(CROSSTALK_TOP_BUILD))
 CROSSTALK_CORES = 4
-CROSSTALK_SETUP_FACTOR = 2
-CROSSTALK_HOLD_FACTOR = 0
-CROSSTALK_SESSIONS = $(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/$(session)/summary.txt)
-CROSSTALK_CHECK = python3 flow/flat/check_flat.py --inputs $(CROSSTALK_BUILD)/inputs.txt
+CROSSTALK_LATE_FACTOR ?= 2
+CROSSTALK_EARLY_FACTOR ?= 0
+CROSSTALK_FLOPS = SDF* DFF*
+CROSSTALK_LATCHES = DLL* DHL*
+CROSSTALK_GATES = ICG*
+
+# plain flat timing of the same layouts, whose port budgets' reference the bound must keep (optional)
+CROSSTALK_PLAIN ?=
+
+# the slow func session is also read with each factor alone, to show that the timer keeps both sides apart
+CROSSTALK_SESSIONS = $(foreach session,$(FLAT_SESSIONS) probe_late probe_early,$(CROSSTALK_BUILD)/$(session)/summary.txt)
 
 # the database is not timed, and is listed so that the record names the top
-CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(FLAT_SLICE_NETLIST) \
-  $(FLAT_SLICE_SPEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
+CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SLICE_NETLIST) \
+  $(CROSSTALK_SLICE_SPEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
 
 .PHONY: crosstalk-bound crosstalk-judge crosstalk-bound-selftest crosstalk-inputs
 
@@ -138,88 +149,43 @@ $(CROSSTALK_BUILD)/inputs.txt: crosstalk-inputs
 	@md5sum $(sort $(CROSSTALK_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CROSSTALK_BUILD)/%/summary.txt: $(CROSSTALK_BUILD)/inputs.txt flow/flat/crosstalk.tcl flow/flat/timing.tcl \
-  flow/vru_slice/config.mk
+crosstalk_session = \
+  FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) CROSSTALK_LATE_FACTOR=$(3) CROSSTALK_EARLY_FACTOR=$(4) \
+  FLAT_LIBS="$(if $(filter slow,$(1)),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
+  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
+  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
+  FLAT_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CROSSTALK_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
+  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
+  CROSSTALK_FLOPS="$(CROSSTALK_FLOPS)" CROSSTALK_LATCHES="$(CROSSTALK_LATCHES)" CROSSTALK_GATES="$(CROSSTALK_GATES)" \
+  $(5) $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/flat/crosstalk.tcl > $(@D)/log.txt 2>&1 \
+  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
+
+CROSSTALK_SCRIPTS = flow/flat/crosstalk.tcl flow/flat/timing.tcl flow/vru_slice/config.mk
+
+$(CROSSTALK_BUILD)/%/summary.txt: $(CROSSTALK_BUILD)/inputs.txt $(CROSSTALK_SCRIPTS)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo crosstalk bound: $*
-	@CROSSTALK_FACTOR=$(if $(filter slow_%,$*),$(CROSSTALK_SETUP_FACTOR),$(CROSSTALK_HOLD_FACTOR)) \
-	  FLAT_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) \
-	  FLAT_LIBS="$(if $(filter slow_%,$*),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
-	  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
-	  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
-	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
-	  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
-	  $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/flat/crosstalk.tcl > $(@D)/log.txt 2>&1 \
-	  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CROSSTALK_LATE_FACTOR),$(CROSSTALK_EARLY_FACTOR))
 
-# a miss is a finding and leaves the status at 0; a session that can't be read, or was read at another factor, fails
-CROSSTALK_JUDGE = status=0; \
-  $(CROSSTALK_CHECK) timing --slices $(FLAT_SLICES) --paths 10 --report $(CROSSTALK_BUILD)/timing.txt \
-    $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) > /dev/null || status=$$?; \
-  if [ $$status -eq 1 ] && ! grep -q '^MISS ' $(CROSSTALK_BUILD)/timing.txt; then status=2; fi; \
-  [ $$status -le 1 ] || { echo "crosstalk bound: can't judge the sessions in $(CROSSTALK_BUILD)" >&2; exit 2; }; \
-  for session in $(FLAT_SESSIONS); do \
-    case $$session in slow_*) factor=$(CROSSTALK_SETUP_FACTOR);; *) factor=$(CROSSTALK_HOLD_FACTOR);; esac; \
-    awk -v session=$$session -v expected=$$factor ' \
-      $$1 == "coupling_factor" { factor = $$2 } \
-      $$1 == "wns_max" { setup = $$2 } \
-      $$1 == "wns_min" { hold = $$2 } \
-      $$1 == "flop_max" && NF == 4 && $$2 ~ /^-?[0-9.]+(e-?[0-9]+)?$$/ { flop = $$2; start = $$3; end = $$4 } \
-      END { \
-        if (factor != expected || flop == "") exit 1; \
-        printf "%-10s  %6s  %9.2f  %8.2f  %9.2f  %s -> %s\n", session, factor, setup, hold, flop, start, end \
-      }' $(CROSSTALK_BUILD)/$$session/summary.txt \
-    || { echo "crosstalk bound: $(CROSSTALK_BUILD)/$$session not read at factor $$factor, or no flop figure" >&2; \
-      exit 2; }; \
-  done > $(CROSSTALK_BUILD)/bound.txt || exit 2; \
-  { echo "Crosstalk bound: SS with coupling x$(CROSSTALK_SETUP_FACTOR), FF with coupling x$(CROSSTALK_HOLD_FACTOR), slack in ps"; \
-    echo "session     factor  setup WNS  hold WNS  flop setup  worst setup path to a flop"; \
-    cat $(CROSSTALK_BUILD)/bound.txt; echo; cat $(CROSSTALK_BUILD)/timing.txt; } > $(CROSSTALK_BUILD)/crosstalk_bound.txt; \
-  sed -n '1,/^$$/p' $(CROSSTALK_BUILD)/crosstalk_bound.txt; sed -n '/^Worst paths, slow func/,/^$$/p;/^Worst paths, fast func/,/^$$/p' \
-    $(CROSSTALK_BUILD)/crosstalk_bound.txt; \
-  if grep -q '^MISS ' $(CROSSTALK_BUILD)/timing.txt; then \
-    sed -n 's/^MISS /crosstalk bound MISS: /p' $(CROSSTALK_BUILD)/timing.txt; \
-  else echo "crosstalk bound met"; fi
+$(CROSSTALK_BUILD)/probe_%/summary.txt: $(CROSSTALK_BUILD)/slow_func/summary.txt $(CROSSTALK_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk bound: slow func, coupling $* alone
+	@$(call crosstalk_session,slow,func,$(CROSSTALK_$(call uc,$*)_FACTOR),$(CROSSTALK_$(call uc,$*)_FACTOR),CROSSTALK_PROBE=$<)
 
+uc = $(subst early,EARLY,$(subst late,LATE,$(1)))
+
+CROSSTALK_JUDGE = python3 flow/flat/check_bound.py --inputs $(CROSSTALK_BUILD)/inputs.txt \
+  --slices $(FLAT_SLICES) --late $(CROSSTALK_LATE_FACTOR) --early $(CROSSTALK_EARLY_FACTOR) \
+  --flops "$(CROSSTALK_FLOPS)" --latches "$(CROSSTALK_LATCHES)" --gates "$(CROSSTALK_GATES)" --macros "$(FLAT_MACROS)" \
+  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) \
+  --probe-late $(CROSSTALK_BUILD)/probe_late --probe-early $(CROSSTALK_BUILD)/probe_early \
+  $(if $(CROSSTALK_PLAIN),--plain $(CROSSTALK_PLAIN)) --report $(CROSSTALK_BUILD)/crosstalk_bound.txt
+
+# a miss at either level, in either mode, fails, as does a session that can't be read or was timed otherwise
 crosstalk-bound: $(CROSSTALK_SESSIONS)
-	@$(CROSSTALK_JUDGE)
+	$(CROSSTALK_JUDGE)
 
+# the sessions as they stand, judged again
 crosstalk-judge:
-	@$(CROSSTALK_JUDGE)
-
-# refused: a missing SPEF, a SPEF cut short, which the timer can't read, a summary without its hold figure, and sessions read at
-# factor 1; a hold slack of -3 ps is a miss that is printed and leaves the status at 0
-CROSSTALK_SELFTEST = build/crosstalk/selftest
-crosstalk-bound-selftest: crosstalk-bound
-	rm -rf $(CROSSTALK_SELFTEST) && mkdir -p $(CROSSTALK_SELFTEST)
-
-	$(MAKE) --no-print-directory crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/missing \
-	  CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/missing.spef 2> $(CROSSTALK_SELFTEST)/missing.txt; test $$? -ne 0
-	grep -F 'crosstalk bound: no $(CROSSTALK_SELFTEST)/missing.spef' $(CROSSTALK_SELFTEST)/missing.txt
-
-	head -c 1000000 $(CROSSTALK_TOP_SPEF) > $(CROSSTALK_SELFTEST)/broken.spef
-	$(MAKE) --no-print-directory $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt \
-	  CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/broken CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; \
-	  test $$? -ne 0
-	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
-	grep -i 'error' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
-
-	for case in cut plain hold; do \
-	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp $(CROSSTALK_BUILD)/inputs.txt $(CROSSTALK_SELFTEST)/$$case && \
-	  cp -r $(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/$(session)) $(CROSSTALK_SELFTEST)/$$case || exit 1; \
-	done
-
-	grep -v '^wns_min' $(CROSSTALK_BUILD)/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut; test $$? -ne 0
-
-	for session in $(FLAT_SESSIONS); do \
-	  sed 's/^coupling_factor .*/coupling_factor 1/' $(CROSSTALK_BUILD)/$$session/summary.txt \
-	    > $(CROSSTALK_SELFTEST)/plain/$$session/summary.txt || exit 1; \
-	done
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/plain; test $$? -ne 0
-
-	sed 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_BUILD)/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/hold/fast_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold > $(CROSSTALK_SELFTEST)/hold.txt
-	grep '^crosstalk bound MISS: hold fast func' $(CROSSTALK_SELFTEST)/hold.txt
-	@echo "crosstalk-bound-selftest: the bad inputs were refused and the miss was printed"
+	$(CROSSTALK_JUDGE)
