@@ -33,7 +33,6 @@ def read_summary(folder):
         raise InputError(f"no {path}")
     values = {}
     checks = {}
-    pinned = []
     for line in path.read_text().splitlines():
         fields = line.split()
         if not fields:
@@ -43,13 +42,12 @@ def read_summary(folder):
                 raise InputError(f"{path}: unparsed line '{line}'")
             slack = None if fields[3] == "none" else number(fields[3], path)
             checks[(fields[0][6:], fields[1])] = (int(fields[2]), slack, fields[4:])
-        elif fields[0] == "pinned_delay":
-            pinned.append(fields[1:])
         else:
             values[fields[0]] = fields[1:]
     needed = ["corner", "mode", "slices", "unannotated_loaded", "wns_max", "tns_max", "wns_min", "tns_min",
               "coupling_late", "coupling_early", "spef_reads", "budget_reference", "budget_reference_bound",
-              "flop_max", "launch_clock", "capture_clock"]
+              "reference_ports", "reference_credit", "reference_deviation", "flop_max", "launch_clock",
+              "capture_clock"]
     missing = [key for key in needed if key not in values]
     if missing:
         raise InputError(f"{path}: no {', '.join(missing)}")
@@ -59,9 +57,12 @@ def read_summary(folder):
     missing = [f"{side} {kind}" for side in SIDES for kind in KINDS if (side, kind) not in checks]
     if missing:
         raise InputError(f"{path}: no check figure for {', '.join(missing)}")
-    if not pinned:
-        raise InputError(f"{path}: no port delay pinned to the reference")
-    return {"values": values, "checks": checks, "pinned": pinned, "path": path}
+    if int(values["reference_ports"][0]) == 0:
+        raise InputError(f"{path}: no port path counts from the reference")
+    if number(values["reference_deviation"][0], path) > TOLERANCE:
+        raise InputError(f"{path}: port paths with the reference pinned differ from plain timing by "
+                         f"{values['reference_deviation'][0]} ps")
+    return {"values": values, "checks": checks, "path": path}
 
 
 def read_violations(path):
@@ -162,7 +163,8 @@ def judge(arguments):
         pin, early_time, late_time = values["budget_reference"]
         moved = values["budget_reference_bound"]
         row = [name, pin, f"{float(early_time):.2f}", f"{float(late_time):.2f}",
-               f"{float(moved[1]):.2f}", f"{float(moved[2]):.2f}"]
+               f"{float(moved[1]):.2f}", f"{float(moved[2]):.2f}", values["reference_ports"][0],
+               f"{float(values['reference_credit'][0]):.2f}"]
         if arguments.plain:
             plain = read_plain_reference(Path(arguments.plain) / name.replace(" ", "_"))
             row.append(f"{plain[0]} {plain[1]:.2f} {plain[2]:.2f}")
@@ -170,7 +172,8 @@ def judge(arguments):
                     or abs(plain[2] - float(late_time)) > TOLERANCE:
                 raise InputError(f"{name}: the reference {pin} {early_time} {late_time} is not plain flat timing's")
         rows.append(row)
-    report += table(["session", "pin", "early", "late", "early, bound wires", "late, bound wires"]
+    report += table(["session", "pin", "early", "late", "early, bound wires", "late, bound wires", "port paths",
+                     "credit"]
                     + (["plain flat timing"] if arguments.plain else []), rows)
 
     # slack by session
@@ -221,8 +224,8 @@ def judge(arguments):
             kinds[kind] = kinds.get(kind, 0) + 1
         rows.append([name, SIDES[side], len(ends), levels.get("top", 0), levels.get("slices", 0),
                      " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))])
-        worst = float(summary["values"][f"wns_{side}"][0])
-        misses.append(f"{SIDES[side]} {name}: WNS {worst:.2f} ps, {len(ends)} ends "
+        worst = min(ends, key=lambda end: end[2])
+        misses.append(f"{SIDES[side]} {name}: WNS {worst[2]:.2f} ps at {worst[0]}, {len(ends)} ends "
                       f"({levels.get('top', 0)} in the top, {levels.get('slices', 0)} in the slices)")
     report += table(["session", "check", "ends", "top", "slices", "kinds"], rows) if rows else ["none"]
 

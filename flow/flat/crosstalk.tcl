@@ -11,35 +11,76 @@ proc read_spef {args} {
   read_spef_plain {*}$args
 }
 
+# port delays as the constraints set them, with their reference pin
+set crosstalk_delays {}
+proc recorded_delay {command args} {
+  if {"-reference_pin" in $args} {
+    lappend ::crosstalk_delays [list $command $args]
+  }
+  $command {*}$args
+}
+
+proc port_slacks {} {
+  set slacks {}
+  foreach delay $::crosstalk_delays {
+    lassign $delay command args
+    set side [expr {"-max" in $args ? "max" : "min"}]
+    set direction [expr {$command eq "set_input_delay" ? "-from" : "-to"}]
+    foreach port [lindex $args end] {
+      set path [find_timing_paths -path_delay $side $direction $port -group_path_count 1]
+      if {[llength $path] == 1} {
+        dict set slacks [list $command $side [get_full_name $port]] [get_property $path slack]
+      }
+    }
+  }
+  return $slacks
+}
+
 # port budgets pinned to the reference's arrival in plain timing
-# a -reference_pin would follow the block's clock wires into the bound; the pin's arrival is taken once, with plain
-# parasitics, as the timer takes it for each side (inputs late for setup and early for hold, outputs the reverse)
-set crosstalk_pinned {}
-proc pinned_delay {command args} {
-  set at [lsearch -exact $args -reference_pin]
-  if {$at < 0} {
-    return [$command {*}$args]
+# a -reference_pin would follow the block's clock wires into the bound, so each port's delay is set again from the
+# pin's plain arrival as the timer takes it (inputs late for setup and early for hold, outputs the reverse); with the
+# pin the timer also credits the clock path that the port's register shares with it, which is added back port by port
+# from plain slack, so that every port path keeps its plain figure
+proc pin_reference {} {
+  set referenced [port_slacks]
+  foreach delay $::crosstalk_delays {
+    lassign $delay command args
+    set at [lsearch -exact $args -reference_pin]
+    set pin [lindex $args $at+1]
+    set args [lreplace $args $at $at+1]
+    set budget [lindex $args end-1]
+    if {![string is double -strict $budget] || ("-max" in $args) == ("-min" in $args)} {
+      error "crosstalk bound: can't pin $command $args"
+    }
+    set side [expr {"-max" in $args ? "max" : "min"}]
+    set arrival [get_property $pin arrival_[expr {($side eq "max") == ($command eq "set_input_delay") ? "max" : "min"}]_rise]
+    set value [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+    $command {*}[lreplace $args end-1 end-1 $value]
+    lappend pinned [list $command $side $value [lrange $args 0 end-2] [lindex $args end]]
+    set ::crosstalk_reference [list [get_full_name $pin] [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise]]
   }
-  set pin [lindex $args $at+1]
-  set args [lreplace $args $at $at+1]
-  set delay [lindex $args end-1]
-  if {![string is double -strict $delay] || ("-max" in $args) == ("-min" in $args)} {
-    error "crosstalk bound: can't pin $command $args"
+
+  set numeric [port_slacks]
+  set ::crosstalk_credit 0.0
+  foreach delay $pinned {
+    lassign $delay command side value options ports
+    foreach port $ports {
+      set key [list $command $side [get_full_name $port]]
+      if {![dict exists $referenced $key]} continue
+      set credit [expr {[dict get $referenced $key] - [dict get $numeric $key]}]
+      if {abs($credit) > 0.0005} {
+        $command {*}$options [expr {$side eq "max" ? $value - $credit : $value + $credit}] $port
+        set ::crosstalk_credit [expr {max($::crosstalk_credit, abs($credit))}]
+      }
+    }
   }
-  set late [expr {"-max" in $args}]
-  if {$command eq "set_output_delay_plain"} {
-    set late [expr {!$late}]
+
+  set ::crosstalk_deviation 0.0
+  dict for {key slack} [port_slacks] {
+    set ::crosstalk_deviation [expr {max($::crosstalk_deviation, abs($slack - [dict get $referenced $key]))}]
   }
-  set arrival [get_property $pin arrival_[expr {$late ? "max" : "min"}]_rise]
-  if {$command eq "set_input_delay_plain"} {
-    set value [expr {$delay + $arrival}]
-  } else {
-    set value [expr {$delay - $arrival}]
-  }
-  set ::crosstalk_reference [list [get_full_name $pin] [get_property $pin arrival_min_rise] \
-    [get_property $pin arrival_max_rise]]
-  lappend ::crosstalk_pinned [list $command [expr {"-max" in $args ? "max" : "min"}] $delay $value]
-  $command {*}[lreplace $args end-1 end-1 $value]
+  set ::crosstalk_ports [dict size $referenced]
 }
 
 rename read_sdc read_sdc_plain
@@ -48,16 +89,18 @@ proc read_sdc {args} {
 
   rename set_input_delay set_input_delay_plain
   rename set_output_delay set_output_delay_plain
-  proc set_input_delay {args} { pinned_delay set_input_delay_plain {*}$args }
-  proc set_output_delay {args} { pinned_delay set_output_delay_plain {*}$args }
+  proc set_input_delay {args} { recorded_delay set_input_delay_plain {*}$args }
+  proc set_output_delay {args} { recorded_delay set_output_delay_plain {*}$args }
   read_sdc_plain {*}$args
   rename set_input_delay {}
   rename set_output_delay {}
   rename set_input_delay_plain set_input_delay
   rename set_output_delay_plain set_output_delay
-  if {[llength $::crosstalk_pinned] == 0} {
+  set ::crosstalk_delays [lmap delay $::crosstalk_delays { lreplace $delay 0 0 [string map {_plain {}} [lindex $delay 0]] }]
+  if {[llength $::crosstalk_delays] == 0} {
     error "crosstalk bound: no port budget counts from a reference pin"
   }
+  pin_reference
 
   foreach spef $::crosstalk_spef_reads {
     read_spef_plain -max -coupling_reduction_factor $::late_factor {*}$spef
@@ -81,9 +124,9 @@ puts $summary "budget_reference [join $crosstalk_reference { }]"
 set pin [get_pins [lindex $crosstalk_reference 0]]
 puts $summary "budget_reference_bound [lindex $crosstalk_reference 0] [get_property $pin arrival_min_rise]\
   [get_property $pin arrival_max_rise]"
-foreach delay $crosstalk_pinned {
-  puts $summary "pinned_delay [join $delay { }]"
-}
+puts $summary "reference_ports $crosstalk_ports"
+puts $summary "reference_credit $crosstalk_credit"
+puts $summary "reference_deviation $crosstalk_deviation"
 
 # worst setup end at a flop, since a lockup latch that borrows ends at zero slack
 set path [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins] -group_path_count 1]

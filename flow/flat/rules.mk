@@ -158,7 +158,7 @@ crosstalk_session = \
   FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
   FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
   CROSSTALK_FLOPS="$(CROSSTALK_FLOPS)" CROSSTALK_LATCHES="$(CROSSTALK_LATCHES)" CROSSTALK_GATES="$(CROSSTALK_GATES)" \
-  $(5) $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/flat/crosstalk.tcl > $(@D)/log.txt 2>&1 \
+  $(5) $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) $(or $(6),flow/flat/crosstalk.tcl) > $(@D)/log.txt 2>&1 \
   || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
 
 CROSSTALK_SCRIPTS = flow/flat/crosstalk.tcl flow/flat/timing.tcl flow/vru_slice/config.mk
@@ -189,3 +189,27 @@ crosstalk-bound: $(CROSSTALK_SESSIONS)
 # the sessions as they stand, judged again
 crosstalk-judge:
 	$(CROSSTALK_JUDGE)
+
+# every failing end in a class with its cause, each class's worst end compared with plain flat timing; an end without
+# a class fails
+CROSSTALK_CLASSES = python3 flow/flat/crosstalk_classes.py --rules flow/flat/crosstalk_classes.tsv \
+  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) --ends $(CROSSTALK_BUILD)/classes/ends.txt
+CROSSTALK_CLASS_SCRIPTS = flow/flat/crosstalk_classes.py flow/flat/crosstalk_classes.tsv flow/flat/ends.tcl
+
+.PHONY: crosstalk-classes
+crosstalk-classes: $(foreach run,bound plain,$(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/classes/$(run)_$(session)/ends.tsv))
+	$(CROSSTALK_CLASSES) --paths $(CROSSTALK_BUILD)/classes --report $(CROSSTALK_BUILD)/classes/classes.txt
+
+$(CROSSTALK_BUILD)/classes/ends.txt: $(CROSSTALK_SESSIONS) $(CROSSTALK_CLASS_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(CROSSTALK_CLASSES) --report $(@D)/first.txt > /dev/null || { cat $(@D)/first.txt; rm -f $@; exit 1; }
+
+$(CROSSTALK_BUILD)/classes/bound_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt $(CROSSTALK_SCRIPTS) $(CROSSTALK_CLASS_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk classes: paths of the bound, $*
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CROSSTALK_LATE_FACTOR),$(CROSSTALK_EARLY_FACTOR),ENDS_SCRIPT=crosstalk.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
+
+$(CROSSTALK_BUILD)/classes/plain_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt $(CROSSTALK_SCRIPTS) $(CROSSTALK_CLASS_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk classes: paths of plain flat timing, $*
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1,1,ENDS_SCRIPT=timing.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
