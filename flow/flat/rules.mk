@@ -213,3 +213,73 @@ $(CROSSTALK_BUILD)/classes/plain_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo crosstalk classes: paths of plain flat timing, $*
 	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1,1,ENDS_SCRIPT=timing.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
+
+# the bound must fail on a setup miss, a hold miss, a clock branch that only the split catches, a summary cut short and
+# inputs that it can't read, and the classes on an end that no class takes;
+# the branch case couples two clock leaves of release 1.2's top, the launch and capture leaves of one survivor station
+# path, in copies of the SPEFs whose other couplings are put to ground, so that one factor on every net passes and the
+# split fails at that path alone
+CROSSTALK_SELFTEST = $(CROSSTALK_BUILD)/selftest
+CROSSTALK_BRANCH_NETS = clknet_leaf_44_clk_tap_2 clknet_leaf_23_clk_tap_2
+CROSSTALK_BRANCH_END = u_spine.g_pair[2].u_sur_station.g_source[1].g_buffer.entry[274]$$_DFFE_PP_/D
+CROSSTALK_BRANCH_CAPACITANCE = 0.02
+CROSSTALK_BRANCH = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
+  CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/top.spef \
+  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef
+
+crosstalk_miss = printf '%s\n\nEndpoint  Required  Arrival  Slack\n%s (SDFHx1_ASAP7_75t_L) 700.00 703.00 -3.00 (VIOLATED)\n' \
+  '$(1)' '$(2)' > $(3)
+
+.PHONY: crosstalk-bound-selftest
+crosstalk-bound-selftest:
+	rm -rf $(CROSSTALK_SELFTEST) && mkdir -p $(CROSSTALK_SELFTEST)
+	python3 flow/flat/spef_coupling.py $(CROSSTALK_SLICE_SPEF) $(CROSSTALK_SELFTEST)/slice.spef
+	python3 flow/flat/spef_coupling.py $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SELFTEST)/top.spef \
+	  --couple $(CROSSTALK_BRANCH_NETS) --capacitance $(CROSSTALK_BRANCH_CAPACITANCE)
+
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/single CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/single.txt
+	grep '^crosstalk bound met' $(CROSSTALK_SELFTEST)/single.txt
+
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split > $(CROSSTALK_SELFTEST)/split.txt; \
+	  test $$? -ne 0
+	grep -F 'MISS setup slow func: ' $(CROSSTALK_SELFTEST)/split.txt | grep -F ' at $(CROSSTALK_BRANCH_END), '
+
+	for case in setup hold cut; do \
+	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp -r $(CROSSTALK_SELFTEST)/single/* $(CROSSTALK_SELFTEST)/$$case || exit 1; \
+	done
+	$(call crosstalk_miss,max_delay/setup group clk,g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D,$(CROSSTALK_SELFTEST)/setup/slow_func/violations_max.txt)
+	sed -i 's/^wns_max .*/wns_max -3.0/' $(CROSSTALK_SELFTEST)/setup/slow_func/summary.txt
+	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/setup CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/setup.txt; test $$? -ne 0
+	grep -F 'MISS setup slow func: WNS -3.00 ps at g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D, 1 ends (0 in the top, 1 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/setup.txt
+
+	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/fast_shift/violations_min.txt)
+	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/fast_shift/summary.txt
+	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/hold.txt; test $$? -ne 0
+	grep -F 'MISS hold fast shift: WNS -3.00 ps at u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+
+	head -n 20 $(CROSSTALK_SELFTEST)/single/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
+	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 2> $(CROSSTALK_SELFTEST)/cut.txt; test $$? -ne 0
+	grep -F "crosstalk bound: can't judge: $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt: no" $(CROSSTALK_SELFTEST)/cut.txt
+
+	grep -v -e '^survivor station hops' -e '^spine returns' flow/flat/crosstalk_classes.tsv > $(CROSSTALK_SELFTEST)/classes.tsv
+	python3 flow/flat/crosstalk_classes.py --rules $(CROSSTALK_SELFTEST)/classes.tsv \
+	  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_SELFTEST)/split/$(session)) \
+	  --report $(CROSSTALK_SELFTEST)/classes.txt > /dev/null; test $$? -eq 1
+	grep -F 'UNCLASSED slow_func setup' $(CROSSTALK_SELFTEST)/classes.txt | grep -F '$(CROSSTALK_BRANCH_END)'
+
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/missing \
+	  CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/missing.spef 2> $(CROSSTALK_SELFTEST)/missing.txt; test $$? -ne 0
+	grep -F 'crosstalk bound: no $(CROSSTALK_SELFTEST)/missing.spef' $(CROSSTALK_SELFTEST)/missing.txt
+
+	head -c 1000000 $(CROSSTALK_SELFTEST)/slice.spef > $(CROSSTALK_SELFTEST)/broken.spef
+	$(CROSSTALK_BRANCH) $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/broken \
+	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; test $$? -ne 0
+	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
+	grep 'ERROR' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
+	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read"
