@@ -5,6 +5,7 @@ The timer counts every coupling capacitance as a capacitance to ground at its ex
 The crosstalk bound times the same flat sessions with the coupling capacitance of every SPEF, the top's and each slice copy's, counted twice at SS for setup and left out at FF for hold.
 Twice stands for a neighbour that switches the other way during the transition, and zero for one that switches the same way.
 A miss of the bound is listed below as a weakness of the layout, with its paths, and is not a sign-off target, since sign-off times without crosstalk.
+This bound, with one factor on every SPEF, is replaced by the one of Crosstalk bound on the layouts of release 1.2, which times each wire late or early as the check needs and is a sign-off target; ``make crosstalk-bound`` now runs that one.
 
 The coupling factor
 -------------------
@@ -27,6 +28,7 @@ What is run
 -----------
 
 ``make crosstalk-bound`` runs ``flow/flat/crosstalk.tcl`` in the layout tool once for each session of flat timing (SS and FF, func and shift) on 4 threads, in about 20 s a session.
+The commands of this section are those of the old bound; Crosstalk bound on the layouts of release 1.2 describes the target as it now stands.
 The script sends every ``read_spef`` of ``flow/flat/timing.tcl`` through the factor and then runs that script unchanged, so the bound times the same paths and writes the same reports, all but the table of clock arrivals.
 The SS sessions read at factor 2 and the FF sessions at factor 0.
 Each summary also gets the factor it was read at and the worst setup path that ends at an edge-triggered flop, because the scan lockup latches that borrow end at zero slack.
