@@ -234,4 +234,5 @@ What was not run
 
 The typical corner was not timed, and the memories have their typical view only.
 Hold at SS and setup at FF are reported and not judged (hold at SS misses by 69.0 ps in func mode).
+Minimum pulse width is not part of the bound, and ends of the slice-mask ECO are classed by the mask register's name alone, so a path through the ECO's gates that starts and ends at older registers falls into the class of those registers.
 The bound was run on release 1.2's layouts alone.
