@@ -282,6 +282,7 @@ def main():
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
 
     try:
         report, misses = judge(arguments)

@@ -136,6 +136,7 @@ def main():
     parser.add_argument("--paths", help="folder of the ends' reports: bound_SESSION and plain_SESSION")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
 
     try:
         rules = read_rules(Path(arguments.rules))
