@@ -88,7 +88,7 @@ The port budgets' reference
 
 The constraints count the port budgets from the register clock pin nearest the mean clock arrival (``at_mean_arrival clk``), given to the timer as ``-reference_pin``.
 Such a pin follows the block's clock wires into the bound, which the clocks outside the block do not see: read after the split, the reference of the SS sessions would move from 521.85 to 423.75 ps early and from 596.82 to 695.90 ps late.
-Reading plain parasitics first, then the SDC, then the split parasitics is therefore not enough, since the timer keeps the pin and not its arrival.
+Reading plain parasitics first, then the SDC, then the split parasitics is therefore not enough, since the timer keeps the pin and not its arrival: tried in a session of its own, the input ``pri_data[221]`` then counted from 695.90 ps and had -229.7 ps of setup slack into ``main_data[221]``, against +38.0 ps in plain timing and -130.6 ps with the reference held.
 
 The bound reads the SDC with plain parasitics, records each port delay that names a reference pin, and sets it again as a plain number: the budget plus the pin's plain late arrival for an input's setup delay and its early arrival for hold, and the reverse for outputs.
 With the pin, the timer also credits the clock path that an output's register shares with it (up to 45.0 ps at SS and 25.4 ps at FF), which a number can't carry, so each port's delay is corrected by the difference of its plain slack before and after.
