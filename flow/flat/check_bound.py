@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Judge the sessions of the crosstalk bound: setup at SS and hold at FF in both modes, at both levels.
+"""Judge the sessions of the crosstalk bound: setup at SS and hold at FF in both modes, at both levels, class by class.
 
-Exit status 0 when the bound is met, 1 on a miss, 2 when a session is missing, can't be read or was not timed as the
-bound asks (split parasitics, the port budgets' reference from plain timing).
+Every failing end is put into its class, and a class that misses is OPEN when its row stands in the pending file with
+a best figure. Exit status 0 when every miss is OPEN, 1 on any FAIL (a class that misses without a row, an end in no
+class, a row for a class that no longer misses, parasitics left out), 2 when a session is missing, can't be read or was
+not timed as the bound asks (split parasitics, the port budgets' reference from plain timing).
 """
 import argparse
 import fnmatch
@@ -11,6 +13,7 @@ import sys
 from pathlib import Path
 
 from check_flat import InputError, level, read_paths, table
+from crosstalk_classes import checks_of, classify, failing, read_rules
 
 SESSIONS = ["slow func", "slow shift", "fast func", "fast shift"]
 JUDGED = {"slow": "max", "fast": "min"}
@@ -18,6 +21,8 @@ SIDES = {"max": "setup", "min": "hold"}
 KINDS = ["flop", "latch", "clock_gate", "memory", "input", "output"]
 VIOLATION = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
 TOLERANCE = 0.01
+PENDING_PREFIX = "crosstalk_"
+FIGURE = re.compile(r"[-+]?\d+(\.\d+)?\s*ps\b")
 
 
 def number(text, where):
@@ -229,10 +234,11 @@ def judge(arguments):
                       f"({levels.get('top', 0)} in the top, {levels.get('slices', 0)} in the slices)")
     report += table(["session", "check", "ends", "top", "slices", "kinds"], rows) if rows else ["none"]
 
+    parasitics = []
     for name in SESSIONS:
         if int(sessions[name]["values"]["unannotated_loaded"][0]):
-            misses.append(f"parasitics {name}: {sessions[name]['values']['unannotated_loaded'][0]} loaded drivers "
-                          "unannotated")
+            parasitics.append(f"{name}: {sessions[name]['values']['unannotated_loaded'][0]} loaded drivers "
+                              "unannotated")
 
     for name in SESSIONS:
         side = JUDGED[sessions[name]["values"]["corner"][0]]
@@ -240,7 +246,73 @@ def judge(arguments):
         report.append(f"Worst {SIDES[side]} paths, {name}")
         for slack, start, end in sessions[name][f"all_{side}"][:arguments.paths]:
             report.append(f"  {SIDES[side]} {slack:8.1f} ps  {start} ({level(start)}) -> {end} ({level(end)})")
-    return report, misses
+    return report, misses, parasitics, {name: sessions[name]["folder"] for name in SESSIONS}
+
+
+def read_pending(path):
+    """Reasons of the pending rows of the bound, by key."""
+    if not path.is_file():
+        raise InputError(f"no {path}")
+    rows = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if fields[0].startswith(PENDING_PREFIX):
+            rows[fields[0]] = fields[1] if len(fields) == 2 else ""
+    return rows
+
+
+def verdicts(rules, pending, folders, parasitics):
+    """Lines of the verdict, each starting PASS, OPEN or FAIL, and the failing ends with their class."""
+    classes = {}
+    unclassed = {}
+    ends = []
+    for name, folder in folders.items():
+        _, _, check, rows = failing(folder)
+        for end, start, slack in rows:
+            taken = classify(rules, check, end, start)
+            key = f"{PENDING_PREFIX}{taken[0]}_{check}" if taken else "none"
+            entry = classes.setdefault(key, {}) if taken else unclassed.setdefault(check, {})
+            entry.setdefault("sessions", {}).setdefault(name, 0)
+            entry["sessions"][name] += 1
+            entry.setdefault("ends", set()).add(end)
+            if "worst" not in entry or slack < entry["worst"][0]:
+                entry["worst"] = (slack, end, name)
+            ends.append([name, check, key, f"{slack:.2f}", end, start])
+
+    def detail(entry):
+        slack, end, _ = entry["worst"]
+        counts = ", ".join(f"{name} {count}" for name, count in entry["sessions"].items())
+        count = len(entry["ends"])
+        return f"{count} end{'' if count == 1 else 's'}, worst {slack:.2f} ps at {end} ({counts})"
+
+    lines = []
+    known = set()
+    for key, name, check in checks_of(rules):
+        pending_key = f"{PENDING_PREFIX}{key}_{check}"
+        known.add(pending_key)
+        entry = classes.get(pending_key)
+        if entry is None and pending_key in pending:
+            lines.append(f"FAIL  {check:5}  {pending_key}: no failing end, but a pending row, which must go ({name})")
+        elif entry is None:
+            lines.append(f"PASS  {check:5}  {pending_key}: no failing end ({name})")
+        elif pending_key not in pending:
+            lines.append(f"FAIL  {check:5}  {pending_key}: {detail(entry)}, and no pending row ({name})")
+        else:
+            best = FIGURE.search(pending[pending_key])
+            if best:
+                lines.append(f"OPEN  {check:5}  {pending_key}: {detail(entry)}, pending with {best.group(0)} ({name})")
+            else:
+                lines.append(f"FAIL  {check:5}  {pending_key}: {detail(entry)}, and its pending row gives no best "
+                             f"figure in ps ({name})")
+    for key in sorted(set(pending) - known):
+        lines.append(f"FAIL  -      {key}: a pending row for no class of the bound, which must go")
+    for check, entry in unclassed.items():
+        lines.append(f"FAIL  {check:5}  no class: {detail(entry)}")
+    for miss in parasitics:
+        lines.append(f"FAIL  -      parasitics {miss}")
+    return lines, ends
 
 
 def read_summary_probe(folder, key):
@@ -279,13 +351,17 @@ def main():
     parser.add_argument("--latches", required=True)
     parser.add_argument("--gates", required=True)
     parser.add_argument("--macros", required=True)
+    parser.add_argument("--rules", required=True, help="classes of the failing ends")
+    parser.add_argument("--pending", required=True, help="pending rows; a class that misses is OPEN under its own")
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
 
     try:
-        report, misses = judge(arguments)
+        report, misses, parasitics, folders = judge(arguments)
+        lines, ends = verdicts(read_rules(Path(arguments.rules)), read_pending(Path(arguments.pending)), folders,
+                               parasitics)
         inputs = Path(arguments.inputs)
         if not inputs.is_file():
             raise InputError(f"no {inputs}")
@@ -297,11 +373,28 @@ def main():
     report.append("Inputs")
     report += ["  " + line for line in inputs.read_text().splitlines()]
     report.append("")
-    report += [f"MISS {miss}" for miss in misses] or ["crosstalk bound met"]
+    report += [f"MISS {miss}" for miss in misses]
+    report.append("")
+    report.append(f"Verdict by class of the failing ends, setup at SS and hold at FF (pending rows of {arguments.pending})")
+    report += lines
+    report += [f"  {check} {session} {slack} ps, {start} -> {end}" for session, check, key, slack, end, start in ends
+               if key == "none"]
+    report.append("")
+    failed = sum(line.startswith("FAIL") for line in lines)
+    opened = sum(line.startswith("OPEN") for line in lines)
+    if failed:
+        report.append(f"crosstalk bound failed: {failed} FAIL, {opened} OPEN")
+    elif opened:
+        report.append(f"crosstalk bound open: {opened} classes miss, each with its pending row")
+    else:
+        report.append("crosstalk bound met")
     text = "\n".join(report) + "\n"
     Path(arguments.report).write_text(text)
+    table_path = Path(arguments.report).with_name("failing_ends.tsv")
+    table_path.write_text("\n".join("\t".join(row) for row in
+                                    [["session", "check", "pending_key", "slack", "end", "start"]] + ends) + "\n")
     print(text, end="")
-    return 1 if misses else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -13,26 +13,41 @@ from pathlib import Path
 from check_flat import InputError, table
 
 JUDGED = {"slow": ("max", "setup"), "fast": ("min", "hold")}
+KEY = re.compile(r"^[a-z0-9_]+$")
 
 
 def read_rules(path):
-    """Classes as (name, check, end pattern, start pattern, cause), first match wins."""
+    """Classes as (key, name, check, end pattern, start pattern, cause), first match wins."""
     if not path.is_file():
         raise InputError(f"no {path}")
     rules = []
+    keys = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5 or fields[1] not in ("setup", "hold", "any"):
-            raise InputError(f"{path}:{number}: not class, setup|hold|any, end, start and cause by tabs")
+        if len(fields) != 6 or fields[2] not in ("setup", "hold", "any") or not KEY.match(fields[0]):
+            raise InputError(f"{path}:{number}: not key, class, setup|hold|any, end, start and cause by tabs")
+        if keys.setdefault(fields[0], fields[1]) != fields[1] or \
+                any(name == fields[1] and key != fields[0] for key, name in keys.items()):
+            raise InputError(f"{path}:{number}: class '{fields[1]}' and key {fields[0]} do not pair one to one")
         try:
-            rules.append((fields[0], fields[1], re.compile(fields[2]), re.compile(fields[3]), fields[4]))
+            rules.append((fields[0], fields[1], fields[2], re.compile(fields[3]), re.compile(fields[4]), fields[5]))
         except re.error as error:
             raise InputError(f"{path}:{number}: {error}")
     if not rules:
         raise InputError(f"{path}: no class")
     return rules
+
+
+def checks_of(rules):
+    """Every class and check that the rules can give, as (key, name, check), in the rules' order."""
+    found = []
+    for key, name, kind, _, _, _ in rules:
+        for check in (["setup", "hold"] if kind == "any" else [kind]):
+            if (key, name, check) not in found:
+                found.append((key, name, check))
+    return found
 
 
 def read_summary(folder):
@@ -91,9 +106,10 @@ def failing(folder):
 
 
 def classify(rules, check, end, start):
-    for name, kind, end_pattern, start_pattern, _ in rules:
+    """Key and name of the first class that takes the end, or None."""
+    for key, name, kind, end_pattern, start_pattern, _ in rules:
         if kind in (check, "any") and end_pattern.search(end) and start_pattern.search(start):
-            return name
+            return key, name
     return None
 
 
@@ -147,10 +163,11 @@ def main():
         unclassed = []
         for session, side, check, rows in sessions:
             for end, start, slack in rows:
-                name = classify(rules, check, end, start)
-                if name is None:
+                taken = classify(rules, check, end, start)
+                if taken is None:
                     unclassed.append(f"{session} {check} {slack:.1f} ps {start} -> {end}")
                     continue
+                name = taken[1]
                 entry = classes.setdefault((name, check), {"count": {}, "worst": None})
                 entry["count"][session] = entry["count"].get(session, 0) + 1
                 if entry["worst"] is None or slack < entry["worst"][0]:
@@ -177,10 +194,10 @@ def main():
 
         rows = []
         causes = {}
-        for name, kind, _, _, cause in rules:
+        for _, name, kind, _, _, cause in rules:
             for check in (["setup", "hold"] if kind == "any" else [kind]):
                 causes.setdefault((name, check), cause)
-        order = {name: index for index, (name, _, _, _, _) in enumerate(rules)}
+        order = {name: index for index, (_, name, _, _, _, _) in enumerate(rules)}
         session_names = [session for session, _, _, _ in sessions]
         for (name, check), entry in sorted(classes.items(), key=lambda item: (item[0][1] != "setup",
                                                                              order[item[0][0]])):

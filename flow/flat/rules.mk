@@ -175,14 +175,20 @@ $(CROSSTALK_BUILD)/probe_%/summary.txt: $(CROSSTALK_BUILD)/slow_func/summary.txt
 
 uc = $(subst early,EARLY,$(subst late,LATE,$(1)))
 
+# each failing end is classed from the start that its session lists, and a class that misses is open while its row
+# crosstalk_KEY_CHECK stands in the pending file
+CROSSTALK_RULES ?= flow/flat/crosstalk_classes.tsv
+CROSSTALK_PENDING ?= signoff/pending
 CROSSTALK_JUDGE = python3 flow/flat/check_bound.py --inputs $(CROSSTALK_BUILD)/inputs.txt \
   --slices $(FLAT_SLICES) --late $(CROSSTALK_LATE_FACTOR) --early $(CROSSTALK_EARLY_FACTOR) \
   --flops "$(CROSSTALK_FLOPS)" --latches "$(CROSSTALK_LATCHES)" --gates "$(CROSSTALK_GATES)" --macros "$(FLAT_MACROS)" \
   $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) \
   --probe-late $(CROSSTALK_BUILD)/probe_late --probe-early $(CROSSTALK_BUILD)/probe_early \
+  --rules $(CROSSTALK_RULES) --pending $(CROSSTALK_PENDING) \
   $(if $(CROSSTALK_PLAIN),--plain $(CROSSTALK_PLAIN)) --report $(CROSSTALK_BUILD)/crosstalk_bound.txt
 
-# a miss at either level, in either mode, fails, as does a session that can't be read or was timed otherwise
+# a miss in a class without a pending row fails, as do an end in no class, a row under which nothing misses, and a
+# session that can't be read or was timed otherwise
 crosstalk-bound: $(CROSSTALK_SESSIONS)
 	$(CROSSTALK_JUDGE)
 
