@@ -153,6 +153,37 @@ foreach {name pin} [list launch_clock $start capture_clock $end] {
     [get_property $clock arrival_max_rise]"
 }
 
+# worst setup path between spine stations of different pairs on different clock leaves, for the self-test, which
+# couples the two leaves
+set worst {}
+foreach cell $stations {
+  regexp $::env(FLAT_STATIONS) [get_full_name $cell] -> pair
+  dict lappend pairs $pair $cell
+}
+dict for {pair cells} $pairs {
+  set others [concat {*}[dict values [dict remove $pairs $pair]]]
+  set paths [find_timing_paths -path_delay max -from [get_pins -of_objects $cells -filter "is_clock == 1"] \
+    -to [get_pins -of_objects $others -filter "direction == input && is_clock == 0"] -group_path_count 20 \
+    -endpoint_path_count 1]
+  foreach path $paths {
+    set leaves {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+      lappend leaves [get_full_name [get_nets -of_objects $clock]]
+    }
+    if {[lindex $leaves 0] ne [lindex $leaves 1]} {
+      if {$worst eq "" || [get_property $path slack] < [lindex $worst 0]} {
+        set worst [list [get_property $path slack] {*}$leaves [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+      break
+    }
+  }
+}
+if {$worst ne ""} {
+  puts $summary "station_branch [join $worst { }]"
+}
+
 # the same figures at the clock pins that another session names, for the sessions read on one side alone
 if {[info exists ::env(CROSSTALK_PROBE)]} {
   set stream [open $::env(CROSSTALK_PROBE)]

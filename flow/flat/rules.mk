@@ -221,64 +221,119 @@ $(CROSSTALK_BUILD)/classes/plain_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt
 	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1,1,ENDS_SCRIPT=timing.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
 
 # the bound must fail on a setup miss, a hold miss, a clock branch that only the split catches, a summary cut short and
-# inputs that it can't read, and the classes on an end that no class takes;
-# the branch case couples two clock leaves of release 1.2's top, the launch and capture leaves of one survivor station
-# path, in copies of the SPEFs whose other couplings are put to ground, so that one factor on every net passes and the
-# split fails at that path alone
+# inputs that it can't read, and its verdict must hold a class open under its pending row and fail it without one, on a
+# row under which nothing misses and on an end in no class;
+# the branch case couples two clock leaves of the given top, those of its tightest setup path between spine stations
+# of different pairs in plain timing, in copies of the SPEFs whose other couplings are put to ground, so that one factor
+# on every net passes and the split fails at that path
 CROSSTALK_SELFTEST = $(CROSSTALK_BUILD)/selftest
-CROSSTALK_BRANCH_NETS = clknet_leaf_44_clk_tap_2 clknet_leaf_23_clk_tap_2
-CROSSTALK_BRANCH_END = u_spine.g_pair[2].u_sur_station.g_source[1].g_buffer.entry[274]$$_DFFE_PP_/D
 CROSSTALK_BRANCH_CAPACITANCE = 0.02
 CROSSTALK_BRANCH = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
   CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/top.spef \
-  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef
+  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending
+CROSSTALK_SELFTEST_JUDGE = $(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN=
+CROSSTALK_SELFTEST_SINGLE = $(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1
 
 crosstalk_miss = printf '%s\n\nEndpoint  Required  Arrival  Slack\n%s (SDFHx1_ASAP7_75t_L) 700.00 703.00 -3.00 (VIOLATED)\n' \
-  '$(1)' '$(2)' > $(3)
+  '$(1)' '$(2)' > $(3)/violations_$(4).txt; \
+  printf 'end\tstart\tslack\tarrival\trequired\n%s\t%s\t-3.0\t703.0\t700.0\n' '$(2)' '$(5)' > $(3)/failing_$(4).tsv
 
 .PHONY: crosstalk-bound-selftest
 crosstalk-bound-selftest:
 	rm -rf $(CROSSTALK_SELFTEST) && mkdir -p $(CROSSTALK_SELFTEST)
+	grep -v '^crosstalk_' $(CROSSTALK_PENDING) > $(CROSSTALK_SELFTEST)/pending
+
+	# the branch, from a session of the given layouts at one factor, which is plain timing
+	$(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/query CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt
+	sed -n 's/^station_branch //p' $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt > $(CROSSTALK_SELFTEST)/branch.txt
+	test $$(wc -w < $(CROSSTALK_SELFTEST)/branch.txt) -eq 5
+	cut -d ' ' -f 5 $(CROSSTALK_SELFTEST)/branch.txt > $(CROSSTALK_SELFTEST)/branch_end.txt
+	cat $(CROSSTALK_SELFTEST)/branch.txt
 	python3 flow/flat/spef_coupling.py $(CROSSTALK_SLICE_SPEF) $(CROSSTALK_SELFTEST)/slice.spef
 	python3 flow/flat/spef_coupling.py $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SELFTEST)/top.spef \
-	  --couple $(CROSSTALK_BRANCH_NETS) --capacitance $(CROSSTALK_BRANCH_CAPACITANCE)
+	  --couple $$(cut -d ' ' -f 2,3 $(CROSSTALK_SELFTEST)/branch.txt) --capacitance $(CROSSTALK_BRANCH_CAPACITANCE)
 
+	# one factor on every net
 	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/single CROSSTALK_LATE_FACTOR=1 \
 	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/single.txt
 	grep '^crosstalk bound met' $(CROSSTALK_SELFTEST)/single.txt
+	! grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/single/slow_func/violations_max.txt
 
+	# the split, whose miss at the branch's end fails without a pending row
 	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split > $(CROSSTALK_SELFTEST)/split.txt; \
 	  test $$? -ne 0
-	grep -F 'MISS setup slow func: ' $(CROSSTALK_SELFTEST)/split.txt | grep -F ' at $(CROSSTALK_BRANCH_END), '
+	grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/slow_func/violations_max.txt
+	awk -F '\t' 'NR == FNR { end = $$0; next } $$1 == "slow func" && $$5 == end { print $$3 }' \
+	  $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/failing_ends.tsv > $(CROSSTALK_SELFTEST)/branch_key.txt
+	grep '^crosstalk_.*_setup$$' $(CROSSTALK_SELFTEST)/branch_key.txt
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/split.txt \
+	  | grep -F 'and no pending row'
+	grep '^crosstalk bound failed' $(CROSSTALK_SELFTEST)/split.txt
 
-	for case in setup hold cut; do \
-	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp -r $(CROSSTALK_SELFTEST)/single/* $(CROSSTALK_SELFTEST)/$$case || exit 1; \
-	done
-	$(call crosstalk_miss,max_delay/setup group clk,g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D,$(CROSSTALK_SELFTEST)/setup/slow_func/violations_max.txt)
-	sed -i 's/^wns_max .*/wns_max -3.0/' $(CROSSTALK_SELFTEST)/setup/slow_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/setup CROSSTALK_LATE_FACTOR=1 \
-	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/setup.txt; test $$? -ne 0
-	grep -F 'MISS setup slow func: WNS -3.00 ps at g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D, 1 ends (0 in the top, 1 in the slices)' \
-	  $(CROSSTALK_SELFTEST)/setup.txt
+	# the split again with a row for each class that misses
+	cp $(CROSSTALK_SELFTEST)/pending $(CROSSTALK_SELFTEST)/pending_open
+	awk -F '\t' 'NR > 1 && !seen[$$3]++ { print $$3 "  " $$4 " ps on the self-test coupling" }' \
+	  $(CROSSTALK_SELFTEST)/split/failing_ends.tsv >> $(CROSSTALK_SELFTEST)/pending_open
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/open.txt
+	grep -F "OPEN  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/open.txt
+	grep '^crosstalk bound open' $(CROSSTALK_SELFTEST)/open.txt
 
-	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/fast_shift/violations_min.txt)
-	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/fast_shift/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold CROSSTALK_LATE_FACTOR=1 \
-	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/hold.txt; test $$? -ne 0
-	grep -F 'MISS hold fast shift: WNS -3.00 ps at u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
-	  $(CROSSTALK_SELFTEST)/hold.txt
+	# a row without a best figure
+	sed "s/^\($$(cat $(CROSSTALK_SELFTEST)/branch_key.txt)\) .*/\1  open/" $(CROSSTALK_SELFTEST)/pending_open \
+	  > $(CROSSTALK_SELFTEST)/pending_figure
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_figure > $(CROSSTALK_SELFTEST)/figure.txt; test $$? -ne 0
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/figure.txt \
+	  | grep -F 'gives no best figure'
 
-	head -n 20 $(CROSSTALK_SELFTEST)/single/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut CROSSTALK_LATE_FACTOR=1 \
-	  CROSSTALK_EARLY_FACTOR=1 2> $(CROSSTALK_SELFTEST)/cut.txt; test $$? -ne 0
-	grep -F "crosstalk bound: can't judge: $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt: no" $(CROSSTALK_SELFTEST)/cut.txt
+	# the met sessions with the branch's row, under which nothing misses
+	grep -F -f $(CROSSTALK_SELFTEST)/branch_key.txt $(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/pending_stale
+	cat $(CROSSTALK_SELFTEST)/pending >> $(CROSSTALK_SELFTEST)/pending_stale
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/single \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_stale > $(CROSSTALK_SELFTEST)/stale.txt; test $$? -ne 0
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): no failing end, but a pending row, which must go" \
+	  $(CROSSTALK_SELFTEST)/stale.txt
 
-	grep -v -e '^survivor station hops' -e '^spine returns' flow/flat/crosstalk_classes.tsv > $(CROSSTALK_SELFTEST)/classes.tsv
+	# the split with one class left, which takes none of its ends
+	grep -e '^#' -e '^memory_gate_enables' flow/flat/crosstalk_classes.tsv > $(CROSSTALK_SELFTEST)/classes.tsv
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split CROSSTALK_RULES=$(CROSSTALK_SELFTEST)/classes.tsv \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/unclassed.txt; test $$? -ne 0
+	grep -F 'FAIL  setup  no class: ' $(CROSSTALK_SELFTEST)/unclassed.txt
+	grep '^  setup slow func ' $(CROSSTALK_SELFTEST)/unclassed.txt | grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt
 	python3 flow/flat/crosstalk_classes.py --rules $(CROSSTALK_SELFTEST)/classes.tsv \
 	  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_SELFTEST)/split/$(session)) \
 	  --report $(CROSSTALK_SELFTEST)/classes.txt > /dev/null; test $$? -eq 1
-	grep -F 'UNCLASSED slow_func setup' $(CROSSTALK_SELFTEST)/classes.txt | grep -F '$(CROSSTALK_BRANCH_END)'
+	grep -F 'UNCLASSED slow_func setup' $(CROSSTALK_SELFTEST)/classes.txt | grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt
 
+	# doctored copies of the met sessions: misses of -3 ps, and a summary cut short
+	for case in setup hold cut; do \
+	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp -r $(CROSSTALK_SELFTEST)/single/* $(CROSSTALK_SELFTEST)/$$case || exit 1; \
+	done
+	$(call crosstalk_miss,max_delay/setup group clk,g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D,$(CROSSTALK_SELFTEST)/setup/slow_func,max,g_slice[3].u_slice/u_fifo.write_pointer[0]$$_DFF_P_/QN)
+	sed -i 's/^wns_max .*/wns_max -3.0/' $(CROSSTALK_SELFTEST)/setup/slow_func/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/setup CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  > $(CROSSTALK_SELFTEST)/setup.txt; test $$? -ne 0
+	grep -F 'MISS setup slow func: WNS -3.00 ps at g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D, 1 ends (0 in the top, 1 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/setup.txt
+	grep '^crosstalk bound failed' $(CROSSTALK_SELFTEST)/setup.txt
+
+	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/fast_shift,min,pri_data[8])
+	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/fast_shift/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  > $(CROSSTALK_SELFTEST)/hold.txt; test $$? -ne 0
+	grep -F 'MISS hold fast shift: WNS -3.00 ps at u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+	grep -F 'FAIL  hold   crosstalk_main_data_hold: 1 end, worst -3.00 ps at u_spine.u_link_decode.main_data[8]' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+
+	head -n 20 $(CROSSTALK_SELFTEST)/single/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  2> $(CROSSTALK_SELFTEST)/cut.txt; test $$? -ne 0
+	grep -F "crosstalk bound: can't judge: $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt: no" $(CROSSTALK_SELFTEST)/cut.txt
+
+	# inputs that the bound can't read
 	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/missing \
 	  CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/missing.spef 2> $(CROSSTALK_SELFTEST)/missing.txt; test $$? -ne 0
 	grep -F 'crosstalk bound: no $(CROSSTALK_SELFTEST)/missing.spef' $(CROSSTALK_SELFTEST)/missing.txt
@@ -288,4 +343,4 @@ crosstalk-bound-selftest:
 	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; test $$? -ne 0
 	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
 	grep 'ERROR' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
-	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read"
+	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class"
