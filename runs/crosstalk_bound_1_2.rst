@@ -3,7 +3,7 @@ Crosstalk bound on the layouts of release 1.2
 
 The timer counts every coupling capacitance as a capacitance to ground, so flat timing (Flat timing of both levels) says nothing about crosstalk.
 The crosstalk bound times the flat sessions again with each wire taken at its worst for the check: for setup the launch clock and the data are timed with the coupling counted twice and the capture clock with the coupling left out, and for hold the reverse.
-It is a sign-off target, and ``make crosstalk-bound`` fails when any check misses.
+It is a sign-off target, and ``make crosstalk-bound`` fails on a miss that no pending row keeps open.
 
 The bound
 ---------
@@ -14,7 +14,8 @@ The clock reconvergence pessimism is removed, so the part of the clock tree that
 The SDC's 5% derates stay as they are.
 
 Setup is judged at SS and hold at FF, in both modes and at both levels.
-A miss anywhere fails the target, as does a session that can't be read, a loaded net without parasitics, a missing figure, or a session whose clock arrivals disagree with the sessions read on one side alone.
+Each failing end is judged by its class (The verdict, below).
+The target can't judge, and fails, on a session that can't be read, a missing figure, or a session whose clock arrivals disagree with the sessions read on one side alone, and a loaded net without parasitics fails it.
 The other two figures of each session (hold at SS, setup at FF) are reported and not judged.
 
 The bound leaves out:
@@ -35,8 +36,10 @@ The bound runs on any top and slice::
 ``TOP`` holds ``final.v``, ``final.spef`` and ``final.odb`` (the database is only listed among the checksums), and ``SLICE`` holds ``6_final.v`` and ``6_final.spef``.
 ``CROSSTALK_PLAIN`` may name a folder of plain flat timing of the same layouts, whose reference the bound must then match.
 Six sessions run on 4 threads each, about 40 s apiece: the four of the bound and the SS func session again with each factor alone.
-``make crosstalk-judge`` judges the sessions that are there and prints the same table, and ``make crosstalk-classes`` sorts the failing ends into classes.
-The result is written to ``crosstalk_bound.txt`` in the run folder, with the classes in ``classes/classes.txt``.
+``make crosstalk-judge`` judges the sessions that are there and prints the same report.
+The pending rows are read from ``signoff/pending`` unless ``CROSSTALK_PENDING`` names another file.
+The report is written to ``crosstalk_bound.txt`` in the run folder, and every failing end with its start and its class's pending key to ``failing_ends.tsv``.
+``make crosstalk-classes`` times the worst end of each class again in the bound and in plain timing and writes the comparison to ``classes/classes.txt``.
 
 For this record the top was release 1.2's ECO top and the slice release 1.2's slice, as the release run built them, with ``constraints/vru.sdc`` unchanged and the libraries of flat timing.
 ``make crosstalk-bound``, then ``make crosstalk-classes``, each with::
@@ -59,7 +62,8 @@ Slice SPEF           ``39103b2bacd7e37ad532b3aa34f3825b``
 Constraints          ``7115ff4b6c10571d73280cdf619ede26``
 ===================  ==========================================
 
-The sessions and the classes are those of commit ``9c28f59``, whose scripts have not changed since, and the self-test that of the commit that adds this record.
+The classes and their comparison with plain timing are those of commit ``9c28f59``.
+The sessions were timed again with the verdict by class at commit ``0d6b932`` (``make -j2 crosstalk-bound`` with the same variables, log ``build/xt_1_3.log``) and gave the same figures.
 
 Early and late parasitics in one session
 ----------------------------------------
@@ -141,11 +145,18 @@ Hold at SS (not judged)   +21.3 ps        +20.4 ps             -69.0 ps
 
 The old bound's figures are those of the ECO's top in Crosstalk bound of flat timing, section The ECO's top of release 1.2.
 Of the 1,465 setup ends 1,323 are in the top and 142 in the slices; of the 1,182 hold ends, 1,102 and 80.
-``make crosstalk-bound`` fails, its judge ending with status 1 on three lines::
+``make crosstalk-bound`` fails, its judge ending with status 1 after three session lines::
 
   MISS setup slow func: WNS -218.28 ps at u_spine.g_pair[2].u_bcast_station.out_data[310]$_DFF_P_/D, 1465 ends (1323 in the top, 142 in the slices)
   MISS hold fast func: WNS -67.98 ps at u_spine.g_pair[1].u_sur_station.grant_tag[2]$_DFF_P_/D, 1182 ends (1102 in the top, 80 in the slices)
   MISS hold fast shift: WNS -67.98 ps at u_spine.g_pair[1].u_sur_station.grant_tag[2]$_DFF_P_/D, 1182 ends (1102 in the top, 80 in the slices)
+
+No class has a pending row, so each of the 27 classes and checks that miss fails and the other five pass::
+
+  FAIL  setup  crosstalk_broadcast_hops_setup: 117 ends, worst -218.28 ps at u_spine.g_pair[2].u_bcast_station.out_data[310]$_DFF_P_/D (slow func 117), and no pending row (broadcast station hops)
+  FAIL  hold   crosstalk_survivor_hops_hold: 146 ends, worst -67.98 ps at u_spine.g_pair[1].u_sur_station.grant_tag[2]$_DFF_P_/D (fast func 146, fast shift 146), and no pending row (survivor station hops)
+  PASS  setup  crosstalk_memory_gate_enables_setup: no failing end (memory gate enables)
+  crosstalk bound failed: 27 FAIL, 0 OPEN
 
 Classes of the failing ends
 ---------------------------
@@ -204,30 +215,81 @@ The outputs fail the other way, on a launch clock that comes late at SS and earl
 Inside the slices the bitmap words that ``u_bitmap.index`` fans out to fail at setup, with the data path 92 ps longer (``_64523_`` +35 ps) and the launch and capture leaves split below the slice's shared part, and the list store's write data fails hold into the memory by 6.4 ps, on the split between the write data flops and the memory's gated clock.
 The one end of the slice-mask ECO is ``main_data[79]`` from ``slice_mask[0]``, at -0.2 ps, on the clock alone.
 
+The verdict
+-----------
+
+The judge classes every failing end of the four sessions itself, from the start of its worst path that each session writes to ``failing_max.tsv`` and ``failing_min.tsv``, so no session is timed again.
+The first class of ``flow/flat/crosstalk_classes.tsv`` whose end and start patterns match takes the end.
+Each class has a key, and its pending row is ``crosstalk_KEY_setup`` or ``crosstalk_KEY_hold``:
+
+=====================================  ========================
+Class                                  Key
+=====================================  ========================
+Slice-mask ECO                         ``slice_mask_eco``
+West inputs, ``main_data``             ``main_data``
+West inputs, ``skid_data``             ``skid_data``
+``pri_ready_q`` and link control       ``link_control``
+``p2_req_q``                           ``p2_req_q``
+``sur_data``                           ``sur_data``
+Outputs                                ``outputs``
+Broadcast station hops                 ``broadcast_hops``
+Survivor station hops                  ``survivor_hops``
+Pass-two station hops                  ``pass_two_hops``
+Spine returns and crossings            ``spine_returns``
+Survivor bitmap (slices)               ``survivor_bitmap``
+Memory gate enables (slices)           ``memory_gate_enables``
+Memory write data (slices)             ``memory_write_data``
+Spine clock branches, lockup latches   ``lockup_latches``
+Scan inputs                            ``scan_inputs``
+=====================================  ========================
+
+The judge prints one line for each class and check, with its failing ends over both modes and its worst slack:
+
+==========  ==============================================================================
+Verdict     When
+==========  ==============================================================================
+PASS        no end of the class fails, and it has no pending row
+OPEN        ends of the class fail, and its row stands with a best figure in ps
+FAIL        ends of the class fail without a row, or with a row that gives no figure
+FAIL        a row stands for a class under which nothing fails, or for no class (the row must go)
+FAIL        a failing end is in no class, or a loaded driver has no parasitics
+==========  ==============================================================================
+
+The target exits 0 when no line fails, so when every miss is open, 1 on any FAIL, and 2 when it can't judge.
+
 Self-test
 ---------
 
-``make crosstalk-bound-selftest`` runs the bound on copies of the two SPEFs in which every coupling is put to ground (``flow/flat/spef_coupling.py``), so that they time as plain timing does at any factor, with a coupling of 20 fF added between two clock leaves of the top.
-``clknet_leaf_44_clk_tap_2`` launches ``u_spine.g_pair[2].u_sur_station.order_read[2]`` and ``clknet_leaf_23_clk_tap_2`` captures ``g_source[1].g_buffer.entry[274]``, a path with +32.0 ps at SS in plain timing.
-The leaves and the end are variables of the target (``CROSSTALK_BRANCH_NETS``, ``CROSSTALK_BRANCH_END``) and name this layout, so another top needs its own.
+``make crosstalk-bound-selftest`` runs the bound on copies of the two SPEFs in which every coupling is put to ground (``flow/flat/spef_coupling.py``), so that they time as plain timing does at any factor, with a coupling of 20 fF added between two clock leaves of the given top.
+It first times the given layouts at SS func with one factor, which is plain timing, and takes the tightest setup path between spine stations of different pairs whose flops sit on different clock leaves (the line ``station_branch`` of every session's summary).
+It judges with a copy of the pending file without its crosstalk rows, so it runs unchanged on any top, and all that it writes stays in ``selftest`` of the run folder.
+
+On release 1.2's layouts the query took ``clknet_leaf_57_clk_tap_3`` and ``clknet_leaf_23_clk_tap_2``, the path from ``u_spine.g_pair[3].u_sur_station.source_ready[0]`` to ``g_pair[2].u_sur_station.g_source[1].g_buffer.entry[274]`` with +36.7 ps.
+The self-test was run as ``make -j2 crosstalk-bound-selftest`` with the variables of this record, at commit ``0d6b932`` (log ``build/selftest_1_3.log``), and every case passed:
 
 ==========================================  =====================================================================
 Case                                        Outcome
 ==========================================  =====================================================================
-One factor on every net (x1)                met: setup 0.0 ps (latches), +7.4 ps at flops; hold at FF +3.2 ps
-Split (x2 late, x0 early)                   fails: setup -7.8 ps at ``entry[274]``, 2 ends, both launched by
-                                            leaf 44; hold at FF -4.3 ps, 4 ends captured by leaf 23
-Setup miss of -3 ps at a slice end          fails, ``MISS setup slow func`` at that end, 1 in the slices
-Hold miss of -3 ps at a top end, FF shift   fails, ``MISS hold fast shift`` at that end, 1 in the top
+One factor on every net (x1)                met: setup 0.0 ps (latches), +7.5 ps at flops; hold at FF +3.2 ps
+Split (x2 late, x0 early)                   fails: setup -12.5 ps at ``entry[274]`` alone, in
+                                            ``crosstalk_survivor_hops_setup`` without a row; hold at FF -5.6 ps
+                                            at 7 ends captured on the two leaves
+Split, a row for each class that misses     open, status 0, ``crosstalk bound open: 3 classes miss``
+Split, the branch's row without a figure    fails, ``its pending row gives no best figure``
+x1 with the branch's row                    fails, ``no failing end, but a pending row, which must go``
+Split with one class left                   fails, ``FAIL  setup  no class`` listing ``entry[274]``, and the
+                                            classes of ``make crosstalk-classes`` give ``UNCLASSED`` there
+Setup miss of -3 ps at a slice end          fails, ``MISS setup slow func`` at that end, which is in no class
+Hold miss of -3 ps at ``main_data[8]``      fails, ``crosstalk_main_data_hold`` without a row
+from ``pri_data[8]``, FF shift
 Summary cut short                           can't judge, no check figures
 Top SPEF missing                            fails before any session, ``crosstalk bound: no``
 Slice SPEF cut short                        the session stops with the timer's error and leaves no summary
-Classes without the survivor station and    ``UNCLASSED`` at ``entry[274]``, status 1
-spine crossing classes
 ==========================================  =====================================================================
 
-With one factor both leaves slow alike and the path keeps its slack, and the bound is met; split, the launch leaf is timed late and the capture leaf early, and the bound fails at the path's end and at the paths that the two leaves launch and capture.
-Each case greps its message, and the three doctored cases copy the sessions of the met case.
+With one factor both leaves slow alike and the path keeps its slack, and the bound is met; split, the launch leaf is timed late and the capture leaf early, and the bound fails at the path's end and at the hold paths that the capture leaf takes.
+Each case greps its message, and the doctored cases copy the sessions of the met case.
+The 20 fF leave little room on this top (the split takes about 49 ps from the path, and one factor takes +7.9 ps of hold slack down to +3.2 ps), so on another top ``CROSSTALK_BRANCH_CAPACITANCE`` may need to change for the first two cases to hold.
 
 What was not run
 ----------------
@@ -236,3 +298,4 @@ The typical corner was not timed, and the memories have their typical view only.
 Hold at SS and setup at FF are reported and not judged (hold at SS misses by 69.0 ps in func mode).
 Minimum pulse width is not part of the bound, and ends of the slice-mask ECO are classed by the mask register's name alone, so a path through the ECO's gates that starts and ends at older registers falls into the class of those registers.
 The bound was run on release 1.2's layouts alone.
+No crosstalk row stands in ``signoff/pending`` yet, so an OPEN verdict has been seen in the self-test alone.
