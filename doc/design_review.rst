@@ -7,6 +7,7 @@ A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are 
 The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and P1 to P2 the review of a 40-entry primitive FIFO, which was not kept.
 For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
+For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification by a reviewer who had no part in the change (K1 onwards).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -278,6 +279,31 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - The design specification's dealer, registers and open-bin sentence left out the mask.
      - The three places name ``SLICE_MASK``.
      - Design specification, Rate and Spine
+   * - H1
+     - high
+     - One coupling factor on every net moves the launch and capture clocks together, so a clock branch whose coupling is large on one side only is credited back; at FF the launch branch timed without coupling against a capture branch with it makes the old +0.7 ps hold figure optimistic by about 14 ps.
+     - The bound is one on-chip-variation session a corner and mode, with every SPEF read late with the coupling counted twice and early with it left out, and the common clock path credited back: setup at SS takes the launch clock and the data late and the capture clock early, hold at FF the reverse. Each run checks the clock arrivals of its worst path against sessions read at each factor alone.
+     - ``make crosstalk-bound``; its self-test couples two clock leaves of one station path, which one factor on every net passes and the split fails (runs/crosstalk_bound_1_2.rst)
+   * - H2
+     - medium
+     - The old bound moved the port budgets' reference with the doubled clock coupling, from 521.2 to 607.1 ps, which the west inputs' misses then carried, and its causes covered only part of the failing ends.
+     - The bound keeps each port's budget at plain timing's reference, port by port, and refuses to judge unless every port path matches plain timing before the coupling is split; it was first run on release 1.2's layout, and every failing end is put into a class with a cause, or the run fails.
+     - ``make crosstalk-bound`` (reference and port-path check, ``no class`` verdict); class table of release 1.2 (runs/crosstalk_bound_1_2.rst)
+   * - H3
+     - medium
+     - Doubled spacing for all of the spine's east-west wires fits the channel's gross tracks only on paper, since the clock rule's wires, the via stacks to stations and repeaters, local routing and a fill limit of about 85% leave about 990 tracks.
+     - The free tracks at a station and at mid-hop are derived from release 1.2's routed usage in the design specification, the spacing rule goes to the hop wires in order of their slack under the bound, and the routed trial's overflow confirms the count.
+     - Design specification, Spine channel tracks; runs/track_budget.rst; the layout's global-route overflow and router violations
+   * - H4
+     - medium
+     - Slice port budgets taken again from the new top would be budgets that the slice was never laid out against, and a budget taken from the top that is checked against it checks nothing.
+     - Release 1.2's slice budgets are the contract; a budget changes only before the slice is laid out, with a written reason, and the final top is held to the slice's final budgets.
+     - ``make budget-check`` on the final top with the slice's committed budgets; slice sign-off ``slack`` and ``sdc``
+   * - H5
+     - medium
+     - "Every flop and memory end" leaves out the enables of the 34 memory clock gates in each slice, where a late enable drops an access's clock pulse while the bound and the assertions pass.
+     - The bound holds every timing check: flops, lockup latches, clock-gating enables, memory pins and port paths, and reports the worst slack of each kind.
+     - ``make crosstalk-bound`` (table by kind of check; class ``memory_gate_enables``)
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 
