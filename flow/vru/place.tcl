@@ -19,6 +19,10 @@ global_placement -timing_driven -skip_io -density $::env(VRU_PLACE_DENSITY)
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
 
+# station hops, ahead of generic repair, which would otherwise buffer them first
+source [file dirname [info script]]/spine_hops.tcl
+global_connect
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

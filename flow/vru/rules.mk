@@ -49,6 +49,16 @@ VRU_PLACE_DENSITY = 0.6
 VRU_SLICE_LATENCY = 0
 VRU_MAX_UTILIZATION = 0.6
 
+# station hops as repeated wires: INVx8 every 77 um on M4 and M6 (design specification, Spine hops); far loads
+# within VRU_HOP_CLUSTER of each other share a chain, and a register with more chains than VRU_HOP_MAX_CHAINS is
+# left to repair as a tree
+VRU_HOP_LAUNCH_PATTERN = ^u_spine\.(p2_req_q|g_pair\\?\[\d+\\?\]\.u_(bcast_station|sur_station|p2_station)\.(out_data|out_valid|out_resp|grant_tag|grant_valid|req_near|req_out|mask_near|mask_out|error_near|error_out))
+VRU_HOP_REPEATER = INVx8_ASAP7_75t_L
+VRU_HOP_SPACING = 77
+VRU_HOP_MIN_LENGTH = 60
+VRU_HOP_CLUSTER = 30
+VRU_HOP_MAX_CHAINS = 4
+
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
 VRU_SLICE_OWN_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
@@ -109,6 +119,9 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_UNREGISTERED_PORTS='$(VRU_UNREGISTERED_PORTS)' \
   VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
+  VRU_HOP_LAUNCH_PATTERN='$(VRU_HOP_LAUNCH_PATTERN)' VRU_HOP_REPEATER=$(VRU_HOP_REPEATER) \
+  VRU_HOP_SPACING=$(VRU_HOP_SPACING) VRU_HOP_MIN_LENGTH=$(VRU_HOP_MIN_LENGTH) VRU_HOP_CLUSTER=$(VRU_HOP_CLUSTER) \
+  VRU_HOP_MAX_CHAINS=$(VRU_HOP_MAX_CHAINS) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
   SCAN_ENABLE_PORT=scan_en \
   VRU_FAST_LIBS="$(VRU_FAST_LIBS)" \
@@ -147,7 +160,8 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/spine_hops.tcl \
+  flow/vru/rules.mk $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
