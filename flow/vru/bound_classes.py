@@ -6,6 +6,7 @@ import re
 import sys
 
 CLASSES = [
+    ("scan inputs", r"/SI$"),
     ("broadcast stations", r"^u_spine\.g_pair\[\d\]\.u_bcast_station\."),
     ("survivor stations", r"^u_spine\.g_pair\[\d\]\.u_sur_station\."),
     ("pass-two stations", r"^u_spine\.g_pair\[\d\]\.u_p2_station\."),

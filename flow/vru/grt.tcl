@@ -16,6 +16,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 estimate_parasitics -global_routing
 source [file dirname [info script]]/report.tcl
 report_stage grt_before_repair
+source [file dirname [info script]]/hop_spacing.tcl
 
 # hold cells that setup can't spare, on the global routes' parasitics (see hold_recovery.tcl)
 source [file dirname [info script]]/hold_recovery.tcl

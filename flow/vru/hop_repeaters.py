@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--rc", required=True, help="the platform's setRC.tcl")
     parser.add_argument("--layers", nargs="+", default=["M4", "M6"])
+    parser.add_argument("--wire", nargs=3, action="append", default=[], metavar=("NAME", "OHM_UM", "FF_UM"),
+                        help="a wire of its own, such as an extracted hop's mean R and C at a factor of 1")
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--lengths", nargs="+", type=float, default=[230])
     parser.add_argument("--coupling-share", type=float, default=0.4,
@@ -99,6 +101,7 @@ def main():
     parser.add_argument("--sink-cap", type=float, default=0.6, help="capture register's D pin, fF")
     parser.add_argument("--launch-slew", type=float, default=30, help="slew at the first repeater's input, ps")
     parser.add_argument("--max-count", type=int, default=7)
+    parser.add_argument("--count", type=int, help="this many repeaters only, in place of the fastest count")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty, args.cells)
@@ -114,16 +117,19 @@ def main():
         r_kohm, c_ff = read_rc(args.rc, layer)
         rc[layer] = (r_kohm, c_ff)
         print("%s\t%.2f\t%.4f" % (layer, r_kohm * 1000, c_ff))
+    for name, ohm, c_ff in args.wire:
+        rc[name] = (float(ohm) / 1000, float(c_ff))
+        print("%s\t%.2f\t%.4f" % (name, float(ohm), float(c_ff)))
 
     print("\nlayer\tlength_um\tfactor\tcell\tcount\tspacing_um\tdelay_ps\tslew_ps\tarea_um2")
-    for layer in args.layers:
+    for layer in rc:
         r_kohm, c_ff = rc[layer]
         for length in args.lengths:
             for factor in args.factors:
                 c_um = c_ff * (1 - args.coupling_share + args.coupling_share * factor)
                 for name in args.cells:
                     best = None
-                    for count in range(1, args.max_count + 1):
+                    for count in ([args.count] if args.count else range(1, args.max_count + 1)):
                         delay, slew = chain(cells, name, count, length, r_kohm, c_um, args.sink_cap, args.launch_slew)
                         if best is None or delay < best[1]:
                             best = (count, delay, slew)

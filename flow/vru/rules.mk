@@ -58,6 +58,10 @@ VRU_HOP_SPACING = 77
 VRU_HOP_MIN_LENGTH = 60
 VRU_HOP_CLUSTER = 30
 VRU_HOP_MAX_CHAINS = 4
+# the chains that get twice the spacing, worst first under the crosstalk bound's late wire capacitance (ground share
+# 0.6 and coupling 0.4, counted twice); the count is the spine channel's track budget
+VRU_HOP_RULE_COUNT = 200
+VRU_HOP_RULE_CAP_SCALE = 1.4
 
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
@@ -121,7 +125,8 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
   VRU_HOP_LAUNCH_PATTERN='$(VRU_HOP_LAUNCH_PATTERN)' VRU_HOP_REPEATER=$(VRU_HOP_REPEATER) \
   VRU_HOP_SPACING=$(VRU_HOP_SPACING) VRU_HOP_MIN_LENGTH=$(VRU_HOP_MIN_LENGTH) VRU_HOP_CLUSTER=$(VRU_HOP_CLUSTER) \
-  VRU_HOP_MAX_CHAINS=$(VRU_HOP_MAX_CHAINS) \
+  VRU_HOP_MAX_CHAINS=$(VRU_HOP_MAX_CHAINS) VRU_HOP_RULE_COUNT=$(VRU_HOP_RULE_COUNT) \
+  VRU_HOP_RULE_CAP_SCALE=$(VRU_HOP_RULE_CAP_SCALE) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
   SCAN_ENABLE_PORT=scan_en \
   VRU_FAST_LIBS="$(VRU_FAST_LIBS)" \
@@ -220,7 +225,7 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 .PHONY: top-grt
 top-grt: $(VRU_BUILD)/grt.odb
 
-$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recovery.tcl flow/vru/report.tcl
+$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recovery.tcl flow/vru/report.tcl flow/vru/hop_spacing.tcl
 	@echo global route: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/grt.tcl > $(VRU_BUILD)/grt.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/grt.log; exit 1; }
