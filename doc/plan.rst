@@ -327,6 +327,115 @@ The slice grid ends on M6 straps, which are its supply pins, and the top joins t
 The top has no pins on its long edges.
 The clock, reset, link and scan inputs enter at the west, and the survivor stream, the pass-two link and the scan outputs leave at the east.
 
+Spine wiring
+------------
+
+From release 1.3 the spine's long connections are built as planned wires, and the top is judged on a crosstalk bound as well as on flat timing.
+The bound times both levels with every parasitics file read twice: late with each coupling capacitance counted twice and early with it left out.
+Coupling is about 40% of the wire capacitance of the top's nets, so a late wire carries 1.4 times and an early wire 0.6 times its extracted capacitance.
+
+Station hops
+^^^^^^^^^^^^
+
+A station hop is the wire from a station register of one pair to the station logic of the next pair, about one pair pitch (217.8 um) along the spine channel.
+The hops are the broadcast, survivor and grant chains, and the pass-two requests, masks and errors between the east port registers and the pairs.
+On the layout they measure as follows:
+
+===================  =====  ============  =========
+Hops                 Count  Length (um)   Mean (um)
+===================  =====  ============  =========
+Broadcast            1,079  135 to 293    215
+Survivor             296    95 to 260     162
+Grant                35     68 to 272     144
+Pass-two             146    61 to 464     233
+===================  =====  ============  =========
+
+The wire is planned from the per-micron values that every stage of the flow gives its estimates, the ``set_layer_rc`` lines of the platform's ``setRC.tcl``.
+The extraction rules of sign-off give a similar wire: the hop wires of the routed top extract at 0.215 fF/um, 52% of it coupling, and 21.8 ohm/um over the layers that they take.
+
+=======  ===========  ============  ============================
+Layer    R (ohm/um)   C (fF/um)     Tracks in the spine channel
+=======  ===========  ============  ============================
+M4       20.3         0.189         669 (pitch 0.048 um)
+M6       11.9         0.176         502 (pitch 0.064 um)
+=======  ===========  ============  ============================
+
+The repeaters are taken from the SS Liberty of the LVT cells.
+The drive below is the growth of the mean of rise and fall delay with load, at 40 ps of input slew.
+
+===========  ================  ==============  ============
+Cell         Input cap (fF)    Drive (ps/fF)   Area (um2)
+===========  ================  ==============  ============
+INVx4        2.25              1.12            0.087
+INVx6        3.35              0.78            0.117
+INVx8        4.44              0.62            0.146
+INVx11       6.09              0.50            0.190
+INVx13       7.19              0.45            0.219
+BUFx6f       1.16              0.77            0.146
+BUFx12f      2.26              0.42            0.262
+===========  ================  ==============  ============
+
+A stage is the cell's delay from its Liberty tables at its input slew and its whole load, plus 0.38 RC of its wire segment and 0.69 times the segment's resistance into the next input.
+The first repeater stands next to the launching register, so that the register drives only its own short wire.
+Three INVx8 77 um apart carry a 230 um hop as follows:
+
+=================  ==================  ==================
+Wire               Coupling once (ps)  Coupling twice (ps)
+=================  ==================  ==================
+M4                 107.7               135.8
+M6                 84.7                105.4
+Extracted mean     120.9               154.2
+=================  ==================  ==================
+
+INVx11 gains 4 to 8 ps of this at a third more area and 37% more input load.
+Two INVx13 115 um apart are 6 to 7 ps faster on M4, but reach the capture register with 99 ps of slew when the coupling counts twice, and most hops need an odd count.
+The generic repair of release 1.2 had left the worst hop at 495.5 ps of data path, 699.0 ps with coupling twice.
+The rule is therefore INVx8 every 77 um.
+A hop gets the number of repeaters nearest its length over 77 um, raised or lowered by one where needed to keep the inversion count of the connection it replaces.
+``make hop-plan`` prints both tables for hops of 160, 230 and 290 um.
+
+``flow/vru/spine_hops.tcl`` builds the chains after the first global placement and the scan chains, before the placement's repair.
+Placement then legalizes the repeaters with the rest, the clock tree and its hold repair see their loads, and the generic repair never buffers a hop first.
+The script follows every connection of a station register (and of the east end's pass-two request register) through buffers and inverters, and replaces each that runs 60 um or more with a chain, removing the buffers left without a load.
+Far loads within 30 um of each other share one chain, and a register with more than four chains is left to repair as a tree, which keeps the resets out.
+The repeaters and the wires between them are held against repair, and the last wire of each chain is not, so that hold repair can still pad the capture side.
+The chains are not held to M4 and M6.
+Held there, they pushed the clock trunk off M6 onto M2, where each trunk stage took about twice as long, and held to M4 alone they left 15,504 shorts for the extraction to refuse.
+
+Spine channel tracks
+^^^^^^^^^^^^^^^^^^^^
+
+The channel between the slice rows is 32.13 um high and holds 1,171 tracks on M4 and M6, for about 540 east-west wires.
+The free tracks are derived from the routed top of release 1.2 at the busiest cut, at the survivor station of pair 1, and at a cut between two pairs' stations.
+A via landing takes about 0.1 um of its track, and the via stacks are counted over 4 um of the channel's length.
+
+========================================  ============  ============
+Item (tracks of M4 and M6)                Station       Mid-hop
+========================================  ============  ============
+Tracks                                    1,171         1,171
+Fill limit of 85%                         995           995
+Routed signal wires, local ones included  522           343
+Supply                                    14            14
+Clock rules (trunk at three tracks a net,
+branches at one more a net)               16            16
+Via stacks to the stations                38            11
+Via stacks to the repeaters               5             5
+Free                                      400           606
+========================================  ============  ============
+
+A wire with twice the spacing takes one track more where rule wires lie side by side, and two where it lies between plain wires, so the budget reckons two.
+Twice the spacing for every east-west wire would need at least 540 tracks more than the busiest cut has free.
+At two tracks a wire the station cut allows 200 rule wires, so the rule goes to the 200 hop chains with the least slack under the bound, every wire of a chain included.
+``flow/vru/hop_spacing.tcl`` ranks the chains after the first global route, with each layer's capacitance at 1.4 times the platform's value, and gives the rule (``station_hop``, twice the spacing on M2 to M7) before the second global route.
+``make channel-tracks`` counts a routed top's tracks at the cuts of this table.
+
+Clock branches
+^^^^^^^^^^^^^^
+
+The trunk has twice the width and spacing on M6, and the tree builder gives twice the spacing on every layer to the upper half of the levels below each tap.
+The nets at the registers, the stations' included, keep the plain rule.
+Twice the spacing on the stations' leaves unbalanced the trees of the pairs by up to 23 ps and lost more under the bound than it saved, and on every spine register's leaves it took the latest register over the 650 ps insertion limit (runs/spine_clock.rst).
+
 Scan
 ----
 

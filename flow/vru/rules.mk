@@ -63,6 +63,21 @@ VRU_HOP_MAX_CHAINS = 4
 VRU_HOP_RULE_COUNT = 200
 VRU_HOP_RULE_CAP_SCALE = 1.4
 
+# figures of the spine wiring in the design specification: the repeated wire of a station hop from the SS Liberty and
+# the platform's wire RC, and the M4 and M6 tracks that a routed top uses at a station and between two pairs
+VRU_HOP_CELLS = INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CHANNEL_TRACKS_DEF ?= $(VRU_BUILD)/final.def
+VRU_CHANNEL = 85.86 117.99
+.PHONY: hop-plan channel-tracks
+hop-plan:
+	python3 flow/vru/hop_repeaters.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
+	  --cells $(VRU_HOP_CELLS) --lengths 160 230 290 --count 3
+
+channel-tracks:
+	python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
+	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
+
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
 VRU_SLICE_OWN_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
