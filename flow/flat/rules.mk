@@ -113,22 +113,33 @@ $(FLAT_BUILD)/scan_enable_%.txt: $(FLAT_BUILD)/inputs.txt flow/flat/scan_enable.
 	  $(LAYOUT_RUN) -threads 4 flow/flat/scan_enable.tcl > $(@D)/scan_enable_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/scan_enable_$*.log; exit 1; }
 
-# crosstalk bound: flat timing with the coupling capacitance doubled at SS for setup and left out at FF for hold,
-# on any top with the routed slice (CROSSTALK_TOP_BUILD=build/eco for the ECO's top)
+# crosstalk bound: flat timing on chip variation with every SPEF read for late paths with the coupling counted twice
+# and for early paths with it left out, the port budgets kept at their plain reference; on any top and slice
+# (CROSSTALK_TOP_BUILD holds final.v and final.spef, CROSSTALK_SLICE_RESULTS 6_final.v and 6_final.spef)
 CROSSTALK_TOP_BUILD ?= $(VRU_BUILD)
 CROSSTALK_TOP_DATABASE ?= $(CROSSTALK_TOP_BUILD)/final.odb
 CROSSTALK_TOP_NETLIST ?= $(CROSSTALK_TOP_BUILD)/final.v
 CROSSTALK_TOP_SPEF ?= $(CROSSTALK_TOP_BUILD)/final.spef
+CROSSTALK_SLICE_RESULTS ?= $(FLAT_SLICE_RESULTS)
+CROSSTALK_SLICE_NETLIST ?= $(CROSSTALK_SLICE_RESULTS)/6_final.v
+CROSSTALK_SLICE_SPEF ?= $(CROSSTALK_SLICE_RESULTS)/6_final.spef
 CROSSTALK_BUILD ?= build/crosstalk/$(notdir $(CROSSTALK_TOP_BUILD))
 CROSSTALK_CORES = 4
-CROSSTALK_SETUP_FACTOR = 2
-CROSSTALK_HOLD_FACTOR = 0
-CROSSTALK_SESSIONS = $(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/$(session)/summary.txt)
-CROSSTALK_CHECK = python3 flow/flat/check_flat.py --inputs $(CROSSTALK_BUILD)/inputs.txt
+CROSSTALK_LATE_FACTOR ?= 2
+CROSSTALK_EARLY_FACTOR ?= 0
+CROSSTALK_FLOPS = SDF* DFF*
+CROSSTALK_LATCHES = DLL* DHL*
+CROSSTALK_GATES = ICG*
+
+# plain flat timing of the same layouts, whose port budgets' reference the bound must keep (optional)
+CROSSTALK_PLAIN ?=
+
+# the slow func session is also read with each factor alone, to show that the timer keeps both sides apart
+CROSSTALK_SESSIONS = $(foreach session,$(FLAT_SESSIONS) probe_late probe_early,$(CROSSTALK_BUILD)/$(session)/summary.txt)
 
 # the database is not timed, and is listed so that the record names the top
-CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(FLAT_SLICE_NETLIST) \
-  $(FLAT_SLICE_SPEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
+CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SLICE_NETLIST) \
+  $(CROSSTALK_SLICE_SPEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
 
 .PHONY: crosstalk-bound crosstalk-judge crosstalk-bound-selftest crosstalk-inputs
 
@@ -138,88 +149,198 @@ $(CROSSTALK_BUILD)/inputs.txt: crosstalk-inputs
 	@md5sum $(sort $(CROSSTALK_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CROSSTALK_BUILD)/%/summary.txt: $(CROSSTALK_BUILD)/inputs.txt flow/flat/crosstalk.tcl flow/flat/timing.tcl \
-  flow/vru_slice/config.mk
+crosstalk_session = \
+  FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) CROSSTALK_LATE_FACTOR=$(3) CROSSTALK_EARLY_FACTOR=$(4) \
+  FLAT_LIBS="$(if $(filter slow,$(1)),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
+  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
+  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
+  FLAT_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CROSSTALK_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
+  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
+  CROSSTALK_FLOPS="$(CROSSTALK_FLOPS)" CROSSTALK_LATCHES="$(CROSSTALK_LATCHES)" CROSSTALK_GATES="$(CROSSTALK_GATES)" \
+  $(5) $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) $(or $(6),flow/flat/crosstalk.tcl) > $(@D)/log.txt 2>&1 \
+  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
+
+CROSSTALK_SCRIPTS = flow/flat/crosstalk.tcl flow/flat/timing.tcl flow/vru_slice/config.mk
+
+$(CROSSTALK_BUILD)/%/summary.txt: $(CROSSTALK_BUILD)/inputs.txt $(CROSSTALK_SCRIPTS)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo crosstalk bound: $*
-	@CROSSTALK_FACTOR=$(if $(filter slow_%,$*),$(CROSSTALK_SETUP_FACTOR),$(CROSSTALK_HOLD_FACTOR)) \
-	  FLAT_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) \
-	  FLAT_LIBS="$(if $(filter slow_%,$*),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
-	  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
-	  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
-	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
-	  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
-	  $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/flat/crosstalk.tcl > $(@D)/log.txt 2>&1 \
-	  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CROSSTALK_LATE_FACTOR),$(CROSSTALK_EARLY_FACTOR))
 
-# a miss is a finding and leaves the status at 0; a session that can't be read, or was read at another factor, fails
-CROSSTALK_JUDGE = status=0; \
-  $(CROSSTALK_CHECK) timing --slices $(FLAT_SLICES) --paths 10 --report $(CROSSTALK_BUILD)/timing.txt \
-    $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) > /dev/null || status=$$?; \
-  if [ $$status -eq 1 ] && ! grep -q '^MISS ' $(CROSSTALK_BUILD)/timing.txt; then status=2; fi; \
-  [ $$status -le 1 ] || { echo "crosstalk bound: can't judge the sessions in $(CROSSTALK_BUILD)" >&2; exit 2; }; \
-  for session in $(FLAT_SESSIONS); do \
-    case $$session in slow_*) factor=$(CROSSTALK_SETUP_FACTOR);; *) factor=$(CROSSTALK_HOLD_FACTOR);; esac; \
-    awk -v session=$$session -v expected=$$factor ' \
-      $$1 == "coupling_factor" { factor = $$2 } \
-      $$1 == "wns_max" { setup = $$2 } \
-      $$1 == "wns_min" { hold = $$2 } \
-      $$1 == "flop_max" && NF == 4 && $$2 ~ /^-?[0-9.]+(e-?[0-9]+)?$$/ { flop = $$2; start = $$3; end = $$4 } \
-      END { \
-        if (factor != expected || flop == "") exit 1; \
-        printf "%-10s  %6s  %9.2f  %8.2f  %9.2f  %s -> %s\n", session, factor, setup, hold, flop, start, end \
-      }' $(CROSSTALK_BUILD)/$$session/summary.txt \
-    || { echo "crosstalk bound: $(CROSSTALK_BUILD)/$$session not read at factor $$factor, or no flop figure" >&2; \
-      exit 2; }; \
-  done > $(CROSSTALK_BUILD)/bound.txt || exit 2; \
-  { echo "Crosstalk bound: SS with coupling x$(CROSSTALK_SETUP_FACTOR), FF with coupling x$(CROSSTALK_HOLD_FACTOR), slack in ps"; \
-    echo "session     factor  setup WNS  hold WNS  flop setup  worst setup path to a flop"; \
-    cat $(CROSSTALK_BUILD)/bound.txt; echo; cat $(CROSSTALK_BUILD)/timing.txt; } > $(CROSSTALK_BUILD)/crosstalk_bound.txt; \
-  sed -n '1,/^$$/p' $(CROSSTALK_BUILD)/crosstalk_bound.txt; sed -n '/^Worst paths, slow func/,/^$$/p;/^Worst paths, fast func/,/^$$/p' \
-    $(CROSSTALK_BUILD)/crosstalk_bound.txt; \
-  if grep -q '^MISS ' $(CROSSTALK_BUILD)/timing.txt; then \
-    sed -n 's/^MISS /crosstalk bound MISS: /p' $(CROSSTALK_BUILD)/timing.txt; \
-  else echo "crosstalk bound met"; fi
+$(CROSSTALK_BUILD)/probe_%/summary.txt: $(CROSSTALK_BUILD)/slow_func/summary.txt $(CROSSTALK_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk bound: slow func, coupling $* alone
+	@$(call crosstalk_session,slow,func,$(CROSSTALK_$(call uc,$*)_FACTOR),$(CROSSTALK_$(call uc,$*)_FACTOR),CROSSTALK_PROBE=$<)
 
+uc = $(subst early,EARLY,$(subst late,LATE,$(1)))
+
+# each failing end is classed from the start that its session lists, and a class that misses is open while its row
+# crosstalk_KEY_CHECK stands in the pending file
+CROSSTALK_RULES ?= flow/flat/crosstalk_classes.tsv
+CROSSTALK_PENDING ?= signoff/pending
+CROSSTALK_JUDGE = python3 flow/flat/check_bound.py --inputs $(CROSSTALK_BUILD)/inputs.txt \
+  --slices $(FLAT_SLICES) --late $(CROSSTALK_LATE_FACTOR) --early $(CROSSTALK_EARLY_FACTOR) \
+  --flops "$(CROSSTALK_FLOPS)" --latches "$(CROSSTALK_LATCHES)" --gates "$(CROSSTALK_GATES)" --macros "$(FLAT_MACROS)" \
+  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) \
+  --probe-late $(CROSSTALK_BUILD)/probe_late --probe-early $(CROSSTALK_BUILD)/probe_early \
+  --rules $(CROSSTALK_RULES) --pending $(CROSSTALK_PENDING) \
+  $(if $(CROSSTALK_PLAIN),--plain $(CROSSTALK_PLAIN)) --report $(CROSSTALK_BUILD)/crosstalk_bound.txt
+
+# a miss in a class without a pending row fails, as do an end in no class, a row under which nothing misses, and a
+# session that can't be read or was timed otherwise
 crosstalk-bound: $(CROSSTALK_SESSIONS)
-	@$(CROSSTALK_JUDGE)
+	$(CROSSTALK_JUDGE)
 
+# the sessions as they stand, judged again
 crosstalk-judge:
-	@$(CROSSTALK_JUDGE)
+	$(CROSSTALK_JUDGE)
 
-# refused: a missing SPEF, a SPEF cut short, which the timer can't read, a summary without its hold figure, and sessions read at
-# factor 1; a hold slack of -3 ps is a miss that is printed and leaves the status at 0
-CROSSTALK_SELFTEST = build/crosstalk/selftest
-crosstalk-bound-selftest: crosstalk-bound
+# every failing end in a class with its cause, each class's worst end compared with plain flat timing; an end without
+# a class fails
+CROSSTALK_CLASSES = python3 flow/flat/crosstalk_classes.py --rules flow/flat/crosstalk_classes.tsv \
+  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) --ends $(CROSSTALK_BUILD)/classes/ends.txt
+CROSSTALK_CLASS_SCRIPTS = flow/flat/crosstalk_classes.py flow/flat/crosstalk_classes.tsv flow/flat/ends.tcl
+
+.PHONY: crosstalk-classes
+crosstalk-classes: $(foreach run,bound plain,$(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/classes/$(run)_$(session)/ends.tsv))
+	$(CROSSTALK_CLASSES) --paths $(CROSSTALK_BUILD)/classes --report $(CROSSTALK_BUILD)/classes/classes.txt
+
+$(CROSSTALK_BUILD)/classes/ends.txt: $(CROSSTALK_SESSIONS) $(CROSSTALK_CLASS_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(CROSSTALK_CLASSES) --report $(@D)/first.txt > /dev/null || { cat $(@D)/first.txt; rm -f $@; exit 1; }
+
+$(CROSSTALK_BUILD)/classes/bound_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt $(CROSSTALK_SCRIPTS) $(CROSSTALK_CLASS_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk classes: paths of the bound, $*
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CROSSTALK_LATE_FACTOR),$(CROSSTALK_EARLY_FACTOR),ENDS_SCRIPT=crosstalk.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
+
+$(CROSSTALK_BUILD)/classes/plain_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt $(CROSSTALK_SCRIPTS) $(CROSSTALK_CLASS_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo crosstalk classes: paths of plain flat timing, $*
+	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1,1,ENDS_SCRIPT=timing.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
+
+# the bound must fail on a setup miss, a hold miss, a clock branch that only the split catches, a summary cut short and
+# inputs that it can't read, and its verdict must hold a class open under its pending row and fail it without one, on a
+# row under which nothing misses and on an end in no class;
+# the branch case couples two clock leaves of the given top, those of its tightest setup path between spine stations
+# of different pairs in plain timing, in copies of the SPEFs whose other couplings are put to ground, so that one factor
+# on every net passes and the split fails at that path
+CROSSTALK_SELFTEST = $(CROSSTALK_BUILD)/selftest
+CROSSTALK_BRANCH_CAPACITANCE = 0.02
+CROSSTALK_BRANCH = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
+  CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/top.spef \
+  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending
+CROSSTALK_SELFTEST_JUDGE = $(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN=
+CROSSTALK_SELFTEST_SINGLE = $(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1
+
+crosstalk_miss = printf '%s\n\nEndpoint  Required  Arrival  Slack\n%s (SDFHx1_ASAP7_75t_L) 700.00 703.00 -3.00 (VIOLATED)\n' \
+  '$(1)' '$(2)' > $(3)/violations_$(4).txt; \
+  printf 'end\tstart\tslack\tarrival\trequired\n%s\t%s\t-3.0\t703.0\t700.0\n' '$(2)' '$(5)' > $(3)/failing_$(4).tsv
+
+.PHONY: crosstalk-bound-selftest
+crosstalk-bound-selftest:
 	rm -rf $(CROSSTALK_SELFTEST) && mkdir -p $(CROSSTALK_SELFTEST)
+	grep -v '^crosstalk_' $(CROSSTALK_PENDING) > $(CROSSTALK_SELFTEST)/pending
 
-	$(MAKE) --no-print-directory crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/missing \
+	# the branch, from a session of the given layouts at one factor, which is plain timing
+	$(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/query CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt
+	sed -n 's/^station_branch //p' $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt > $(CROSSTALK_SELFTEST)/branch.txt
+	test $$(wc -w < $(CROSSTALK_SELFTEST)/branch.txt) -eq 5
+	cut -d ' ' -f 5 $(CROSSTALK_SELFTEST)/branch.txt > $(CROSSTALK_SELFTEST)/branch_end.txt
+	cat $(CROSSTALK_SELFTEST)/branch.txt
+	python3 flow/flat/spef_coupling.py $(CROSSTALK_SLICE_SPEF) $(CROSSTALK_SELFTEST)/slice.spef
+	python3 flow/flat/spef_coupling.py $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SELFTEST)/top.spef \
+	  --couple $$(cut -d ' ' -f 2,3 $(CROSSTALK_SELFTEST)/branch.txt) --capacitance $(CROSSTALK_BRANCH_CAPACITANCE)
+
+	# one factor on every net
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/single CROSSTALK_LATE_FACTOR=1 \
+	  CROSSTALK_EARLY_FACTOR=1 > $(CROSSTALK_SELFTEST)/single.txt
+	grep '^crosstalk bound met' $(CROSSTALK_SELFTEST)/single.txt
+	! grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/single/slow_func/violations_max.txt
+
+	# the split, whose miss at the branch's end fails without a pending row
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split > $(CROSSTALK_SELFTEST)/split.txt; \
+	  test $$? -ne 0
+	grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/slow_func/violations_max.txt
+	awk -F '\t' 'NR == FNR { end = $$0; next } $$1 == "slow func" && $$5 == end { print $$3 }' \
+	  $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/failing_ends.tsv > $(CROSSTALK_SELFTEST)/branch_key.txt
+	grep '^crosstalk_.*_setup$$' $(CROSSTALK_SELFTEST)/branch_key.txt
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/split.txt \
+	  | grep -F 'and no pending row'
+	grep '^crosstalk bound failed' $(CROSSTALK_SELFTEST)/split.txt
+
+	# the split again with a row for each class that misses
+	cp $(CROSSTALK_SELFTEST)/pending $(CROSSTALK_SELFTEST)/pending_open
+	awk -F '\t' 'NR > 1 && !seen[$$3]++ { print $$3 "  " $$4 " ps on the self-test coupling" }' \
+	  $(CROSSTALK_SELFTEST)/split/failing_ends.tsv >> $(CROSSTALK_SELFTEST)/pending_open
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/open.txt
+	grep -F "OPEN  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/open.txt
+	grep '^crosstalk bound open' $(CROSSTALK_SELFTEST)/open.txt
+
+	# a row without a best figure
+	sed "s/^\($$(cat $(CROSSTALK_SELFTEST)/branch_key.txt)\) .*/\1  open/" $(CROSSTALK_SELFTEST)/pending_open \
+	  > $(CROSSTALK_SELFTEST)/pending_figure
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_figure > $(CROSSTALK_SELFTEST)/figure.txt; test $$? -ne 0
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/figure.txt \
+	  | grep -F 'gives no best figure'
+
+	# the met sessions with the branch's row, under which nothing misses
+	grep -F -f $(CROSSTALK_SELFTEST)/branch_key.txt $(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/pending_stale
+	cat $(CROSSTALK_SELFTEST)/pending >> $(CROSSTALK_SELFTEST)/pending_stale
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/single \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_stale > $(CROSSTALK_SELFTEST)/stale.txt; test $$? -ne 0
+	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): no failing end, but a pending row, which must go" \
+	  $(CROSSTALK_SELFTEST)/stale.txt
+
+	# the split with one class left, which takes none of its ends
+	grep -e '^#' -e '^memory_gate_enables' flow/flat/crosstalk_classes.tsv > $(CROSSTALK_SELFTEST)/classes.tsv
+	$(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split CROSSTALK_RULES=$(CROSSTALK_SELFTEST)/classes.tsv \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/unclassed.txt; test $$? -ne 0
+	grep -F 'FAIL  setup  no class: ' $(CROSSTALK_SELFTEST)/unclassed.txt
+	grep '^  setup slow func ' $(CROSSTALK_SELFTEST)/unclassed.txt | grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt
+	python3 flow/flat/crosstalk_classes.py --rules $(CROSSTALK_SELFTEST)/classes.tsv \
+	  $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_SELFTEST)/split/$(session)) \
+	  --report $(CROSSTALK_SELFTEST)/classes.txt > /dev/null; test $$? -eq 1
+	grep -F 'UNCLASSED slow_func setup' $(CROSSTALK_SELFTEST)/classes.txt | grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt
+
+	# doctored copies of the met sessions: misses of -3 ps, and a summary cut short
+	for case in setup hold cut; do \
+	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp -r $(CROSSTALK_SELFTEST)/single/* $(CROSSTALK_SELFTEST)/$$case || exit 1; \
+	done
+	$(call crosstalk_miss,max_delay/setup group clk,g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D,$(CROSSTALK_SELFTEST)/setup/slow_func,max,g_slice[3].u_slice/u_fifo.write_pointer[0]$$_DFF_P_/QN)
+	sed -i 's/^wns_max .*/wns_max -3.0/' $(CROSSTALK_SELFTEST)/setup/slow_func/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/setup CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  > $(CROSSTALK_SELFTEST)/setup.txt; test $$? -ne 0
+	grep -F 'MISS setup slow func: WNS -3.00 ps at g_slice[3].u_slice/u_fifo.g_entry[0].stored[0]$$_DFF_P_/D, 1 ends (0 in the top, 1 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/setup.txt
+	grep '^crosstalk bound failed' $(CROSSTALK_SELFTEST)/setup.txt
+
+	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/fast_shift,min,pri_data[8])
+	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/fast_shift/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  > $(CROSSTALK_SELFTEST)/hold.txt; test $$? -ne 0
+	grep -F 'MISS hold fast shift: WNS -3.00 ps at u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+	grep -F 'FAIL  hold   crosstalk_main_data_hold: 1 end, worst -3.00 ps at u_spine.u_link_decode.main_data[8]' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+
+	head -n 20 $(CROSSTALK_SELFTEST)/single/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
+	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+	  2> $(CROSSTALK_SELFTEST)/cut.txt; test $$? -ne 0
+	grep -F "crosstalk bound: can't judge: $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt: no" $(CROSSTALK_SELFTEST)/cut.txt
+
+	# inputs that the bound can't read
+	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/missing \
 	  CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/missing.spef 2> $(CROSSTALK_SELFTEST)/missing.txt; test $$? -ne 0
 	grep -F 'crosstalk bound: no $(CROSSTALK_SELFTEST)/missing.spef' $(CROSSTALK_SELFTEST)/missing.txt
 
-	head -c 1000000 $(CROSSTALK_TOP_SPEF) > $(CROSSTALK_SELFTEST)/broken.spef
-	$(MAKE) --no-print-directory $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt \
-	  CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/broken CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; \
-	  test $$? -ne 0
+	head -c 1000000 $(CROSSTALK_SELFTEST)/slice.spef > $(CROSSTALK_SELFTEST)/broken.spef
+	$(CROSSTALK_BRANCH) $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/broken \
+	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; test $$? -ne 0
 	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
-	grep -i 'error' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
-
-	for case in cut plain hold; do \
-	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp $(CROSSTALK_BUILD)/inputs.txt $(CROSSTALK_SELFTEST)/$$case && \
-	  cp -r $(foreach session,$(FLAT_SESSIONS),$(CROSSTALK_BUILD)/$(session)) $(CROSSTALK_SELFTEST)/$$case || exit 1; \
-	done
-
-	grep -v '^wns_min' $(CROSSTALK_BUILD)/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/cut; test $$? -ne 0
-
-	for session in $(FLAT_SESSIONS); do \
-	  sed 's/^coupling_factor .*/coupling_factor 1/' $(CROSSTALK_BUILD)/$$session/summary.txt \
-	    > $(CROSSTALK_SELFTEST)/plain/$$session/summary.txt || exit 1; \
-	done
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/plain; test $$? -ne 0
-
-	sed 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_BUILD)/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/hold/fast_func/summary.txt
-	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold > $(CROSSTALK_SELFTEST)/hold.txt
-	grep '^crosstalk bound MISS: hold fast func' $(CROSSTALK_SELFTEST)/hold.txt
-	@echo "crosstalk-bound-selftest: the bad inputs were refused and the miss was printed"
+	grep 'ERROR' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
+	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class"

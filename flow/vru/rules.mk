@@ -97,6 +97,13 @@ VRU_TREE_SKEW = 12
 # buffer ahead of every slice clock pin (6.7 fF with the gated slice, 5.2 fF before), which made the whole block 20 ps
 # later and put a station register 20 ps over the 650 ps insertion limit
 VRU_TREE_SLEW = 40
+# scan enable tree: trunk repeater and its longest spacing in um, from the wire's RC on M6 and the repeater's drive at
+# SS; branch and leaf cells, and spine pins behind each leaf
+VRU_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
+VRU_SCAN_ENABLE_SEGMENT = 135
+VRU_SCAN_ENABLE_BRANCH = BUFx24_ASAP7_75t_L
+VRU_SCAN_ENABLE_LEAF = BUFx12f_ASAP7_75t_L
+VRU_SCAN_ENABLE_FANOUT = 64
 # the ECO pads every end to its own hold margin on extracted routes, so the stages before it aim at the same; flat
 # timing reads the slices' inputs 7 ps shorter of hold than the top with the slice views, and these keep over 20 ps
 # at FF, while 12 ps here padded about 2,000 more ends, most of them survivor stations behind the slices' outputs
@@ -128,6 +135,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_NETLIST=$(VRU_BUILD)/synth/vru.v \
   VRU_OUT=$(VRU_BUILD) \
   VRU_SPINE_HEIGHT=$(VRU_SPINE_HEIGHT) VRU_SCAN_STRAY=$(VRU_SCAN_STRAY) VRU_SCAN_ONE_WAY=$(VRU_SCAN_ONE_WAY) \
+  VRU_SCAN_HOP_TARGET=$(VRU_SCAN_HOP_TARGET) \
   VRU_SLICE_GAP=$(VRU_SLICE_GAP) \
   VRU_END_WIDTH=$(VRU_END_WIDTH) \
   VRU_SLICE_HALO=$(VRU_SLICE_HALO) \
@@ -151,6 +159,9 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
+  VRU_SCAN_ENABLE_BUFFER=$(VRU_SCAN_ENABLE_BUFFER) VRU_SCAN_ENABLE_SEGMENT=$(VRU_SCAN_ENABLE_SEGMENT) \
+  VRU_SCAN_ENABLE_BRANCH=$(VRU_SCAN_ENABLE_BRANCH) VRU_SCAN_ENABLE_LEAF=$(VRU_SCAN_ENABLE_LEAF) \
+  VRU_SCAN_ENABLE_FANOUT=$(VRU_SCAN_ENABLE_FANOUT) \
   VRU_HOLD_MARGIN=$(VRU_HOLD_MARGIN) \
   VRU_GRT_DESIGN_REPAIR=$(VRU_GRT_DESIGN_REPAIR) \
   VRU_GRT_HOLD_MARGIN=$(VRU_GRT_HOLD_MARGIN) \
@@ -180,8 +191,8 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/spine_hops.tcl \
-  flow/vru/rules.mk $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_hops.tcl \
+  flow/vru/scan_enable_tree.tcl flow/vru/spine_hops.tcl flow/vru/rules.mk $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
@@ -193,8 +204,9 @@ top-early: $(VRU_BUILD)/placed.def
 # four slice pairs along the spine, about 4.5 times as wide as high
 VRU_ASPECT = 4.3 4.7
 
-# longest hop between the spine's scan flops, in um
+# longest hop between the spine's scan flops, in um; the stitch aims under it, since the repairs after it move flops
 VRU_SCAN_MAX_HOP = 50
+VRU_SCAN_HOP_TARGET = 44
 # flops further than this from the middle of the die, in um, start the outermost chain that starts at the east end
 # (the spine channel is 32 um high)
 VRU_SCAN_STRAY = 30
