@@ -157,6 +157,50 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $::
 global_connect
 detailed_placement
 
+# branches to the stations
+# every net from a tap down to a station register gets twice the spacing, so that the stations' launch and capture
+# clocks see little coupling in the spine channel; the width stays, since the layers' width tables have no double
+# width (the trunk's wide rule is drawn tapered)
+proc station_branches {net} {
+  set station 0
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+      if {[regexp $::env(VRU_CLOCK_STATION_PATTERN) [$inst getName]]} {
+        set station 1
+      }
+      continue
+    }
+    if {$master eq "vru_slice"} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lassign [station_branches [$pin getNet]] below below_nets
+        if {$below} {
+          set station 1
+          lappend nets {*}$below_nets
+        }
+      }
+    }
+  }
+  if {$station} {
+    lappend nets $net
+  }
+  list $station $nets
+}
+
+create_ndr -name clock_branch -spacing {M2 *2 M3 *2 M4 *2 M5 *2 M6 *2 M7 *2}
+set branches {}
+foreach net $tap_nets {
+  lappend branches {*}[lindex [station_branches $net] 1]
+}
+foreach net $branches {
+  assign_ndr -ndr clock_branch -net [$net getName]
+}
+puts "clock branches: [llength $branches] nets from the taps to the stations"
+
 # port budgets after the tree
 # the budgets count from the mean clock arrival, which exists only once the tree is built
 set ::clock_tree_built 1

@@ -97,6 +97,7 @@ VRU_TREE_SKEW = 12
 # buffer ahead of every slice clock pin (6.7 fF with the gated slice, 5.2 fF before), which made the whole block 20 ps
 # later and put a station register 20 ps over the 650 ps insertion limit
 VRU_TREE_SLEW = 40
+VRU_CLOCK_STATION_PATTERN = ^u_spine\.g_pair\\?\[\d+\\?\]\.u_(bcast_station|sur_station|p2_station)\.
 # scan enable tree: trunk repeater and its longest spacing in um, from the wire's RC on M6 and the repeater's drive at
 # SS; branch and leaf cells, and spine pins behind each leaf
 VRU_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
@@ -159,6 +160,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
+  VRU_CLOCK_STATION_PATTERN='$(VRU_CLOCK_STATION_PATTERN)' \
   VRU_SCAN_ENABLE_BUFFER=$(VRU_SCAN_ENABLE_BUFFER) VRU_SCAN_ENABLE_SEGMENT=$(VRU_SCAN_ENABLE_SEGMENT) \
   VRU_SCAN_ENABLE_BRANCH=$(VRU_SCAN_ENABLE_BRANCH) VRU_SCAN_ENABLE_LEAF=$(VRU_SCAN_ENABLE_LEAF) \
   VRU_SCAN_ENABLE_FANOUT=$(VRU_SCAN_ENABLE_FANOUT) \
