@@ -331,7 +331,7 @@ Spine wiring
 ------------
 
 From release 1.3 the spine's long connections are built as planned wires, and the top is judged on a crosstalk bound as well as on flat timing.
-The bound times both levels with every parasitics file read twice: late with each coupling capacitance counted twice and early with it left out.
+The bound times both levels with every parasitics file read twice, late with each coupling capacitance counted twice and early with it left out, on-chip variation with reconvergence credit, setup at SS and hold at FF.
 Coupling is about 40% of the wire capacitance of the top's nets, so a late wire carries 1.4 times and an early wire 0.6 times its extracted capacitance.
 
 Station hops
@@ -432,9 +432,11 @@ At two tracks a wire the station cut allows 200 rule wires, so the rule goes to 
 Clock branches
 ^^^^^^^^^^^^^^
 
+Under the bound the launch and capture branches of two pairs part below the trunk, and each carries its own coupling, late on one side and early on the other.
 The trunk has twice the width and spacing on M6, and the tree builder gives twice the spacing on every layer to the upper half of the levels below each tap.
-The nets at the registers, the stations' included, keep the plain rule.
-Twice the spacing on the stations' leaves unbalanced the trees of the pairs by up to 23 ps and lost more under the bound than it saved, and on every spine register's leaves it took the latest register over the 650 ps insertion limit (runs/spine_clock.rst).
+Every net from a tap down to a station register, the leaves at the registers included, gets the rule ``clock_branch``: twice the spacing on M2 to M7 at the least width, since the layers' width tables have no width of twice the least.
+``flow/vru/cts.tcl`` gives it after the tree is built, to 421 nets.
+The insertion limit of 650 ps and the 25 ps station target hold with the rule (runs/spine_clock.rst).
 
 Scan
 ----

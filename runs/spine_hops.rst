@@ -9,7 +9,7 @@ What was run
 ------------
 
 Both layouts were built by ``make top-layout NUM_CORES=4 SLICE_CORES=4`` in the working tree, the top of release 1.3 before the change at commit ``2a83399`` (kept as ``build/vru_base``) and with it at commit ``965c631`` (kept as ``build/vru_hops``), with the same slice.
-Each was then timed by ``make crosstalk-bound`` (the single-factor bound of ``flow/flat/rules.mk``, since the two-read bound had not landed), ``make flat-timing clock-report FLAT_CORES=4``, ``make layout-metrics`` and ``make top-final-check``.
+Each was then timed by ``make crosstalk-bound`` as it stood before the two-read bound landed (every SPEF read once, at factor 2 at SS and 0 at FF), ``make flat-timing clock-report FLAT_CORES=4``, ``make layout-metrics`` and ``make top-final-check``.
 The classes below are the missed setup ends of the bound's SS session in func mode, grouped by ``flow/vru/bound_classes.py``; the spine classes are the three kinds of station and the east end's pass-two and survivor registers.
 
 The script built 1,556 chains with 4,323 repeaters from 2,072 station registers and took out 73 buffers left without a load::
@@ -59,9 +59,32 @@ Held to M4 alone, the chains left 15,504 shorts, and the extraction refused the 
 The chains are now free in their layers.
 On the routed top their wires extract at 21.8 ohm/um and 0.215 fF/um, 52% of it coupling, with 18% of their length on M2, which the plan's model puts at 154.2 ps for a 230 um hop with coupling twice, against 135.8 ps on M4.
 
+On the two-read bound
+---------------------
+
+After the two-read bound was merged (commit ``a68eafd``, which also brought the scan enable tree and the scan hop pass), ``make crosstalk-bound crosstalk-classes`` ran on the top before the change (``build/vru_base``, run folder ``build/crosstalk/base_new``) and on a top built from the merge with the hops and their spacing rule (``build/vru_merged``).
+The classes are the bound's own (``flow/flat/crosstalk_classes.tsv``), with ends at SS func for setup and at FF func for hold:
+
+==================================  =====  ====================  ====================
+Class                               Check  Before (2a83399)      After (a68eafd)
+==================================  =====  ====================  ====================
+Broadcast station hops              setup  37 ends, -123.3 ps    none
+Survivor station hops               setup  325 ends, -115.6 ps   149 ends, -81.1 ps
+Pass-two station hops               setup  31 ends, -163.1 ps    none
+Spine returns and crossings         setup  7 ends, -75.7 ps      19 ends, -60.1 ps
+Broadcast station hops              hold   36 ends, -17.8 ps     346 ends, -43.7 ps
+Survivor station hops               hold   20 ends, -27.2 ps     101 ends, -40.8 ps
+Pass-two station hops               hold   33 ends, -36.0 ps     42 ends, -53.8 ps
+Every end, setup SS                        -200.9 ps, 1,265      -190.9 ps, 630
+Every end, hold FF                         -62.2 ps, 1,039       -61.9 ps, 1,450
+==================================  =====  ====================  ====================
+
+The chains end the hops' setup misses but bring the hold misses of the same paths forward: the bound moves the launch branch about 70 ps early and the capture branch about 70 ps late against 85 ps of reconvergence credit, and a chain of INVx8 no longer covers that as the slow INVx1 repeaters did.
+The cause is in the clock branches, and their rule (runs/spine_clock.rst) takes the broadcast hops' hold misses down to 66 at -11.4 ps.
+
 What was not checked
 --------------------
 
-The spine scan hops were over 50 um before the change (5 hops, up to 57.3 um, at the status returns and the survivor station of pair 2), so the release 1.3 top misses that target on both layouts; the change lengthens the worst to 66.9 um, and the scan order was not looked into here.
 The survivor stations' own logic (``order_read``) and the resets into the pass-two stations are not hops and are left to repair.
-The two-read bound of release 1.3 was not available, so neither layout was judged on it.
+On the tops before the merge the spine scan hops were over 50 um (5 hops up to 57.3 um before the change, 6 up to 66.9 um after it); with the merged scan hop pass the final check passes at 46.2 um on every later top.
+The hops alone were not timed on the two-read bound; its figures above include the spacing rule of the track budget.

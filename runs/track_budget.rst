@@ -45,6 +45,13 @@ The track counts are signal, clock and supply wires at x = 390 um and x = 550 um
 The misses with the rule are no longer on hop chains but for ``p2_mask[2]`` (-1.6 ps): the worst spine ends are the pass-two request input (``p2_req_q[0]`` from its port, -30.2 ps), the survivor buffer's valid bit, the survivor station's own ``order_read`` registers and the reset chain into pair 3's broadcast station.
 The scan input is the first spine flop of chain 0 behind its lockup latch (``g_pair[0].u_bcast_station.out_data[203]``), which the bound meets on the other layouts.
 
+On the two-read bound
+---------------------
+
+A top built from the merge with the two-read bound (commit ``a68eafd``, ``build/vru_merged``) ruled 506 nets of the 200 chains, and its global route ended 112 gcell edges over the adjusted capacity by 128 tracks, with no router violation.
+Its bound is given with the hops' (runs/spine_hops.rst): no broadcast or pass-two hop misses setup, and the survivor hops miss at 149 ends, -81.1 ps at worst.
+The hops alone were not timed on this bound, so the share of the spacing rule in these figures is not known.
+
 What was not checked
 --------------------
 
