@@ -23,6 +23,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable_tree.tcl
 global_connect
 
+# station hops, ahead of generic repair, which would otherwise buffer them first
+source [file dirname [info script]]/spine_hops.tcl
+global_connect
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

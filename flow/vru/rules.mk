@@ -49,6 +49,35 @@ VRU_PLACE_DENSITY = 0.6
 VRU_SLICE_LATENCY = 0
 VRU_MAX_UTILIZATION = 0.6
 
+# station hops as repeated wires: INVx8 every 77 um on M4 and M6 (design specification, Spine hops); far loads
+# within VRU_HOP_CLUSTER of each other share a chain, and a register with more chains than VRU_HOP_MAX_CHAINS is
+# left to repair as a tree
+VRU_HOP_LAUNCH_PATTERN = ^u_spine\.(p2_req_q|g_pair\\?\[\d+\\?\]\.u_(bcast_station|sur_station|p2_station)\.(out_data|out_valid|out_resp|grant_tag|grant_valid|req_near|req_out|mask_near|mask_out|error_near|error_out))
+VRU_HOP_REPEATER = INVx8_ASAP7_75t_L
+VRU_HOP_SPACING = 77
+VRU_HOP_MIN_LENGTH = 60
+VRU_HOP_CLUSTER = 30
+VRU_HOP_MAX_CHAINS = 4
+# the chains that get twice the spacing, worst first under the crosstalk bound's late wire capacitance (ground share
+# 0.6 and coupling 0.4, counted twice); the count is the spine channel's track budget
+VRU_HOP_RULE_COUNT = 200
+VRU_HOP_RULE_CAP_SCALE = 1.4
+
+# figures of the spine wiring in the design specification: the repeated wire of a station hop from the SS Liberty and
+# the platform's wire RC, and the M4 and M6 tracks that a routed top uses at a station and between two pairs
+VRU_HOP_CELLS = INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CHANNEL_TRACKS_DEF ?= $(VRU_BUILD)/final.def
+VRU_CHANNEL = 85.86 117.99
+.PHONY: hop-plan channel-tracks
+hop-plan:
+	python3 flow/vru/hop_repeaters.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
+	  --cells $(VRU_HOP_CELLS) --lengths 160 230 290 --count 3
+
+channel-tracks:
+	python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
+	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
+
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
 VRU_SLICE_OWN_FAST_LIB = $(VRU_SLICE_VIEWS)/vru_slice_fast.lib
@@ -68,6 +97,7 @@ VRU_TREE_SKEW = 12
 # buffer ahead of every slice clock pin (6.7 fF with the gated slice, 5.2 fF before), which made the whole block 20 ps
 # later and put a station register 20 ps over the 650 ps insertion limit
 VRU_TREE_SLEW = 40
+VRU_CLOCK_STATION_PATTERN = ^u_spine\.g_pair\\?\[\d+\\?\]\.u_(bcast_station|sur_station|p2_station)\.
 # scan enable tree: trunk repeater and its longest spacing in um, from the wire's RC on M6 and the repeater's drive at
 # SS; branch and leaf cells, and spine pins behind each leaf
 VRU_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
@@ -117,6 +147,10 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_UNREGISTERED_PORTS='$(VRU_UNREGISTERED_PORTS)' \
   VRU_PORT_GATES=$(VRU_PORT_GATES) \
   VRU_PLACE_DENSITY=$(VRU_PLACE_DENSITY) \
+  VRU_HOP_LAUNCH_PATTERN='$(VRU_HOP_LAUNCH_PATTERN)' VRU_HOP_REPEATER=$(VRU_HOP_REPEATER) \
+  VRU_HOP_SPACING=$(VRU_HOP_SPACING) VRU_HOP_MIN_LENGTH=$(VRU_HOP_MIN_LENGTH) VRU_HOP_CLUSTER=$(VRU_HOP_CLUSTER) \
+  VRU_HOP_MAX_CHAINS=$(VRU_HOP_MAX_CHAINS) VRU_HOP_RULE_COUNT=$(VRU_HOP_RULE_COUNT) \
+  VRU_HOP_RULE_CAP_SCALE=$(VRU_HOP_RULE_CAP_SCALE) \
   VRU_SLICE_LATENCY=$(VRU_SLICE_LATENCY) \
   SCAN_ENABLE_PORT=scan_en \
   VRU_FAST_LIBS="$(VRU_FAST_LIBS)" \
@@ -126,6 +160,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
+  VRU_CLOCK_STATION_PATTERN='$(VRU_CLOCK_STATION_PATTERN)' \
   VRU_SCAN_ENABLE_BUFFER=$(VRU_SCAN_ENABLE_BUFFER) VRU_SCAN_ENABLE_SEGMENT=$(VRU_SCAN_ENABLE_SEGMENT) \
   VRU_SCAN_ENABLE_BRANCH=$(VRU_SCAN_ENABLE_BRANCH) VRU_SCAN_ENABLE_LEAF=$(VRU_SCAN_ENABLE_LEAF) \
   VRU_SCAN_ENABLE_FANOUT=$(VRU_SCAN_ENABLE_FANOUT) \
@@ -158,8 +193,8 @@ $(VRU_BUILD)/floorplan.odb: $(VRU_BUILD)/synth/vru.v flow/vru/read.tcl flow/vru/
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/floorplan.tcl > $(VRU_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/floorplan.log; exit 1; }
 
-$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_hops.tcl flow/vru/scan_enable_tree.tcl \
-  $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/placed.def: $(VRU_BUILD)/floorplan.odb flow/vru/place.tcl flow/vru/scan_stitch.tcl flow/vru/scan_hops.tcl \
+  flow/vru/scan_enable_tree.tcl flow/vru/spine_hops.tcl flow/vru/rules.mk $(VRU_LAYOUT_HOOKS)
 	@echo placement: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/place.tcl > $(VRU_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/place.log; exit 1; }
@@ -219,7 +254,7 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 .PHONY: top-grt
 top-grt: $(VRU_BUILD)/grt.odb
 
-$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recovery.tcl flow/vru/report.tcl
+$(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recovery.tcl flow/vru/report.tcl flow/vru/hop_spacing.tcl
 	@echo global route: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/grt.tcl > $(VRU_BUILD)/grt.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/grt.log; exit 1; }
