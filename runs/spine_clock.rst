@@ -68,6 +68,31 @@ The same run with ``-apply_ndr full`` on the tree gave the same clock arrivals t
 Attempt 2 ruled only the 96 nets above the leaves, which already had the tree builder's rule of the same spacing; the routed arrivals came out as in the reference and the run was stopped before its ECO.
 Attempt 3 ruled the leaves of every spine register and put a status return register at 658.7 ps, over the insertion limit.
 
+The trunk and its split
+-----------------------
+
+On the worst station hop of release 1.2 the bound's early and late clocks part at the trunk's split at the block's centre, and of the 159.5 ps between the launch branch timed late and the capture branch timed early, 112.5 ps lay on the split's own wires (from ``clk_split`` to the pair's tap), and 47 ps in the trees below the taps.
+The split's wires carry the trunk's rule, but their extracted coupling is as large as their capacitance to ground (``clk_trunk_1_out``: 8.4 fF of coupling, 6.3 fF to ground), and most of it is to the hop buses on M4 below the M6 trunk and to the M5 and M7 wires that cross it, which a wider spacing on M6 does not reach.
+Two changes to the trunk were tried on commit ``f7c18ab`` without the hops' and branches' rules, at 4 threads, each timed by ``make crosstalk-bound`` against that commit's own top (``build/crosstalk/fold``):
+
+==========================================  ==================  ==================  ==================
+Figure                                      Trunk as committed  A: M6 spacing x4,   B: as A, width x3,
+                                                                80 um segments,     BUFx24 repeaters
+                                                                rule on every tree
+                                                                level
+==========================================  ==================  ==================  ==================
+Budget reference at SS, early / late        -86 / +86 ps        -85 / +86 ps        -131 / +130 ps
+Bound, setup at SS, every end               -200.9 ps           -179.5 ps           -348.5 ps
+Bound, hold at FF, every end                -62.2 ps            -54.2 ps            -116.3 ps
+West inputs ``main_data``, setup            -131.8 ps           -116.9 ps           not classed
+Latest clock arrival, SS                    636.6 ps            682.3 ps            not timed
+Flow's routed setup at SS                   met                 met                 -28.1 ps
+==========================================  ==================  ==================  ==================
+
+A took 15 to 20 ps from the classes that the reference's clock carries, but its shorter segments put two more repeaters on every branch and a survivor station register at 682.3 ps, over the 650 ps insertion limit, so it is not kept.
+B's BUFx24 repeaters and wider wire made the clock later and its early and late arrivals further apart, and the layout missed the flow's own setup check.
+Neither touches the coupling across the layers, which only a keep-out of the hop buses under the trunk or a grounded neighbour would cut; neither was tried.
+
 What was not checked
 --------------------
 
