@@ -81,7 +81,7 @@ Figure                                      Trunk as committed  A: M6 spacing x4
                                                                 rule on every tree
                                                                 level
 ==========================================  ==================  ==================  ==================
-Budget reference at SS, early / late        -86 / +86 ps        -85 / +86 ps        -131 / +130 ps
+Budget reference at SS, early / late        -100 / +103 ps      -85 / +86 ps        -131 / +130 ps
 Bound, setup at SS, every end               -200.9 ps           -179.5 ps           -348.5 ps
 Bound, hold at FF, every end                -62.2 ps            -54.2 ps            -116.3 ps
 West inputs ``main_data``, setup            -131.8 ps           -116.9 ps           not classed
