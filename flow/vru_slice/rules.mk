@@ -164,3 +164,28 @@ $(SLICE_BUILD)/reports/grt.txt: $(SLICE_RESULTS)/5_1_grt.odb flow/vru_slice/repo
 $(SLICE_BUILD)/reports/route.txt: SLICE_REPORT_SPEF = SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
 $(SLICE_BUILD)/reports/route.txt: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/vru_slice/report.tcl
 	$(SLICE_REPORT)
+
+# the slice's own paths under the crosstalk bound, by class: setup at SS and hold at FF, each at the bound's factor
+# (CROSSTALK_TOP_BUILD names the routed top, as for crosstalk-bound)
+.PHONY: slice-bound-classes
+SLICE_BOUND = $(CROSSTALK_BUILD)/slice
+SLICE_BOUND_PATHS = 200000
+slice-bound-classes: $(SLICE_BOUND)/slow_func/classes.txt $(SLICE_BOUND)/fast_func/classes.txt
+	@cat $^
+
+$(SLICE_BOUND)/%/classes.txt: $(CROSSTALK_BUILD)/inputs.txt flow/vru_slice/bound_classes.tcl flow/flat/crosstalk.tcl \
+  flow/flat/timing.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo slice bound classes: $*
+	@CROSSTALK_FACTOR=$(if $(filter slow_%,$*),$(CROSSTALK_SETUP_FACTOR),$(CROSSTALK_HOLD_FACTOR)) \
+	  BOUND_SIDE=$(if $(filter slow_%,$*),max,min) BOUND_PATHS=$(SLICE_BOUND_PATHS) \
+	  FLAT_SESSION_SCRIPT=flow/flat/crosstalk.tcl \
+	  FLAT_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) \
+	  FLAT_LIBS="$(if $(filter slow_%,$*),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
+	  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
+	  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
+	  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
+	  $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/vru_slice/bound_classes.tcl > $(@D)/log.txt 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
