@@ -63,7 +63,7 @@ foreach path $paths {
 }
 
 set out [open $::env(FLAT_OUT)/classes.txt w]
-puts $out "side $side coupling_factor $::env(CROSSTALK_FACTOR) paths [llength $paths]"
+puts $out "side $side coupling_late $::env(CROSSTALK_LATE_FACTOR) coupling_early $::env(CROSSTALK_EARLY_FACTOR) paths [llength $paths]"
 foreach {class pattern} $classes {
   if {[dict exists $worst $class]} {
     lassign [dict get $worst $class] slack start end missed

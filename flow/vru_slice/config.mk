@@ -35,6 +35,11 @@ export SCAN_ENABLE_PORT = scan_en
 export PORT_BAND = 3.24
 export PORT_REGISTER_CELLS = SDFH*
 export PORT_REGISTER_SKIP = clk scan_en scan_in* scan_out* slice_id* sur_ready
+# the registers that write and read every window of the bitmap, at its centre as the placement of the words falls:
+# the index, lane and slot of the sets, and the compactor's read select and fetched word
+export BITMAP_REGISTERS = u_survivor_path.u_bitmap.index* u_survivor_path.u_bitmap.lane_valid* \
+  u_survivor_path.u_bitmap.slot_valid* u_survivor_path.u_compactor.fetch* u_survivor_path.u_compactor.slot?_DFF*
+export BITMAP_REGISTER_BOX = 149 47.25 163 55.35
 
 # macros
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
@@ -67,4 +72,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_chains.tcl
 export SCAN_COLUMN_WIDTH = 4
 export SCAN_WINDOW = 10
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
+export REPEATER_SPAN = 25
+export REPEATER_CELL = BUFx4_ASAP7_75t_L
+# registers whose decode reaches every window of the bitmap
+export REPEATER_ROOTS = u_survivor_path.u_bitmap.index*
+export REPEATER_DEPTH = 5
+export REPEATER_FANOUT = 8
 export TNS_END_PERCENT = 100

@@ -4,8 +4,21 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # the SDC is read again once the tree is built, so that port budgets count from the mean clock arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+# 8 ps of the SDC and 20 ps for the wire delay that the list memories' inputs lose with no coupling
+export MEMORY_HOLD_CELL = fakeram_256x64
+export MEMORY_HOLD_UNCERTAINTY = 28
 # room for flat timing of the whole block, where a block's hold reads a few ps worse than alone, and for the 1 to 2 ps
 # by which sign-off read the slice's inputs worse than the flow
 export HOLD_SLACK_MARGIN = 8
-# the design target for skew, which the tree builder would otherwise spend on setup paths
-export CTS_ARGS = -max_skew 40
+# the design target for skew, which the tree builder would otherwise spend on setup paths, and a spacing rule on every
+# level of the tree but the nets at the registers, since the crosstalk bound times the launch clock with the coupling
+# doubled and the capture clock without it, and the half of the levels that have a rule by default left about 35 ps
+# between the two below the tree's first split
+export CTS_ARGS = -max_skew 40 -apply_ndr full
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/spacing.tcl
+export SPACING_ENDS = */D */ENA
+# the bound took 40 to 80 ps from the bitmap's paths
+export SPACING_SLACK = 80
+export SPACING_LENGTH = 10

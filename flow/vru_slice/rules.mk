@@ -37,7 +37,7 @@ SLICE_ORFS_ARGS = WORK_HOME=$(SLICE_ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(
   SLICE_NETLIST=$(SLICE_NETLIST) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config.mk $(SLICE_ORFS_ARGS)
 SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorplan.tcl pins.tcl macros.tcl memory_gates.tcl pdn.tcl \
-  scan_chains.tcl repair_place.tcl) $(wildcard flow/common/*.tcl)
+  scan_chains.tcl repair_place.tcl bitmap.tcl repeaters.tcl) $(wildcard flow/common/*.tcl)
 
 .PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-route-picture slice-views
 
@@ -135,7 +135,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/layout.m
   flow/vru_slice/post_cts.tcl
 	$(SLICE_STAGE_RUN) do-cts > $(SLICE_LOGS)/cts.log 2>&1 || { tail -20 $(SLICE_LOGS)/cts.log; exit 1; }
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/spacing.tcl
 	$(SLICE_STAGE_RUN) do-grt > $(SLICE_LOGS)/grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/grt.log; exit 1; }
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
@@ -165,27 +165,27 @@ $(SLICE_BUILD)/reports/route.txt: SLICE_REPORT_SPEF = SLICE_SPEF=$(SLICE_RESULTS
 $(SLICE_BUILD)/reports/route.txt: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/vru_slice/report.tcl
 	$(SLICE_REPORT)
 
-# the slice's own paths under the crosstalk bound, by class: setup at SS and hold at FF, each at the bound's factor
-# (CROSSTALK_TOP_BUILD names the routed top, as for crosstalk-bound)
+# the slice's own paths under the crosstalk bound, by class: setup at SS and hold at FF, each session read as the bound
+# reads it (CROSSTALK_TOP_BUILD and CROSSTALK_SLICE_RESULTS name the layouts, as for crosstalk-bound)
 .PHONY: slice-bound-classes
 SLICE_BOUND = $(CROSSTALK_BUILD)/slice
 SLICE_BOUND_PATHS = 200000
 slice-bound-classes: $(SLICE_BOUND)/slow_func/classes.txt $(SLICE_BOUND)/fast_func/classes.txt
 	@cat $^
 
-$(SLICE_BOUND)/%/classes.txt: $(CROSSTALK_BUILD)/inputs.txt flow/vru_slice/bound_classes.tcl flow/flat/crosstalk.tcl \
-  flow/flat/timing.tcl
+$(SLICE_BOUND)/%/classes.txt: $(CROSSTALK_BUILD)/inputs.txt flow/vru_slice/bound_classes.tcl $(CROSSTALK_SCRIPTS)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo slice bound classes: $*
-	@CROSSTALK_FACTOR=$(if $(filter slow_%,$*),$(CROSSTALK_SETUP_FACTOR),$(CROSSTALK_HOLD_FACTOR)) \
-	  BOUND_SIDE=$(if $(filter slow_%,$*),max,min) BOUND_PATHS=$(SLICE_BOUND_PATHS) \
+	@BOUND_SIDE=$(if $(filter slow_%,$*),max,min) BOUND_PATHS=$(SLICE_BOUND_PATHS) \
 	  FLAT_SESSION_SCRIPT=flow/flat/crosstalk.tcl \
+	  CROSSTALK_LATE_FACTOR=$(CROSSTALK_LATE_FACTOR) CROSSTALK_EARLY_FACTOR=$(CROSSTALK_EARLY_FACTOR) \
 	  FLAT_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) \
 	  FLAT_LIBS="$(if $(filter slow_%,$*),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
 	  FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
 	  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+	  FLAT_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CROSSTALK_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
 	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
 	  FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
+	  CROSSTALK_FLOPS="$(CROSSTALK_FLOPS)" CROSSTALK_LATCHES="$(CROSSTALK_LATCHES)" CROSSTALK_GATES="$(CROSSTALK_GATES)" \
 	  $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) flow/vru_slice/bound_classes.tcl > $(@D)/log.txt 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
