@@ -19,6 +19,6 @@ export CTS_ARGS = -max_skew 40 -apply_ndr full
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/spacing.tcl
 export SPACING_ENDS = */D */ENA
-# the bound took 40 to 80 ps from the bitmap's paths
-export SPACING_SLACK = 80
-export SPACING_LENGTH = 10
+# the bound took up to 120 ps from the paths of the read multiplexer, whose wires zigzag over the bitmap
+export SPACING_SLACK = 140
+export SPACING_LENGTH = 15
