@@ -18,6 +18,7 @@ export CTS_ARGS = -max_skew 40 -apply_ndr full
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/spacing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_grt.tcl
 export SPACING_ENDS = */D */ENA
 # the bound took up to 120 ps from the paths of the read multiplexer, whose wires zigzag over the bitmap
 export SPACING_SLACK = 140

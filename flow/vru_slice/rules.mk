@@ -135,7 +135,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/layout.m
   flow/vru_slice/post_cts.tcl
 	$(SLICE_STAGE_RUN) do-cts > $(SLICE_LOGS)/cts.log 2>&1 || { tail -20 $(SLICE_LOGS)/cts.log; exit 1; }
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/spacing.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/spacing.tcl flow/vru_slice/post_grt.tcl
 	$(SLICE_STAGE_RUN) do-grt > $(SLICE_LOGS)/grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/grt.log; exit 1; }
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
