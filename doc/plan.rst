@@ -113,6 +113,14 @@ Macro contents and bitmaps are unknown at power-up and after a reset in mid-bin,
 The register clock gates are enabled while reset is asserted, so every flop with a reset sees clock edges.
 The memories have no reset, and their gates follow their accesses in reset too: the clearing starts while reset is asserted and opens the write gates through the write enables.
 
+Layout against the crosstalk bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout holds the bitmap's index registers and the compactor's read registers in a region at the bitmap's centre.
+The index decode's nets, and the nets that the memories share along the tile row, have a repeater for each 25 um cluster of loads, and the clock gates' enables are buffered apart from the memory pins, so that the memories' hold cells stay off the enables.
+The list memories' clock pins ask the hold repair for 28 ps of hold uncertainty, since the bound takes about 19 ps of wire delay from their write data.
+Every level of the clock tree above the registers has a spacing rule, and long nets on near-critical paths have double spacing and drivers of at least x2 (runs/slice_1_3.rst).
+
 Memory clock gating
 -------------------
 
@@ -455,14 +463,16 @@ The few flops that placement leaves well outside the spine channel start chain 4
 The design target is no hop over 50 um between spine flops and on to ``scan_out``, the hop from the last latch aside (runs/top_scan_order.rst).
 Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
+From release 1.3 the tree has a trunk of BUFx12f repeaters on M6, at most 135 um apart from the wire's RC and the repeater's drive at SS, with one BUFx24 branch for each pair feeding the pair's two slice pins and the spine's flops and clock gates near it through leaves of at most 64 pins; its cells and nets are kept from later repair (runs/scan_enable_tree.rst).
+The stitch orders the spine's flops after their station regions are legalized, and after the placement's repairs a flop that lies between the ends of a hop over 44 um is moved into it, from another chain, which takes one back, or from further along the same chain.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
 
 Slice mask ECO
 --------------
 
-Release 1.2 adds ``SLICE_MASK`` to the spine as an ECO on the routed top of release 1.1.1, which has no spare cells, so every new cell takes free sites and no placed cell moves.
-The RTL, scripts and constraints of release 1.1.1 are unchanged, and make rebuilds the base top from them.
-The RTL change is the patch ``eco/rtl.patch``, and the testbench's the patch ``eco/tb.patch``, which make applies to a copy under ``build/eco/src``.
+Release 1.2 (commit ``75af3fe``) added ``SLICE_MASK`` to the spine as an ECO on the routed top of release 1.1.1, which has no spare cells, so every new cell took free sites and no placed cell moved.
+From release 1.3 the mask is part of ``rtl/`` and both levels are laid out again, so this section describes release 1.2's layout, which its commit builds.
+The RTL change was a patch that make applied to a copy, as was the testbench's, and the ECO's scripts lay in ``flow/eco``.
 The patched RTL, synthesized as the base was, is the reference of the ECO's equivalence and sign-off.
 The ECO script (``flow/eco/insert.tcl``) builds the same function on the base's routed netlist, gate by gate and by name:
 
