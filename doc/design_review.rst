@@ -7,7 +7,7 @@ A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are 
 The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and P1 to P2 the review of a 40-entry primitive FIFO, which was not kept.
 For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
-For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification by a reviewer who had no part in the change (K1 onwards).
+For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification and its run records by a reviewer who had no part in the change (K1 to K12).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -304,6 +304,66 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - "Every flop and memory end" leaves out the enables of the 34 memory clock gates in each slice, where a late enable drops an access's clock pulse while the bound and the assertions pass.
      - The bound holds every timing check: flops, lockup latches, clock-gating enables, memory pins and port paths, and reports the worst slack of each kind.
      - ``make crosstalk-bound`` (table by kind of check; class ``memory_gate_enables``)
+   * - K1
+     - high
+     - The hop chains' last wires are hold-padded to the plain margin of about 8 ps, and hold recovery takes out cells that plain timing can spare, while the bound moves the launch branch about 70 ps early and the capture branch 70 ps late with an 85 ps credit, so a padded hop lands near -47 ps under the bound.
+     - None in release 1.3: a hold margin taken from the bound on the chains' capture pins would cost setup at SS on the same paths and was not tried; the hop classes' hold misses are listed with their figures.
+     - ``make crosstalk-bound`` (classes ``*_hops_hold``, ``spine_returns_hold``), pending rows
+   * - K2
+     - high
+     - The slice's mean clock arrival moved 7.4 ps earlier at SS with its new layout, and the clock branches' rule moved the top's arrivals, while the slice keeps release 1.2's port budgets.
+     - The budgets stay the contract, and the final top is held to them in both modes; the reference pins and their arrivals are recorded from the release run.
+     - ``make budget-check`` and ``make flat-timing`` in ``make signoff`` (release record)
+   * - K3
+     - medium
+     - The lockup latches' class misses on the clock alone (launch +98 ps, capture -98 ps), on paths that carry data only in shift, which func mode times at 714 ps.
+     - No exception was added, since a false path inside one clock needs a proof; the class is listed with its figure and this reason.
+     - ``make crosstalk-bound`` (class ``lockup_latches``), pending row
+   * - K4
+     - medium
+     - The track budget gives 5 tracks to via stacks at the station cut, while all 1,556 first repeaters stand next to their launching registers there.
+     - Not measured: the routed trial's overflow and router violations stand in, and the count of via landings a cut is left open.
+     - Routed top: global-route overflow, router violations; ``make channel-tracks`` counts wires only
+   * - K5
+     - medium
+     - The track budget predates the clock branches' rule, whose 421 nets take double spacing mostly at the station cut.
+     - The routed top with the rule has no router violation; the budget was not counted again with the rule.
+     - Router violations of the release top
+   * - K6
+     - medium
+     - The spacing rule ranks chains at 1.4 times the wire capacitance and on setup alone, while the hop wires extract at 52% coupling and the bound also splits the clock.
+     - Left as is in release 1.3; the survivor hops' setup class is listed with its figure.
+     - ``make crosstalk-bound`` (class ``survivor_hops_setup``)
+   * - K7
+     - medium
+     - A pass that moves the first spine flop of a chain would leave its lockup latch a hop away, and the spine's share of each chain sets its inversion.
+     - Neither pass moves a chain's first or last spine flop; the chains' lengths and inversions of the release top are taken from its scan-shift run for the integration notes.
+     - ``make scan-shift``, ``make top-final-check``
+   * - K8
+     - medium
+     - The bound judges hold at FF alone and reports hold at SS, and slew under doubled coupling is not checked.
+     - The bound's corners are those of its definition; hold at SS is reported in its table and listed among what the bound leaves out, with slew under doubled coupling.
+     - ``make crosstalk-bound`` (session table); README, Status
+   * - K9
+     - medium
+     - Odd repeater parity can leave one INVx8 driving most of a 150 um hop.
+     - Not checked in release 1.3; such hops fall in the survivor and grant chains, whose classes are listed.
+     - ``make hop-plan`` prints 160, 230 and 290 um only
+   * - K10
+     - low
+     - Repair replaced 35 of the scan enable's 131 leaves, while the specification said the tree's cells were kept.
+     - The specification now keeps the driver, trunk and branches alone; the leaves are left to repair, and the tree's timing is measured flat.
+     - ``make scan-enable-timing``
+   * - K11
+     - medium
+     - The specification gave only the benefits of the clock branches' rule and of the slice's layout, not the classes that got worse or still miss.
+     - The run records give them, and the specification points to the records for the classes left open.
+     - runs/spine_clock.rst, runs/slice_1_3.rst, ``make crosstalk-bound``
+   * - K12
+     - low
+     - Six rows of release 1.2's class table do not add up from plain slack and the changes on the path, since the plain column's worst path to an end can differ from the bound's.
+     - Noted in the record; the class figures are the bound's own.
+     - ``make crosstalk-classes``
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 

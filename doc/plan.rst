@@ -463,7 +463,7 @@ The few flops that placement leaves well outside the spine channel start chain 4
 The design target is no hop over 50 um between spine flops and on to ``scan_out``, the hop from the last latch aside (runs/top_scan_order.rst).
 Only ``scan_out`` is rewired after synthesis, so the sign-off equivalence compares every slice's scan connection with the RTL.
 ``scan_en`` drives a buffer tree straight from its pin, and is held at 0 in ``func`` and 1 in ``shift`` by case analysis.
-From release 1.3 the tree has a trunk of BUFx12f repeaters on M6, at most 135 um apart from the wire's RC and the repeater's drive at SS, with one BUFx24 branch for each pair feeding the pair's two slice pins and the spine's flops and clock gates near it through leaves of at most 64 pins; its cells and nets are kept from later repair (runs/scan_enable_tree.rst).
+From release 1.3 the tree has a trunk of BUFx12f repeaters on M6, at most 135 um apart from the wire's RC and the repeater's drive at SS, with one BUFx24 branch for each pair feeding the pair's two slice pins and the spine's flops and clock gates near it through leaves of at most 64 pins; the driver, the trunk and the branches are kept from later repair, while the repairs may rebuild the leaves (runs/scan_enable_tree.rst).
 The stitch orders the spine's flops after their station regions are legalized, and after the placement's repairs a flop that lies between the ends of a hop over 44 um is moved into it, from another chain, which takes one back, or from further along the same chain.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
 
