@@ -271,10 +271,10 @@ $(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.
 # sign-off found 6 scan-enable pins 0.1 ps over the slew limit at SS, and 18 input ports 2.4 ps short of hold at FF
 VRU_ECO_MAX_SLEW = 290
 VRU_ECO_HOLD_MARGIN = 8
-# inputs into port registers are padded for hold as if they changed this much earlier, in ps: 15 left sign-off's
-# worst input hold at FF at +20.2 ps against the 23 ps aimed at, while the padding cost flat timing 0.6 ps of setup
-# on pri_data[209]; with 5 sign-off's worst input hold is +9.4 ps and flat timing meets setup
-VRU_ECO_INPUT_HOLD = 5
+# inputs into port registers are padded for hold as if they changed this much earlier, in ps: sign-off takes the
+# budget reference at FF in a session of its own and read p2_req[23] 13 ps shorter of hold than this flow (-0.3 ps
+# with 5); with 15 sign-off's hold is +2.5 ps, and flat timing keeps its 28.7 ps of input setup at SS
+VRU_ECO_INPUT_HOLD = 15
 VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN) \
   VRU_ECO_INPUT_HOLD=$(VRU_ECO_INPUT_HOLD)
 $(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl flow/vru/read_corners.tcl \
