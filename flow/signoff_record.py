@@ -25,8 +25,17 @@ def main():
             sys.exit(f"signoff-record: no report {report}")
         data = json.loads(report.read_text())
         figures[data["name"]] = data["figures"]
+        # figures that the record check found measured but not recorded, which it names in its listed item
+        for item in data.get("checks", {}).get("record", {}).get("items", []):
+            if item.get("name") == "listed" and item.get("status") == "fail":
+                names = item["text"].split(":", 1)[1] if ":" in item["text"] else ""
+                for figure in (part.strip() for part in names.split(",")):
+                    if figure not in data["figures"]:
+                        sys.exit(f"signoff-record: the run of {data['name']} names {figure!r} but has no such figure")
+                    rows.append([data["name"], figure, ""])
 
     out = [rows[0]]
+    rows[1:] = sorted(rows[1:], key=lambda row: (row[0], row[1]))
     for name, figure, value in rows[1:]:
         if name in figures:
             if figure not in figures[name]:
