@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.2, the slice-mask ECO on the routed top of release 1.1.1, built from commit ``75af3fe`` (runs/release_1_2.rst, runs/eco.rst), through the runs named with each table; where a table names release 1.1.1 (commit ``04126c7``, runs/release_1_1_1.rst), the ECO does not change its figure.
+The figures come from release 1.3, both levels laid out again with the slice mask in the RTL (runs/release_1_3.rst), through the runs named with each table; a figure of an earlier release names it.
 
 Views
 -----
@@ -60,7 +60,7 @@ Clocking
 --------
 
 The block has one clock pin, ``clk``, at the middle of its west edge, and no asynchronous input.
-The figures are arrivals from the ``clk`` pin, midway between early and late, from the hand-off views' sessions at each corner (``build/handoff/clocks_*.txt``) and, for the registers inside the slices, from the clock report of both levels at SS and FF (``make eco-flat-timing``, its clock report).
+The figures are arrivals from the ``clk`` pin, midway between early and late, from the hand-off views' sessions at each corner (``build/handoff/clocks_*.txt``) and, for the registers inside the slices, from the clock report of both levels at SS and FF (``make flat-timing clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -71,30 +71,30 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - TT
      - FF
    * - Budget reference (mean over the top's flops)
-     - 546.0 ps
-     - 421.8 ps
-     - 352.0 ps
+     - 556.7 ps
+     - 435.4 ps
+     - 366.8 ps
    * - West port registers, mean (min to max)
-     - 556.4 (554.6 to 558.3) ps
-     - 428.3 (426.4 to 430.4) ps
-     - 356.0 (353.7 to 358.4) ps
+     - 547.1 (544.0 to 549.2) ps
+     - 427.4 (423.8 to 429.0) ps
+     - 359.9 (355.9 to 361.4) ps
    * - East port registers, mean (min to max)
-     - 533.2 (531.5 to 535.1) ps
-     - 411.6 (409.9 to 413.6) ps
-     - 343.5 (341.7 to 345.6) ps
+     - 556.0 (554.4 to 558.0) ps
+     - 434.5 (433.3 to 435.9) ps
+     - 365.9 (364.4 to 367.0) ps
    * - Latest register of the top
-     - 597.2 ps
-     - 461.9 ps
-     - 387.5 ps
+     - 610.9 ps
+     - 480.9 ps
+     - 407.7 ps
    * - Latest register or memory of both levels
-     - 614.6 ps
+     - 634.4 ps
      - not measured
-     - 395.2 ps
+     - 421.6 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
 Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 533.2 = 116.8 ps.
-At TT and FF it is the clusters' insertion at that corner less 411.6 ps and 343.5 ps; if their tree scales as the block's does (0.77 and 0.65 of SS), that is about 89 ps and 79 ps, which is an estimate.
+At SS that is 650 - 556.0 = 94.0 ps.
+At TT and FF it is the clusters' insertion at that corner less 434.5 ps and 365.9 ps; if their tree scales as the block's does (0.78 and 0.66 of SS), that is about 73 ps and 62 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
 Reset
@@ -145,20 +145,20 @@ Scan
 Shift runs at up to 100 MHz (the ``shift`` mode's 10 ns period), with 2,000 ps budgets on the scan ports.
 
 Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
-``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 100,210 scan-flop and clock-gate pins that it reaches (``make eco-scan-enable-timing`` on the ECO's top):
+``make scan-enable-timing`` times it flat, both levels, as an input that changes at the budget reference, to the 100,210 scan-flop and clock-gate pins that it reaches:
 
 =====================================================  ==========  ==========
 ``scan_en`` from the budget reference                  SS          FF
 =====================================================  ==========  ==========
-Time it needs before the next clock edge               3,353 ps    2,060 ps
+Time it needs before the next clock edge               1,646 ps    1,127 ps
 Time it must stay unchanged after the reference edge   0 ps        0 ps
 =====================================================  ==========  ==========
 
-Its tree is a chain of repeaters along the spine and through each slice, so a change of ``scan_en`` needs about 3.4 ns at SS to reach every pin; the latest pin is a survivor station register of pair 3, behind a chain of small repeaters that the global-route repair put on the branch to the east end of the spine (2.1 ns in release 1.1).
-Its hold is met with 33.4 ps at SS and 5.2 ps at FF to spare when it changes at the reference edge itself.
+Its tree runs from a driver at the pin along a trunk of repeaters on M6, with a branch for each slice pair, and on through each slice's own tree, so a change of ``scan_en`` needs about 1.6 ns at SS to reach every pin (3.4 ns in release 1.2 and 2.1 ns in release 1.1, through a chain of small repeaters); the latest pin is a memory read gate's test enable in slice 7.
+Its hold is met with 45.9 ps at SS and 45.1 ps at FF to spare when it changes at the reference edge itself.
 The supported capture scheme is launch-on-capture: after the last shift edge ``scan_en`` falls and settles for at least the time in the table before the launch edge (one shift period of 10 ns is enough), and the launch and capture edges may then come at the functional period of 714 ps with ``scan_en`` held low.
 Launch-on-shift, in which ``scan_en`` falls between the last shift edge and a capture edge at 714 ps, is not supported.
-The earliest pin is in the spine's link decoder.
+The earliest pin is in slice 0's survivor output queue.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +168,12 @@ The earliest pin is in the spine's link decoder.
      - Flops
      - Order
    * - 0 to 7
-     - 12,409 to 12,418
+     - 12,410 to 12,419
      - ``scan_in[k]``, chain ``k`` of slices 0 to 7 with a lockup latch behind each slice, an eighth of the spine's flops, ``scan_out[k]``
 
-Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,033 or 1,034 (1,041 in chain 0, which also holds the eight flops of ``SLICE_MASK``).
+Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,034 or 1,035, the eight flops of ``SLICE_MASK`` among them.
 The lockup latches (``DLLx1``, open while ``clk`` is low) hold each word until the falling edge, because the next slice or the spine flops can be clocked after the slice that feeds them.
-Chains 0 to 2 and 4 to 6 invert from ``scan_in`` to ``scan_out`` and chains 3 and 7 do not, since the scan flops have only an inverted output.
+Chains 3 and 7 invert from ``scan_in`` to ``scan_out`` and the other six do not, since the scan flops have only an inverted output and the chains' lengths differ (``make scan-shift`` reports each chain's length and inversion).
 ``make scan-shift`` shifts a pattern through every chain of the routed netlists.
 
 Power
@@ -190,27 +190,27 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - Value
      - Share or limit
    * - Power of the block over the sustained window of the workload, 714 ps, TT, as sign-off measures it (signed off)
-     - 578.8 mW (each slice 68.6 mW, of which 50.0 mW in its memories; top cells 30.2 mW), an estimate
+     - 584.5 mW (each slice 68.9 mW, of which 50.0 mW in its memories; top cells 32.9 mW), an estimate
      - none
    * - Power of the block over the whole workload run, as release 1.1.1 signed it off
      - 511.3 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 28.7 mW), an estimate
      - none
-   * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate``), window and whole run
+   * - Power of the block with each memory at the specification's estimate alone (``make memory-estimate`` on release 1.2's runs), window and whole run
      - 388.1 mW and 379.4 mW (each slice 44.7 and 43.8 mW), estimates
      - none
-   * - IR drop in a slice, slice's own run over the whole run, and over the window
-     - 0.15% VDD (1.03 mV), 0.14% VSS (0.98 mV); 0.16% and 0.15%
+   * - IR drop in a slice over the window (signed off), and over the whole run in release 1.1.1
+     - 0.15% VDD (1.04 mV), 0.10% VSS (0.72 mV); 0.15% and 0.14%
      - 0.5%
-   * - IR drop at the top, sign-off's model over the window (signed off), and over the whole run
-     - 2.01% VDD, 1.94% VSS; 1.77% and 1.71%
+   * - IR drop at the top, sign-off's model over the window (signed off), and over the whole run in release 1.1.1
+     - 2.02% VDD (14.2 mV), 1.94% VSS (13.6 mV); 1.77% and 1.71%
      - 2.5%
-   * - IR drop at the top, each slice's power spread by its map (``make eco-ir-spread``, slice maps of the whole run)
-     - 0.51% VDD and 0.57% VSS (0.59% and 0.67% with the slice's map over the window)
+   * - IR drop at the top, each slice's window power spread by its window map (``make top-ir-spread``)
+     - 0.60% VDD and 0.67% VSS
      - 2.5%
 
 The window is the stretch over which the sustained rate is measured, 2,303 clocks of the workload run, and it draws more than the whole run's average (runs/memory_shares.rst).
-The top's sign-off charges each slice its power over the window (68.6 mW), from the slice's own power check over the same window; the slice's own sign-off stays that of release 1.1.1, over the whole run.
-The window figures other than the top's sign-off come from the runs of runs/memory_shares.rst, on the layouts of release 1.1.1; the slice's layout is that of release 1.1.
+Both levels' sign-off count the same window: the slice's own run measures its power over it (68.9 mW), and ``make slice-power`` takes that figure from the slice's report into the top's run, which charges each slice with it.
+The whole-run figures are those of release 1.1.1 (runs/memory_shares.rst).
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 
 Sign-off counts each memory as its placeholder Liberty power, mostly charged on the clock pins at every edge they see, plus the specification's estimate (1.2 mW a tile-buffer macro and 3.5 mW a list macro).

@@ -341,6 +341,7 @@ Spine wiring
 From release 1.3 the spine's long connections are built as planned wires, and the top is judged on a crosstalk bound as well as on flat timing.
 The bound times both levels with every parasitics file read twice, late with each coupling capacitance counted twice and early with it left out, on-chip variation with reconvergence credit, setup at SS and hold at FF.
 Coupling is about 40% of the wire capacitance of the top's nets, so a late wire carries 1.4 times and an early wire 0.6 times its extracted capacitance.
+The bound's classes that this layout leaves open, with the changes that made some of them worse, are given in runs/crosstalk_classes_1_3.rst.
 
 Station hops
 ^^^^^^^^^^^^

@@ -10,7 +10,7 @@ Runs
 
 * Release 1.2: the slice-mask ECO's routed top and the slice of release 1.1, as the bound's first run timed them (``build/crosstalk/eco_1_2`` of that run).
 * Before the fixes: the top of commit ``f7c18ab`` with release 1.2's slice, that is the mask folded into the RTL and the scan enable's tree and the scan-hop pass in the flow, but no hop chains, spacing rules or new slice layout (``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/fold``).
-* Release 1.3: both levels built by ``make slice-layout slice-views top-layout`` at 8 threads from the flow of this release (``make crosstalk-bound``, ``build/crosstalk/vru``).
+* Release 1.3: both levels built by ``make slice-layout slice-views top-layout`` at 8 threads from the flow of this release, as ``make signoff`` timed them (``make crosstalk-bound``, ``build/crosstalk/vru``).
 
 Each figure is the class's worst slack in ps with its count of failing ends in brackets, over both modes; "met" means that no end of the class fails.
 The figures of the first two columns were judged again with the class rules of this release, which add the compactor's read and the depth test's compare; nothing in those two classes failed on the older layouts.
@@ -20,14 +20,14 @@ Class and check                     Release 1.2       Before the fixes    Releas
 ==================================  ================  ==================  ================
 ``slice_mask_eco_setup``            -0.2 (1)          met                 met
 ``slice_mask_eco_hold``             met               met                 met
-``main_data_setup``                 -130.6 (311)      -131.8 (323)        -89.4 (130)
-``main_data_hold``                  -54.4 (322)       -55.1 (324)         -52.6 (324)
-``skid_data_setup``                 -93.4 (268)       -124.0 (288)        -51.5 (51)
+``main_data_setup``                 -130.6 (311)      -131.8 (323)        -89.5 (130)
+``main_data_hold``                  -54.4 (322)       -55.1 (324)         -51.9 (324)
+``skid_data_setup``                 -93.4 (268)       -124.0 (288)        -51.6 (52)
 ``skid_data_hold``                  -57.3 (321)       -62.2 (324)         -52.3 (324)
 ``link_control_setup``              -123.8 (3)        -120.5 (3)          -75.8 (2)
-``link_control_hold``               -42.1 (4)         -46.6 (4)           -48.7 (4)
-``p2_req_q_setup``                  -76.2 (31)        -95.8 (31)          -48.6 (28)
-``p2_req_q_hold``                   -37.9 (31)        -58.8 (31)          -55.5 (31)
+``link_control_hold``               -42.1 (4)         -46.6 (4)           -44.5 (4)
+``p2_req_q_setup``                  -76.2 (31)        -95.8 (31)          -49.8 (31)
+``p2_req_q_hold``                   -37.9 (31)        -58.8 (31)          -52.9 (31)
 ``sur_data_setup``                  -80.9 (73)        -82.4 (74)          -61.8 (74)
 ``sur_data_hold``                   -35.7 (74)        -51.5 (74)          -54.5 (74)
 ``outputs_setup``                   -10.6 (1)         met                 met
@@ -59,10 +59,10 @@ Class and check                     Release 1.2       Before the fixes    Releas
 Every session of the release layout, in ps::
 
   session     setup WNS  setup TNS  setup ends  hold WNS  hold TNS   hold ends
-  slow func   -175.25    -18389.93  626         -65.86    -23360.15  not judged
-  fast func   -0.00      0.00       not judged  -55.50    -36350.92  1292
-  slow shift  4267.26    0.00       0           -65.86    -23360.15  not judged
-  fast shift  4539.36    0.00       not judged  -55.50    -36350.92  1292
+  slow func   -175.25    -19017.89  630         -63.62    -22485.26  not judged
+  fast func   -0.00      0.00       not judged  -54.54    -35886.32  1292
+  slow shift  4267.27    0.00       0           -63.62    -22485.26  not judged
+  fast shift  4539.36    0.00       not judged  -54.54    -35886.32  1292
 
 Fixes by class
 --------------

@@ -98,3 +98,12 @@ eco_electrical,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree: sign-off ele
 work_1_2_top,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"working tree, release 1.2 content: SIGNOFF OPEN, 29 passed with lock (record first in error, rows then recorded); open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; frozen: 151 cells added, none moved; power 578.8 mW over the sustained window; masked rate 56.01"
 release_1_2_slice,vru_slice,sign-off,41.5,0,7.8,,0,7981.5,"clean clone of 75af3fe, make signoff whole (3,696 s with the ECO top): SIGNOFF PASS, 28 checks; the release 1.1 slice layout (runs/release_1_2.rst)"
 release_1_2_top,vru_eco,sign-off,15.0,0,8.4,,0,5490.6,"clean clone of 75af3fe: SIGNOFF OPEN, 28 passed; open drc (6,471 M4.W.3 over memories, tool row), interleaved goal; frozen 151 cells added, none moved; base top's routed DEF as release 1.1.1's, ECO's as the working tree's"
+fold_1_3,vru,function,,,,,,,"fold of the slice mask into rtl/ and tb/: signoff lock, design, bench pass; masked 56.01, interleaved 59.93, sustained 63.97, round trip 10"
+int1_1_3_top,vru,layout,0.0,0,8.1,,0,,"working tree, hop chains, spacing rules and clock branch rule on release 1.2's slice, 8 threads: flat timing and clock report met; bound setup -172.2 ps (576 ends), hold -53.4 ps (1,060 ends)"
+clock_trunk_a,vru,layout,0.0,0,,,0,,"trial, 4 threads: trunk M6 spacing x4, 80 um segments, rule on every tree level; bound setup -179.5 ps, hold -54.2 ps; insertion 682.3 ps over 650, not kept"
+clock_trunk_b,vru,layout,-28.1,,,,0,,"trial, 4 threads: as A with M6 width x3 and BUFx24 repeaters; flow setup -28.1 ps, bound setup -348.5 ps, not kept"
+int2_1_3,vru,layout,0.0,0,8.2,,0,5827.2,"working tree, new slice and top, 8 threads: flat timing, clock report, top checks met; bound setup -175.3 ps (626 ends), hold -55.5 ps (1,292 ends)"
+work_1_3_slice_1,vru_slice,sign-off,29.7,0,7.7,,0,8128.8,"working tree: SIGNOFF FAIL on record alone (window power 68.95 mW and new figures), rows then recorded"
+work_1_3_top_1,vru,sign-off,0.0,0,-0.3,,0,5827.2,"working tree: SIGNOFF FAIL on slack (p2_req[23] hold -0.3 ps at FF), levels and record; the ECO's input hold padding raised from 5 to 15 ps"
+work_1_3_slice_2,vru_slice,sign-off,29.7,0,7.7,,0,8128.8,"working tree, make signoff whole: SIGNOFF PASS, 29 passed with lock"
+work_1_3_top_2,vru,sign-off,0.0,0,2.5,,0,5829.4,"working tree, make signoff whole (47 min with the slice and own checks, exit 0): SIGNOFF OPEN, 28 passed; open drc (6,058 M4.W.3 over memories, tool row), interleaved goal; power 584.5 mW, IR 2.02%; crosstalk bound open, 24 classes with rows"

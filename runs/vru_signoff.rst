@@ -1,6 +1,50 @@
 Top-level sign-off
 ==================
 
+Release 1.3
+-----------
+
+``make signoff`` ran the whole run of the top of release 1.3 in the working tree (``signoff run signoff/vru.toml -D slice_power=build/power/slice_window.toml``), after the slice's own whole run gave SIGNOFF PASS and ``make slice-power`` took its window power of 68.9 mW.
+A first run had failed slack on one input (``p2_req[23]``, hold -0.3 ps at FF), ``levels`` and ``record``; the ECO's input hold padding was raised and the figures recorded before this run.
+Hold at FF is +2.5 ps, power 584.5 mW and IR drop 2.02% over the sustained window, and 6,058 M4.W.3 markers lie over the slices' memories (the ``tool:`` row).
+The run's verdicts, each check with its items::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        3 of 3 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  drc          3 of 4 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        4 of 5 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed
+  SIGNOFF OPEN vru (not signed off): 28 passed; open: drc, goals; not applicable: frozen, antenna, rebuilt, faults
+
 Final run
 ---------
 

@@ -1,6 +1,50 @@
 Slice sign-off
 ==============
 
+Release 1.3
+-----------
+
+``make signoff`` ran the whole run of the slice of release 1.3 in the working tree (``signoff run signoff/vru_slice.toml``), which now counts power and IR drop over the workload's sustained window.
+A first run had failed ``record`` alone, on the window's power (68.95 mW against 60.3 mW over the whole run) and the new figures, which were then recorded.
+Setup at SS is +29.7 ps, hold at FF +7.7 ps, IR drop 0.15%.
+The run's verdicts, each check with its items::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  crossings    3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        4 of 4 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS vru_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run on the final top
 --------------------
 
