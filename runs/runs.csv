@@ -107,3 +107,6 @@ work_1_3_slice_1,vru_slice,sign-off,29.7,0,7.7,,0,8128.8,"working tree: SIGNOFF 
 work_1_3_top_1,vru,sign-off,0.0,0,-0.3,,0,5827.2,"working tree: SIGNOFF FAIL on slack (p2_req[23] hold -0.3 ps at FF), levels and record; the ECO's input hold padding raised from 5 to 15 ps"
 work_1_3_slice_2,vru_slice,sign-off,29.7,0,7.7,,0,8128.8,"working tree, make signoff whole: SIGNOFF PASS, 29 passed with lock"
 work_1_3_top_2,vru,sign-off,0.0,0,2.5,,0,5829.4,"working tree, make signoff whole (47 min with the slice and own checks, exit 0): SIGNOFF OPEN, 28 passed; open drc (6,058 M4.W.3 over memories, tool row), interleaved goal; power 584.5 mW, IR 2.02%; crosstalk bound open, 24 classes with rows"
+release_1_3_slice,vru_slice,sign-off,29.7,0,7.7,,0,8128.8,"clean clone of 0a4655b, make signoff whole (3,514 s, exit 0): SIGNOFF PASS, 28 checks; routed DEF identical to the working tree's (runs/release_1_3.rst)"
+release_1_3_top,vru,sign-off,0.0,0,2.5,,0,5829.4,"clean clone of 0a4655b: SIGNOFF OPEN, 27 passed; open drc (6,058 M4.W.3 over memories, tool row), interleaved goal; crosstalk bound open, 24 classes with rows; handoff exit 0; signoff-selftest exit 2 on crosstalk-bound-selftest alone"
+ci_1_3,vru,ci,,,,,,,"clean clone of 0a4655b, .ci/run with env emptied but PATH and empty HOME: exit 0 in 1,638 s"
