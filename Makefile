@@ -49,10 +49,10 @@ ci-own:
 # sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
-  top-ir-spread top-final-check crosstalk-bound
+  top-ir-spread top-final-check crosstalk-bound masked-rate-random
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
   budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest slice-power-selftest \
-  dealer-paths-selftest crosstalk-bound-selftest
+  dealer-paths-selftest crosstalk-bound-selftest masked-rate-random-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top

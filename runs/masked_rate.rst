@@ -86,3 +86,18 @@ Only slice 3 was left out, as in the mask run.
 Other masks, bins of other sizes and other request counts were not measured.
 The probe does not tell a refill after the FIFO ran dry from a word on its way to the slice, which the interleaved record counts apart.
 The run is made on the RTL, not on a netlist.
+
+Verdict in sign-off
+-------------------
+
+``make signoff`` runs ``make masked-rate-random`` among its own checks, and ``make signoff-selftest`` runs its self-test.
+A rate short of 53.2 is open while the row ``masked_rate_random`` with its figure stands in ``signoff/pending``, and fails without it; a met rate fails while the row stands.
+Without the row, the run of the working tree at commit ``b8529d4`` failed as it must::
+
+  FAIL  masked_rate_random: worst 50.79 against 53.2, and no pending row
+
+With the row the same figures are open::
+
+  OPEN  masked_rate_random: worst 50.79 against 53.2, pending with 50.79 to 52.52
+
+The self-test holds the verdict to a row with a figure, a row without one, no row, and a row for a rate that meets the goal.

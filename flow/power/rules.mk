@@ -176,6 +176,7 @@ MASKED_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
 MASKED_RATE_GOAL = 53.2
 MASKED_RATE_BENCH = $(MASKED_RATE_BUILD)/bench
 MASKED_RATE_SOURCES = $(MEMORY_SHARES_SOURCES)
+MASKED_RATE_PENDING ?= signoff/pending
 MASKED_RATE_SUMMARY = python3 tests/masked_rate/summary.py --goal $(MASKED_RATE_GOAL)
 
 .PHONY: masked-rate-random masked-rate-random-selftest
@@ -202,7 +203,8 @@ masked-rate-random: $(MASKED_RATE_BENCH)/obj/bench
 	  $< +verilator+seed+$$seed +seed=$$seed +test=mask +period_ns=0.714 \
 	    > $(MASKED_RATE_BUILD)/runs/turn_$$seed.log 2>&1; \
 	done
-	$(MASKED_RATE_SUMMARY) $(foreach seed,$(MASKED_RATE_SEEDS),--seed $(seed) $(MASKED_RATE_BUILD)/runs/random_$(seed).log \
+	$(MASKED_RATE_SUMMARY) --pending $(MASKED_RATE_PENDING) \
+	  $(foreach seed,$(MASKED_RATE_SEEDS),--seed $(seed) $(MASKED_RATE_BUILD)/runs/random_$(seed).log \
 	  $(MASKED_RATE_BUILD)/runs/turn_$(seed).log) > $(MASKED_RATE_BUILD)/summary.txt; \
 	  status=$$?; cat $(MASKED_RATE_BUILD)/summary.txt; exit $$status
 
@@ -227,4 +229,24 @@ masked-rate-random-selftest:
 	python3 tests/masked_rate/summary.py --goal 1000 --seed 1 $(MASKED_RATE_BUILD)/runs/random_1.log \
 	  $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/high_goal.txt; test $$? -eq 1
 	grep -q 'SHORT$$' $(MASKED_RATE_SELFTEST)/high_goal.txt
-	@echo "masked-rate-random-selftest: a run without its figure and a failed run stopped the summary, and a goal above the rate failed it"
+
+	# a short rate is open under its row with a figure, and fails without one; a met rate fails with a row
+	printf 'masked_rate_random  50.10 pixels a clock on the self-test\n' > $(MASKED_RATE_SELFTEST)/pending_open
+	printf 'masked_rate_random  open\n' > $(MASKED_RATE_SELFTEST)/pending_figure
+	: > $(MASKED_RATE_SELFTEST)/pending_none
+	python3 tests/masked_rate/summary.py --goal 1000 --pending $(MASKED_RATE_SELFTEST)/pending_open --seed 1 \
+	  $(MASKED_RATE_BUILD)/runs/random_1.log $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/open.txt
+	grep -q '^OPEN  masked_rate_random: .*pending with 50.10' $(MASKED_RATE_SELFTEST)/open.txt
+	python3 tests/masked_rate/summary.py --goal 1000 --pending $(MASKED_RATE_SELFTEST)/pending_figure --seed 1 \
+	  $(MASKED_RATE_BUILD)/runs/random_1.log $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/figure.txt; \
+	  test $$? -eq 1
+	grep -q '^FAIL  masked_rate_random: .*gives no figure' $(MASKED_RATE_SELFTEST)/figure.txt
+	python3 tests/masked_rate/summary.py --goal 1000 --pending $(MASKED_RATE_SELFTEST)/pending_none --seed 1 \
+	  $(MASKED_RATE_BUILD)/runs/random_1.log $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/none.txt; \
+	  test $$? -eq 1
+	grep -q '^FAIL  masked_rate_random: .*and no pending row' $(MASKED_RATE_SELFTEST)/none.txt
+	python3 tests/masked_rate/summary.py --goal 0 --pending $(MASKED_RATE_SELFTEST)/pending_open --seed 1 \
+	  $(MASKED_RATE_BUILD)/runs/random_1.log $(MASKED_RATE_BUILD)/runs/turn_1.log > $(MASKED_RATE_SELFTEST)/stale.txt; \
+	  test $$? -eq 1
+	grep -q '^FAIL  masked_rate_random: .*which must go' $(MASKED_RATE_SELFTEST)/stale.txt
+	@echo "masked-rate-random-selftest: a run without its figure and a failed run stopped the summary, a goal above the rate failed it, and its verdict held the short rate open under a row with a figure and failed it without a row, on a row without a figure and on a row for a met rate"

@@ -10,6 +10,21 @@ class LogError(Exception):
     pass
 
 
+FIGURE = re.compile(r"\b\d+\.\d+ to \d+\.\d+|\b\d+\.\d+\b")
+
+
+def read_pending(path, key):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise LogError(f"can't read {path}: {error.strerror}")
+    for line in lines:
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1] if len(fields) == 2 else ""
+    return None
+
+
 def read_log(path):
     try:
         text = open(path).read()
@@ -41,6 +56,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--goal", type=float, required=True)
     parser.add_argument("--seed", nargs=3, action="append", required=True, metavar=("SEED", "RANDOM_LOG", "TURN_LOG"))
+    parser.add_argument("--pending", help="pending rows; a rate short of the goal is open under the row --key")
+    parser.add_argument("--key", default="masked_rate_random")
     args = parser.parse_args()
 
     rows = []
@@ -56,6 +73,7 @@ def main():
                          figure(turn_text, turn_log, "depth_pixels_per_clock_masked"), int(window[1]),
                          [tuple(int(value) for value in group.split("/")) for group in stalls[1].split()],
                          slice_clocks(random_text, random_log)))
+        row = read_pending(args.pending, args.key) if args.pending else None
     except LogError as error:
         print(f"masked-rate: {error}", file=sys.stderr)
         return 2
@@ -79,6 +97,23 @@ def main():
         print(f"{seed:>4}  {100 * totals[0] / everything:5.1f}%  {shares}  "
               f"{sum(stalls[s][1] for s in range(SLICES))}/{sum(stalls[s][2] for s in range(SLICES))}  "
               f"{min(fed)}/{max(fed)}")
+
+    # a short rate stays open only under its own pending row with a figure, and a met rate must drop the row
+    worst = min(random_rate for _, random_rate, *_ in rows)
+    print()
+    if status and row is not None and FIGURE.search(row):
+        print(f"OPEN  {args.key}: worst {worst:.2f} against {args.goal}, pending with {FIGURE.search(row).group(0)}")
+        status = 0
+    elif status and row is not None:
+        print(f"FAIL  {args.key}: worst {worst:.2f} against {args.goal}, and its pending row gives no figure")
+    elif status:
+        print(f"FAIL  {args.key}: worst {worst:.2f} against {args.goal}"
+              + (", and no pending row" if args.pending else ""))
+    elif row is not None:
+        print(f"FAIL  {args.key}: worst {worst:.2f} meets {args.goal}, but a pending row stands, which must go")
+        status = 1
+    else:
+        print(f"PASS  {args.key}: worst {worst:.2f} meets {args.goal}")
     return status
 
 
