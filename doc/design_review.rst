@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work by reviewers who had no part in it, from the requirements and the plan alone.
 Each finding gives a failing case that the reviewers worked through, and the plan was changed before the RTL was written.
 A second review of the plan added the cases S1 to S6, and the rows C1 to C3 are changes that later models, layouts and tests called for.
-The rows L1 to L4 are the review of the scan chains' move into the top's RTL after RTL freeze, and P1 to P2 the review of a 40-entry primitive FIFO, which was not kept.
+The rows T1 to T4 (named L1 to L4 until release 1.3) are the review of the scan chains' move into the top's RTL after RTL freeze, and P1 to P2 the review of a 40-entry primitive FIFO, which was not kept.
 For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
 For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification and its run records by a reviewer who had no part in the change (K1 to K12).
@@ -129,22 +129,22 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - The interface freed a released slot once its list had left the block, which the slice cannot see; requests after an early release came back zero (``early_release``).
      - The slot is freed once the list has left the slice, as the plan has it; a request after a release is outside the protocol and its two possible outcomes are stated.
      - ``early_release``
-   * - L1
+   * - T1
      - medium
      - The plan gave the lockup latches' reason backwards: a capture clocked earlier than its launch eases hold. The latches, clocked by the spine's tree at 495 to 602 ps at SS against slice registers at 524 to 620 ps, needed 28 hold buffers at their own D pins.
      - The reason now reads that the next slice or the spine flops can be clocked after the slice that feeds them, in the plan, the RTL and the sign-off entry; the flow repairs hold at the latches.
      - Top routing run, flat timing in ``shift``
-   * - L2
+   * - T2
      - low
      - Bands of the spine's flops cut by equal count left hops of up to 631 um, one chain of 4.4 mm against about 2.5 mm, and 1,845 hold buffers on the spine's scan paths.
      - None in this change; ordering each band by clock leaf would cut the hold buffers.
      - ``make scan-shift``, ``make layout-metrics``
-   * - L3
+   * - T3
      - low
      - A slice's scan input is fed by a latch that opens at the falling edge, about 517 ps after the mean arrival, against the slice's functional budget of 400 ps; it passes only because the chain's first flop sits at the pin.
      - None in this change; a later slice build should take the budget from the half cycle.
      - Slice sign-off ``slack``
-   * - L4
+   * - T4
      - low
      - Two pending rows and the tool notes still described the stitched scan inputs, and the scan simulation read two models of the latch cell.
      - Rows removed once sign-off passed them, notes updated, and the simulation reads one model.

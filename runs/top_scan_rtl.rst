@@ -43,5 +43,5 @@ With the rule off it gives EQUIVALENT, so the top's job keeps the rule off; the 
 Review
 ------
 
-The change was reviewed from the requirements and the changed part of the plan by a reviewer who had no part in it; the findings are rows L1 to L4 of the design review.
+The change was reviewed from the requirements and the changed part of the plan by a reviewer who had no part in it; the findings are rows T1 to T4 of the design review (L1 to L4 until release 1.3).
 The reviewer timed the crossings on the trial layout: latch to slice +25.6 ps setup at SS, +26.8 ps hold at FF at the latches' D pins.
