@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the sessions of the crosstalk bound: setup at SS and hold at FF in both modes, at both levels, class by class.
+"""Judge the sessions of the crosstalk bound: setup at SS and hold at SS and FF in both modes, class by class.
 
 Every failing end is put into its class, and a class that misses is OPEN when its row stands in the pending file with
 a best figure. Exit status 0 when every miss is OPEN, 1 on any FAIL (a class that misses without a row, an end in no
@@ -16,7 +16,7 @@ from check_flat import InputError, level, read_paths, table
 from crosstalk_classes import checks_of, classify, failing, read_rules
 
 SESSIONS = ["slow func", "slow shift", "fast func", "fast shift"]
-JUDGED = {"slow": "max", "fast": "min"}
+JUDGED = {"slow": ["max", "min"], "fast": ["min"]}
 SIDES = {"max": "setup", "min": "hold"}
 KINDS = ["flop", "latch", "clock_gate", "memory", "input", "output"]
 VIOLATION = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
@@ -184,14 +184,14 @@ def judge(arguments):
     # slack by session
     report.append("")
     report.append(f"Slack in ps, coupling x{arguments.late:g} late and x{arguments.early:g} early "
-                  "(setup judged at SS, hold at FF)")
+                  "(setup judged at SS, hold at SS and FF)")
     rows = []
     for name in SESSIONS:
         summary = sessions[name]
         values = summary["values"]
         row = [name]
         for side in SIDES:
-            judged = JUDGED[values["corner"][0]] == side
+            judged = side in JUDGED[values["corner"][0]]
             row += [f"{float(values[f'wns_{side}'][0]):.2f}", f"{float(values[f'tns_{side}'][0]):.2f}",
                     len(summary[f"violations_{side}"]) if judged else "not judged"]
         row.append(values["unannotated_loaded"][0])
@@ -205,18 +205,19 @@ def judge(arguments):
     rows = []
     for kind in KINDS:
         row = [kind, sessions["slow func"]["checks"][("max", kind)][0]]
-        for name, side in [("slow func", "max"), ("slow shift", "max"), ("fast func", "min"), ("fast shift", "min")]:
+        for name, side in [("slow func", "max"), ("slow shift", "max"), ("slow func", "min"), ("slow shift", "min"),
+                           ("fast func", "min"), ("fast shift", "min")]:
             row.append(figure(sessions[name]["checks"][(side, kind)][1]))
         rows.append(row)
-    report += table(["kind", "pins", "setup SS func", "setup SS shift", "hold FF func", "hold FF shift"], rows)
+    report += table(["kind", "pins", "setup SS func", "setup SS shift", "hold SS func", "hold SS shift",
+                     "hold FF func", "hold FF shift"], rows)
 
     # failing ends, by level and kind
     report.append("")
     report.append("Failing ends by level and kind of check")
     rows = []
-    for name in SESSIONS:
+    for name, side in [(name, side) for name in SESSIONS for side in JUDGED[sessions[name]["values"]["corner"][0]]]:
         summary = sessions[name]
-        side = JUDGED[summary["values"]["corner"][0]]
         ends = summary[f"violations_{side}"]
         if not ends:
             continue
@@ -240,8 +241,7 @@ def judge(arguments):
             parasitics.append(f"{name}: {sessions[name]['values']['unannotated_loaded'][0]} loaded drivers "
                               "unannotated")
 
-    for name in SESSIONS:
-        side = JUDGED[sessions[name]["values"]["corner"][0]]
+    for name, side in [(name, side) for name in SESSIONS for side in JUDGED[sessions[name]["values"]["corner"][0]]]:
         report.append("")
         report.append(f"Worst {SIDES[side]} paths, {name}")
         for slack, start, end in sessions[name][f"all_{side}"][:arguments.paths]:
@@ -269,8 +269,7 @@ def verdicts(rules, pending, folders, parasitics):
     unclassed = {}
     ends = []
     for name, folder in folders.items():
-        _, _, check, rows = failing(folder)
-        for end, start, slack in rows:
+        for end, start, slack, check in [(*row, check) for _, _, check, rows in failing(folder) for row in rows]:
             taken = classify(rules, check, end, start)
             key = f"{PENDING_PREFIX}{taken[0]}_{check}" if taken else "none"
             entry = classes.setdefault(key, {}) if taken else unclassed.setdefault(check, {})
@@ -375,7 +374,8 @@ def main():
     report.append("")
     report += [f"MISS {miss}" for miss in misses]
     report.append("")
-    report.append(f"Verdict by class of the failing ends, setup at SS and hold at FF (pending rows of {arguments.pending})")
+    report.append(f"Verdict by class of the failing ends, setup at SS and hold at SS and FF (pending rows of "
+                  f"{arguments.pending})")
     report += lines
     report += [f"  {check} {session} {slack} ps, {start} -> {end}" for session, check, key, slack, end, start in ends
                if key == "none"]

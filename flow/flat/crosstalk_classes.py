@@ -12,7 +12,7 @@ from pathlib import Path
 
 from check_flat import InputError, table
 
-JUDGED = {"slow": ("max", "setup"), "fast": ("min", "hold")}
+JUDGED = {"slow": [("max", "setup"), ("min", "hold")], "fast": [("min", "hold")]}
 KEY = re.compile(r"^[a-z0-9_]+$")
 
 
@@ -91,18 +91,20 @@ def read_tsv(path, columns):
 
 
 def failing(folder):
-    """Failing ends of the judged side, each with the start of its worst path and its slack in ps."""
+    """Failing ends of each judged side, each with the start of its worst path and its slack in ps."""
     summary = read_summary(folder)
-    side, check = JUDGED[summary["corner"]]
-    ends = read_violated(folder / f"violations_{side}.txt")
-    starts = {row[0]: (row[1], float(row[2])) for row in
-              read_tsv(folder / f"failing_{side}.tsv", ["end", "start", "slack", "arrival", "required"])}
-    rows = []
-    for end in ends:
-        if end not in starts:
-            raise InputError(f"{folder}: {end} fails but has no row in failing_{side}.tsv")
-        rows.append((end, starts[end][0], starts[end][1]))
-    return f"{summary['corner']}_{summary['mode']}", side, check, rows
+    judged = []
+    for side, check in JUDGED[summary["corner"]]:
+        ends = read_violated(folder / f"violations_{side}.txt")
+        starts = {row[0]: (row[1], float(row[2])) for row in
+                  read_tsv(folder / f"failing_{side}.tsv", ["end", "start", "slack", "arrival", "required"])}
+        rows = []
+        for end in ends:
+            if end not in starts:
+                raise InputError(f"{folder}: {end} fails but has no row in failing_{side}.tsv")
+            rows.append((end, starts[end][0], starts[end][1]))
+        judged.append((f"{summary['corner']}_{summary['mode']}", side, check, rows))
+    return judged
 
 
 def classify(rules, check, end, start):
@@ -156,7 +158,7 @@ def main():
 
     try:
         rules = read_rules(Path(arguments.rules))
-        sessions = [failing(Path(folder)) for folder in arguments.session]
+        sessions = [judged for folder in arguments.session for judged in failing(Path(folder))]
         if not sessions:
             raise InputError("no session")
         classes = {}
@@ -190,7 +192,7 @@ def main():
                     folder = Path(arguments.paths) / f"{run}_{session}"
                     slacks = {row[1]: float(row[2]) for row in
                               read_tsv(folder / "ends.tsv", ["side", "end", "slack"]) if row[0] == side}
-                    compared[(run, session)] = (folder, slacks)
+                    compared[(run, session, side)] = (folder, slacks)
 
         rows = []
         causes = {}
@@ -198,23 +200,24 @@ def main():
             for check in (["setup", "hold"] if kind == "any" else [kind]):
                 causes.setdefault((name, check), cause)
         order = {name: index for index, (_, name, _, _, _, _) in enumerate(rules)}
-        session_names = [session for session, _, _, _ in sessions]
+        session_names = list(dict.fromkeys(session for session, _, _, _ in sessions))
         for (name, check), entry in sorted(classes.items(), key=lambda item: (item[0][1] != "setup",
                                                                              order[item[0][0]])):
             slack, session, side, end, start = entry["worst"]
             row = [name, check] + [entry["count"].get(session_name, "") for session_name in session_names] \
                 + [f"{slack:.1f}"]
             if compared:
-                plain_folder, plain_slacks = compared[("plain", session)]
-                bound_folder, _ = compared[("bound", session)]
-                ends = [end_name for end_session, _, end_name in entry["ends"] if end_session == session]
+                plain_folder, plain_slacks = compared[("plain", session, side)]
+                bound_folder, _ = compared[("bound", session, side)]
+                ends = [end_name for end_session, end_side, end_name in entry["ends"]
+                        if end_session == session and end_side == side]
                 missing = [end_name for end_name in ends if end_name not in plain_slacks]
                 if missing:
                     raise InputError(f"{plain_folder}: no slack of {missing[0]}")
                 row.append(f"{min(plain_slacks[end_name] for end_name in ends):.1f}")
                 listed = [line.split() for line in Path(arguments.ends).read_text().splitlines()
                           if line.split()[0] == session and line.split()[-1] == "full"]
-                index = [fields[2].strip("{}") for fields in listed].index(end) + 1
+                index = [(fields[1], fields[2].strip("{}")) for fields in listed].index((side, end)) + 1
                 bound = read_path(bound_folder / f"path_{index}.json")
                 plain = read_path(plain_folder / f"path_{index}.json")
                 row += [f"{bound['launch'] - plain['launch']:+.1f}", f"{bound['data'] - plain['data']:+.1f}"]

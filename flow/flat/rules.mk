@@ -264,7 +264,7 @@ crosstalk-bound-selftest:
 	$(CROSSTALK_BRANCH) crosstalk-bound CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split > $(CROSSTALK_SELFTEST)/split.txt; \
 	  test $$? -ne 0
 	grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/slow_func/violations_max.txt
-	awk -F '\t' 'NR == FNR { end = $$0; next } $$1 == "slow func" && $$5 == end { print $$3 }' \
+	awk -F '\t' 'NR == FNR { end = $$0; next } $$1 == "slow func" && $$2 == "setup" && $$5 == end { print $$3 }' \
 	  $(CROSSTALK_SELFTEST)/branch_end.txt $(CROSSTALK_SELFTEST)/split/failing_ends.tsv > $(CROSSTALK_SELFTEST)/branch_key.txt
 	grep '^crosstalk_.*_setup$$' $(CROSSTALK_SELFTEST)/branch_key.txt
 	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/split.txt \
@@ -321,11 +321,15 @@ crosstalk-bound-selftest:
 
 	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/fast_shift,min,pri_data[8])
 	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/fast_shift/summary.txt
+	$(call crosstalk_miss,min_delay/hold group clk,u_spine.u_link_decode.main_data[9]$$_DFFE_PP_/D,$(CROSSTALK_SELFTEST)/hold/slow_func,min,pri_data[9])
+	sed -i 's/^wns_min .*/wns_min -3.0/' $(CROSSTALK_SELFTEST)/hold/slow_func/summary.txt
 	$(CROSSTALK_SELFTEST_SINGLE) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/hold CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
 	  > $(CROSSTALK_SELFTEST)/hold.txt; test $$? -ne 0
 	grep -F 'MISS hold fast shift: WNS -3.00 ps at u_spine.u_link_decode.main_data[8]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
 	  $(CROSSTALK_SELFTEST)/hold.txt
-	grep -F 'FAIL  hold   crosstalk_main_data_hold: 1 end, worst -3.00 ps at u_spine.u_link_decode.main_data[8]' \
+	grep -F 'MISS hold slow func: WNS -3.00 ps at u_spine.u_link_decode.main_data[9]$$_DFFE_PP_/D, 1 ends (1 in the top, 0 in the slices)' \
+	  $(CROSSTALK_SELFTEST)/hold.txt
+	grep -F 'FAIL  hold   crosstalk_main_data_hold: 2 ends, worst -3.00 ps at u_spine.u_link_decode.main_data[9]' \
 	  $(CROSSTALK_SELFTEST)/hold.txt
 
 	head -n 20 $(CROSSTALK_SELFTEST)/single/fast_func/summary.txt > $(CROSSTALK_SELFTEST)/cut/fast_func/summary.txt
