@@ -4,7 +4,8 @@
 Every failing end is put into its class, and a class that misses is OPEN when its row stands in the pending file with
 a best figure. Exit status 0 when every miss is OPEN, 1 on any FAIL (a class that misses without a row, an end in no
 class, a row for a class that no longer misses, parasitics left out), 2 when a session is missing, can't be read or was
-not timed as the bound asks (split parasitics, the port budgets' reference from plain timing).
+not timed as the bound asks (split parasitics, the port budgets' reference from plain timing, couplings to a supply
+grounded, no annotated delay but the self-test's).
 """
 import argparse
 import fnmatch
@@ -52,7 +53,7 @@ def read_summary(folder):
     needed = ["corner", "mode", "slices", "unannotated_loaded", "wns_max", "tns_max", "wns_min", "tns_min",
               "coupling_late", "coupling_early", "spef_reads", "budget_reference", "budget_reference_bound",
               "reference_ports", "reference_credit", "reference_deviation", "flop_max", "launch_clock",
-              "capture_clock"]
+              "capture_clock", "annotated_delay"]
     missing = [key for key in needed if key not in values]
     if missing:
         raise InputError(f"{path}: no {', '.join(missing)}")
@@ -122,6 +123,10 @@ def judge(arguments):
                              f"x{arguments.late:g} and x{arguments.early:g} expected")
         if int(values["spef_reads"][0]) != arguments.slices + 1:
             raise InputError(f"{folder}: {values['spef_reads'][0]} SPEF reads, {arguments.slices + 1} expected")
+        annotation = " ".join(values["annotated_delay"])
+        if annotation != arguments.annotation:
+            raise InputError(f"{folder}: annotated delay {annotation}, {arguments.annotation} expected"
+                             + ("" if arguments.annotation != "none" else "; only the self-test may annotate"))
         summary["folder"] = folder
         for side in SIDES:
             summary[f"violations_{side}"] = read_violations(folder / f"violations_{side}.txt")
@@ -325,6 +330,23 @@ def read_summary_probe(folder, key):
     raise InputError(f"{path}: no probe_{key}")
 
 
+def read_grounded(paths):
+    """Rows of the SPEFs' grounded copies: source, nets, couplings and those to a supply put to ground."""
+    if not paths:
+        raise InputError("no count of the couplings to a supply that were put to ground")
+    rows = []
+    for path in map(Path, paths):
+        if not path.is_file():
+            raise InputError(f"no {path}")
+        values = dict(line.split(" ", 1) for line in path.read_text().splitlines() if " " in line)
+        missing = [key for key in ["source", "nets", "couplings", "supply_couplings", "supplies"] if key not in values]
+        if missing:
+            raise InputError(f"{path}: no {', '.join(missing)}")
+        rows.append([values["source"], number(values["nets"], path), number(values["couplings"], path),
+                     number(values["supply_couplings"], path), values["supplies"]])
+    return rows
+
+
 def read_plain_reference(folder):
     path = folder / "summary.txt"
     if not path.is_file():
@@ -352,6 +374,10 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--rules", required=True, help="classes of the failing ends")
     parser.add_argument("--pending", required=True, help="pending rows; a class that misses is OPEN under its own")
+    parser.add_argument("--grounded", action="append", default=[],
+                        help="count of the couplings to a supply that a SPEF's grounded copy puts to ground")
+    parser.add_argument("--annotation", default="none",
+                        help="driver, end and delay of the self-test's annotated net arc, which every session carries")
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -364,6 +390,7 @@ def main():
         inputs = Path(arguments.inputs)
         if not inputs.is_file():
             raise InputError(f"no {inputs}")
+        grounded = read_grounded(arguments.grounded)
     except InputError as error:
         print(f"crosstalk bound: can't judge: {error}", file=sys.stderr)
         Path(arguments.report).write_text(f"can't judge: {error}\n")
@@ -371,6 +398,11 @@ def main():
     report.append("")
     report.append("Inputs")
     report += ["  " + line for line in inputs.read_text().splitlines()]
+    report.append("")
+    report.append("Couplings to a supply, put to ground before both reads of each SPEF")
+    report += table(["SPEF", "nets", "couplings", "to a supply, grounded", "supply nets"],
+                    [[source, f"{nets:.0f}", f"{couplings:.0f}", f"{supply:.0f}", names]
+                     for source, nets, couplings, supply, names in grounded])
     report.append("")
     report += [f"MISS {miss}" for miss in misses]
     report.append("")

@@ -107,6 +107,19 @@ proc read_sdc {args} {
     read_spef_plain -min -coupling_reduction_factor $::early_factor {*}$spef
   }
 
+  # self-test only: a fixed late delay on one net arc of the data path, which no coupling changes
+  set ::crosstalk_annotation none
+  if {[info exists ::env(CROSSTALK_ANNOTATION)] && $::env(CROSSTALK_ANNOTATION) ne ""} {
+    set stream [open $::env(CROSSTALK_ANNOTATION)]
+    set ::crosstalk_annotation [string trim [read $stream]]
+    close $stream
+    if {[llength $::crosstalk_annotation] != 3} {
+      error "crosstalk bound: the annotation is not a driver, an end and a delay"
+    }
+    lassign $::crosstalk_annotation driver end delay
+    set_assigned_delay -net -max -from [get_pins $driver] -to [get_pins $end] $delay
+  }
+
   # the reference is written below, from plain timing
   proc ::at_mean_arrival {clock} {
     list -clock $clock
@@ -127,6 +140,7 @@ puts $summary "budget_reference_bound [lindex $crosstalk_reference 0] [get_prope
 puts $summary "reference_ports $crosstalk_ports"
 puts $summary "reference_credit $crosstalk_credit"
 puts $summary "reference_deviation $crosstalk_deviation"
+puts $summary "annotated_delay $crosstalk_annotation"
 
 # worst setup end at a flop, since a lockup latch that borrows ends at zero slack
 set path [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins] -group_path_count 1]
@@ -182,6 +196,43 @@ dict for {pair cells} $pairs {
 }
 if {$worst ne ""} {
   puts $summary "station_branch [join $worst { }]"
+}
+
+# self-test only: the delay of the branch path's last net arc that leaves it the given setup slack
+if {[info exists ::env(CROSSTALK_ANNOTATE_SLACK)] && $::env(CROSSTALK_ANNOTATE_SLACK) ne ""} {
+  if {$worst eq ""} {
+    error "crosstalk bound: no station branch to annotate"
+  }
+  set target $::env(CROSSTALK_ANNOTATE_SLACK)
+  set start [get_pins [lindex $worst 3]]
+  set end [get_pins [lindex $worst 4]]
+  set path [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1]
+  set points [get_property $path points]
+  set driver [get_property [lindex $points end-1] pin]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points end-1] arrival]}]
+  set slack [get_property $path slack]
+  # the rise and fall arcs take one value, so the worst edge can change; a few steps settle it
+  for {set step 0} {$step < 6 && abs($slack - $target) > 0.001} {incr step} {
+    set delay [expr {$delay + $slack - $target}]
+    set_assigned_delay -net -max -from $driver -to $end $delay
+    set slack [get_property [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1] slack]
+  }
+  if {abs($slack - $target) > 0.01} {
+    error "crosstalk bound: the annotation left the branch path at $slack ps, not $target"
+  }
+  puts $summary "station_branch_annotation [get_full_name $driver] [get_full_name $end] $delay $slack"
+}
+
+# self-test only: clock arrivals at the registers of one leaf
+if {[info exists ::env(CROSSTALK_LEAF)] && $::env(CROSSTALK_LEAF) ne ""} {
+  set loads [get_pins -quiet -of_objects [get_nets $::env(CROSSTALK_LEAF)] -filter "direction == input && is_clock == 1"]
+  if {[llength $loads] == 0} {
+    error "crosstalk bound: $::env(CROSSTALK_LEAF) feeds no register clock pin"
+  }
+  foreach pin $loads {
+    puts $summary "leaf_clock [get_full_name $pin] [get_property $pin arrival_min_rise]\
+      [get_property $pin arrival_max_rise]"
+  }
 }
 
 # the same figures at the clock pins that another session names, for the sessions read on one side alone

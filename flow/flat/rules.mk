@@ -115,14 +115,17 @@ $(FLAT_BUILD)/scan_enable_%.txt: $(FLAT_BUILD)/inputs.txt flow/flat/scan_enable.
 
 # crosstalk bound: flat timing on chip variation with every SPEF read for late paths with the coupling counted twice
 # and for early paths with it left out, the port budgets kept at their plain reference; on any top and slice
-# (CROSSTALK_TOP_BUILD holds final.v and final.spef, CROSSTALK_SLICE_RESULTS 6_final.v and 6_final.spef)
+# (CROSSTALK_TOP_BUILD holds final.v, final.spef and final.def, CROSSTALK_SLICE_RESULTS 6_final.v, 6_final.spef and
+# 6_final.def)
 CROSSTALK_TOP_BUILD ?= $(VRU_BUILD)
 CROSSTALK_TOP_DATABASE ?= $(CROSSTALK_TOP_BUILD)/final.odb
 CROSSTALK_TOP_NETLIST ?= $(CROSSTALK_TOP_BUILD)/final.v
 CROSSTALK_TOP_SPEF ?= $(CROSSTALK_TOP_BUILD)/final.spef
+CROSSTALK_TOP_DEF ?= $(CROSSTALK_TOP_BUILD)/final.def
 CROSSTALK_SLICE_RESULTS ?= $(FLAT_SLICE_RESULTS)
 CROSSTALK_SLICE_NETLIST ?= $(CROSSTALK_SLICE_RESULTS)/6_final.v
 CROSSTALK_SLICE_SPEF ?= $(CROSSTALK_SLICE_RESULTS)/6_final.spef
+CROSSTALK_SLICE_DEF ?= $(CROSSTALK_SLICE_RESULTS)/6_final.def
 CROSSTALK_BUILD ?= build/crosstalk/$(notdir $(CROSSTALK_TOP_BUILD))
 CROSSTALK_CORES = 4
 CROSSTALK_LATE_FACTOR ?= 2
@@ -137,9 +140,21 @@ CROSSTALK_PLAIN ?=
 # the slow func session is also read with each factor alone, to show that the timer keeps both sides apart
 CROSSTALK_SESSIONS = $(foreach session,$(FLAT_SESSIONS) probe_late probe_early,$(CROSSTALK_BUILD)/$(session)/summary.txt)
 
-# the database is not timed, and is listed so that the record names the top
-CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SLICE_NETLIST) \
-  $(CROSSTALK_SLICE_SPEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
+# the database is not timed, and is listed so that the record names the top; the DEFs name the supply nets
+CROSSTALK_INPUTS = $(CROSSTALK_TOP_DATABASE) $(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_TOP_DEF) \
+  $(CROSSTALK_SLICE_NETLIST) $(CROSSTALK_SLICE_SPEF) $(CROSSTALK_SLICE_DEF) $(VRU_SDC) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
+
+# a supply is quiet, so its couplings are put to ground in a copy of each SPEF and count once in both reads
+CROSSTALK_GROUNDED = $(CROSSTALK_BUILD)/grounded
+CROSSTALK_GROUNDED_TOP_SPEF = $(CROSSTALK_GROUNDED)/top.spef
+CROSSTALK_GROUNDED_SLICE_SPEF = $(CROSSTALK_GROUNDED)/slice.spef
+
+# options of the self-test alone, never set on the command line of a run that is judged: a file with a driver pin, an
+# end pin and a late delay for one net arc; the setup slack in ps that a session's station branch is annotated to;
+# a clock leaf whose register arrivals a session writes
+CROSSTALK_ANNOTATION =
+CROSSTALK_ANNOTATE_SLACK =
+CROSSTALK_LEAF =
 
 .PHONY: crosstalk-bound crosstalk-judge crosstalk-bound-selftest crosstalk-inputs
 
@@ -149,19 +164,28 @@ $(CROSSTALK_BUILD)/inputs.txt: crosstalk-inputs
 	@md5sum $(sort $(CROSSTALK_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(CROSSTALK_GROUNDED)/%.spef: $(CROSSTALK_BUILD)/inputs.txt flow/flat/spef_coupling.py
+	@mkdir -p $(@D)
+	@echo crosstalk bound: couplings of the $* to a supply put to ground
+	@python3 flow/flat/spef_coupling.py --ground supply --def $(CROSSTALK_$(call uc,$*)_DEF) \
+	  $(CROSSTALK_$(call uc,$*)_SPEF) $@ --count $(@:.spef=.txt)
+
 crosstalk_session = \
   FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) CROSSTALK_LATE_FACTOR=$(3) CROSSTALK_EARLY_FACTOR=$(4) \
   FLAT_LIBS="$(if $(filter slow,$(1)),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))" \
   FLAT_CLOCKS=0 FLAT_OUT=$(@D) FLAT_TOP=vru FLAT_SLICE=vru_slice \
-  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_TOP_SPEF) \
-  FLAT_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CROSSTALK_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
+  FLAT_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) FLAT_TOP_SPEF=$(CROSSTALK_GROUNDED_TOP_SPEF) \
+  FLAT_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CROSSTALK_GROUNDED_SLICE_SPEF) FLAT_SDC=$(VRU_SDC) \
   FLAT_MACROS="$(FLAT_MACROS)" FLAT_PORT_SKIP="$(FLAT_PORT_SKIP)" FLAT_PORT_CELLS="$(FLAT_PORT_CELLS)" \
   FLAT_PHYSICAL_CELLS="DECAP* FILLER* TAPCELL*" FLAT_STATIONS='$(FLAT_STATIONS)' \
   CROSSTALK_FLOPS="$(CROSSTALK_FLOPS)" CROSSTALK_LATCHES="$(CROSSTALK_LATCHES)" CROSSTALK_GATES="$(CROSSTALK_GATES)" \
+  CROSSTALK_ANNOTATION=$(CROSSTALK_ANNOTATION) CROSSTALK_ANNOTATE_SLACK=$(CROSSTALK_ANNOTATE_SLACK) \
+  CROSSTALK_LEAF=$(CROSSTALK_LEAF) \
   $(5) $(LAYOUT_RUN) -threads $(CROSSTALK_CORES) $(or $(6),flow/flat/crosstalk.tcl) > $(@D)/log.txt 2>&1 \
   || { rm -f $@; tail -20 $(@D)/log.txt; exit 1; }
 
-CROSSTALK_SCRIPTS = flow/flat/crosstalk.tcl flow/flat/timing.tcl flow/vru_slice/config.mk
+CROSSTALK_SCRIPTS = flow/flat/crosstalk.tcl flow/flat/timing.tcl flow/vru_slice/config.mk \
+  $(CROSSTALK_GROUNDED_TOP_SPEF) $(CROSSTALK_GROUNDED_SLICE_SPEF)
 
 $(CROSSTALK_BUILD)/%/summary.txt: $(CROSSTALK_BUILD)/inputs.txt $(CROSSTALK_SCRIPTS)
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -173,7 +197,7 @@ $(CROSSTALK_BUILD)/probe_%/summary.txt: $(CROSSTALK_BUILD)/slow_func/summary.txt
 	@echo crosstalk bound: slow func, coupling $* alone
 	@$(call crosstalk_session,slow,func,$(CROSSTALK_$(call uc,$*)_FACTOR),$(CROSSTALK_$(call uc,$*)_FACTOR),CROSSTALK_PROBE=$<)
 
-uc = $(subst early,EARLY,$(subst late,LATE,$(1)))
+uc = $(subst early,EARLY,$(subst late,LATE,$(subst top,TOP,$(subst slice,SLICE,$(1)))))
 
 # each failing end is classed from the start that its session lists, and a class that misses is open while its row
 # crosstalk_KEY_CHECK stands in the pending file
@@ -185,6 +209,8 @@ CROSSTALK_JUDGE = python3 flow/flat/check_bound.py --inputs $(CROSSTALK_BUILD)/i
   $(foreach session,$(FLAT_SESSIONS),--session $(CROSSTALK_BUILD)/$(session)) \
   --probe-late $(CROSSTALK_BUILD)/probe_late --probe-early $(CROSSTALK_BUILD)/probe_early \
   --rules $(CROSSTALK_RULES) --pending $(CROSSTALK_PENDING) \
+  --grounded $(CROSSTALK_GROUNDED)/top.txt --grounded $(CROSSTALK_GROUNDED)/slice.txt \
+  $(if $(CROSSTALK_ANNOTATION),--annotation "$$(cat $(CROSSTALK_ANNOTATION))") \
   $(if $(CROSSTALK_PLAIN),--plain $(CROSSTALK_PLAIN)) --report $(CROSSTALK_BUILD)/crosstalk_bound.txt
 
 # a miss in a class without a pending row fails, as do an end in no class, a row under which nothing misses, and a
@@ -221,18 +247,26 @@ $(CROSSTALK_BUILD)/classes/plain_%/ends.tsv: $(CROSSTALK_BUILD)/classes/ends.txt
 	@$(call crosstalk_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1,1,ENDS_SCRIPT=timing.tcl ENDS_LIST=$< ENDS_SESSION=$*,flow/flat/ends.tcl)
 
 # the bound must fail on a setup miss, a hold miss, a clock branch that only the split catches, a summary cut short and
-# inputs that it can't read, and its verdict must hold a class open under its pending row and fail it without one, on a
-# row under which nothing misses and on an end in no class;
+# inputs that it can't read, must count a coupling to a supply once in both reads, and its verdict must hold a class
+# open under its pending row and fail it without one, on a row under which nothing misses and on an end in no class;
 # the branch case couples two clock leaves of the given top, those of its tightest setup path between spine stations
-# of different pairs in plain timing, in copies of the SPEFs whose other couplings are put to ground, so that one factor
-# on every net passes and the split fails at that path
+# of different pairs in plain timing, in copies of the SPEFs whose other couplings are put to ground, and every session
+# of the case gives that path's last net arc a fixed late delay that leaves it CROSSTALK_BRANCH_SLACK in plain timing,
+# so that one factor on every net passes and the split fails at that path on any layout
 CROSSTALK_SELFTEST = $(CROSSTALK_BUILD)/selftest
 CROSSTALK_BRANCH_CAPACITANCE = 0.02
+CROSSTALK_BRANCH_SLACK = 25
+CROSSTALK_SUPPLY_CAPACITANCE = 0.02
 CROSSTALK_BRANCH = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
   CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/top.spef \
-  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending
-CROSSTALK_SELFTEST_JUDGE = $(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN=
+  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending \
+  CROSSTALK_ANNOTATION=$(CROSSTALK_SELFTEST)/annotation.txt
+CROSSTALK_SELFTEST_JUDGE = $(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= \
+  CROSSTALK_ANNOTATION=$(CROSSTALK_SELFTEST)/annotation.txt
 CROSSTALK_SELFTEST_SINGLE = $(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1
+CROSSTALK_SUPPLY = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
+  CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/supply.spef \
+  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_LEAF=$$(cut -d ' ' -f 2 $(CROSSTALK_SELFTEST)/branch.txt)
 
 crosstalk_miss = printf '%s\n\nEndpoint  Required  Arrival  Slack\n%s (SDFHx1_ASAP7_75t_L) 700.00 703.00 -3.00 (VIOLATED)\n' \
   '$(1)' '$(2)' > $(3)/violations_$(4).txt; \
@@ -243,13 +277,17 @@ crosstalk-bound-selftest:
 	rm -rf $(CROSSTALK_SELFTEST) && mkdir -p $(CROSSTALK_SELFTEST)
 	grep -v '^crosstalk_' $(CROSSTALK_PENDING) > $(CROSSTALK_SELFTEST)/pending
 
-	# the branch, from a session of the given layouts at one factor, which is plain timing
+	# the branch, from a session of the given layouts at one factor, which is plain timing, and the delay of its last
+	# net arc that leaves it the case's slack there
 	$(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/query CROSSTALK_LATE_FACTOR=1 \
-	  CROSSTALK_EARLY_FACTOR=1 $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt
+	  CROSSTALK_EARLY_FACTOR=1 CROSSTALK_ANNOTATE_SLACK=$(CROSSTALK_BRANCH_SLACK) $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt
 	sed -n 's/^station_branch //p' $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt > $(CROSSTALK_SELFTEST)/branch.txt
 	test $$(wc -w < $(CROSSTALK_SELFTEST)/branch.txt) -eq 5
 	cut -d ' ' -f 5 $(CROSSTALK_SELFTEST)/branch.txt > $(CROSSTALK_SELFTEST)/branch_end.txt
-	cat $(CROSSTALK_SELFTEST)/branch.txt
+	sed -n 's/^station_branch_annotation //p' $(CROSSTALK_SELFTEST)/query/slow_func/summary.txt \
+	  | cut -d ' ' -f 1-3 > $(CROSSTALK_SELFTEST)/annotation.txt
+	test $$(wc -w < $(CROSSTALK_SELFTEST)/annotation.txt) -eq 3
+	cat $(CROSSTALK_SELFTEST)/branch.txt $(CROSSTALK_SELFTEST)/annotation.txt
 	python3 flow/flat/spef_coupling.py $(CROSSTALK_SLICE_SPEF) $(CROSSTALK_SELFTEST)/slice.spef
 	python3 flow/flat/spef_coupling.py $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SELFTEST)/top.spef \
 	  --couple $$(cut -d ' ' -f 2,3 $(CROSSTALK_SELFTEST)/branch.txt) --capacitance $(CROSSTALK_BRANCH_CAPACITANCE)
@@ -270,6 +308,11 @@ crosstalk-bound-selftest:
 	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/split.txt \
 	  | grep -F 'and no pending row'
 	grep '^crosstalk bound failed' $(CROSSTALK_SELFTEST)/split.txt
+
+	# the split judged without the annotation that its sessions carry
+	$(MAKE) --no-print-directory crosstalk-judge CROSSTALK_PLAIN= CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/split \
+	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending 2> $(CROSSTALK_SELFTEST)/annotated.txt; test $$? -ne 0
+	grep -F 'only the self-test may annotate' $(CROSSTALK_SELFTEST)/annotated.txt
 
 	# the split again with a row for each class that misses
 	cp $(CROSSTALK_SELFTEST)/pending $(CROSSTALK_SELFTEST)/pending_open
@@ -307,6 +350,18 @@ crosstalk-bound-selftest:
 	  --report $(CROSSTALK_SELFTEST)/classes.txt > /dev/null; test $$? -eq 1
 	grep -F 'UNCLASSED slow_func setup' $(CROSSTALK_SELFTEST)/classes.txt | grep -F -f $(CROSSTALK_SELFTEST)/branch_end.txt
 
+	# a clock leaf of the branch coupled to a supply, in a copy whose other couplings are put to ground: both reads
+	# must time its registers' clocks as plain timing does
+	python3 flow/flat/spef_coupling.py $(CROSSTALK_TOP_SPEF) $(CROSSTALK_SELFTEST)/supply.spef \
+	  --couple $$(cut -d ' ' -f 2 $(CROSSTALK_SELFTEST)/branch.txt) VSS --capacitance $(CROSSTALK_SUPPLY_CAPACITANCE)
+	$(CROSSTALK_SUPPLY) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/supply $(CROSSTALK_SELFTEST)/supply/slow_func/summary.txt
+	$(CROSSTALK_SUPPLY) CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/supply_plain CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1 \
+	  $(CROSSTALK_SELFTEST)/supply_plain/slow_func/summary.txt
+	grep '^supply_couplings 1$$' $(CROSSTALK_SELFTEST)/supply/grounded/top.txt
+	python3 flow/flat/leaf_arrivals.py --plain $(CROSSTALK_SELFTEST)/supply_plain/slow_func \
+	  --bound $(CROSSTALK_SELFTEST)/supply/slow_func > $(CROSSTALK_SELFTEST)/supply.txt
+	tail -n 1 $(CROSSTALK_SELFTEST)/supply.txt
+
 	# doctored copies of the met sessions: misses of -3 ps, and a summary cut short
 	for case in setup hold cut; do \
 	  mkdir -p $(CROSSTALK_SELFTEST)/$$case && cp -r $(CROSSTALK_SELFTEST)/single/* $(CROSSTALK_SELFTEST)/$$case || exit 1; \
@@ -342,9 +397,10 @@ crosstalk-bound-selftest:
 	  CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/missing.spef 2> $(CROSSTALK_SELFTEST)/missing.txt; test $$? -ne 0
 	grep -F 'crosstalk bound: no $(CROSSTALK_SELFTEST)/missing.spef' $(CROSSTALK_SELFTEST)/missing.txt
 
-	head -c 1000000 $(CROSSTALK_SELFTEST)/slice.spef > $(CROSSTALK_SELFTEST)/broken.spef
+	head -c 30000000 $(CROSSTALK_SELFTEST)/slice.spef > $(CROSSTALK_SELFTEST)/broken.spef
 	$(CROSSTALK_BRANCH) $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt CROSSTALK_BUILD=$(CROSSTALK_SELFTEST)/broken \
-	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef > /dev/null; test $$? -ne 0
+	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef 2> $(CROSSTALK_SELFTEST)/broken.txt; test $$? -ne 0
 	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
-	grep 'ERROR' $(CROSSTALK_SELFTEST)/broken/slow_func/log.txt
-	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class"
+	grep -F 'spef coupling: $(CROSSTALK_SELFTEST)/broken.spef:' $(CROSSTALK_SELFTEST)/broken.txt
+	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read, counted a supply coupling once in both reads, and refused an annotation that the judge was not given; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class"
+
