@@ -267,6 +267,7 @@ CROSSTALK_SELFTEST_SINGLE = $(CROSSTALK_SELFTEST_JUDGE) CROSSTALK_LATE_FACTOR=1 
 CROSSTALK_SUPPLY = $(MAKE) --no-print-directory CROSSTALK_PLAIN= CROSSTALK_TOP_BUILD=$(CROSSTALK_TOP_BUILD) \
   CROSSTALK_SLICE_NETLIST=$(CROSSTALK_SLICE_NETLIST) CROSSTALK_TOP_SPEF=$(CROSSTALK_SELFTEST)/supply.spef \
   CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/slice.spef CROSSTALK_LEAF=$$(cut -d ' ' -f 2 $(CROSSTALK_SELFTEST)/branch.txt)
+CROSSTALK_ROWS = python3 flow/flat/pending_rows.py --ends $(CROSSTALK_SELFTEST)/split/failing_ends.tsv
 
 crosstalk_miss = printf '%s\n\nEndpoint  Required  Arrival  Slack\n%s (SDFHx1_ASAP7_75t_L) 700.00 703.00 -3.00 (VIOLATED)\n' \
   '$(1)' '$(2)' > $(3)/violations_$(4).txt; \
@@ -330,6 +331,31 @@ crosstalk-bound-selftest:
 	  CROSSTALK_PENDING=$(CROSSTALK_SELFTEST)/pending_figure > $(CROSSTALK_SELFTEST)/figure.txt; test $$? -ne 0
 	grep -F "FAIL  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/figure.txt \
 	  | grep -F 'gives no best figure'
+
+	# the rows' figures refreshed from the split: stale figures are rewritten to the verdict's, and a class without a
+	# row, a row without a miss and a row without a figure clause are refused
+	cp $(CROSSTALK_SELFTEST)/pending $(CROSSTALK_SELFTEST)/rows
+	awk -F '\t' 'NR > 1 && !seen[$$3]++ { print $$3 "  " $$2 " under the crosstalk bound: best -1.00 ps at 1 end, worst at" \
+	  " nowhere, in the layout of this commit (make crosstalk-bound); cause kept" }' \
+	  $(CROSSTALK_SELFTEST)/split/failing_ends.tsv >> $(CROSSTALK_SELFTEST)/rows
+	$(CROSSTALK_ROWS) --pending $(CROSSTALK_SELFTEST)/rows --write > $(CROSSTALK_SELFTEST)/rows.txt
+	! grep -F 'worst at nowhere' $(CROSSTALK_SELFTEST)/rows
+	test $$(grep -c 'cause kept$$' $(CROSSTALK_SELFTEST)/rows) -eq $$(grep -c '^crosstalk_' $(CROSSTALK_SELFTEST)/rows)
+	sed -n "s/^OPEN  setup  $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): \([0-9]*\) ends\{0,1\}, worst \(\S*\) ps at \(\S*\) .*/best \2 ps at \1 end/p" \
+	  $(CROSSTALK_SELFTEST)/open.txt > $(CROSSTALK_SELFTEST)/rows_figure.txt
+	test -s $(CROSSTALK_SELFTEST)/rows_figure.txt
+	grep "^$$(cat $(CROSSTALK_SELFTEST)/branch_key.txt) " $(CROSSTALK_SELFTEST)/rows | grep -F -f $(CROSSTALK_SELFTEST)/rows_figure.txt
+	grep -v "^$$(cat $(CROSSTALK_SELFTEST)/branch_key.txt) " $(CROSSTALK_SELFTEST)/rows > $(CROSSTALK_SELFTEST)/rows_missing
+	$(CROSSTALK_ROWS) --pending $(CROSSTALK_SELFTEST)/rows_missing > $(CROSSTALK_SELFTEST)/rows_missing.txt; test $$? -eq 1
+	grep -F "MISSING ROW $$(cat $(CROSSTALK_SELFTEST)/branch_key.txt): " $(CROSSTALK_SELFTEST)/rows_missing.txt
+	cp $(CROSSTALK_SELFTEST)/rows $(CROSSTALK_SELFTEST)/rows_stale
+	echo 'crosstalk_memory_gate_enables_setup  setup under the crosstalk bound: best -1.00 ps at 1 end, worst at nowhere, in the layout of this commit' \
+	  >> $(CROSSTALK_SELFTEST)/rows_stale
+	$(CROSSTALK_ROWS) --pending $(CROSSTALK_SELFTEST)/rows_stale > $(CROSSTALK_SELFTEST)/rows_stale.txt; test $$? -eq 1
+	grep -F 'NO MISS crosstalk_memory_gate_enables_setup' $(CROSSTALK_SELFTEST)/rows_stale.txt
+	sed "s/^\($$(cat $(CROSSTALK_SELFTEST)/branch_key.txt)\) .*/\1  open/" $(CROSSTALK_SELFTEST)/rows > $(CROSSTALK_SELFTEST)/rows_clause
+	$(CROSSTALK_ROWS) --pending $(CROSSTALK_SELFTEST)/rows_clause 2> $(CROSSTALK_SELFTEST)/rows_clause.txt; test $$? -eq 2
+	grep -F 'has no single figure clause' $(CROSSTALK_SELFTEST)/rows_clause.txt
 
 	# the met sessions with the branch's row, under which nothing misses
 	grep -F -f $(CROSSTALK_SELFTEST)/branch_key.txt $(CROSSTALK_SELFTEST)/pending_open > $(CROSSTALK_SELFTEST)/pending_stale
@@ -402,5 +428,11 @@ crosstalk-bound-selftest:
 	  CROSSTALK_SLICE_SPEF=$(CROSSTALK_SELFTEST)/broken.spef 2> $(CROSSTALK_SELFTEST)/broken.txt; test $$? -ne 0
 	test ! -f $(CROSSTALK_SELFTEST)/broken/slow_func/summary.txt
 	grep -F 'spef coupling: $(CROSSTALK_SELFTEST)/broken.spef:' $(CROSSTALK_SELFTEST)/broken.txt
-	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read, counted a supply coupling once in both reads, and refused an annotation that the judge was not given; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class"
+	@echo "crosstalk-bound-selftest: the bound passed one factor on every net and failed the split, the misses, the cut summary and the inputs it can't read, counted a supply coupling once in both reads, and refused an annotation that the judge was not given; its verdict held a class open under its row and failed it without one, on a row without a figure, on a row with no miss and on ends in no class, and the rows' figures were refreshed from the split"
 
+# the figure clause of each crosstalk row refreshed from a run's failing ends, with the classes that miss without a
+# row and the rows without a miss; CROSSTALK_WRITE_ROWS=1 rewrites the pending file
+.PHONY: crosstalk-pending-rows
+crosstalk-pending-rows:
+	python3 flow/flat/pending_rows.py --ends $(CROSSTALK_BUILD)/failing_ends.tsv --pending $(CROSSTALK_PENDING) \
+	  $(if $(CROSSTALK_WRITE_ROWS),--write)
