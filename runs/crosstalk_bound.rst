@@ -6,6 +6,7 @@ The crosstalk bound times the same flat sessions with the coupling capacitance o
 Twice stands for a neighbour that switches the other way during the transition, and zero for one that switches the same way.
 A miss of the bound is listed below as a weakness of the layout, with its paths, and is not a sign-off target, since sign-off times without crosstalk.
 This bound, with one factor on every SPEF, is replaced by the one of Crosstalk bound on the layouts of release 1.2, which times each wire late or early as the check needs and is a sign-off target; ``make crosstalk-bound`` now runs that one.
+From release 1.4 that bound judges hold at SS as well as at FF and puts every coupling to a supply net to ground before both reads (Crosstalk bound corrections and the release 1.3 baseline).
 
 The coupling factor
 -------------------
