@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Judge the sessions of the crosstalk bound: setup at SS and hold at FF in both modes, at both levels, class by class.
+"""Judge the sessions of the crosstalk bound: setup at SS and hold at SS and FF in both modes, class by class.
 
 Every failing end is put into its class, and a class that misses is OPEN when its row stands in the pending file with
 a best figure. Exit status 0 when every miss is OPEN, 1 on any FAIL (a class that misses without a row, an end in no
 class, a row for a class that no longer misses, parasitics left out), 2 when a session is missing, can't be read or was
-not timed as the bound asks (split parasitics, the port budgets' reference from plain timing).
+not timed as the bound asks (split parasitics, the port budgets' reference from plain timing, couplings to a supply
+grounded, no annotated delay but the self-test's).
 """
 import argparse
 import fnmatch
@@ -16,7 +17,7 @@ from check_flat import InputError, level, read_paths, table
 from crosstalk_classes import checks_of, classify, failing, read_rules
 
 SESSIONS = ["slow func", "slow shift", "fast func", "fast shift"]
-JUDGED = {"slow": "max", "fast": "min"}
+JUDGED = {"slow": ["max", "min"], "fast": ["min"]}
 SIDES = {"max": "setup", "min": "hold"}
 KINDS = ["flop", "latch", "clock_gate", "memory", "input", "output"]
 VIOLATION = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
@@ -52,7 +53,7 @@ def read_summary(folder):
     needed = ["corner", "mode", "slices", "unannotated_loaded", "wns_max", "tns_max", "wns_min", "tns_min",
               "coupling_late", "coupling_early", "spef_reads", "budget_reference", "budget_reference_bound",
               "reference_ports", "reference_credit", "reference_deviation", "flop_max", "launch_clock",
-              "capture_clock"]
+              "capture_clock", "annotated_delay"]
     missing = [key for key in needed if key not in values]
     if missing:
         raise InputError(f"{path}: no {', '.join(missing)}")
@@ -122,6 +123,10 @@ def judge(arguments):
                              f"x{arguments.late:g} and x{arguments.early:g} expected")
         if int(values["spef_reads"][0]) != arguments.slices + 1:
             raise InputError(f"{folder}: {values['spef_reads'][0]} SPEF reads, {arguments.slices + 1} expected")
+        annotation = " ".join(values["annotated_delay"])
+        if annotation != arguments.annotation:
+            raise InputError(f"{folder}: annotated delay {annotation}, {arguments.annotation} expected"
+                             + ("" if arguments.annotation != "none" else "; only the self-test may annotate"))
         summary["folder"] = folder
         for side in SIDES:
             summary[f"violations_{side}"] = read_violations(folder / f"violations_{side}.txt")
@@ -184,14 +189,14 @@ def judge(arguments):
     # slack by session
     report.append("")
     report.append(f"Slack in ps, coupling x{arguments.late:g} late and x{arguments.early:g} early "
-                  "(setup judged at SS, hold at FF)")
+                  "(setup judged at SS, hold at SS and FF)")
     rows = []
     for name in SESSIONS:
         summary = sessions[name]
         values = summary["values"]
         row = [name]
         for side in SIDES:
-            judged = JUDGED[values["corner"][0]] == side
+            judged = side in JUDGED[values["corner"][0]]
             row += [f"{float(values[f'wns_{side}'][0]):.2f}", f"{float(values[f'tns_{side}'][0]):.2f}",
                     len(summary[f"violations_{side}"]) if judged else "not judged"]
         row.append(values["unannotated_loaded"][0])
@@ -205,18 +210,19 @@ def judge(arguments):
     rows = []
     for kind in KINDS:
         row = [kind, sessions["slow func"]["checks"][("max", kind)][0]]
-        for name, side in [("slow func", "max"), ("slow shift", "max"), ("fast func", "min"), ("fast shift", "min")]:
+        for name, side in [("slow func", "max"), ("slow shift", "max"), ("slow func", "min"), ("slow shift", "min"),
+                           ("fast func", "min"), ("fast shift", "min")]:
             row.append(figure(sessions[name]["checks"][(side, kind)][1]))
         rows.append(row)
-    report += table(["kind", "pins", "setup SS func", "setup SS shift", "hold FF func", "hold FF shift"], rows)
+    report += table(["kind", "pins", "setup SS func", "setup SS shift", "hold SS func", "hold SS shift",
+                     "hold FF func", "hold FF shift"], rows)
 
     # failing ends, by level and kind
     report.append("")
     report.append("Failing ends by level and kind of check")
     rows = []
-    for name in SESSIONS:
+    for name, side in [(name, side) for name in SESSIONS for side in JUDGED[sessions[name]["values"]["corner"][0]]]:
         summary = sessions[name]
-        side = JUDGED[summary["values"]["corner"][0]]
         ends = summary[f"violations_{side}"]
         if not ends:
             continue
@@ -240,8 +246,7 @@ def judge(arguments):
             parasitics.append(f"{name}: {sessions[name]['values']['unannotated_loaded'][0]} loaded drivers "
                               "unannotated")
 
-    for name in SESSIONS:
-        side = JUDGED[sessions[name]["values"]["corner"][0]]
+    for name, side in [(name, side) for name in SESSIONS for side in JUDGED[sessions[name]["values"]["corner"][0]]]:
         report.append("")
         report.append(f"Worst {SIDES[side]} paths, {name}")
         for slack, start, end in sessions[name][f"all_{side}"][:arguments.paths]:
@@ -269,8 +274,7 @@ def verdicts(rules, pending, folders, parasitics):
     unclassed = {}
     ends = []
     for name, folder in folders.items():
-        _, _, check, rows = failing(folder)
-        for end, start, slack in rows:
+        for end, start, slack, check in [(*row, check) for _, _, check, rows in failing(folder) for row in rows]:
             taken = classify(rules, check, end, start)
             key = f"{PENDING_PREFIX}{taken[0]}_{check}" if taken else "none"
             entry = classes.setdefault(key, {}) if taken else unclassed.setdefault(check, {})
@@ -326,6 +330,23 @@ def read_summary_probe(folder, key):
     raise InputError(f"{path}: no probe_{key}")
 
 
+def read_grounded(paths):
+    """Rows of the SPEFs' grounded copies: source, nets, couplings and those to a supply put to ground."""
+    if not paths:
+        raise InputError("no count of the couplings to a supply that were put to ground")
+    rows = []
+    for path in map(Path, paths):
+        if not path.is_file():
+            raise InputError(f"no {path}")
+        values = dict(line.split(" ", 1) for line in path.read_text().splitlines() if " " in line)
+        missing = [key for key in ["source", "nets", "couplings", "supply_couplings", "supplies"] if key not in values]
+        if missing:
+            raise InputError(f"{path}: no {', '.join(missing)}")
+        rows.append([values["source"], number(values["nets"], path), number(values["couplings"], path),
+                     number(values["supply_couplings"], path), values["supplies"]])
+    return rows
+
+
 def read_plain_reference(folder):
     path = folder / "summary.txt"
     if not path.is_file():
@@ -353,6 +374,10 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--rules", required=True, help="classes of the failing ends")
     parser.add_argument("--pending", required=True, help="pending rows; a class that misses is OPEN under its own")
+    parser.add_argument("--grounded", action="append", default=[],
+                        help="count of the couplings to a supply that a SPEF's grounded copy puts to ground")
+    parser.add_argument("--annotation", default="none",
+                        help="driver, end and delay of the self-test's annotated net arc, which every session carries")
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -365,6 +390,7 @@ def main():
         inputs = Path(arguments.inputs)
         if not inputs.is_file():
             raise InputError(f"no {inputs}")
+        grounded = read_grounded(arguments.grounded)
     except InputError as error:
         print(f"crosstalk bound: can't judge: {error}", file=sys.stderr)
         Path(arguments.report).write_text(f"can't judge: {error}\n")
@@ -373,9 +399,15 @@ def main():
     report.append("Inputs")
     report += ["  " + line for line in inputs.read_text().splitlines()]
     report.append("")
+    report.append("Couplings to a supply, put to ground before both reads of each SPEF")
+    report += table(["SPEF", "nets", "couplings", "to a supply, grounded", "supply nets"],
+                    [[source, f"{nets:.0f}", f"{couplings:.0f}", f"{supply:.0f}", names]
+                     for source, nets, couplings, supply, names in grounded])
+    report.append("")
     report += [f"MISS {miss}" for miss in misses]
     report.append("")
-    report.append(f"Verdict by class of the failing ends, setup at SS and hold at FF (pending rows of {arguments.pending})")
+    report.append(f"Verdict by class of the failing ends, setup at SS and hold at SS and FF (pending rows of "
+                  f"{arguments.pending})")
     report += lines
     report += [f"  {check} {session} {slack} ps, {start} -> {end}" for session, check, key, slack, end, start in ends
                if key == "none"]
