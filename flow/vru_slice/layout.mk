@@ -23,3 +23,9 @@ export SPACING_ENDS = */D */ENA
 # the bound took up to 120 ps from the paths of the read multiplexer, whose wires zigzag over the bitmap
 export SPACING_SLACK = 140
 export SPACING_LENGTH = 15
+
+# detailed routing
+# the routed slice is timed with the crosstalk bound's factors on its coupling and repaired for setup
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/post_route.tcl
+export BOUND_LATE_FACTOR = 2
+export BOUND_EARLY_FACTOR = 0

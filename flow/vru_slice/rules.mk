@@ -138,7 +138,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/vru_slice/layout.m
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/spacing.tcl flow/vru_slice/post_grt.tcl
 	$(SLICE_STAGE_RUN) do-grt > $(SLICE_LOGS)/grt.log 2>&1 || { tail -20 $(SLICE_LOGS)/grt.log; exit 1; }
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/vru_slice/post_route.tcl
 	$(SLICE_STAGE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE_LOGS)/route.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/route.log; exit 1; }
 
