@@ -29,3 +29,5 @@ export SPACING_LENGTH = 15
 export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/post_route.tcl
 export BOUND_LATE_FACTOR = 2
 export BOUND_EARLY_FACTOR = 0
+# the margin is for the wires that the router moves behind the repair
+export BOUND_SETUP_MARGIN = 10

@@ -1,9 +1,7 @@
 # setup repair under the bound's late parasitics
-# the crosstalk bound reads the slice's SPEF with the coupling counted twice for late paths and left out for early
-# ones; the compactor's read, the depth test's compare and the bitmap's sets meet plain timing by 50 to 90 ps and miss
-# the bound on three or four nets each, where x1 and x2 drivers carry wires of which half the capacitance is coupling.
-# The routed slice is extracted and timed as the bound times it, setup is repaired on the paths that fail there, and
-# the nets that the repair touched are routed again.
+# the compactor's read, the depth test's compare and the bitmap's sets meet plain timing by 50 to 90 ps and miss the
+# crosstalk bound on a few long nets with weak drivers, so the routed slice is timed with the bound's coupling factors
+# and repaired there, and the router then takes the nets that the repair touched
 set spef $::env(RESULTS_DIR)/5_2_bound.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -16,7 +14,8 @@ report_tns
 
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_last_gasp -repair_tns 100 \
+  -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
