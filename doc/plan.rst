@@ -120,6 +120,8 @@ The layout holds the bitmap's index registers and the compactor's read registers
 The index decode's nets, and the nets that the memories share along the tile row, have a repeater for each 25 um cluster of loads, and the clock gates' enables are buffered apart from the memory pins, so that the memories' hold cells stay off the enables.
 The list memories' clock pins ask the hold repair for 28 ps of hold uncertainty, since the bound takes about 19 ps of wire delay from their write data.
 Every level of the clock tree above the registers has a spacing rule, and long nets on near-critical paths have double spacing and drivers of at least x2 (runs/slice_1_3.rst).
+After detailed routing the slice is extracted and timed as the bound times it, with the coupling counted twice on late paths and left out on early ones, and setup is repaired on every end that keeps less than 10 ps there, after which the router routes the nets that the repair touched.
+The compactor's read, the depth test's compare and the bitmap's sets met plain timing by 50 to 90 ps and lost 77 to 111 ps under the bound, most of it on a few long data nets with weak drivers, which the repairs in plain timing do not see (Slice classes under the crosstalk bound, release 1.4).
 
 Memory clock gating
 -------------------
