@@ -26,7 +26,7 @@ The last two columns split what the bound takes: the data path, and the clock (l
 The clock takes 6 to 13 ps.
 For the compactor and the depth test, plain timing's worst path to the same end runs elsewhere (+34.9 and +88.5 ps).
 
-Most of the data's share lies on three or four nets of each path, 20 to 103 um long, whose drivers are x1 to x3 cells and whose capacitance is a third to a half coupling:
+Most of the data's share lies on three or four nets of each path, 20 to 103 um long, whose drivers are x1 to x3 cells and whose capacitance is a quarter to a half coupling:
 
 ==================  ======================  ==========  ==========  ========  ===========
 Class               Driver                  Plain load  Bound load  Coupling  Added delay
@@ -52,25 +52,25 @@ Fix
 
 After detailed routing the slice is extracted, and the extraction is read as the bound reads it, late with a coupling factor of 2 and early with 0.
 Setup is repaired on every end that keeps less than 10 ps there, without rebuilding logic, cloning gates or touching the clock tree, and the router then routes the nets that the repair touched (``post_route.tcl``, with ``BOUND_LATE_FACTOR``, ``BOUND_EARLY_FACTOR`` and ``BOUND_SETUP_MARGIN`` in ``layout.mk``).
-On the layout of release 1.3, 14 ends kept less than 10 ps, the worst at -25.8 ps, and the repair changed 24 cells: 6 to a larger drive (among them the OR2x2 and OR3x2 gates of the compactor's window decode to x4), 16 from LVT to SLVT, one to a smaller drive and one to another buffer of its drive.
+On the layout of release 1.3, 14 ends kept less than 10 ps, the worst at -25.8 ps, and the repair changed 24 cells: 6 to a larger drive (among them two OR gates behind the compactor's ``fetch_window`` registers, to x4), 16 from LVT to SLVT, one to a smaller drive and one to another buffer of its drive.
 Routed again and extracted, the slice's worst setup slack under the bound was +9.8 ps in the stage's own session.
 
 The stage repairs what fails on each layout's final wires, so it follows a new placement without a list of ends.
-The margin is for the wires that the router moves behind the repair, which the stage does not time again before the final extraction.
+The margin is for the wires that the router moves behind the repair, which the stage times again but does not repair.
 
 Figures
 -------
 
 Each trial ran ``make slice-layout`` at ``SLICE_CORES=8`` in a copy of the release 1.3 slice build and was judged with the routed top of release 1.3 in all eight places.
-The repair to 10 ps (commit ``da29e17``) ran from the clock tree on.
+The repair to 10 ps (commit ``da29e17``) ran from the clock tree on, and built again by make it gave the same routed netlist and SPEF (MD5 ``95a9e933`` and ``f9752303``).
 The repair to 0 ps (commit ``f3ea55b``) took the clock tree and global routes of release 1.3, whose scripts it leaves as they were, and ran from detailed routing on.
-Built again by make from the clock tree on, it gave the same routed netlist and SPEF (MD5 ``a075ae8f`` and ``90162016``).
+Built again by make from the clock tree on, it too gave the same routed netlist and SPEF (MD5 ``a075ae8f`` and ``90162016``).
 
 ======================================  ===============  ==============  ===============
 Figure                                  Release 1.3      Repair to 0 ps  Repair to 10 ps
 ======================================  ===============  ==============  ===============
 Compactor read under the bound          -26.2 (40 ends)  +4.5            +11.4
-Depth test compare under the bound      -22.0 (8 ends)   +11.3           +9.6
+Depth test compare under the bound      -22.0 (8 ends)   +10.6           +9.6
 Survivor bitmap under the bound         -12.1 (16 ends)  +2.3            +20.0
 Other slice paths under the bound       met              +3.6            +3.6
 Slice hold at FF under the bound        +0.7             +0.7            +0.8
@@ -123,9 +123,10 @@ Trials
 
 A setup margin in the repair on the global routes was tried first: the capture registers of the three classes (2,118 of them, the bitmap's words included) asked that repair for 81 ps of setup uncertainty, 60 ps over the SDC's.
 The repair resized 6,375 cells across the slice, most of them on paths that met, and the slice's plain setup fell from +21.8 to +6.1 ps.
-Under the bound the compactor's read missed by 2.0 ps at one end and the other two classes met, but ten ends outside the classes failed, the worst ``u_fifo.head_data[311]`` at -17.8 ps, which no class takes, so that margin is not in the flow.
+Under the bound the bitmap's sets met, but ten ends of the slice failed: two of the compactor's at down to -2.4 ps, four of the depth test's (``compare_less_clear`` and ``write_lanes``) at down to -13.4 ps, and four of the FIFO's head word at down to -17.8 ps (``u_fifo.head_data[311]``), which no class takes.
+That margin is not in the flow.
 
-The repair under the bound's parasitics was run first to 0 ps, which left the classes 2.3 to 11.3 ps, and then to 10 ps, which is kept.
+The repair under the bound's parasitics was run first to 0 ps, which left the classes 2.3 to 10.6 ps, and then to 10 ps, which is kept.
 
 Open
 ----
