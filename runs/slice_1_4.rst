@@ -83,6 +83,8 @@ Cells                                   50,989           50,989          50,989
 Utilization                             63.8%            63.8%           63.8%
 Router violations                       0                0               0
 Port budgets (``make budget-check``)    pass             pass            pass
+Power, sustained window (``power``)     68.95 mW         not run         68.95 mW
+Static IR drop (``ir``)                 0.15%            not run         0.15%
 ======================================  ===============  ==============  ===============
 
 The three classes' figures after the fix are their worst ends in the slice's own session, since the flat bound lists none of their ends.
@@ -118,6 +120,12 @@ Runs, with ``CROSSTALK_TOP_BUILD`` set to the routed top of release 1.3 and ``CR
     PASS  slack        36 of 36 items passed, 121 s
     figures: period_ns=0.714 setup_slack_ns=0.029661 hold_slack_ns=0.007694
 
+* ``signoff run signoff/vru_slice.toml --only power,ir -D build=<trial>`` on the repair to 10 ps (``build/so_t4_power``), whose report gives an IR drop of 0.149%, and which gave::
+
+    PASS  power        3 of 3 items passed, 683 s
+    PASS  ir           2 of 2 items passed, 768 s
+    figures: power_mw=68.95
+
 Trials
 ------
 
@@ -132,5 +140,5 @@ Open
 ----
 
 * The slice's own session and the flat bound differ by up to 8 ps on some paths (the rasterizer end above), so the 10 ps margin is not a bound on the flat figure.
-* Only the ``slack`` and ``electrical`` groups of the slice's sign-off were run on both layouts, and ``power`` and ``ir`` on the repair to 10 ps (below). Equivalence, DRC, LVS and the other checks were not run, though the fix resizes cells and rebuilds no logic.
+* Only the ``slack`` and ``electrical`` groups of the slice's sign-off were run on both layouts, and ``power`` and ``ir`` on the repair to 10 ps. Equivalence, DRC, LVS and the other checks were not run, though the fix resizes cells and rebuilds no logic.
 * The top was not laid out again with this slice.
