@@ -91,6 +91,7 @@ The three classes' figures after the fix are their worst ends in the slice's own
 The other slice paths are from ``make slice-bound-classes`` on the flat block, where the worst, ``u_rasterizer.eval_plane[123]``, has +3.6 ps against +11.3 ps in the slice's own session.
 On that path the two sessions agree stage by stage but at one full adder's sum output (``_49005_``, 60 ps flat against 52 ps alone, with the same load and input slew), whose cause was not traced.
 The port budgets' report of ``make budget-check`` is that of release 1.3 to within 0.1 ps.
+The routed DEF's die and ``PINS`` section are those of release 1.3 (the same MD5), and ``make slice-check`` passes, on a placement that the stage leaves as it was.
 
 The bound on the whole block, with the same top:
 
