@@ -76,3 +76,14 @@ if {$mode eq "func"} {
   port_budget 2000 {rst_n pri_valid pri_data[*] sur_ready p2_req[*] scan_in[*]} \
     {pri_ready sur_valid sur_data[*] p2_mask[*] scan_out[*]}
 }
+
+# scan paths in func
+if {$mode eq "func"} {
+  # scan_en is held low in func, so no scan flop takes its SI pin, in the spine or, in flat timing, in the slices;
+  # these paths carry data only in shift, where they are timed at 10 ns, and hold stays timed
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  # the lockup latches behind the slices feed only the next slice's scan_in and the spine's first SI, so the paths
+  # into and out of them also carry data only in shift
+  set_false_path -setup -to [get_pins *u_scan_lockup.u_latch/D]
+  set_false_path -setup -through [get_pins *u_scan_lockup.u_latch/Q]
+}

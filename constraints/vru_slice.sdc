@@ -133,3 +133,10 @@ set_input_delay {*}$outside -min 5 [get_ports {sur_ready}]
 # clock: its paths are only bounded to one period, and have no hold check
 set_max_delay -ignore_clock_latency $period -from [get_ports {slice_id[*]}]
 set_false_path -hold -from [get_ports {slice_id[*]}]
+
+# scan paths in func
+if {$mode eq "func"} {
+  # scan_en is held low in func, so no scan flop takes its SI pin and these paths carry data only in shift, where
+  # they are timed at 10 ns; hold into SI stays timed, since the flow repairs hold in func alone
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+}
