@@ -14,3 +14,6 @@ TOP_EQUIV_SETTINGS = EQUIV_CONTROL_RULE=off
 
 # four-state simulation from X
 XCHECK_SIMULATE = $(POPPY) sim --threads 8 --seed 1 --top
+
+# scan paths in func: a routed netlist against its copy with the scan paths tied, register by register
+SCAN_PROOF_SETTINGS = EQUIV_CONTROL_RULE=on
