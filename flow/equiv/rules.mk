@@ -60,3 +60,77 @@ reset-xcheck-selftest:
 	  > $(XCHECK_BUILD)/selftest/sim.log 2>&1; \
 	  if grep -q "^PASS reset_xcheck" $(XCHECK_BUILD)/selftest/sim.log; then echo "reset check passed a register without reset"; exit 1; fi
 	grep "FAIL reset_xcheck" $(XCHECK_BUILD)/selftest/sim.log
+
+# scan paths in func
+# each routed netlist against a copy of itself with every SI pin, scan_in and the lockup latches' outputs tied to 0,
+# register by register with scan_en at 0; scan_out is compared with the other outputs, since each bit is a flop's state
+SCAN_PROOF_BUILD = $(EQUIV_BUILD)/scan
+SCAN_PROOF_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_PROOF_TOP_NETLIST ?= $(VRU_BUILD)/final.v
+SCAN_PROOF_SLICE_VIEW ?= $(VRU_SLICE_OWN_LIB)
+SCAN_PROOF_SLICE_TIES = --tie-pin 'SDFH*/SI' --tie-input scan_in
+SCAN_PROOF_TOP_TIES = --tie-pin 'SDFH*/SI' --tie-loads '*u_scan_lockup.u_latch/Q' --tie-input scan_in
+
+# the top compares each slice at its pins, with the slice's scan_in tied in both copies, which the slice's own proof
+# allows
+SCAN_PROOF_TOP_SHARED_TIES = --tie-pin 'vru_slice/scan_in'
+
+# $(1) folder, $(2) module, $(3) netlist, $(4) ties of both copies, $(5) ties of the copy
+define scan_proof_copies
+	@test -f $(3) || { echo "scan proof: no netlist $(3)"; exit 1; }
+	@rm -rf $(1) && mkdir -p $(1)
+	$(if $(4),python3 flow/equiv/scan_copy.py tie --top $(2) $(4) $(3) $(1)/golden.v,cp $(3) $(1)/golden.v)
+	python3 flow/equiv/scan_copy.py tie --top $(2) $(5) $(1)/golden.v $(1)/netlist.v
+endef
+
+# $(1) folder, $(2) module, $(3) libraries, $(4) views of hardened blocks
+scan_proof_check = $(EQUIV_COMMON) $(SCAN_PROOF_SETTINGS) EQUIV_DIR=$(1)/check EQUIV_TOP=$(2) EQUIV_GOLDEN=$(1)/golden.v \
+  EQUIV_NETLIST=$(1)/netlist.v EQUIV_LIBS="$(3)" EQUIV_BLOCK_LIBS="$(4)" $(EQUIV_CHECK)
+
+SCAN_PROOF_SLICE_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_MACRO_LIBS)
+
+.PHONY: slice-scan-proof top-scan-proof scan-proof-selftest
+
+slice-scan-proof: flow/equiv/scan_copy.py tools/equiv_check.sh
+	$(call scan_proof_copies,$(SCAN_PROOF_BUILD)/slice,vru_slice,$(SCAN_PROOF_SLICE_NETLIST),,$(SCAN_PROOF_SLICE_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_BUILD)/slice,vru_slice,$(SCAN_PROOF_SLICE_LIBS),)
+
+top-scan-proof: slice-scan-proof
+	@test -f $(SCAN_PROOF_SLICE_VIEW) || { echo "scan proof: no slice view $(SCAN_PROOF_SLICE_VIEW)"; exit 1; }
+	$(call scan_proof_copies,$(SCAN_PROOF_BUILD)/top,vru,$(SCAN_PROOF_TOP_NETLIST),$(SCAN_PROOF_TOP_SHARED_TIES),$(SCAN_PROOF_TOP_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_BUILD)/top,vru,$(VRU_LIBS),$(SCAN_PROOF_SLICE_VIEW))
+
+# each proof must find a difference, with exit code 1, on a netlist in which one scan path carries data in func: the
+# slice's first scan flop with SE tied high, so that it takes SI, or with D taken from scan_in[0], and the top's first
+# scan flop with D taken from the output of the first lockup latch
+SCAN_PROOF_SELFTEST = $(SCAN_PROOF_BUILD)/selftest
+
+scan-proof-selftest: flow/equiv/scan_copy.py tools/equiv_check.sh
+	rm -rf $(SCAN_PROOF_SELFTEST) && mkdir -p $(SCAN_PROOF_SELFTEST)
+	python3 flow/equiv/scan_copy.py fault --top vru_slice --pin 'SDFH*/SE' --constant 1 $(SCAN_PROOF_SLICE_NETLIST) \
+	  $(SCAN_PROOF_SELFTEST)/slice.v | tee $(SCAN_PROOF_SELFTEST)/slice_fault.txt
+	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/slice,vru_slice,$(SCAN_PROOF_SELFTEST)/slice.v,,$(SCAN_PROOF_SLICE_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/slice,vru_slice,$(SCAN_PROOF_SLICE_LIBS),) \
+	  > $(SCAN_PROOF_SELFTEST)/slice_verdict.txt; test $$? -eq 1
+	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/slice_verdict.txt
+	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/SE .*/\1/p' $(SCAN_PROOF_SELFTEST)/slice_fault.txt):data" \
+	  $(SCAN_PROOF_SELFTEST)/slice/check/run.log
+
+	python3 flow/equiv/scan_copy.py fault --top vru_slice --pin 'SDFH*/D' --port 'scan_in[0]' $(SCAN_PROOF_SLICE_NETLIST) \
+	  $(SCAN_PROOF_SELFTEST)/input.v | tee $(SCAN_PROOF_SELFTEST)/input_fault.txt
+	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/input,vru_slice,$(SCAN_PROOF_SELFTEST)/input.v,,$(SCAN_PROOF_SLICE_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/input,vru_slice,$(SCAN_PROOF_SLICE_LIBS),) \
+	  > $(SCAN_PROOF_SELFTEST)/input_verdict.txt; test $$? -eq 1
+	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/input_verdict.txt
+	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/input_fault.txt):data" \
+	  $(SCAN_PROOF_SELFTEST)/input/check/run.log
+
+	python3 flow/equiv/scan_copy.py fault --top vru --pin 'SDFH*/D' --net-of '*u_scan_lockup.u_latch/Q' \
+	  $(SCAN_PROOF_TOP_NETLIST) $(SCAN_PROOF_SELFTEST)/top.v | tee $(SCAN_PROOF_SELFTEST)/top_fault.txt
+	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/top,vru,$(SCAN_PROOF_SELFTEST)/top.v,$(SCAN_PROOF_TOP_SHARED_TIES),$(SCAN_PROOF_TOP_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/top,vru,$(VRU_LIBS),$(SCAN_PROOF_SLICE_VIEW)) \
+	  > $(SCAN_PROOF_SELFTEST)/top_verdict.txt; test $$? -eq 1
+	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/top_verdict.txt
+	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/top_fault.txt):data" \
+	  $(SCAN_PROOF_SELFTEST)/top/check/run.log
+	@echo "scan-proof-selftest: each proof found the scan path that carries data in func"
