@@ -44,15 +44,16 @@ ci-layout:
 # own checks of the routed layouts that need no sign-off run, and the self-tests of the checks
 ci-own:
 	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
-	  flat-timing clock-report clock-report-selftest budget-check-selftest top-check-selftest top-final-check vectors
+	  flat-timing clock-report clock-report-selftest budget-check-selftest top-check-selftest top-final-check vectors \
+	  slice-scan-proof top-scan-proof scan-proof-selftest
 
 # sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
-  top-ir-spread top-final-check crosstalk-bound
+  top-ir-spread top-final-check crosstalk-bound slice-scan-proof top-scan-proof
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
   budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest slice-power-selftest \
-  dealer-paths-selftest crosstalk-bound-selftest
+  dealer-paths-selftest crosstalk-bound-selftest scan-proof-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top
