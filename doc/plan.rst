@@ -468,6 +468,13 @@ From release 1.3 the tree has a trunk of BUFx12f repeaters on M6, at most 135 um
 The stitch orders the spine's flops after their station regions are legalized, and after the placement's repairs a flop that lies between the ends of a hop over 44 um is moved into it, from another chain, which takes one back, or from further along the same chain.
 The scan ports have no port registers, since a registered ``scan_en`` would sit on a chain and take chain data as its own enable.
 
+Since ``scan_en`` is held at 0 in ``func``, no scan flop takes its SI pin in that mode, and the lockup latches feed only the next slice's ``scan_in`` and the spine's first SI.
+Both constraint sets therefore make every path into an SI pin, and at the top every path into or out of a lockup latch, a setup-only false path in ``func``.
+``shift`` times all of these paths at 10 ns, and hold stays timed in both modes, because the flows repair hold in ``func`` alone.
+The exception is proved at both levels (``make slice-scan-proof top-scan-proof``): with ``scan_en`` at 0, each routed netlist is equal, register by register, to a copy in which every SI pin, every bit of ``scan_in`` and the output of every lockup latch is tied to 0.
+The top takes each slice at its pins, with the slice's ``scan_in`` tied in both copies, which the slice's own proof allows.
+``scan_out`` is compared with the other outputs, since a flop drives every bit of it (run record of the scan exceptions).
+
 Slice mask ECO
 --------------
 
