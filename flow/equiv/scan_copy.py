@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with its scan paths cut, or with one scan path made functional.
-
-tie: the pins named by --tie-pin (CELL/PIN, CELL a glob on the cell name) are tied to 0 at every instance; every
-load of the nets on the pins named by --tie-loads (INSTANCE/PIN, INSTANCE a glob on the instance name) and of the
-input ports named by --tie-input is tied to 0, the driver keeping its net.
-
-fault: at the first instance that --pin (CELL/PIN) matches, the pin is connected to --constant or to the net on the
-first pin that --net-of (INSTANCE/PIN) matches, or to the input --port.
-
-Each pattern must match, and every count is printed.
-"""
+"""Copy a flat netlist with its scan paths tied to 0, or with one scan path made to carry data in func."""
 import argparse
 import fnmatch
 import re
@@ -177,10 +167,11 @@ def tie(args, netlist):
             nets = {f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)}
         else:
             nets = {port}
-        whole = [span for _, _, pins in netlist.instances for span in pins.values()
-                 if port in {normal(token) for token in TOKEN.findall(netlist.text[span[0]:span[1]])} and nets != {port}]
-        if whole:
-            fail(f"{port} is connected as a whole bus, which this copy does not tie")
+        if nets != {port}:
+            for _, name, pins in netlist.instances:
+                for span in pins.values():
+                    if port in {normal(token) for token in TOKEN.findall(netlist.text[span[0]:span[1]])}:
+                        fail(f"{name} takes {port} as a whole bus, which this copy does not tie")
         count = netlist.tie_nets(nets, set())
         if not count:
             fail(f"the input {port} has no load")
@@ -206,16 +197,19 @@ def fault(args, netlist):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
-    copy = commands.add_parser("tie")
-    copy.add_argument("--tie-pin", action="append", default=[])
-    copy.add_argument("--tie-loads", action="append", default=[])
-    copy.add_argument("--tie-input", action="append", default=[])
-    broken = commands.add_parser("fault")
-    broken.add_argument("--pin", required=True)
+    copy = commands.add_parser("tie", help="tie the scan paths to 0; every pattern must match")
+    copy.add_argument("--tie-pin", action="append", default=[], metavar="CELL/PIN",
+                      help="the pin at every instance of a cell that the glob matches")
+    copy.add_argument("--tie-loads", action="append", default=[], metavar="INSTANCE/PIN",
+                      help="every load of the net on the pin of each instance that the glob matches")
+    copy.add_argument("--tie-input", action="append", default=[], metavar="PORT",
+                      help="every load of the input port")
+    broken = commands.add_parser("fault", help="connect one pin elsewhere")
+    broken.add_argument("--pin", required=True, metavar="CELL/PIN", help="the pin of the first instance that matches")
     source = broken.add_mutually_exclusive_group(required=True)
     source.add_argument("--constant", choices=["0", "1"])
-    source.add_argument("--net-of")
-    source.add_argument("--port")
+    source.add_argument("--net-of", metavar="INSTANCE/PIN", help="the net on the first pin that matches")
+    source.add_argument("--port", help="an input port or one of its bits")
     for command in (copy, broken):
         command.add_argument("--top", required=True)
         command.add_argument("netlist")
