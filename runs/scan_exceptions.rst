@@ -58,6 +58,7 @@ Both proofs and the self-test were run with the scripts of commit ``0832b04`` on
     VRU_SLICE_VIEWS=$B/vru_slice/views EQUIV_THREADS=2
 
 Each proof took under ten seconds.
+The equivalence script's RTL branch is unchanged, and ``make slice-equiv`` still proves release 1.3's routed slice against its RTL through it (EQUIVALENT).
 
 =====  =======================================================  =========================  ===========
 Level  Tied in the copy                                         Compared                   Verdict
@@ -162,6 +163,28 @@ Figure                  Slice before  Slice after   Top before  Top after
 The slice's timed ends fall by its 11,378 SI pins.
 The record check holds a whole run to ``runs/signoff.csv`` within 2%, so these rows have to be recorded again (``make signoff-record``) from the next whole run.
 
+Crosstalk bound
+---------------
+
+``make crosstalk-bound CROSSTALK_CORES=2 CROSSTALK_BUILD=build/crosstalk/vru VRU_BUILD=$B/vru SLICE_BUILD=$B/vru_slice`` on release 1.3's layouts timed all six sessions with the new constraints, and its judge then refused them::
+
+  crosstalk bound: can't judge: slow func: no setup path to a latch check (64 pins)
+
+The judge asks for a setup path to every kind of check in ``func``, and the lockup latches now have none there.
+It has to take the latches' setup from ``shift``, or accept it as excepted in ``func``, which is a change to the flat flow's judge and not part of this one.
+Judged by a copy of it in the build folder that leaves out the latches' setup in ``func`` alone, the sessions give:
+
+==========================  ============================  ============================
+Bound, release 1.3 layouts  Release constraints           New constraints
+==========================  ============================  ============================
+Setup at SS                 -175.3 ps at 630 ends         -89.5 ps at 567 ends
+Hold at FF                  -54.5 ps at 1,292 ends        -54.5 ps at 1,292 ends
+==========================  ============================  ============================
+
+The worst setup end is now the west input ``pri_data[252]`` into ``u_spine.u_link_decode.main_data[252]``, in the open class ``main_data``.
+The classes ``lockup_latches`` and ``scan_inputs`` have no failing setup end, so the judge fails their pending setup rows as rows with no miss until they are removed (``2 FAIL, 22 OPEN``).
+Their hold rows stay open, at -25.3 and -29.4 ps.
+
 Notes
 -----
 
@@ -169,7 +192,7 @@ The synthesized netlists and the floorplans have no SI pin before the flops are 
 The top's flow reads its constraints again at every stage, and the slice's after the clock tree, so the exceptions hold from placement on at the top and from the clock tree on in the slice, which before that times the SI paths at 714 ps as it did.
 Neither layout was built again, so the release 1.3 layouts, views and hand-off files were all made with the release's constraints.
 
-The following were not run:
+Not run
+-------
 
-* the crosstalk bound: its setup classes ``lockup_latches`` and ``scan_inputs`` end only at SI pins and lockup latches in ``func``, so they should have no failing end under the new constraints, and their pending rows would then fail the bound as rows with no miss until they are removed; the hold classes of both stay;
-* a whole sign-off run of either level, and with it the record check.
+A whole sign-off run of either level, and with it the record check, was not run.
