@@ -17,3 +17,7 @@ XCHECK_SIMULATE = $(POPPY) sim --threads 8 --seed 1 --top
 
 # scan paths in func: a routed netlist against its copy with the scan paths tied, register by register
 SCAN_PROOF_SETTINGS = EQUIV_CONTROL_RULE=on
+
+# the lines of a difference at a register's data input (% the register), which the self-tests look for
+EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
+EQUIV_DIFFERENCE_AT = Found difference for PO: %:data

@@ -64,5 +64,5 @@ JOB
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-if grep -q "Verdict" run.log; then grep "Verdict" run.log | cut -c1-2000; else tail -n 20 run.log; fi
+if grep -q "Verdict" run.log; then grep -e "Verdict" -e "Found difference" run.log | cut -c1-2000; else tail -n 20 run.log; fi
 exit $status
