@@ -112,25 +112,25 @@ scan-proof-selftest: flow/equiv/scan_copy.py tools/equiv_check.sh
 	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/slice,vru_slice,$(SCAN_PROOF_SELFTEST)/slice.v,,$(SCAN_PROOF_SLICE_TIES))
 	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/slice,vru_slice,$(SCAN_PROOF_SLICE_LIBS),) \
 	  > $(SCAN_PROOF_SELFTEST)/slice_verdict.txt; test $$? -eq 1
-	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/slice_verdict.txt
-	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/SE .*/\1/p' $(SCAN_PROOF_SELFTEST)/slice_fault.txt):data" \
-	  $(SCAN_PROOF_SELFTEST)/slice/check/run.log
+	grep -F "$(EQUIV_DIFFERENT)" $(SCAN_PROOF_SELFTEST)/slice_verdict.txt
+	grep -F "$(subst %,$$(sed -n 's/^fault: \(.*\)\/SE .*/\1/p' $(SCAN_PROOF_SELFTEST)/slice_fault.txt),$(EQUIV_DIFFERENCE_AT))" \
+	  $(SCAN_PROOF_SELFTEST)/slice_verdict.txt
 
 	python3 flow/equiv/scan_copy.py fault --top vru_slice --pin 'SDFH*/D' --port 'scan_in[0]' $(SCAN_PROOF_SLICE_NETLIST) \
 	  $(SCAN_PROOF_SELFTEST)/input.v | tee $(SCAN_PROOF_SELFTEST)/input_fault.txt
 	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/input,vru_slice,$(SCAN_PROOF_SELFTEST)/input.v,,$(SCAN_PROOF_SLICE_TIES))
 	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/input,vru_slice,$(SCAN_PROOF_SLICE_LIBS),) \
 	  > $(SCAN_PROOF_SELFTEST)/input_verdict.txt; test $$? -eq 1
-	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/input_verdict.txt
-	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/input_fault.txt):data" \
-	  $(SCAN_PROOF_SELFTEST)/input/check/run.log
+	grep -F "$(EQUIV_DIFFERENT)" $(SCAN_PROOF_SELFTEST)/input_verdict.txt
+	grep -F "$(subst %,$$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/input_fault.txt),$(EQUIV_DIFFERENCE_AT))" \
+	  $(SCAN_PROOF_SELFTEST)/input_verdict.txt
 
 	python3 flow/equiv/scan_copy.py fault --top vru --pin 'SDFH*/D' --net-of '*u_scan_lockup.u_latch/Q' \
 	  $(SCAN_PROOF_TOP_NETLIST) $(SCAN_PROOF_SELFTEST)/top.v | tee $(SCAN_PROOF_SELFTEST)/top_fault.txt
 	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/top,vru,$(SCAN_PROOF_SELFTEST)/top.v,$(SCAN_PROOF_TOP_SHARED_TIES),$(SCAN_PROOF_TOP_TIES))
 	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/top,vru,$(VRU_LIBS),$(SCAN_PROOF_SLICE_VIEW)) \
 	  > $(SCAN_PROOF_SELFTEST)/top_verdict.txt; test $$? -eq 1
-	grep NOT-EQUIVALENT $(SCAN_PROOF_SELFTEST)/top_verdict.txt
-	grep -F "Found difference for PO: $$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/top_fault.txt):data" \
-	  $(SCAN_PROOF_SELFTEST)/top/check/run.log
+	grep -F "$(EQUIV_DIFFERENT)" $(SCAN_PROOF_SELFTEST)/top_verdict.txt
+	grep -F "$(subst %,$$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/top_fault.txt),$(EQUIV_DIFFERENCE_AT))" \
+	  $(SCAN_PROOF_SELFTEST)/top_verdict.txt
 	@echo "scan-proof-selftest: each proof found the scan path that carries data in func"
