@@ -52,7 +52,7 @@ The top takes each slice at its pins through the slice's slow view, so the slice
 They are tied in both copies of the top, which the slice's own proof allows, and ``top-scan-proof`` runs the slice's proof first.
 The top's 128,611 filler, decap and tap cells have no function and are dropped by the checker, which says so in its verdict.
 
-Both proofs and the self-test were run with the scripts of commit ``0832b04`` on release 1.3's routed netlists (``final.v`` of the top and ``6_final.v`` of the slice, the files that flat timing hashes below), with ``B`` the release build::
+Both proofs and the self-test were run with the scripts of commit ``a1bf96b`` on release 1.3's routed netlists (``final.v`` of the top and ``6_final.v`` of the slice, the files that flat timing hashes below), with ``B`` the release build::
 
   make slice-scan-proof top-scan-proof scan-proof-selftest VRU_BUILD=$B/vru SLICE_BUILD=$B/vru_slice \
     VRU_SLICE_VIEWS=$B/vru_slice/views EQUIV_THREADS=2
