@@ -20,6 +20,7 @@ SESSIONS = ["slow func", "slow shift", "fast func", "fast shift"]
 JUDGED = {"slow": ["max", "min"], "fast": ["min"]}
 SIDES = {"max": "setup", "min": "hold"}
 KINDS = ["flop", "latch", "clock_gate", "memory", "input", "output"]
+FUNC_FALSE = {("max", "latch")}
 VIOLATION = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
 TOLERANCE = 0.01
 PENDING_PREFIX = "crosstalk_"
@@ -140,10 +141,12 @@ def judge(arguments):
     if missing:
         raise InputError(f"no session of {', '.join(missing)}")
 
-    # every kind of check must be timed in the functional mode
-    for name in ["slow func", "fast func"]:
+    # every kind of check must be timed in the functional mode, but for the latches' setup, which the constraints
+    # set false in func (scan_en is held low there) and which must then be timed in shift
+    for corner in ["slow", "fast"]:
         for side in SIDES:
             for kind in KINDS:
+                name = f"{corner} shift" if (side, kind) in FUNC_FALSE else f"{corner} func"
                 pins, slack, _ = sessions[name]["checks"][(side, kind)]
                 if slack is None:
                     raise InputError(f"{name}: no {SIDES[side]} path to a {kind} check ({pins} pins)")
