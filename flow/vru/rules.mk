@@ -275,27 +275,43 @@ VRU_ECO_HOLD_MARGIN = 8
 # budget reference at FF in a session of its own and read p2_req[23] 13 ps shorter of hold than this flow (-0.3 ps
 # with 5); with 15 sign-off's hold is +2.5 ps, and flat timing keeps its 28.7 ps of input setup at SS
 VRU_ECO_INPUT_HOLD = 15
+# hold cells against the crosstalk bound, timed as the bound times it (coupling twice late and left out early, port
+# budgets at their plain reference) with the slices by their views, in the classes whose ends keep setup slack under
+# the bound; the west inputs, sur_data and p2_req_q miss setup at the same ends or lack the setup for the padding, the
+# lockup latches borrow into a path that misses, and the scan inputs end inside the slices, which this session sees
+# by their views; the outputs are left out because the repair's setup margin did not hold at the ports (p2_mask went
+# from met to -118 ps under the bound, and to -4.7 ps in plain timing at SS); hold margin and setup margin under the
+# bound, in ps
+VRU_BOUND_HOLD_CLASSES = broadcast_hops survivor_hops pass_two_hops spine_returns
+VRU_BOUND_HOLD_MARGIN = 3
+VRU_BOUND_SETUP_MARGIN = 10
+VRU_BOUND_CLASS_RULES = flow/flat/crosstalk_classes.tsv
 VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_ECO_MAX_SLEW) VRU_ECO_HOLD_MARGIN=$(VRU_ECO_HOLD_MARGIN) \
   VRU_ECO_INPUT_HOLD=$(VRU_ECO_INPUT_HOLD)
-$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/eco_check.tcl flow/vru/read_corners.tcl \
-  $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
+VRU_BOUND_ENV = VRU_BOUND_HOLD_CLASSES="$(VRU_BOUND_HOLD_CLASSES)" VRU_BOUND_HOLD_MARGIN=$(VRU_BOUND_HOLD_MARGIN) \
+  VRU_BOUND_SETUP_MARGIN=$(VRU_BOUND_SETUP_MARGIN) VRU_BOUND_CLASS_RULES=$(VRU_BOUND_CLASS_RULES) \
+  VRU_BOUND_LATE_FACTOR=$(CROSSTALK_LATE_FACTOR) VRU_BOUND_EARLY_FACTOR=$(CROSSTALK_EARLY_FACTOR)
+$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/bound_hold.tcl flow/vru/eco_check.tcl \
+  flow/vru/read_corners.tcl flow/vru/rules.mk $(VRU_BOUND_CLASS_RULES) $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
 	@echo ECO: $@
 	@$(VRU_ECO_ENV) VRU_ECO_STEP=design VRU_ECO_IN=$(VRU_BUILD)/route.odb VRU_ECO_OUT=$(VRU_BUILD)/eco_design.odb \
 	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_design.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_design.log; exit 1; }
-	@$(VRU_ECO_ENV) VRU_ECO_STEP=hold VRU_ECO_IN=$(VRU_BUILD)/eco_design.odb VRU_ECO_OUT=$(VRU_BUILD)/final.odb VRU_ECO_FINAL=1 \
+	@$(VRU_ECO_ENV) VRU_ECO_STEP=hold VRU_ECO_IN=$(VRU_BUILD)/eco_design.odb VRU_ECO_OUT=$(VRU_BUILD)/eco_hold.odb \
 	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_hold.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_hold.log; exit 1; }
+	@$(VRU_ECO_ENV) $(VRU_BOUND_ENV) VRU_ECO_IN=$(VRU_BUILD)/eco_hold.odb VRU_ECO_OUT=$(VRU_BUILD)/final.odb \
+	  $(VRU_LAYOUT) flow/vru/bound_hold.tcl > $(VRU_BUILD)/eco_bound.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_bound.log; exit 1; }
 	@$(VRU_ECO_ENV) VRU_ECO_CORNER=slow VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
 	  > $(VRU_BUILD)/eco_check_slow.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_slow.log; exit 1; }
 	@$(VRU_ECO_ENV) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
 	  > $(VRU_BUILD)/eco_check_fast.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_fast.log; exit 1; }
-	@cat $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
+	@cat $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt $(VRU_BUILD)/reports/eco_bound.txt
 
 # the routed top fails on negative slack at either corner or on any violation left by the router
 .PHONY: top-route
 top-route: $(VRU_BUILD)/final.def
 	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
 	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
-	for report in route eco_design eco_hold; do \
+	for report in route eco_design eco_hold eco_bound; do \
 	  test -f $(VRU_BUILD)/reports/$${report}_drc.rpt || exit 1; \
 	  test ! -s $(VRU_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
 	done
