@@ -3,7 +3,8 @@
 
 ends: picks the worst hold ends of each class from the bound's sessions and writes the list that flow/flat/ends.tcl
 reads. table: compares each end's path in the bound with plain flat timing, from the sessions of ends.tcl, and writes
-the trace table. Exit status 0, or 2 when an input is missing or can't be read.
+the trace table with the class counts. classes: writes the class counts alone, hold at SS and FF. Exit status 0, or 2
+when an input is missing or can't be read.
 """
 import argparse
 import csv
@@ -99,13 +100,42 @@ def parting(bound):
     return pin, (len(source) - common) // 2, (len(target) - common) // 2
 
 
+def setup_misses(bound):
+    """The worst setup slack under the bound of each failing end and of each start of a failing path."""
+    ends = {}
+    starts = {}
+    for row in read_rows(bound / "slow_func" / "failing_max.tsv"):
+        ends[row["end"]] = min(row["slack"], ends.get(row["end"], 0.0))
+        starts[row["start"]] = min(row["slack"], starts.get(row["start"], 0.0))
+    return ends, starts
+
+
+def class_counts(rules, bound):
+    """Every failing hold end of each class, and those whose end or start also misses setup under the bound."""
+    setup_ends, setup_starts = setup_misses(bound)
+    lines = ["\t".join(["corner", "class", "hold_ends", "worst", "end_misses_setup", "start_misses_setup"])]
+    for session in SESSIONS:
+        classes = {}
+        for row in read_rows(bound / session / "failing_min.tsv"):
+            found = classify(rules, "hold", row["end"], row["start"])
+            entry = classes.setdefault(found[0] if found else "unclassed", [0, 0.0, 0, 0])
+            entry[0] += 1
+            entry[1] = min(entry[1], row["slack"])
+            entry[2] += row["end"] in setup_ends
+            entry[3] += row["start"] in setup_starts
+        for key, (ends, worst, end_misses, start_misses) in classes.items():
+            lines.append("\t".join([session.split("_")[0], key, str(ends), f"{worst:.1f}", str(end_misses),
+                                    str(start_misses)]))
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("command", choices=["ends", "table"])
+    parser.add_argument("command", choices=["ends", "table", "classes"])
     parser.add_argument("--rules", required=True)
     parser.add_argument("--bound", required=True, help="a folder of the bound's sessions")
     parser.add_argument("--count", type=int, default=3, help="worst ends of each class and corner")
-    parser.add_argument("--ends", required=True, help="the list of ends.tcl")
+    parser.add_argument("--ends", help="the list of ends.tcl")
     parser.add_argument("--paths", help="folder of ends.tcl's sessions: bound_SESSION and plain_SESSION")
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -113,6 +143,13 @@ def main():
     try:
         rules = read_rules(Path(arguments.rules))
         bound = Path(arguments.bound)
+        if arguments.command == "classes":
+            if not arguments.report:
+                raise InputError("classes needs --report")
+            Path(arguments.report).write_text(class_counts(rules, bound))
+            return 0
+        if not arguments.ends:
+            raise InputError(f"{arguments.command} needs --ends")
         picked = worst_ends(rules, bound, arguments.count)
         if arguments.command == "ends":
             Path(arguments.ends).write_text("\n".join(ends_list(picked)) + "\n")
@@ -125,10 +162,7 @@ def main():
             raise InputError(f"{arguments.ends} is not the list of these sessions' worst ends")
         paths = {(run, session): read_paths(Path(arguments.paths) / f"{run}_{session}", lines, session)
                  for run in ["bound", "plain"] for session in SESSIONS}
-        setup_ends = {row["end"]: row["slack"] for row in read_rows(bound / "slow_func" / "failing_max.tsv")}
-        setup_starts = {}
-        for row in read_rows(bound / "slow_func" / "failing_max.tsv"):
-            setup_starts[row["start"]] = min(row["slack"], setup_starts.get(row["start"], 0.0))
+        _, setup_starts = setup_misses(bound)
 
         header = ["corner", "class", "end", "bound", "plain", "launch", "data", "capture", "crpr", "parting",
                   "cells", "setup_end", "setup_start"]
@@ -145,28 +179,12 @@ def main():
                          f"{bound_path['crpr'] - plain_path['crpr']:+.1f}", pin, f"{launch_cells}/{capture_cells}",
                          f"{setup['slack'] * 1e12:.1f}",
                          f"{setup_starts[start]:.1f}" if start in setup_starts else "met"])
-        # every failing hold end of each class, and those whose end or start also misses setup under the bound
-        counts = []
-        for session in SESSIONS:
-            classes = {}
-            for row in read_rows(bound / session / "failing_min.tsv"):
-                found = classify(rules, "hold", row["end"], row["start"])
-                entry = classes.setdefault(found[0] if found else "unclassed", [0, 0.0, 0, 0])
-                entry[0] += 1
-                entry[1] = min(entry[1], row["slack"])
-                entry[2] += row["end"] in setup_ends
-                entry[3] += row["start"] in setup_starts
-            for key, (ends, worst, end_misses, start_misses) in classes.items():
-                counts.append([session.split("_")[0], key, str(ends), f"{worst:.1f}", str(end_misses), str(start_misses)])
-
+        counts = class_counts(rules, bound)
         with open(arguments.report, "w") as stream:
             stream.write("\t".join(header) + "\n")
             for row in rows:
                 stream.write("\t".join(row) + "\n")
-            stream.write("\n" + "\t".join(["corner", "class", "hold_ends", "worst", "end_misses_setup",
-                                            "start_misses_setup"]) + "\n")
-            for row in counts:
-                stream.write("\t".join(row) + "\n")
+            stream.write("\n" + counts)
     except InputError as error:
         print(f"bound trace: {error}", file=sys.stderr)
         return 2
