@@ -447,6 +447,15 @@ Every net from a tap down to a station register, the leaves at the registers inc
 ``flow/vru/cts.tcl`` gives it after the tree is built, to 421 nets.
 The insertion limit of 650 ps and the 25 ps station target hold with the rule (runs/spine_clock.rst).
 
+Hold under the bound
+^^^^^^^^^^^^^^^^^^^^
+
+The top's ECO on the routed layout repairs slew, then hold in plain timing at both corners, and last pads hold against the bound.
+That step times the top as the bound does, with the slices by their budget views and each corner's port budgets held at its plain reference, and pads the ends of the station hops and the spine returns to 3 ps of hold at SS and at FF, only where 10 ps of setup under the bound is left (``flow/vru/bound_hold.tcl``).
+On these paths the launch and capture clocks part at the trunk's split and the clock takes most of the miss, while the ends keep 26 ps of setup and more, so hold cells can cover it.
+The port classes, the lockup latches and the scan inputs are not padded, because the same ends miss setup or lack the setup that the padding would take at SS, or a latch would pass the delay on to a path that misses (runs/bound_hold_eco.rst).
+On release 1.3's layout the step added 2,401 hold cells, which cleared those four classes at both corners and put the top's hold cells at 4.04% of its cell area.
+
 Scan
 ----
 
