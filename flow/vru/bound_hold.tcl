@@ -190,6 +190,7 @@ proc class_table {} {
 set worst {}
 set before [class_table]
 set worst_before $worst
+set setup_before [lmap row [class_ends slow max 0] {lindex $row 0}]
 
 # ends that the stage leaves alone: those of the other classes are taken out of this session's hold repair
 set targets {}
@@ -225,6 +226,25 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 set cells_added [expr {[llength [get_cells *]] - $cells_before}]
 
+# the repair prices its new wires without the bound's coupling, and a routed hold cell took up to 15 ps more setup
+# under the bound than it had left, so hold cells come out again on the ends that now miss setup, wherever every end
+# keeps its hold
+extract_parasitics -ext_model_file $rules
+write_spef $::env(VRU_OUT)/bound_hold.spef
+read_bound $::env(VRU_OUT)/bound_hold.spef
+foreach scene $scenes {
+  set_mode $scene
+  if {[llength $excluded_ends]} {
+    unset_path_exceptions -hold -to $excluded_ends
+  }
+}
+source [file dirname [info script]]/hold_recovery.tcl
+global_route -start_incremental
+set removed [vru_recover_hold_cells 0 $hold_margin $::env(VRU_HOLD_RECOVERY_GUARD)]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+
 # fillers
 filler_placement $::env(VRU_FILL_CELLS)
 global_connect
@@ -240,17 +260,17 @@ write_spef $::env(VRU_OUT)/final.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_bound_electrical.txt
 
 # the same ends timed again on the final wires, with the budgets as pinned before the repair, which touched no clock
-read_spef $::env(VRU_OUT)/final.spef
 read_bound $::env(VRU_OUT)/final.spef
-foreach scene $scenes {
-  set_mode $scene
-  if {[llength $excluded_ends]} {
-    unset_path_exceptions -hold -to $excluded_ends
-  }
-}
 set worst {}
 set after [class_table]
 set worst_after $worst
+
+set setup_new 0
+foreach row [class_ends slow max 0] {
+  if {[lindex $row 0] ni $setup_before} {
+    incr setup_new
+  }
+}
 
 set fixed 0
 set left {}
@@ -277,6 +297,8 @@ dict for {scene reference} $pinned_report {
 puts $out "bound_hold_targets [dict size $targets]"
 puts $out "bound_hold_excluded [dict size $excluded]"
 puts $out "bound_hold_cells_added $cells_added"
+puts $out "bound_hold_cells_removed [llength $removed]"
+puts $out "bound_hold_setup_ends_new $setup_new"
 puts $out "bound_hold_targets_fixed $fixed"
 puts $out ""
 puts $out [format "%-6s %-5s %-16s %12s %12s %12s %12s" scene check class ends_before worst_before ends_after \
