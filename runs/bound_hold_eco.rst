@@ -8,7 +8,7 @@ Where the misses come from
 --------------------------
 
 The worst three hold ends of each class, at FF and at SS, were timed again in the bound's flat sessions and in plain flat timing, by ``flow/flat/ends.tcl`` in the sessions that ``make crosstalk-classes`` runs, with the list that ``flow/vru/bound_trace.py ends`` picks from the bound's run on release 1.3 (``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/r13 CROSSTALK_CORES=3``, which gave the figures of the release record to the last digit).
-``bound_trace.py table`` compares the two paths of each end.
+``bound_trace.py table`` compares the two paths of each end, and stops with status 2 where a path report is missing (seen on a copy of the sessions with one report deleted).
 Each column below is the bound's figure less plain timing's, in ps, so the change of hold slack is launch plus data less capture plus credit.
 The credit is the reconvergence credit of the common clock path.
 The last column is the setup slack under the bound at SS of the same end.
@@ -90,7 +90,11 @@ It extracts the routed top, reads the parasitics plainly to pin the budgets, and
 The slices are timed by their budget views at each corner, as in the ECO's other steps.
 Every end under the hold margin is classed by the bound's rules (``flow/flat/crosstalk_classes.tsv``), and the ends of classes not in ``VRU_BOUND_HOLD_CLASSES`` are taken out of hold in this session only.
 ``repair_timing -hold`` then pads the rest at both corners with a setup margin under the bound, and the touched nets are routed again by an incremental global route and the detailed router.
-The stage writes ``reports/eco_bound.txt`` with the cells added, the ends fixed and every class before and after at SS and FF, and the router's check to ``reports/eco_bound_drc.rpt``, which ``make top-route`` reads with the other steps' reports.
+The repair prices its new wires without the bound's coupling, so the routed cells can take more setup than the margin left.
+The stage therefore extracts the routed top again and, on every end that misses setup under the bound, takes hold cells out of its worst setup path, the slowest first, wherever the worst hold path through the cell keeps the hold margin and the flow's recovery guard (``VRU_HOLD_RECOVERY_GUARD``, 4 ps) at both corners without the cell.
+This is the procedure of ``flow/vru/hold_recovery.tcl``, and it also takes out the plain ECO's own hold cells where the bound's hold allows it.
+The touched nets are then routed again.
+The stage writes ``reports/eco_bound.txt`` with the cells added and taken out, the ends fixed, the setup ends under the bound that newly miss, and every class before and after at SS and FF, and the router's check to ``reports/eco_bound_drc.rpt``, which ``make top-route`` reads with the other steps' reports.
 
 ==========================  ===================================================================  =======
 Variable                    Use                                                                  Value
@@ -102,55 +106,64 @@ Variable                    Use                                                 
 ==========================  ===================================================================  =======
 
 The coupling factors are the bound's own (``CROSSTALK_LATE_FACTOR``, ``CROSSTALK_EARLY_FACTOR``).
-Given a class that the rules do not name, the stage stops before it reads the layout (seen with ``station_hops``, exit 1).
+Given a class that the rules do not name, the stage stops before it changes anything (seen with ``station_hops``, exit 1).
 
 Trial on release 1.3's routed top
 ---------------------------------
 
-A copy of release 1.3's build (``build/vru``, ``build/vru_slice``, ``build/budgets``) had its ECO redone by ``make -o build/vru/route.odb build/vru/final.def NUM_CORES=3``, which ran only the ECO's steps, and was judged by ``make -o build/vru/route.odb top-route``, ``make layout-metrics``, ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/trial CROSSTALK_CORES=3``, ``bound_trace.py classes`` on that folder, and ``make flat-timing clock-report FLAT_BUILD=build/flat FLAT_CORES=3``.
-The stage took 80 s, and its report was the same as in a run of the stage alone on release 1.3's own ``final.odb``::
+A copy of release 1.3's build (``build/vru``, ``build/vru_slice``, ``build/budgets``) had its ECO redone by ``make -o build/vru/route.odb build/vru/final.def NUM_CORES=3``, which ran only the ECO's five sessions (``make -n`` listed no other step; without ``-o`` the change to ``flow/vru/rules.mk`` would redo the top from placement, whose steps depend on that file), and was judged by ``make -o build/vru/route.odb top-route``, ``make layout-metrics``, ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/trial CROSSTALK_CORES=3``, ``bound_trace.py classes`` on that folder, and ``make flat-timing clock-report FLAT_BUILD=build/flat FLAT_CORES=3``.
+The stage took about two minutes at 3 threads.
+From its report::
 
   bound_hold_reference_slow u_spine.g_pair[2].u_bcast_station.out_data[118]$_DFF_P_/CLK 538.375183 615.2490230000001
   bound_hold_reference_fast u_spine.g_pair[2].u_bcast_station.out_data[118]$_DFF_P_/CLK 358.631317 407.991058
   bound_hold_targets 475
   bound_hold_excluded 853
   bound_hold_cells_added 2401
+  bound_hold_cells_removed 82
+  bound_hold_setup_ends_new 5
   bound_hold_targets_fixed 475
 
+The reference of the port budgets is the register nearest the mean clock arrival in this session, a broadcast station register, whose plain arrival lies within 7 ps of the flat bound's reference at each corner.
 The repair put in 2,401 hold cells (1,713 HB1, 324 HB2, 194 HB3, 164 HB4 and 6 BUFx2) and left every one of the 475 ends clear at both corners.
+The recovery then took 82 hold cells out on the 612 ends under 0 ps of setup, most of them cells of the plain ECO on the survivor hops.
 
-====================================================  ======================  ======================
-Figure                                                Release 1.3             Trial
-====================================================  ======================  ======================
-Bound, setup SS: WNS, ends, TNS                       -175.25, 630, -19,018   -176.60, 619, -18,690
-Bound, hold FF: WNS, ends, TNS                        -54.54, 1,292, -35,886  -54.99, 854, -30,445
-Bound, hold SS: WNS, TNS                              -63.62, -22,485         -61.87, -19,292
-Broadcast hops, hold FF / SS                          322, -42.5 / 28, -36.3  met / met
-Survivor hops, hold FF / SS                           78, -37.5 / 15, -26.6   met / met
-Pass-two hops, hold FF / SS                           14, -45.2 / 8, -52.0    met / met
-Spine returns, hold FF / SS                           24, -39.4 / 13, -50.7   met / met
-Survivor hops, setup SS                               210, -57.8              212, -58.1
-Spine returns, setup SS                               4, -18.0                4, -18.1
-Lockup latches, setup SS                              60, -175.2              60, -176.6
-Outputs, hold FF / SS                                 82, -38.6 / 72, -27.3   82, -39.0 / 1, -2.1
-West inputs, ``sur_data``, ``p2_req_q``, hold FF      -51.9 to -54.5          -52.2 to -55.0
-The same classes, setup SS                            -49.8 to -89.5          -47.9 to -87.7
-Flow's check: setup SS, hold SS, setup FF, hold FF    -0.00, 17.93, 43.92,    -0.00, 27.48, 43.86,
-                                                      8.17                    8.41
-Router violations (``make top-route``)                0                       0
-Flat timing: setup SS, input setup SS, hold SS,       0.0, 28.7, 18.0, 7.7    0.0, 31.2, 21.3, 7.7
+====================================================  ======================  ======================  ======================
+Figure                                                Release 1.3             Without recovery        Stage
+====================================================  ======================  ======================  ======================
+Bound, setup SS: WNS, ends, TNS                       -175.25, 630, -19,018   -176.60, 619, -18,690   -176.60, 547, -17,193
+Bound, hold FF: WNS, ends, TNS                        -54.54, 1,292, -35,886  -54.99, 854, -30,445    -54.99, 854, -30,445
+Bound, hold SS: WNS, TNS                              -63.62, -22,485         -61.87, -19,292         -61.87, -19,292
+Broadcast hops, hold FF / SS                          322, -42.5 / 28, -36.3  met / met               met / met
+Survivor hops, hold FF / SS                           78, -37.5 / 15, -26.6   met / met               met / met
+Pass-two hops, hold FF / SS                           14, -45.2 / 8, -52.0    met / met               met / met
+Spine returns, hold FF / SS                           24, -39.4 / 13, -50.7   met / met               met / met
+Survivor hops, setup SS                               210, -57.8              212, -58.1              140, -26.1
+Spine returns, setup SS                               4, -18.0                4, -18.1                4, -18.1
+Lockup latches, setup SS                              60, -175.2              60, -176.6              60, -176.6
+Outputs, hold FF / SS                                 82, -38.6 / 72, -27.3   82, -39.0 / 1, -2.1     82, -39.0 / 1, -2.1
+West inputs, ``sur_data``, ``p2_req_q``, hold FF      -51.9 to -54.5          -52.2 to -55.0          -52.2 to -55.0
+The same classes, setup SS                            -49.8 to -89.5          -47.9 to -87.7          -47.9 to -87.7
+Flow's check: setup SS, hold SS, setup FF, hold FF    -0.00, 17.93, 43.92,    -0.00, 27.48, 43.86,    -0.00, 27.48, 43.86,
+                                                      8.17                    8.41                    8.41
+Router violations (``make top-route``)                0                       0                       0
+Flat timing: setup SS, input setup SS, hold SS,       0.0, 28.7, 18.0, 7.7    0.0, 31.2, 21.3, 7.7    0.0, 31.2, 21.3, 7.7
 hold FF
-Latest clock arrival SS / FF                          634.4 / 421.6 ps        635.1 / 422.1 ps
-Station pairs beyond 25 ps                            0                       0
-Hold cells of the top (``make layout-metrics``)       1,224, 1.44%            3,625, 4.04%
-====================================================  ======================  ======================
+Latest clock arrival SS / FF                          634.4 / 421.6 ps        635.1 / 422.1 ps        635.1 / 422.1 ps
+Station pairs beyond 25 ps                            0                       0                       0
+Hold cells of the top (``make layout-metrics``)       1,224, 1.44%            3,625, 4.04%            3,543, 3.95%
+====================================================  ======================  ======================  ======================
 
+"Without recovery" is the same trial before the stage took hold cells out again (commit ``6b4939d``), judged by the same commands.
 Release 1.3's flat timing and clock figures are those of the release build's ``make flat-timing clock-report``, and its hold cells those of ``make layout-metrics`` on its ``final.def``.
-The hold classes of the four padded classes are met at both corners, and the bound's hold ends at FF fell from 1,292 to 854.
+The four padded classes are met at both corners, and the bound's hold ends at FF fell from 1,292 to 854.
+The recovery brought the survivor hops' setup under the bound from 210 ends at -57.8 ps to 140 at -26.1 ps, and the bound's setup ends from 630 to 547.
 The other classes moved by under 2 ps: the budget reference of the flat bound is now another register nearest the mean (``u_spine.u_sur_buffer.entry[13][38]`` at SS), so the port classes gained about 1.8 ps of setup and lost 0.3 to 0.5 ps of hold.
-The survivor hops' setup lost 0.3 ps and two ends, and the lockup latches' 1.4 ps, from the rerouted neighbours; none of these ends took a hold cell.
+Against release 1.3, six ends newly miss setup under the bound: ``main_data[209]`` (-2.6 ps), ``skid_data[217]`` (-1.3 ps), two survivor entries of pair 1 (-1.3 and -0.2 ps) and two lockup latches at 0.0 ps, where they borrow.
+The recovery can't take a cell out of the two west inputs, whose hold under the bound fails.
+In all, 97 ends that missed setup before lost more than 0.5 ps, at most 5.4 ps (the scan input of a survivor entry of pair 1), and the lockup latches' worst 1.4 ps, with the rerouted neighbours; the wires of these paths were not traced one by one.
 The outputs' hold at SS went from 72 ends to one, though no new cell lies on their paths, most likely because the new reference shares more of its clock path with the survivor buffer's output registers, which raises the credit that the bound adds back port by port.
-The hold cells raise the top's share from 1.44% to 4.04% of its cell area, under the 5% design target and the 7% limit.
+The hold cells raise the top's share from 1.44% to 3.95% of its cell area, under the 5% design target and the 7% limit, which leaves little room for a later top whose clock spreads further.
 
 What the stage can't fix
 ------------------------
@@ -162,6 +175,7 @@ The scan inputs end inside the slices, which the stage sees by their views, so i
 
 A first trial also let the repair pad the outputs.
 In the stage's own timing it fixed all but 3 of their 82 ends at FF, but ``p2_mask`` went from met to -118.5 ps of setup under the bound at SS, and to -4.7 ps in the flow's own check at SS, so the repair's setup margin did not hold at the output ports, and the outputs were left out (``VRU_BOUND_HOLD_CLASSES`` with ``outputs``, the same command).
+That trial came before the stage took cells out again, and the outputs were not tried with it.
 
 Open and not run
 ----------------
