@@ -126,7 +126,7 @@ From its report::
 
 The reference of the port budgets is the register nearest the mean clock arrival in this session, a broadcast station register, whose plain arrival lies within 7 ps of the flat bound's reference at each corner.
 The repair put in 2,401 hold cells (1,713 HB1, 324 HB2, 194 HB3, 164 HB4 and 6 BUFx2) and left every one of the 475 ends clear at both corners.
-The recovery then took 82 hold cells out on the 612 ends under 0 ps of setup, most of them cells of the plain ECO on the survivor hops.
+The recovery then took 82 hold cells out on the 612 ends under 0 ps of setup, 79 of them cells of the plain ECO and 3 of its own (names of ``final.def`` against release 1.3's).
 
 ====================================================  ======================  ======================  ======================
 Figure                                                Release 1.3             Without recovery        Stage
@@ -142,7 +142,8 @@ Survivor hops, setup SS                               210, -57.8              21
 Spine returns, setup SS                               4, -18.0                4, -18.1                4, -18.1
 Lockup latches, setup SS                              60, -175.2              60, -176.6              60, -176.6
 Outputs, hold FF / SS                                 82, -38.6 / 72, -27.3   82, -39.0 / 1, -2.1     82, -39.0 / 1, -2.1
-West inputs, ``sur_data``, ``p2_req_q``, hold FF      -51.9 to -54.5          -52.2 to -55.0          -52.2 to -55.0
+``main_data``, ``skid_data``, ``sur_data``,           -51.9 to -54.5          -52.2 to -55.0          -52.2 to -55.0
+``p2_req_q``, hold FF
 The same classes, setup SS                            -49.8 to -89.5          -47.9 to -87.7          -47.9 to -87.7
 Flow's check: setup SS, hold SS, setup FF, hold FF    -0.00, 17.93, 43.92,    -0.00, 27.48, 43.86,    -0.00, 27.48, 43.86,
                                                       8.17                    8.41                    8.41
