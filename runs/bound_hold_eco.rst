@@ -152,6 +152,7 @@ Flat timing: setup SS, input setup SS, hold SS,       0.0, 28.7, 18.0, 7.7    0.
 hold FF
 Latest clock arrival SS / FF                          634.4 / 421.6 ps        635.1 / 422.1 ps        635.1 / 422.1 ps
 Station pairs beyond 25 ps                            0                       0                       0
+Longest spine scan hop (``make top-final-check``)     42.3 um                 not run                 42.3 um
 Hold cells of the top (``make layout-metrics``)       1,224, 1.44%            3,625, 4.04%            3,543, 3.95%
 ====================================================  ======================  ======================  ======================
 

@@ -275,14 +275,10 @@ VRU_ECO_HOLD_MARGIN = 8
 # budget reference at FF in a session of its own and read p2_req[23] 13 ps shorter of hold than this flow (-0.3 ps
 # with 5); with 15 sign-off's hold is +2.5 ps, and flat timing keeps its 28.7 ps of input setup at SS
 VRU_ECO_INPUT_HOLD = 15
-# hold cells against the crosstalk bound, timed as the bound times it (coupling twice late and left out early, port
-# budgets at their plain reference) with the slices by their views, in the classes whose ends keep setup slack under
-# the bound; the west inputs, sur_data and p2_req_q miss setup at the same ends or lack the setup for the padding, the
-# lockup latches borrow into a path that misses, and the scan inputs end inside the slices, which this session sees
-# by their views; the outputs are left out because the repair's setup margin did not hold at the ports (p2_mask went
-# from met to -118 ps under the bound, and to -4.7 ps in plain timing at SS); hold margin and setup margin under the
-# bound, in ps
+# hold cells against the crosstalk bound go only to the classes whose ends keep setup slack under the bound, and not
+# to the outputs, where the repair's setup margin did not hold (p2_mask went from met to -118 ps under the bound)
 VRU_BOUND_HOLD_CLASSES = broadcast_hops survivor_hops pass_two_hops spine_returns
+# hold and setup margins under the bound, in ps
 VRU_BOUND_HOLD_MARGIN = 3
 VRU_BOUND_SETUP_MARGIN = 10
 VRU_BOUND_CLASS_RULES = flow/flat/crosstalk_classes.tsv
