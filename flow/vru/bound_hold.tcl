@@ -220,18 +220,20 @@ puts "bound hold: [dict size $targets] ends to repair in [llength $allowed] clas
 remove_fillers
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-set cells_added [expr {[llength [get_cells *]] - $cells_before}]
 
-# the repair prices its new wires without the bound's coupling, and a routed hold cell took up to 15 ps more setup
-# under the bound than it had left, so hold cells come out again on the ends that now miss setup, wherever every end
-# keeps its hold
+# the repair prices its new wires without the bound's coupling: routed, they left ends up to 8 ps short of hold, and
+# took up to 15 ps more setup than the margin left; so the ends are repaired once more on the routed wires, and hold
+# cells come out again on the ends that now miss setup, wherever every end keeps its hold
 extract_parasitics -ext_model_file $rules
 write_spef $::env(VRU_OUT)/bound_hold.spef
 read_bound $::env(VRU_OUT)/bound_hold.spef
+global_route -start_incremental
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+set cells_added [expr {[llength [get_cells *]] - $cells_before}]
 foreach scene $scenes {
   set_mode $scene
   if {[llength $excluded_ends]} {
@@ -239,7 +241,6 @@ foreach scene $scenes {
   }
 }
 source [file dirname [info script]]/hold_recovery.tcl
-global_route -start_incremental
 set removed [vru_recover_hold_cells 0 $hold_margin $::env(VRU_HOLD_RECOVERY_GUARD)]
 detailed_placement
 global_route -end_incremental
