@@ -454,8 +454,9 @@ The top's ECO on the routed layout repairs slew, then hold in plain timing at bo
 That step times the top as the bound does, with the slices by their budget views and each corner's port budgets held at its plain reference, and pads the ends of the station hops and the spine returns to 3 ps of hold at SS and at FF, only where 10 ps of setup under the bound is left (``flow/vru/bound_hold.tcl``).
 On these paths the launch and capture clocks part at the trunk's split and the clock takes most of the miss, while the ends keep 26 ps of setup and more, so hold cells can cover it.
 The port classes, the lockup latches and the scan inputs are not padded, because the same ends miss setup or lack the setup that the padding would take at SS, or a latch would pass the delay on to a path that misses (runs/bound_hold_eco.rst).
-After routing, hold cells come out again on the worst setup path of every end that misses setup under the bound, wherever hold under the bound keeps its margin and a guard of 4 ps at both corners.
-On release 1.3's layout the step added 2,401 hold cells and took 82 out, which cleared those four classes at both corners, brought the survivor hops' setup under the bound from -57.8 to -26.1 ps and put the top's hold cells at 3.95% of its cell area.
+Only ends that miss the margin are padded, and they are padded again on the routed wires, since the repair prices its new wires without the bound's coupling.
+Then hold cells come out again on the worst setup path of every end that misses setup under the bound, wherever hold under the bound keeps its margin and a guard of 4 ps at both corners.
+On release 1.3's layout the step added 470 hold cells and took 69 of the plain repair's out, which cleared those four classes at both corners, brought the survivor hops' setup under the bound from -57.8 to -22.8 ps and put the top's hold cells at 1.95% of its cell area.
 
 Scan
 ----

@@ -89,9 +89,11 @@ It reads both corners, each a scene with a mode of its own, so that each corner'
 It extracts the routed top, reads the parasitics plainly to pin the budgets, and then reads them late with the coupling counted twice and early with it left out.
 The slices are timed by their budget views at each corner, as in the ECO's other steps.
 Every end under the hold margin is classed by the bound's rules (``flow/flat/crosstalk_classes.tsv``), and the ends of classes not in ``VRU_BOUND_HOLD_CLASSES`` are taken out of hold in this session only.
-``repair_timing -hold`` then pads the rest at both corners with a setup margin under the bound, and the touched nets are routed again by an incremental global route and the detailed router.
-The repair prices its new wires without the bound's coupling, so the routed cells can take more setup than the margin left.
-The stage therefore extracts the routed top again and, on every end that misses setup under the bound, takes hold cells out of its worst setup path, the slowest first, wherever the worst hold path through the cell keeps the hold margin and the flow's recovery guard (``VRU_HOLD_RECOVERY_GUARD``, 4 ps) at both corners without the cell.
+``repair_timing -hold -hold_missed_only`` then pads the rest at both corners with a setup margin under the bound, and the touched nets are routed again by an incremental global route and the detailed router.
+
+The repair prices its new wires without the bound's coupling.
+Routed, the new cells left some ends up to 8 ps short of hold, and took up to 15 ps more setup than the margin had left.
+The stage therefore extracts the routed top again, repairs the ends once more on these wires, and then, on every end that misses setup under the bound, takes hold cells out of its worst setup path, the slowest first, wherever the worst hold path through the cell keeps the hold margin and the flow's recovery guard (``VRU_HOLD_RECOVERY_GUARD``, 4 ps) at both corners without the cell.
 This is the procedure of ``flow/vru/hold_recovery.tcl``, and it also takes out the plain ECO's own hold cells where the bound's hold allows it.
 The touched nets are then routed again.
 The stage writes ``reports/eco_bound.txt`` with the cells added and taken out, the ends fixed, the setup ends under the bound that newly miss, and every class before and after at SS and FF, and the router's check to ``reports/eco_bound_drc.rpt``, which ``make top-route`` reads with the other steps' reports.
@@ -111,61 +113,69 @@ Given a class that the rules do not name, the stage stops before it changes anyt
 Trial on release 1.3's routed top
 ---------------------------------
 
-A copy of release 1.3's build (``build/vru``, ``build/vru_slice``, ``build/budgets``) had its ECO redone by ``make -o build/vru/route.odb build/vru/final.def NUM_CORES=3``, which ran only the ECO's five sessions (``make -n`` listed no other step; without ``-o`` the change to ``flow/vru/rules.mk`` would redo the top from placement, whose steps depend on that file), and was judged by ``make -o build/vru/route.odb top-route``, ``make layout-metrics``, ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/trial CROSSTALK_CORES=3``, ``bound_trace.py classes`` on that folder, and ``make flat-timing clock-report FLAT_BUILD=build/flat FLAT_CORES=3``.
-The stage took about two minutes at 3 threads.
-From its report::
+A copy of release 1.3's build (``build/vru``, ``build/vru_slice``, ``build/budgets``) had its ECO redone by ``make -o build/vru/route.odb build/vru/final.def NUM_CORES=3``, which ran only the ECO's five sessions (``make -n`` listed no other step; without ``-o`` the change to ``flow/vru/rules.mk`` would redo the top from placement, whose steps depend on that file).
+It was judged by ``make -o build/vru/route.odb top-route top-final-check``, ``make layout-metrics``, ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/trial CROSSTALK_CORES=3``, ``bound_trace.py classes`` on that folder, and ``make flat-timing clock-report FLAT_BUILD=build/flat FLAT_CORES=3``.
+The stage took two minutes at 3 threads.
+From its report, at commit ``aa9b4e6``::
 
   bound_hold_reference_slow u_spine.g_pair[2].u_bcast_station.out_data[118]$_DFF_P_/CLK 538.375183 615.2490230000001
   bound_hold_reference_fast u_spine.g_pair[2].u_bcast_station.out_data[118]$_DFF_P_/CLK 358.631317 407.991058
   bound_hold_targets 475
   bound_hold_excluded 853
-  bound_hold_cells_added 2401
-  bound_hold_cells_removed 82
-  bound_hold_setup_ends_new 5
+  bound_hold_cells_added 470
+  bound_hold_cells_removed 69
+  bound_hold_setup_ends_new 3
   bound_hold_targets_fixed 475
 
 The reference of the port budgets is the register nearest the mean clock arrival in this session, a broadcast station register, whose plain arrival lies within 7 ps of the flat bound's reference at each corner.
-The repair put in 2,401 hold cells (1,713 HB1, 324 HB2, 194 HB3, 164 HB4 and 6 BUFx2) and left every one of the 475 ends clear at both corners.
-The recovery then took 82 hold cells out on the 612 ends under 0 ps of setup, 79 of them cells of the plain ECO and 3 of its own (names of ``final.def`` against release 1.3's).
+The first repair put in 452 hold cells and the second 18 (161 HB1, 144 HB2, 129 HB3 and 36 HB4 in all), and every one of the 475 ends was clear at both corners after the last route.
+The recovery took 69 hold cells out on the 592 ends under 0 ps of setup, all of them cells of the plain ECO (names of ``final.def`` against release 1.3's).
+
+The stage came to this form in three trials of the same command, each judged as above:
+
+* Commit ``6b4939d``, one repair as the tool does it by default: 2,401 cells, because the repair also padded ends that met the margin (a survivor entry with 22 ps of hold at FF took a cell), and no recovery.
+* Commit ``cda5d1c``, the same with the recovery: 2,401 cells added and 82 taken out.
+* Commit ``aa9b4e6``, the repair only where an end misses the margin, a second repair on the routed wires, and the recovery.
 
 ====================================================  ======================  ======================  ======================
-Figure                                                Release 1.3             Without recovery        Stage
+Figure                                                Release 1.3             ``6b4939d``             ``aa9b4e6``
 ====================================================  ======================  ======================  ======================
-Bound, setup SS: WNS, ends, TNS                       -175.25, 630, -19,018   -176.60, 619, -18,690   -176.60, 547, -17,193
-Bound, hold FF: WNS, ends, TNS                        -54.54, 1,292, -35,886  -54.99, 854, -30,445    -54.99, 854, -30,445
-Bound, hold SS: WNS, TNS                              -63.62, -22,485         -61.87, -19,292         -61.87, -19,292
+Bound, setup SS: WNS, ends, TNS                       -175.25, 630, -19,018   -176.60, 619, -18,690   -175.21, 554, -17,249
+Bound, hold FF: WNS, ends, TNS                        -54.54, 1,292, -35,886  -54.99, 854, -30,445    -55.13, 854, -30,722
+Bound, hold SS: WNS, TNS                              -63.62, -22,485         -61.87, -19,292         -63.63, -21,880
 Broadcast hops, hold FF / SS                          322, -42.5 / 28, -36.3  met / met               met / met
 Survivor hops, hold FF / SS                           78, -37.5 / 15, -26.6   met / met               met / met
 Pass-two hops, hold FF / SS                           14, -45.2 / 8, -52.0    met / met               met / met
 Spine returns, hold FF / SS                           24, -39.4 / 13, -50.7   met / met               met / met
-Survivor hops, setup SS                               210, -57.8              212, -58.1              140, -26.1
+Survivor hops, setup SS                               210, -57.8              212, -58.1              132, -22.8
 Spine returns, setup SS                               4, -18.0                4, -18.1                4, -18.1
-Lockup latches, setup SS                              60, -175.2              60, -176.6              60, -176.6
-Outputs, hold FF / SS                                 82, -38.6 / 72, -27.3   82, -39.0 / 1, -2.1     82, -39.0 / 1, -2.1
-``main_data``, ``skid_data``, ``sur_data``,           -51.9 to -54.5          -52.2 to -55.0          -52.2 to -55.0
+Lockup latches, setup SS                              60, -175.2              60, -176.6              60, -175.2
+Outputs, hold FF / SS                                 82, -38.6 / 72, -27.3   82, -39.0 / 1, -2.1     82, -39.2 / 72, -27.3
+``main_data``, ``skid_data``, ``sur_data``,           -51.9 to -54.5          -52.2 to -55.0          -52.6 to -55.1
 ``p2_req_q``, hold FF
-The same classes, setup SS                            -49.8 to -89.5          -47.9 to -87.7          -47.9 to -87.7
-Flow's check: setup SS, hold SS, setup FF, hold FF    -0.00, 17.93, 43.92,    -0.00, 27.48, 43.86,    -0.00, 27.48, 43.86,
-                                                      8.17                    8.41                    8.41
+The same classes, setup SS                            -49.8 to -89.5          -47.9 to -87.7          -49.9 to -89.6
+Flow's check: setup SS, hold SS, setup FF, hold FF    -0.00, 17.93, 43.92,    -0.00, 27.48, 43.86,    -0.00, 24.98, 43.93,
+                                                      8.17                    8.41                    8.21
 Router violations (``make top-route``)                0                       0                       0
-Flat timing: setup SS, input setup SS, hold SS,       0.0, 28.7, 18.0, 7.7    0.0, 31.2, 21.3, 7.7    0.0, 31.2, 21.3, 7.7
+Flat timing: setup SS, input setup SS, hold SS,       0.0, 28.7, 18.0, 7.7    0.0, 31.2, 21.3, 7.7    0.0, 28.7, 21.3, 7.7
 hold FF
-Latest clock arrival SS / FF                          634.4 / 421.6 ps        635.1 / 422.1 ps        635.1 / 422.1 ps
+Latest clock arrival SS / FF                          634.4 / 421.6 ps        635.1 / 422.1 ps        634.4 / 421.6 ps
 Station pairs beyond 25 ps                            0                       0                       0
 Longest spine scan hop (``make top-final-check``)     42.3 um                 not run                 42.3 um
-Hold cells of the top (``make layout-metrics``)       1,224, 1.44%            3,625, 4.04%            3,543, 3.95%
+Hold cells of the top (``make layout-metrics``)       1,224, 1.44%            3,625, 4.04%            1,625, 1.95%
 ====================================================  ======================  ======================  ======================
 
-"Without recovery" is the same trial before the stage took hold cells out again (commit ``6b4939d``), judged by the same commands.
 Release 1.3's flat timing and clock figures are those of the release build's ``make flat-timing clock-report``, and its hold cells those of ``make layout-metrics`` on its ``final.def``.
+Commit ``cda5d1c`` gave 140 survivor-hop setup ends at -26.1 ps, 547 setup ends in all and 3,543 hold cells (3.95%), with the other figures of ``6b4939d``.
+
 The four padded classes are met at both corners, and the bound's hold ends at FF fell from 1,292 to 854.
-The recovery brought the survivor hops' setup under the bound from 210 ends at -57.8 ps to 140 at -26.1 ps, and the bound's setup ends from 630 to 547.
-The other classes moved by under 2 ps: the budget reference of the flat bound is now another register nearest the mean (``u_spine.u_sur_buffer.entry[13][38]`` at SS), so the port classes gained about 1.8 ps of setup and lost 0.3 to 0.5 ps of hold.
-Against release 1.3, six ends newly miss setup under the bound: ``main_data[209]`` (-2.6 ps), ``skid_data[217]`` (-1.3 ps), two survivor entries of pair 1 (-1.3 and -0.2 ps) and two lockup latches at 0.0 ps, where they borrow.
-The recovery can't take a cell out of the two west inputs, whose hold under the bound fails.
-In all, 97 ends that missed setup before lost more than 0.5 ps, at most 5.4 ps (the scan input of a survivor entry of pair 1), and the lockup latches' worst 1.4 ps, with the rerouted neighbours; the wires of these paths were not traced one by one.
-The outputs' hold at SS went from 72 ends to one, though no new cell lies on their paths, most likely because the new reference shares more of its clock path with the survivor buffer's output registers, which raises the credit that the bound adds back port by port.
-The hold cells raise the top's share from 1.44% to 3.95% of its cell area, under the 5% design target and the 7% limit, which leaves little room for a later top whose clock spreads further.
+The recovery brought the survivor hops' setup under the bound from 210 ends at -57.8 ps to 132 at -22.8 ps, and the bound's setup ends from 630 to 554.
+The hold cells of the top went from 1.44% to 1.95% of its cell area, against 4.04% without the repair's limit to ends that miss.
+The other classes moved by under 0.8 ps, and the flat bound's budget reference stayed on a slice register within 0.6 ps of release 1.3's arrivals at both corners.
+Three ends newly miss setup under the bound, all west inputs: ``main_data[209]`` (-4.4 ps), ``skid_data[217]`` (-3.2 ps) and ``skid_data[255]`` (-1.9 ps), which had 0.1 to 2.7 ps before.
+Their paths carry no new cell, and grew by 3 to 6 ps, most of it at the input buffers (``input153``, ``input204``) and the plain ECO's hold cells, whose wires have rerouted neighbours.
+The recovery can't take a cell out of them, since their hold under the bound fails.
+Nine ends that missed setup before lost more than 0.5 ps, at most 4.8 ps (the scan input of a survivor entry of pair 1).
 
 What the stage can't fix
 ------------------------
@@ -175,7 +185,7 @@ Their misses come from the clock, and where the same ends have setup, it is less
 Under the bound, the ports need the spread of the capture clock to shrink, which the clock trunk's layout must give, and the latches need their shift-only path taken out of ``func`` with its proof.
 The scan inputs end inside the slices, which the stage sees by their views, so it can't judge their setup under the bound.
 
-A first trial also let the repair pad the outputs.
+A trial before ``6b4939d`` also let the repair pad the outputs.
 In the stage's own timing it fixed all but 3 of their 82 ends at FF, but ``p2_mask`` went from met to -118.5 ps of setup under the bound at SS, and to -4.7 ps in the flow's own check at SS, so the repair's setup margin did not hold at the output ports, and the outputs were left out (``VRU_BOUND_HOLD_CLASSES`` with ``outputs``, the same command).
 That trial came before the stage took cells out again, and the outputs were not tried with it.
 
