@@ -187,7 +187,7 @@ The scan inputs end inside the slices, which the stage sees by their views, so i
 
 A trial before ``6b4939d`` also let the repair pad the outputs.
 In the stage's own timing it fixed all but 3 of their 82 ends at FF, but ``p2_mask`` went from met to -118.5 ps of setup under the bound at SS, and to -4.7 ps in the flow's own check at SS, so the repair's setup margin did not hold at the output ports, and the outputs were left out (``VRU_BOUND_HOLD_CLASSES`` with ``outputs``, the same command).
-That trial came before the stage took cells out again, and the outputs were not tried with it.
+That trial came before the later forms of the stage, and the outputs were not tried with them.
 
 Open and not run
 ----------------
