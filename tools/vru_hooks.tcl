@@ -22,3 +22,8 @@ proc vru_repair_routed {rules setup_margin hold_margin bottom top} {
 proc vru_check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# hold repair of the ends that miss the margin, since by default the repair also pads ends that meet it
+proc vru_repair_missed_hold {setup_margin hold_margin} {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+}
