@@ -89,7 +89,7 @@ It reads both corners, each a scene with a mode of its own, so that each corner'
 It extracts the routed top, reads the parasitics plainly to pin the budgets, and then reads them late with the coupling counted twice and early with it left out.
 The slices are timed by their budget views at each corner, as in the ECO's other steps.
 Every end under the hold margin is classed by the bound's rules (``flow/flat/crosstalk_classes.tsv``), and the ends of classes not in ``VRU_BOUND_HOLD_CLASSES`` are taken out of hold in this session only.
-``repair_timing -hold -hold_missed_only`` then pads the rest at both corners with a setup margin under the bound, and the touched nets are routed again by an incremental global route and the detailed router.
+The hold repair then pads those of the rest that miss the margin (the hook ``vru_repair_missed_hold``) at both corners with a setup margin under the bound, and the touched nets are routed again by an incremental global route and the detailed router.
 
 The repair prices its new wires without the bound's coupling.
 Routed, the new cells left some ends up to 8 ps short of hold, and took up to 15 ps more setup than the margin had left.

@@ -220,7 +220,7 @@ puts "bound hold: [dict size $targets] ends to repair in [llength $allowed] clas
 remove_fillers
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+vru_repair_missed_hold $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
@@ -232,7 +232,7 @@ extract_parasitics -ext_model_file $rules
 write_spef $::env(VRU_OUT)/bound_hold.spef
 read_bound $::env(VRU_OUT)/bound_hold.spef
 global_route -start_incremental
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+vru_repair_missed_hold $setup_margin $hold_margin
 set cells_added [expr {[llength [get_cells *]] - $cells_before}]
 foreach scene $scenes {
   set_mode $scene
