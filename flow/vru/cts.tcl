@@ -66,7 +66,7 @@ proc repeat {name from to net} {
 # one node of the split
 # a node stands midway between the outer taps of its span and drives its two halves alike, so every tap is
 # reached over the same count of cells and the same length of wire
-proc split {name first last input} {
+proc trunk_split {name first last input} {
   global taps tap_nets
   set x [expr {([lindex $taps $first] + [lindex $taps $last]) / 2.0}]
   if {$first == $last} {
@@ -78,7 +78,7 @@ proc split {name first last input} {
   set side 0
   foreach {from to} [list $first [expr {$half - 1}] $half $last] {
     set child [expr {([lindex $taps $from] + [lindex $taps $to]) / 2.0}]
-    split ${name}_$side $from $to [repeat ${name}_${side}_wire $x $child $output]
+    trunk_split ${name}_$side $from $to [repeat ${name}_${side}_wire $x $child $output]
     incr side
   }
 }
@@ -127,7 +127,7 @@ set trunk_nets {}
 set pin_x [expr {[ord::dbu_to_microns [lindex [$clock_port getFirstPinLocation] 0]] + 2}]
 set centre [expr {([lindex $taps 0] + [lindex $taps end]) / 2.0}]
 set entry [add_buffer clk_entry $pin_x $source]
-split clk_split 0 [expr {$pair_count - 1}] [repeat clk_trunk $pin_x $centre $entry]
+trunk_split clk_split 0 [expr {$pair_count - 1}] [repeat clk_trunk $pin_x $centre $entry]
 
 global_connect
 detailed_placement
