@@ -250,6 +250,22 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 	  || { tail -20 $(VRU_BUILD)/cts.log; exit 1; }
 	@cat $(VRU_BUILD)/reports/cts.txt
 
+# the trunk's delay from the SS Liberty, the platform's RC and a routed top's coupling (design specification, Trunk
+# keep-out), and the coupling of a routed top's trunk by the layer of each neighbour
+TRUNK_DEF ?= $(VRU_BUILD)/final.def
+TRUNK_SPEF ?= $(VRU_BUILD)/final.spef
+TRUNK_COUPLING ?= $(VRU_BUILD)/reports/trunk_coupling.tsv
+.PHONY: trunk-coupling trunk-plan
+trunk-coupling:
+	@mkdir -p $(dir $(TRUNK_COUPLING))
+	python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRUNK_SPEF) \
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef --report $(TRUNK_COUPLING)
+
+trunk-plan:
+	python3 flow/vru/trunk_plan.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
+	  --rules $(VRU_PLATFORM)/rcx_patterns.rules --coupling $(TRUNK_COUPLING) --def $(TRUNK_DEF) --slice-lef $(VRU_SLICE_LEF) \
+	  --cells $(VRU_CLOCK_BUFFER) BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L --segments 110 $(VRU_TRUNK_SEGMENT) 220
+
 # routing
 .PHONY: top-grt
 top-grt: $(VRU_BUILD)/grt.odb
