@@ -10,6 +10,16 @@ set reports $::env(VRU_OUT)/reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
+
+# keep-out of the clock trunk, up to the split first and then the split, each followed by routing the nets that it
+# moved
+source [file dirname [info script]]/trunk_keepout.tcl
+lassign [trunk_groups] trunk split
+foreach {step around kept} [list trunk $trunk $trunk split $split [concat $trunk $split]] {
+  if {[trunk_keepout $reports/trunk_keepout_${step}_drc.rpt $around $kept]} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
+  }
+}
 write_db $::env(VRU_OUT)/route_detailed.odb
 
 # repair on extracted wires

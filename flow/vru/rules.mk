@@ -89,6 +89,11 @@ VRU_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *x
   INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* ICG* DFF* DLL* DHL* SDFL*
 VRU_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 VRU_TRUNK_SEGMENT = 160
+# keep-out of the trunk after detailed routing, in um beyond each side of its M6 wires: on M6 beside them and on M4
+# under them, with a gap of VRU_TRUNK_GAP each side of every repeater pin (design specification, Trunk keep-out)
+VRU_TRUNK_M6_KEEPOUT = 0.288
+VRU_TRUNK_M4_KEEPOUT = 0.288
+VRU_TRUNK_GAP = 1.0
 VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # a bound of 25 ps left each pair's tree 29 to 41 ps wide after routing, and every late station cost hold buffers on
 # the slices' outputs
@@ -157,7 +162,8 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_SLICE_FAST_LIB=$(VRU_SLICE_FAST_LIB) \
   VRU_DONT_USE="$(VRU_DONT_USE)" \
   VRU_CLOCK_BUFFER=$(VRU_CLOCK_BUFFER) \
-  VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
+  VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) VRU_TRUNK_M4_KEEPOUT=$(VRU_TRUNK_M4_KEEPOUT) \
+  VRU_TRUNK_M6_KEEPOUT=$(VRU_TRUNK_M6_KEEPOUT) VRU_TRUNK_GAP=$(VRU_TRUNK_GAP) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
   VRU_CLOCK_STATION_PATTERN='$(VRU_CLOCK_STATION_PATTERN)' \
@@ -277,7 +283,7 @@ $(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recove
 	@cat $(VRU_BUILD)/reports/grt.txt
 
 # detailed routing, fillers and extraction
-$(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/trunk_keepout.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
 	@echo routing: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/route.tcl > $(VRU_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/route.log; exit 1; }
