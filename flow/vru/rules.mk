@@ -261,11 +261,16 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 TRUNK_DEF ?= $(VRU_BUILD)/final.def
 TRUNK_SPEF ?= $(VRU_BUILD)/final.spef
 TRUNK_COUPLING ?= $(VRU_BUILD)/reports/trunk_coupling.tsv
-.PHONY: trunk-coupling trunk-plan
+.PHONY: trunk-coupling trunk-plan trunk-tracks
 trunk-coupling:
 	@mkdir -p $(dir $(TRUNK_COUPLING))
 	python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRUNK_SPEF) \
 	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef --report $(TRUNK_COUPLING)
+
+# tracks of the spine channel that the trunk's keep-out closes, at the cuts of channel-tracks
+trunk-tracks:
+	python3 flow/vru/keepout_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
+	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
 
 trunk-plan:
 	python3 flow/vru/trunk_plan.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
