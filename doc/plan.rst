@@ -294,13 +294,65 @@ Skew between a station and its slice ports  25 ps at both corners       120 ps a
 ==========================================  ==========================  ======================
 
 The clock enters at the west pin.
-At the top a buffered trunk on M6 in the spine channel, with a non-default rule, runs to the block centre and then splits symmetrically along the spine to a tap for each pair, so every slice clock pin sees the same arrival.
+At the top a buffered trunk on M6 in the spine channel runs to the block centre and then splits symmetrically along the spine to a tap for each pair, so every slice clock pin sees the same arrival.
 Spine stations hang on the nearest tap, delayed to the slices' internal latency so that they land in the skew window of the slice port registers.
 In the slice, the clock pin is at the middle of the pin edge, and the 34 memory clock gates, each beside the macro clock pin that it drives (25 fF, against about 0.6 fF for a flop), are balanced with the flops on one tree.
 
 The shader clusters balance their clocks to 650 ps, and aligning the block with them is a rule of integration, not a target of the block.
 The block's port budgets count from the mean clock arrival at its registers, as sign-off times them, and its insertion stays at most 650 ps, so the chip's clock tree can always align the block by delaying its ``clk`` pin.
 The delay to add is 650 ps less the mean arrival at the port registers of the edge that faces the clusters, at each corner; the integration notes give the figures.
+
+Trunk keep-out
+~~~~~~~~~~~~~~
+
+The trunk and its split are the clock wires that all the registers share, and the crosstalk bound times them late on the launch side and early on the capture side.
+The split's west half runs back along the trunk, so up to three trunk nets lie side by side between x = 236 and 345 um.
+No switching wire may run beside the trunk on M6 or under it on M4, from the buffer next to the clock pin through the split to each pair's tap.
+
+The trunk's rule (``clock_trunk``) asks for twice the width and spacing on M6, but the router draws a wide rule on M6 at the layer's least width and without the rule's spacing.
+The trunk of release 1.3 is therefore an M6 wire of 0.032 um with hop wires beside it, and per micron of M6 it extracts to 0.107 fF to ground and 0.061 fF of coupling.
+Of the coupling, 0.048 fF goes to M6 wires beside the trunk, 0.006 fF to M4 wires under it, 0.004 fF to M5 wires that cross it and 0.002 fF each to M7 and to M2 and M3 (``make trunk-coupling`` on release 1.3's routed top).
+
+The extraction rules give the capacitance of a least-width M6 wire over M3 by the distance to its neighbour on M6, for each side:
+
+=======================  ================  ==============
+Neighbour on M6          Coupling (fF/um)  Ground (fF/um)
+=======================  ================  ==============
+Signal wire at 0.096 um  0.047             0.018
+VSS shield at 0.192 um                     0.050
+None within 0.288 um                       0.046
+=======================  ================  ==============
+
+The rules give no coupling beyond 0.288 um, so a neighbour moved out of that distance turns 0.6 of its coupling into capacitance to ground, and a VSS shield at 0.192 um costs 0.004 fF/um a side more than no neighbour at all.
+Under the trunk, M4's width table allows 0.024, 0.12, 0.216, 0.312 and 0.408 um, and a wide M4 wire needs 0.072 um from any other metal.
+A VSS shield of 0.408 um centred on a VSS rail comes within 0.054 um of the VDD via pads of the grid's M2 to M5 stacks, and one of 0.312 um would cover the trunk's shadow only if the trunk lay over a VSS rail, which the router does not promise.
+The trunk is therefore kept clear of other wires rather than shielded.
+
+The delay is taken as for the station hops: each stage is the repeater's delay from the SS Liberty at its whole load, the split's first driver loaded by both halves, plus 0.38 RC of its wire and 0.69 times the wire's resistance into the next input, with M6 at 11.9 ohm/um.
+From the pin to the farthest tap the trunk is 779 um in six stages of BUFx12f, three of about 150 um to the block's centre and three of 109 um in the split.
+The bound's late wire counts the coupling twice and its early wire not at all:
+
+=========================  ==========  =========  ==========  ====================
+Trunk wire                 Delay (ps)  Late (ps)  Early (ps)  Late less early (ps)
+=========================  ==========  =========  ==========  ====================
+As routed in release 1.3   332.3       398.7      263.2       135.5
+Keep-out                   311.2       326.6      295.8       30.8
+VSS shields at 0.192 um    320.1       335.3      304.7       30.6
+=========================  ==========  =========  ==========  ====================
+
+BUFx16f and BUFx24 are 4 to 41 ps slower at every segment length, and segments of 110 or 220 um are 7 to 10 ps slower than 160 um, so the driver and the segment stay (BUFx12f, 160 um).
+The keep-out takes about 21 ps off the insertion of 634.4 ps at SS, and since every branch of the split gets the same keep-out, the taps move together and the stations keep their skew to the slices.
+``make trunk-plan`` prints both tables.
+
+The keep-out is laid after detailed routing, around the trunk's routed wires, so that it follows the trunk's jogs between tracks (``flow/vru/trunk_keepout.tcl``).
+Obstructions cover M6 beside every M6 wire of the trunk, so that the nearest other M6 wire lies at least 0.288 um from the trunk, and M4 under the same wires and 0.288 um beyond each side.
+Each pin of a trunk net leaves a gap of 1 um each side for the repeaters' via stacks and the taps' nets, and the trunk's own wires and vias keep 2.5 times M6's spacing and three times M4's from the obstructions, which leaves no room for another wire between them.
+The router's check then lists the nets whose wires meet the obstructions, and these lose their wires and are routed again.
+The trunk up to the split is cleared first, which moves the split's wires that run beside it, and the split after them, so that the trunk's nets are also kept apart from each other.
+The obstructions stay in the database, so the repairs on extracted wires and the ECO route around them too.
+
+On release 1.3's placement and tree the keep-out took the trunk's coupling from 79.9 to 0.8 fF, most of what is left on M5 crossings, and the latest clock arrival at SS from 634.4 to 584.0 ps, with no station pair beyond 25 ps (runs/trunk_shield.rst).
+The model foretold 21 ps of the 50 ps, since it kept the coupling to M4 and gave 0.6 of the removed coupling back as ground, where the extraction gave back less (0.134 fF/um in all, against 0.149).
 
 Hold and power
 ^^^^^^^^^^^^^^
@@ -415,34 +467,35 @@ Spine channel tracks
 ^^^^^^^^^^^^^^^^^^^^
 
 The channel between the slice rows is 32.13 um high and holds 1,171 tracks on M4 and M6, for about 540 east-west wires.
-The free tracks are derived from the routed top of release 1.2 at the busiest cut, at the survivor station of pair 1, and at a cut between two pairs' stations.
+The budget is taken from release 1.3's routed top at the survivor station of pair 1 (x = 390 um) and at a cut between two pairs' stations (x = 550 um), with the trunk's keep-out as its trial laid it (runs/trunk_shield.rst).
 A via landing takes about 0.1 um of its track, and the via stacks are counted over 4 um of the channel's length.
 
-========================================  ============  ============
-Item (tracks of M4 and M6)                Station       Mid-hop
-========================================  ============  ============
-Tracks                                    1,171         1,171
-Fill limit of 85%                         995           995
-Routed signal wires, local ones included  522           343
-Supply                                    14            14
-Clock rules (trunk at three tracks a net,
-branches at one more a net)               16            16
-Via stacks to the stations                38            11
-Via stacks to the repeaters               5             5
-Free                                      400           606
-========================================  ============  ============
+==============================================  ============  ============
+Item (tracks of M4 and M6)                      Station       Mid-hop
+==============================================  ============  ============
+Tracks                                          1,171         1,171
+Fill limit of 85%                               995           995
+Routed signal wires, local ones included        545           466
+Supply                                          14            14
+Clock wires                                     9             4
+Twice the spacing, two tracks a ruled wire      72            128
+Trunk keep-out                                  38            19
+Via stacks                                      40            19
+Free                                            277           345
+==============================================  ============  ============
 
 A wire with twice the spacing takes one track more where rule wires lie side by side, and two where it lies between plain wires, so the budget reckons two.
 Twice the spacing for every east-west wire would need at least 540 tracks more than the busiest cut has free.
-At two tracks a wire the station cut allows 200 rule wires, so the rule goes to the 200 hop chains with the least slack under the bound, every wire of a chain included.
+The rule goes to the 200 hop chains with the least slack under the bound, every wire of a chain included, which release 1.2's station cut allowed at two tracks a wire (400 tracks free); 30 of their wires and 6 clock branches cross the station cut of release 1.3.
 ``flow/vru/hop_spacing.tcl`` ranks the chains after the first global route, with each layer's capacitance at 1.4 times the platform's value, and gives the rule (``station_hop``, twice the spacing on M2 to M7) before the second global route.
-``make channel-tracks`` counts a routed top's tracks at the cuts of this table.
+Along the whole channel release 1.3's wires fill at most 587 tracks (x = 405 um), and with the keep-out at most 647 (x = 270 um, where three trunk nets run side by side and the keep-out closes 76 tracks), 55% of the tracks and under the fill limit.
+``make channel-tracks`` counts a routed top's tracks at the cuts of this table, and ``make trunk-tracks`` the tracks that the keep-out closes there.
 
 Clock branches
 ^^^^^^^^^^^^^^
 
 Under the bound the launch and capture branches of two pairs part below the trunk, and each carries its own coupling, late on one side and early on the other.
-The trunk has twice the width and spacing on M6, and the tree builder gives twice the spacing on every layer to the upper half of the levels below each tap.
+The trunk is kept clear of other wires (Trunk keep-out), and the tree builder gives twice the spacing on every layer to the upper half of the levels below each tap.
 Every net from a tap down to a station register, the leaves at the registers included, gets the rule ``clock_branch``: twice the spacing on M2 to M7 at the least width, since the layers' width tables have no width of twice the least.
 ``flow/vru/cts.tcl`` gives it after the tree is built, to 421 nets.
 The insertion limit of 650 ps and the 25 ps station target hold with the rule (runs/spine_clock.rst).
