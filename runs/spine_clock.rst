@@ -92,6 +92,7 @@ Flow's routed setup at SS                   met                 met             
 A took 15 to 20 ps from the classes that the reference's clock carries, but its shorter segments put two more repeaters on every branch and a survivor station register at 682.3 ps, over the 650 ps insertion limit, so it is not kept.
 B's BUFx24 repeaters and wider wire made the clock later and its early and late arrivals further apart, and the layout missed the flow's own setup check.
 Neither touches the coupling across the layers, which only a keep-out of the hop buses under the trunk or a grounded neighbour would cut; neither was tried.
+A keep-out of every other wire beside the trunk on M6 and under it on M4 was tried later on release 1.3's layout, where most of the trunk's coupling turned out to be on M6, since the router drops the wide rule's spacing (runs/trunk_shield.rst).
 
 What was not checked
 --------------------

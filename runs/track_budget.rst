@@ -8,7 +8,7 @@ The channel has room for the rule on part of its wires only (design specificatio
 What was run
 ------------
 
-The release 1.2 counts are ``make channel-tracks CHANNEL_TRACKS_DEF=`` the routed ECO top of release 1.2 (``build/eco/final.def`` of commit ``75af3fe``); the design specification takes its budget from them.
+The release 1.2 counts are ``make channel-tracks CHANNEL_TRACKS_DEF=`` the routed ECO top of release 1.2 (``build/eco/final.def`` of commit ``75af3fe``); the design specification took its first budget from them, and now takes it from release 1.3 (below).
 The trial is ``make top-layout NUM_CORES=4 SLICE_CORES=4`` at commit ``6a54495`` (kept as ``build/vru_ndr``), timed as the hop trial was (runs/spine_hops.rst) and compared with it (commit ``965c631``, ``build/vru_hops``).
 
 The ranking gave the rule to 539 nets of 200 chains, from -96.4 ps to +196.9 ps of estimated slack::
@@ -18,26 +18,26 @@ The ranking gave the rule to 539 nets of 200 chains, from -96.4 ps to +196.9 ps 
 Results
 -------
 
-====================================  ====================  ====================
-Figure                                Hops alone (965c631)  With the rule (6a54495)
-====================================  ====================  ====================
-Bound, spine classes: ends missed     28                    7, and one scan input
-Bound, spine classes: worst, TNS      -26.1 ps, -158.8 ps   -30.2 ps, -134.0 ps
-Broadcast stations                    none                  1 end, -19.1 ps (reset)
-Survivor stations                     9 ends, -12.6 ps      3 ends, -22.3 ps
-Pass-two stations                     none                  none
-East end (pass-two, survivor buffer)  19 ends, -26.1 ps     3 ends, -30.2 ps
-Scan inputs                           none                  1 end, -44.4 ps
-Bound, every end: WNS, ends, TNS      -52.7, 110, -1,622    -59.1, 78, -1,443
-Flat timing, setup SS / hold FF       0.0 / +7.9 ps         0.0 / +7.9 ps
-Latest clock arrival, SS              639.3 ps              645.4 ps
-Station pairs beyond 25 ps, SS / FF   0 / 0                 0 / 0
-Hold buffers of the top               2.90%                 1.46%
-Global route over adjusted capacity   139 edges, 168 tracks 150 edges, 176 tracks
-Router violations                     0                     0
-M4 and M6 tracks used, station cut    568 of 1,171          588 of 1,171
-M4 and M6 tracks used, mid-hop cut    515 of 1,171          522 of 1,171
-====================================  ====================  ====================
+====================================  ========================  ========================
+Figure                                Hops alone (965c631)      With the rule (6a54495)
+====================================  ========================  ========================
+Bound, spine classes: ends missed     28                        7, and one scan input
+Bound, spine classes: worst, TNS      -26.1 ps, -158.8 ps       -30.2 ps, -134.0 ps
+Broadcast stations                    none                      1 end, -19.1 ps (reset)
+Survivor stations                     9 ends, -12.6 ps          3 ends, -22.3 ps
+Pass-two stations                     none                      none
+East end (pass-two, survivor buffer)  19 ends, -26.1 ps         3 ends, -30.2 ps
+Scan inputs                           none                      1 end, -44.4 ps
+Bound, every end: WNS, ends, TNS      -52.7, 110, -1,622        -59.1, 78, -1,443
+Flat timing, setup SS / hold FF       0.0 / +7.9 ps             0.0 / +7.9 ps
+Latest clock arrival, SS              639.3 ps                  645.4 ps
+Station pairs beyond 25 ps, SS / FF   0 / 0                     0 / 0
+Hold buffers of the top               2.90%                     1.46%
+Global route over adjusted capacity   139 edges, 168 tracks     150 edges, 176 tracks
+Router violations                     0                         0
+M4 and M6 tracks used, station cut    568 of 1,171              588 of 1,171
+M4 and M6 tracks used, mid-hop cut    515 of 1,171              522 of 1,171
+====================================  ========================  ========================
 
 The global route's figure is the count of gcell edges over the capacity that the flow's layer adjustment leaves, all of them with free tracks left, from the second global route's ``GRT-9010`` line.
 The track counts are signal, clock and supply wires at x = 390 um and x = 550 um; across the whole channel the busiest cut of the trial uses 683 tracks, 58% of them and under the 85% fill limit, against 554 on the top before the hops.
@@ -52,9 +52,34 @@ A top built from the merge with the two-read bound (commit ``a68eafd``, ``build/
 Its bound is given with the hops' (runs/spine_hops.rst): no broadcast or pass-two hop misses setup, and the survivor hops miss at 149 ends, -81.1 ps at worst.
 The hops alone were not timed on this bound, so the share of the spacing rule in these figures is not known.
 
+On release 1.3, with the trunk's keep-out
+-----------------------------------------
+
+The budget was taken again from release 1.3's routed top (``build14/vru/final.def``) by ``make channel-tracks``, with the tracks that the trunk's keep-out closes in its trial (trial 4 of runs/trunk_shield.rst, ``build/t4_two_pass``) by ``make trunk-tracks``.
+The busiest cut was found by ``flow/vru/channel_tracks.py`` and ``flow/vru/keepout_tracks.py`` at cuts every 5 um from x = 25 to 885 um.
+The ruled wires at each cut were counted from the DEF's nets with ``station_hop`` and ``clock_branch``.
+
+==========================================  ====================  ====================
+Tracks of M4 and M6                         Station (x = 390 um)  Mid-hop (x = 550 um)
+==========================================  ====================  ====================
+Signal wires, release 1.3                   545                   466
+Clock wires, release 1.3                    9                     4
+Supply, release 1.3                         14                    14
+Via stacks within 2 um, M4 / M6             1,250 / 366           555 / 199
+Ruled wires crossing, hops and branches     30, 6                 62, 2
+Closed by the trunk's keep-out, M4 / M6     26 / 12               13 / 6
+Wires and supply in trial 4                 561                   481
+==========================================  ====================  ====================
+
+The design specification's budget (Spine channel tracks) takes 0.1 um of a track for each via stack over the 4 um window and two tracks for each ruled wire, which leaves 277 tracks free at the station cut and 345 at the mid-hop cut, under the fill limit of 995.
+Along the whole channel release 1.3's wires use at most 587 tracks, at x = 405 um, 50% of the 1,171.
+The keep-out closes up to 76 tracks (49 on M4 and 27 on M6 at x = 270 um, where three trunk nets run side by side), and with it the busiest cut is that one, with 571 tracks of release 1.3's wires and 76 closed, 647 or 55%; in the trial's own layout the busiest cut is x = 290 um, 573 and 56, 629 or 54%.
+The 683 tracks above came from the trial at commit ``6a54495`` before release 1.3; release 1.3's own routes use 96 fewer at their busiest cut.
+
 What was not checked
 --------------------
 
+The keep-out's closed tracks were measured on the trial's layout and added to release 1.3's wires, whose routes in the keep-out moved in the trial; the trial's own wires use 7 tracks fewer at the station cut and 3 at the mid-hop cut.
 Only one count of ruled chains was tried; the budget's 200 is the conservative end, at two tracks a wire.
 The ranking is an estimate on the global routes, so chains ranked just above or below the cut may swap on the routed top.
 The clock rules were counted at their planned tracks and not measured on their own.
