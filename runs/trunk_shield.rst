@@ -133,7 +133,7 @@ Flat timing's input setup at SS fell to +16.8 ps in trial 3, with the west link'
 What was not checked
 --------------------
 
-The bound reports 13 of its rows in ``signoff/pending`` as failed in trial 4, since their classes no longer miss; the rows were not changed, and so the bound's verdict on the trial is a failure.
+The bound reports 11 of its rows in ``signoff/pending`` as failed in trial 4 (13 in trial 3), since their classes no longer miss; the rows were not changed, so the bound's verdict on both trials is a failure.
 Sign-off was not run on either trial, and in particular the routing obstructions that stay in the final DEF were not read by the sign-off command.
 The clock delay that chip integration adds to align the block with the clusters (94.0 ps at SS on release 1.3, doc/integration.rst) changes with the insertion and was not worked out again.
 The model of the design specification foretold 21 ps less insertion and the trials gave 50 ps; the model kept the coupling to M4 and gave 0.6 of the removed M6 coupling back as ground, where the extraction gave less back.

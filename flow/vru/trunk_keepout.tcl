@@ -1,10 +1,7 @@
-# keep-out of the clock trunk
-# After detailed routing, every other wire is cleared from the trunk's shadow on M4 and from beside it on M6 as far as
-# the extraction's reach (design specification, Trunk keep-out). The trunk is found by its rule and its wires are read
-# from the routed database, so the keep-out follows the trunk's jogs. Obstructions are laid around its wires, the nets
-# that they hit lose their wires and are routed again, and the obstructions stay for the repairs and the ECO.
-# The split's west half runs back along the trunk, so the trunk up to the split is cleared first, which moves the
-# split's nets that lie beside it, and the split is cleared after them.
+# keep-out of the clock trunk (design specification, Trunk keep-out)
+# The keep-out is laid around the trunk's routed wires rather than planned ahead: obstructions laid before global
+# routing missed most of the trunk, since the global router kept the trunk's nets to no lane, and a wide spacing rule
+# sent the trunk off M6. The obstructions stay in the database for the repairs and the ECO.
 
 # rectangles less one hole, each as {x1 y1 x2 y2}
 proc trunk_subtract {rects hole} {
