@@ -11,11 +11,16 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
 
-# keep-out of the clock trunk, up to the split first and then the split, each followed by routing the nets that it
-# moved
+# keep-out of the clock trunk, up to the split first, then the split, then the tree's branches along the spine, each
+# followed by routing the nets that it moved
 source [file dirname [info script]]/trunk_keepout.tcl
 lassign [trunk_groups] trunk split
-foreach {step around kept} [list trunk $trunk $trunk split $split [concat $trunk $split]] {
+set steps [list trunk $trunk $trunk split $split [concat $trunk $split]]
+if {$::env(VRU_TRUNK_TREE_LENGTH) > 0} {
+  set tree [trunk_tree_nets $::env(VRU_TRUNK_TREE_LENGTH)]
+  lappend steps tree $tree [concat $trunk $split $tree]
+}
+foreach {step around kept} $steps {
   if {[trunk_keepout $reports/trunk_keepout_${step}_drc.rpt $around $kept]} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
   }

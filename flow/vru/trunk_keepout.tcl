@@ -76,6 +76,31 @@ proc trunk_groups {} {
   list $before $after
 }
 
+# clock nets below the taps with at least this many um of wire on M6, the branches that run along the spine
+proc trunk_tree_nets {length} {
+  set block [ord::get_db_block]
+  set least [expr {round($length * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    set total 0
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
+        incr total [expr {max([$shape xMax] - [$shape xMin] - ([$shape yMax] - [$shape yMin]), 0)}]
+      }
+    }
+    if {$total >= $least} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # obstructions around the wires of the nets named in around, less the wires of every net named in kept; returns the
 # count of other nets that they hit, which lose their wires
 proc trunk_keepout {report around kept} {
