@@ -349,10 +349,11 @@ Obstructions cover M6 beside every M6 wire of the trunk, so that the nearest oth
 Each pin of a trunk net leaves a gap of 1 um each side for the repeaters' via stacks and the taps' nets, and the trunk's own wires and vias keep 2.5 times M6's spacing and three times M4's from the obstructions, which leaves no room for another wire between them.
 The router's check then lists the nets whose wires meet the obstructions, and these lose their wires and are routed again.
 The trunk up to the split is cleared first, which moves the split's wires that run beside it, and the split after them, so that the trunk's nets are also kept apart from each other.
+A third pass lays the same keep-out around the tree's nets below the taps that run 20 um or more on M6 (``VRU_TRUNK_TREE_LENGTH``), the branches that part between pairs along the spine, whose coupling the first two passes leave.
 The obstructions stay in the database, so the repairs on extracted wires and the ECO route around them too.
 
-On release 1.3's placement and tree the keep-out took the trunk's coupling from 79.9 to 0.8 fF, most of what is left on M5 crossings, and the latest clock arrival at SS from 634.4 to 584.0 ps, with no station pair beyond 25 ps (runs/trunk_shield.rst).
-The model foretold 21 ps of the 50 ps, since it kept the coupling to M4 and gave 0.6 of the removed coupling back as ground, where the extraction gave back less (0.134 fF/um in all, against 0.149).
+On release 1.3's placement and tree the keep-out took the trunk's coupling from 79.9 to 0.6 fF, most of what is left on M5 crossings, and the latest clock arrival at SS from 634.4 to 585.0 ps, with no station pair beyond 25 ps; the third pass took the coupling of the tree's nets along the spine from 74.4 to 11.5 fF (runs/trunk_shield.rst).
+The model foretold 21 ps of the 49 ps, since it kept the coupling to M4 and gave 0.6 of the removed coupling back as ground, where the extraction gave back less (0.134 fF/um in all, against 0.149).
 
 Hold and power
 ^^^^^^^^^^^^^^
@@ -467,7 +468,7 @@ Spine channel tracks
 ^^^^^^^^^^^^^^^^^^^^
 
 The channel between the slice rows is 32.13 um high and holds 1,171 tracks on M4 and M6, for about 540 east-west wires.
-The budget is taken from release 1.3's routed top at the survivor station of pair 1 (x = 390 um) and at a cut between two pairs' stations (x = 550 um), with the trunk's keep-out as its trial laid it (runs/trunk_shield.rst).
+The budget is taken from release 1.3's routed top at the survivor station of pair 1 (x = 390 um) and at a cut between two pairs' stations (x = 550 um), with the clock's keep-out (Trunk keep-out) as its trial laid it (runs/trunk_shield.rst).
 A via landing takes about 0.1 um of its track, and the via stacks are counted over 4 um of the channel's length.
 
 ==============================================  ============  ============
@@ -479,16 +480,16 @@ Routed signal wires, local ones included        545           466
 Supply                                          14            14
 Clock wires                                     9             4
 Twice the spacing, two tracks a ruled wire      72            128
-Trunk keep-out                                  38            19
+Clock keep-out                                  56            19
 Via stacks                                      40            19
-Free                                            277           345
+Free                                            259           345
 ==============================================  ============  ============
 
 A wire with twice the spacing takes one track more where rule wires lie side by side, and two where it lies between plain wires, so the budget reckons two.
 Twice the spacing for every east-west wire would need at least 540 tracks more than the busiest cut has free.
 The rule goes to the 200 hop chains with the least slack under the bound, every wire of a chain included, which release 1.2's station cut allowed at two tracks a wire (400 tracks free); 30 of their wires and 6 clock branches cross the station cut of release 1.3.
 ``flow/vru/hop_spacing.tcl`` ranks the chains after the first global route, with each layer's capacitance at 1.4 times the platform's value, and gives the rule (``station_hop``, twice the spacing on M2 to M7) before the second global route.
-Along the whole channel release 1.3's wires fill at most 587 tracks (x = 405 um), and with the keep-out at most 647 (x = 270 um, where three trunk nets run side by side and the keep-out closes 76 tracks), 55% of the tracks and under the fill limit.
+Along the whole channel release 1.3's wires fill at most 587 tracks (x = 405 um), and with the keep-out at most 725 (x = 295 um, where three trunk nets and the tree's branches run side by side and the keep-out closes 153 tracks), 62% of the tracks and under the fill limit.
 ``make channel-tracks`` counts a routed top's tracks at the cuts of this table, and ``make trunk-tracks`` the tracks that the keep-out closes there.
 
 Clock branches

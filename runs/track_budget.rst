@@ -55,7 +55,7 @@ The hops alone were not timed on this bound, so the share of the spacing rule in
 On release 1.3, with the trunk's keep-out
 -----------------------------------------
 
-The budget was taken again from release 1.3's routed top (``build14/vru/final.def``) by ``make channel-tracks``, with the tracks that the trunk's keep-out closes in its trial (trial 4 of runs/trunk_shield.rst, ``build/t4_two_pass``) by ``make trunk-tracks``.
+The budget was taken again from release 1.3's routed top (``build14/vru/final.def``) by ``make channel-tracks``, with the tracks that the clock's keep-out closes in its trials (trials 4 and 5 of runs/trunk_shield.rst, ``build/t4_two_pass`` and ``build/t5_tree``) by ``make trunk-tracks``.
 The busiest cut was found by ``flow/vru/channel_tracks.py`` and ``flow/vru/keepout_tracks.py`` at cuts every 5 um from x = 25 to 885 um.
 The ruled wires at each cut were counted from the DEF's nets with ``station_hop`` and ``clock_branch``.
 
@@ -67,13 +67,15 @@ Clock wires, release 1.3                    9                     4
 Supply, release 1.3                         14                    14
 Via stacks within 2 um, M4 / M6             1,250 / 366           555 / 199
 Ruled wires crossing, hops and branches     30, 6                 62, 2
-Closed by the trunk's keep-out, M4 / M6     26 / 12               13 / 6
+Closed by the keep-out, trial 4, M4 / M6    26 / 12               13 / 6
+Closed by the keep-out, trial 5, M4 / M6    38 / 18               13 / 6
 Wires and supply in trial 4                 561                   481
 ==========================================  ====================  ====================
 
-The design specification's budget (Spine channel tracks) takes 0.1 um of a track for each via stack over the 4 um window and two tracks for each ruled wire, which leaves 277 tracks free at the station cut and 345 at the mid-hop cut, under the fill limit of 995.
+The design specification's budget (Spine channel tracks) takes 0.1 um of a track for each via stack over the 4 um window and two tracks for each ruled wire, which leaves 259 tracks free at the station cut and 345 at the mid-hop cut with trial 5's keep-out, under the fill limit of 995 (277 at the station cut with trial 4's).
 Along the whole channel release 1.3's wires use at most 587 tracks, at x = 405 um, 50% of the 1,171.
-The keep-out closes up to 76 tracks (49 on M4 and 27 on M6 at x = 270 um, where three trunk nets run side by side), and with it the busiest cut is that one, with 571 tracks of release 1.3's wires and 76 closed, 647 or 55%; in the trial's own layout the busiest cut is x = 290 um, 573 and 56, 629 or 54%.
+Trial 4's keep-out closes up to 76 tracks (49 on M4 and 27 on M6 at x = 270 um, where three trunk nets run side by side), and with it the busiest cut is that one, with 571 tracks of release 1.3's wires and 76 closed, 647 or 55%.
+Trial 5's closes up to 153 tracks at x = 295 um, where the tree's branches run beside the trunk too, and with it the busiest cut is that one, with 572 tracks of release 1.3's wires and 153 closed, 725 or 62%; in trial 5's own layout the same cut has 526 wires and 679 tracks in all.
 The 683 tracks above came from the trial at commit ``6a54495`` before release 1.3; release 1.3's own routes use 96 fewer at their busiest cut.
 
 What was not checked

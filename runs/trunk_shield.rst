@@ -10,6 +10,7 @@ The design specification (Trunk keep-out) derives the fix from the extraction ru
 Supply shields on M6 cost 9 ps more than the keep-out for the same coupling, and a VSS shield on M4 has no legal width clear of the grid's VDD via pads.
 The driver and the segment stay (BUFx12f every 160 um).
 ``flow/vru/trunk_keepout.tcl`` now lays the keep-out after detailed routing, around the trunk's routed wires, first for the trunk up to the split and then for the split, and routes again every net that its obstructions hit.
+A third pass lays the same keep-out around the tree's nets below the taps that run 20 um or more on M6, where most of the clock's coupling was left after the first two.
 
 What was run
 ------------
@@ -17,7 +18,7 @@ What was run
 Release 1.3's build (``build14``: top, slice, budget views) was copied into the build folder, and each trial was laid out from the clock tree to GDS on release 1.3's placement by ``make top-layout -o build/vru/placed.def NUM_CORES=8`` and kept as ``build/<trial>``.
 The clock tree stage of every trial reported the same figures as release 1.3's.
 Each trial was measured by ``make trunk-coupling`` (``flow/vru/trunk_coupling.py``), which takes each coupling capacitance of a trunk net from the SPEF and gives it to the layers on which the neighbour's wires come within 0.3 um of the trunk's wires in the DEF, shared by their area there over the count of layers between.
-Trials 3 and 4 were then judged by ``make flat-timing clock-report FLAT_BUILD=build/flat/<trial> FLAT_CORES=4``, ``make top-final-check`` and ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/<trial> CROSSTALK_CORES=4``, each with ``VRU_BUILD=build/<trial>``, one at a time, against release 1.3's own runs in ``build14``.
+Trials 3, 4 and 5 were then judged by ``make flat-timing clock-report FLAT_BUILD=build/flat/<trial> FLAT_CORES=4``, ``make top-final-check`` and ``make crosstalk-bound CROSSTALK_BUILD=build/crosstalk/<trial> CROSSTALK_CORES=4``, each with ``VRU_BUILD=build/<trial>``, one at a time, against release 1.3's own runs in ``build14``.
 
 ====  =================================================================================  ================  =========================
 No.   Keep-out                                                                           Build             Script
@@ -29,6 +30,8 @@ No.   Keep-out                                                                  
       global route
 3     After detailed routing, around all trunk nets at once                              ``t3_keepout``    working tree, not kept
 4     As 3, the trunk up to the split first and the split after it                       ``t4_two_pass``   commit ``4d8a9ad``
+5     As 4, and a third pass around the tree's nets below the taps with 20 um or more    ``t5_tree``       commit ``60da73d``
+      of M6
 ====  =================================================================================  ================  =========================
 
 Trials 1 and 2 failed because the routers did not keep the trunk's nets to their lanes: in trial 1 only the entry net and the trunk's second net ran in the lane, in trial 2 only the entry net ran in its own, and the others ran outside the obstructions, in trial 2 with more coupling than release 1.3.
@@ -38,6 +41,10 @@ In trial 4 the first pass moved 599 nets, the split's among them, and the second
 
   trunk keep-out: 3 nets guarded, 3 kept, 970 obstructions, 599 nets routed again
   trunk keep-out: 5 nets guarded, 8 kept, 2148 obstructions, 1731 nets routed again
+
+Trial 5 made the same two passes and a third around 50 nets of the tree::
+
+  trunk keep-out: 50 nets guarded, 58 kept, 2948 obstructions, 2572 nets routed again
 
 Coupling by layer
 -----------------
@@ -52,6 +59,7 @@ Trial 1             149.7   55.5      0.82   0.63   6.65   5.86   39.37  2.10
 Trial 2             142.5   98.6      1.16   0.47   9.02   6.47   77.92  3.52
 Trial 3             165.7   9.5       0.21   0.06   0.04   0.78   8.23   0.19   6.22
 Trial 4             173.3   0.8       0.04   0.04   0.03   0.50   0.21   0.01   0.23
+Trial 5             173.6   0.6       0.03   0.03   0.01   0.36   0.15   0.00   0.23
 ==================  ======  ========  =====  =====  =====  =====  =====  =====  ==============
 
 Trunk to trunk counts each coupling between two trunk nets on both of them; it is part of the M6 column.
@@ -62,81 +70,86 @@ The 0.5 fF left on M5 are worth about 1 ps between the trunk's late and early wi
 Results
 -------
 
-======================================  ====================  ====================  ====================
-Figure                                  Release 1.3           Trial 3               Trial 4
-======================================  ====================  ====================  ====================
-Flow, routed setup at SS                -0.00 ps              -0.00 ps              -0.00 ps
-Flow, routed hold at SS / FF            +17.9 / +8.2 ps       +16.3 / +8.2 ps       +17.7 / +8.2 ps
-Flow, setup at FF                       +43.9 ps              +48.9 ps              +48.4 ps
-Router violations                       0                     0                     0
-Hold buffers of the top, routed         1.83%                 1.83%                 1.83%
-Latest clock arrival, SS / FF           634.4 / 421.6 ps      585.8 / 386.5 ps      584.0 / 385.0 ps
-Station pairs, least and most at SS     -14.5 to +11.7 ps     -14.4 to +11.0 ps     -16.6 to +9.5 ps
-Station pairs beyond 25 ps, SS / FF     0 / 0                 0 / 0                 0 / 0
-Skew within a slice, SS                 16.1 ps               16.1 ps               16.1 ps
-Flat timing, setup SS, input paths      +28.7 ps              +16.8 ps              +27.9 ps
-Flat timing, hold SS / FF               +18.0 / +7.7 ps       +16.4 / +7.7 ps       +17.7 / +7.7 ps
-Bound, setup SS: WNS, ends              -175.3 ps, 630        -44.4 ps, 83          -26.2 ps, 77
-Bound, hold FF: WNS, ends               -54.5 ps, 1,292       -15.3 ps, 190         -10.8 ps, 79
-Bound's budget reference, early / late  457.3 / 689.7 ps      481.2 / 585.9 ps      486.7 / 578.5 ps
-Bound, classes that miss                24                    11                    13
-top-final-check                         11 passed             11 passed             11 passed
-======================================  ====================  ====================  ====================
+=======================================  ===================  ===================  ===================  ===================
+Figure                                   Release 1.3          Trial 3              Trial 4              Trial 5
+=======================================  ===================  ===================  ===================  ===================
+Flow, routed setup at SS                 -0.00 ps             -0.00 ps             -0.00 ps             -0.00 ps
+Flow, routed hold at SS / FF             +17.9 / +8.2 ps      +16.3 / +8.2 ps      +17.7 / +8.2 ps      +18.3 / +8.1 ps
+Flow, setup at FF                        +43.9 ps             +48.9 ps             +48.4 ps             +43.4 ps
+Router violations                        0                    0                    0                    0
+Hold buffers of the top, routed          1.83%                1.83%                1.83%                1.84%
+Latest clock arrival, SS / FF            634.4 / 421.6 ps     585.8 / 386.5 ps     584.0 / 385.0 ps     585.0 / 385.8 ps
+Station pairs, least and most at SS      -14.5 to +11.7 ps    -14.4 to +11.0 ps    -16.6 to +9.5 ps     -12.1 to +12.0 ps
+Station pairs beyond 25 ps, SS / FF      0 / 0                0 / 0                0 / 0                0 / 0
+Skew within a slice, SS                  16.1 ps              16.1 ps              16.1 ps              16.1 ps
+Flat timing, setup SS, input paths       +28.7 ps             +16.8 ps             +27.9 ps             +27.1 ps
+Flat timing, hold SS / FF                +18.0 / +7.7 ps      +16.4 / +7.7 ps      +17.7 / +7.7 ps      +18.4 / +7.7 ps
+Bound, setup SS: WNS, ends               -175.3 ps, 630       -44.4 ps, 83         -26.2 ps, 77         -26.2 ps, 69
+Bound, hold FF: WNS, ends                -54.5 ps, 1,292      -15.3 ps, 190        -10.8 ps, 79         -2.9 ps, 18
+Bound's budget reference, early / late   457.3 / 689.7 ps     481.2 / 585.9 ps     486.7 / 578.5 ps     491.0 / 574.3 ps
+Bound, classes that miss                 24                   11                   13                   7
+top-final-check                          11 passed            11 passed            11 passed            11 passed
+Sign-off hold slack                      +2.5 ps              not run              +7.6 ps              +7.7 ps
+=======================================  ===================  ===================  ===================  ===================
 
-The flow's setup at SS is 0.0 ps at the lockup latches that borrow into their low phase, as in release 1.3, and flat timing meets every limit in both trials.
+The flow's setup at SS is 0.0 ps at the lockup latches that borrow into their low phase, as in release 1.3, and flat timing meets every limit in all three trials.
+Sign-off's routing, slack, clocks and electrical checks passed on trials 4 and 5, and the table gives the hold slack that its slack check reported; release 1.3's figure is that of its whole sign-off run.
 The flow's estimates after routing put the stations at 547.2 ps at SS in trial 1 and 589.5 ps in trial 2, against 573.8 ps in release 1.3; these were not timed flat.
-The bound's budget reference is the clock arrival at the register that the port budgets count from, early and late on the bound's wires; its spread fell from 232 to 92 ps.
+The bound's budget reference is the clock arrival at the register that the port budgets count from, early and late on the bound's wires; its spread fell from 232 to 92 ps in trial 4 and 83 ps in trial 5.
 
 The bound's classes, worst slack in ps with the failing ends in brackets (``crosstalk_bound.txt`` of each run):
 
-==================================  ================  ================  ================
-Class and check                     Release 1.3       Trial 3           Trial 4
-==================================  ================  ================  ================
-``main_data_setup``                 -89.5 (130)       -32.8 (4)         -2.2 (2)
-``main_data_hold``                  -51.9 (324)       -14.2 (82)        -8.0 (38)
-``skid_data_setup``                 -51.6 (52)        met               met
-``skid_data_hold``                  -52.3 (324)       -15.3 (104)       -10.8 (37)
-``link_control_setup``              -75.8 (2)         -44.4 (1)         -0.5 (1)
-``link_control_hold``               -44.5 (4)         met               -3.3 (1)
-``p2_req_q_setup``                  -49.8 (31)        met               met
-``p2_req_q_hold``                   -52.9 (31)        met               met
-``sur_data_setup``                  -61.8 (74)        met               met
-``sur_data_hold``                   -54.5 (74)        met               met
-``outputs_hold``                    -38.6 (82)        met               met
-``broadcast_hops_hold``             -42.5 (322)       met               met
-``survivor_hops_setup``             -57.8 (210)       met               -0.2 (1)
-``survivor_hops_hold``              -37.5 (78)        met               met
-``pass_two_hops_hold``              -45.2 (14)        -2.9 (2)          -1.0 (2)
-``spine_returns_setup``             -18.0 (4)         -17.3 (1)         -11.9 (1)
-``spine_returns_hold``              -39.4 (24)        -0.8 (2)          -0.9 (1)
-``survivor_bitmap_setup``           -12.1 (16)        -12.1 (16)        -12.1 (16)
-``compactor_read_setup``            -26.1 (40)        -26.1 (40)        -26.1 (40)
-``depth_test_setup``                -22.0 (8)         -22.0 (8)         -22.0 (8)
-``lockup_latches_setup``            -175.2 (60)       -37.2 (13)        -22.9 (8)
-``lockup_latches_hold``             -25.3 (7)         met               met
-``scan_inputs_setup``               -48.3 (3)         met               met
-``scan_inputs_hold``                -29.4 (8)         met               met
-==================================  ================  ================  ================
+==================================  ================  ================  ================  ================
+Class and check                     Release 1.3       Trial 3           Trial 4           Trial 5
+==================================  ================  ================  ================  ================
+``main_data_setup``                 -89.5 (130)       -32.8 (4)         -2.2 (2)          -11.3 (2)
+``main_data_hold``                  -51.9 (324)       -14.2 (82)        -8.0 (38)         -2.5 (12)
+``skid_data_setup``                 -51.6 (52)        met               met               met
+``skid_data_hold``                  -52.3 (324)       -15.3 (104)       -10.8 (37)        -2.9 (6)
+``link_control_setup``              -75.8 (2)         -44.4 (1)         -0.5 (1)          met
+``link_control_hold``               -44.5 (4)         met               -3.3 (1)          met
+``p2_req_q_setup``                  -49.8 (31)        met               met               met
+``p2_req_q_hold``                   -52.9 (31)        met               met               met
+``sur_data_setup``                  -61.8 (74)        met               met               met
+``sur_data_hold``                   -54.5 (74)        met               met               met
+``outputs_hold``                    -38.6 (82)        met               met               met
+``broadcast_hops_hold``             -42.5 (322)       met               met               met
+``survivor_hops_setup``             -57.8 (210)       met               -0.2 (1)          met
+``survivor_hops_hold``              -37.5 (78)        met               met               met
+``pass_two_hops_hold``              -45.2 (14)        -2.9 (2)          -1.0 (2)          met
+``spine_returns_setup``             -18.0 (4)         -17.3 (1)         -11.9 (1)         met
+``spine_returns_hold``              -39.4 (24)        -0.8 (2)          -0.9 (1)          met
+``survivor_bitmap_setup``           -12.1 (16)        -12.1 (16)        -12.1 (16)        -12.1 (16)
+``compactor_read_setup``            -26.1 (40)        -26.1 (40)        -26.1 (40)        -26.1 (40)
+``depth_test_setup``                -22.0 (8)         -22.0 (8)         -22.0 (8)         -22.0 (8)
+``lockup_latches_setup``            -175.2 (60)       -37.2 (13)        -22.9 (8)         -9.5 (3)
+``lockup_latches_hold``             -25.3 (7)         met               met               met
+``scan_inputs_setup``               -48.3 (3)         met               met               met
+``scan_inputs_hold``                -29.4 (8)         met               met               met
+==================================  ================  ================  ================  ================
 
-Every other class is met in all three.
-The three slice classes (survivor bitmap, compactor read, depth test) do not change, since the slice and its clock are the same, and trial 4's worst setup end is the compactor's read.
+Every other class is met in all four.
+The three slice classes (survivor bitmap, compactor read, depth test) do not change, since the slice and its clock are the same, and the worst setup end of trials 4 and 5 is the compactor's read.
 Trial 4 misses four classes that trial 3 met, each at one end and by 3.3 ps or less; the class figures move by that much between layouts of the same scripts (runs/crosstalk_classes_1_3.rst).
-The remaining spread of the bound's clocks lies below the taps: the 413 branch nets to the stations carry 106.5 fF of coupling in trial 4, 54% of it to M6 and 22% to M4 (``flow/vru/trunk_coupling.py --rule clock_branch``), and that is where a next change would aim.
+After trial 4 the spread of the bound's clocks lay below the taps: the tree's 36 nets with 20 um or more of M6 carried 74.4 fF of coupling, against 76.3 fF in release 1.3, and the 413 branch nets to the stations 106.5 fF, 54% of it to M6 and 22% to M4 (``flow/vru/trunk_coupling.py --rule clock_branch``).
+Trial 5 went after these: the same 36 nets carry 11.5 fF and the branch nets 54.3 fF, 13.0 fF of it on M6.
+Its bound misses hold by 2.9 ps at 18 ends, where trial 4 missed by 10.8 ps at 79, and the classes that still miss are the west link's inputs (``main_data`` and ``skid_data``, 12 ends or fewer), three lockup latch paths (-9.5 ps) and the three slice classes.
 
 Cost
 ----
 
-The keep-out closes 38 tracks of M4 and M6 at the station cut, 19 at the mid-hop cut, and 76 at most, at x = 270 um, where three trunk nets run side by side (``make trunk-tracks``); the design specification's track budget counts them (Spine channel tracks).
-The router's commands in the routing step took 220 s in trial 4 against 58 s in release 1.3, for the two checks and the two rounds of routing again.
-Flat timing's input setup at SS fell to +16.8 ps in trial 3, with the west link's wires moved off the trunk near the entry buffer, and is +27.9 ps in trial 4.
+In trial 4 the keep-out closes 38 tracks of M4 and M6 at the station cut, 19 at the mid-hop cut, and 76 at most, at x = 270 um, where three trunk nets run side by side (``make trunk-tracks``).
+In trial 5 it closes 56 at the station cut, 19 at the mid-hop cut and 153 at most, at x = 295 um; the design specification's track budget counts trial 5's (Spine channel tracks).
+The router's commands in the routing step took 220 s in trial 4 and 209 s in trial 5, against 58 s in release 1.3, for the router's checks and the rounds of routing again.
+Flat timing's input setup at SS fell to +16.8 ps in trial 3, with the west link's wires moved off the trunk near the entry buffer, and is +27.9 ps in trial 4 and +27.1 ps in trial 5.
 
 What was not checked
 --------------------
 
-The bound reports 11 of its rows in ``signoff/pending`` as failed in trial 4 (13 in trial 3), since their classes no longer miss; the rows were not changed, so the bound's verdict on both trials is a failure.
-Sign-off was not run on either trial, and in particular the routing obstructions that stay in the final DEF were not read by the sign-off command.
-The clock delay that chip integration adds to align the block with the clusters (94.0 ps at SS on release 1.3, doc/integration.rst) changes with the insertion and was not worked out again.
-The model of the design specification foretold 21 ps less insertion and the trials gave 50 ps; the model kept the coupling to M4 and gave 0.6 of the removed M6 coupling back as ground, where the extraction gave less back.
+The bound reports 11 of its rows in ``signoff/pending`` as failed in trial 4 (13 in trial 3, 17 in trial 5), since their classes no longer miss; the rows were not changed, so the bound's verdict on these trials is a failure.
+Sign-off ran only its routing, slack, clocks and electrical checks, on trials 4 and 5 (``signoff run signoff/vru.toml --only routing,slack,clocks,electrical -D build=build/<trial>``); its other checks, the deck's DRC and LVS among them, were not run on any trial.
+The clock delay that chip integration adds to align the block with the clusters (94.0 ps at SS on release 1.3, integration notes) changes with the insertion and was not worked out again.
+The model of the design specification foretold 21 ps less insertion and the trials gave 49 to 50 ps; the model kept the coupling to M4 and gave 0.6 of the removed M6 coupling back as ground, where the extraction gave less back.
 The coupling script shares a neighbour that runs near the trunk on several layers by area and layer distance, which is an estimate; in release 1.3, 0.03 fF had no wire of the neighbour within reach.
 Its self-test is a DEF without the trunk's rule and a SPEF cut short, each refused with exit 2; ``make trunk-tracks`` refuses release 1.3's DEF, which has no obstructions.
 Each trial was run once at 8 threads, so the spread between runs of the same scripts was not measured.
