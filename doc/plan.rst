@@ -342,7 +342,7 @@ VSS shields at 0.192 um    320.1       335.3      304.7       30.6
 
 BUFx16f and BUFx24 are 4 to 41 ps slower at every segment length, and segments of 110 or 220 um are 7 to 10 ps slower than 160 um, so the driver and the segment stay (BUFx12f, 160 um).
 The keep-out takes about 21 ps off the insertion of 634.4 ps at SS, and since every branch of the split gets the same keep-out, the taps move together and the stations keep their skew to the slices.
-``make trunk-plan`` prints both tables.
+``make trunk-coupling trunk-plan``, with ``TRUNK_DEF`` and ``TRUNK_SPEF`` naming release 1.3's routed top, prints both tables.
 
 The keep-out is laid after detailed routing, around the trunk's routed wires, so that it follows the trunk's jogs between tracks (``flow/vru/trunk_keepout.tcl``).
 Obstructions cover M6 beside every M6 wire of the trunk, so that the nearest other M6 wire lies at least 0.288 um from the trunk, and M4 under the same wires and 0.288 um beyond each side.
