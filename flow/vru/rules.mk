@@ -89,6 +89,13 @@ VRU_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *x
   INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* ICG* DFF* DLL* DHL* SDFL*
 VRU_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 VRU_TRUNK_SEGMENT = 160
+# keep-out of the trunk after detailed routing, in um beyond each side of its M6 wires: on M6 beside them and on M4
+# under them, with a gap of VRU_TRUNK_GAP each side of every repeater pin (design specification, Trunk keep-out)
+VRU_TRUNK_M6_KEEPOUT = 0.288
+VRU_TRUNK_M4_KEEPOUT = 0.288
+VRU_TRUNK_GAP = 1.0
+# the tree's nets below the taps with at least this many um of M6 get the same keep-out; 0 leaves them
+VRU_TRUNK_TREE_LENGTH = 20
 VRU_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # a bound of 25 ps left each pair's tree 29 to 41 ps wide after routing, and every late station cost hold buffers on
 # the slices' outputs
@@ -157,7 +164,8 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_SLICE_FAST_LIB=$(VRU_SLICE_FAST_LIB) \
   VRU_DONT_USE="$(VRU_DONT_USE)" \
   VRU_CLOCK_BUFFER=$(VRU_CLOCK_BUFFER) \
-  VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) \
+  VRU_TRUNK_SEGMENT=$(VRU_TRUNK_SEGMENT) VRU_TRUNK_M4_KEEPOUT=$(VRU_TRUNK_M4_KEEPOUT) \
+  VRU_TRUNK_M6_KEEPOUT=$(VRU_TRUNK_M6_KEEPOUT) VRU_TRUNK_GAP=$(VRU_TRUNK_GAP) VRU_TRUNK_TREE_LENGTH=$(VRU_TRUNK_TREE_LENGTH) \
   VRU_TREE_BUFFERS="$(VRU_TREE_BUFFERS)" \
   VRU_TREE_SKEW=$(VRU_TREE_SKEW) \
   VRU_CLOCK_STATION_PATTERN='$(VRU_CLOCK_STATION_PATTERN)' \
@@ -250,6 +258,27 @@ $(VRU_BUILD)/cts.odb: $(VRU_BUILD)/placed.def flow/vru/cts.tcl flow/vru/read_cor
 	  || { tail -20 $(VRU_BUILD)/cts.log; exit 1; }
 	@cat $(VRU_BUILD)/reports/cts.txt
 
+# the trunk's delay from the SS Liberty, the platform's RC and a routed top's coupling (design specification, Trunk
+# keep-out), and the coupling of a routed top's trunk by the layer of each neighbour
+TRUNK_DEF ?= $(VRU_BUILD)/final.def
+TRUNK_SPEF ?= $(VRU_BUILD)/final.spef
+TRUNK_COUPLING ?= $(VRU_BUILD)/reports/trunk_coupling.tsv
+.PHONY: trunk-coupling trunk-plan trunk-tracks
+trunk-coupling:
+	@mkdir -p $(dir $(TRUNK_COUPLING))
+	python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRUNK_SPEF) \
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef --report $(TRUNK_COUPLING)
+
+# tracks of the spine channel that the trunk's keep-out closes, at the cuts of channel-tracks
+trunk-tracks:
+	python3 flow/vru/keepout_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
+	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
+
+trunk-plan:
+	python3 flow/vru/trunk_plan.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
+	  --rules $(VRU_PLATFORM)/rcx_patterns.rules --coupling $(TRUNK_COUPLING) --def $(TRUNK_DEF) --slice-lef $(VRU_SLICE_LEF) \
+	  --cells $(VRU_CLOCK_BUFFER) BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L --segments 110 $(VRU_TRUNK_SEGMENT) 220
+
 # routing
 .PHONY: top-grt
 top-grt: $(VRU_BUILD)/grt.odb
@@ -261,7 +290,7 @@ $(VRU_BUILD)/grt.odb: $(VRU_BUILD)/cts.odb flow/vru/grt.tcl flow/vru/hold_recove
 	@cat $(VRU_BUILD)/reports/grt.txt
 
 # detailed routing, fillers and extraction
-$(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
+$(VRU_BUILD)/route.odb: $(VRU_BUILD)/grt.odb flow/vru/route.tcl flow/vru/trunk_keepout.tcl flow/vru/report.tcl $(VRU_LAYOUT_HOOKS)
 	@echo routing: $@
 	@$(VRU_ENV) $(VRU_LAYOUT) flow/vru/route.tcl > $(VRU_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/route.log; exit 1; }
