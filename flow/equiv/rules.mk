@@ -69,7 +69,10 @@ SCAN_PROOF_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 SCAN_PROOF_TOP_NETLIST ?= $(VRU_BUILD)/final.v
 SCAN_PROOF_SLICE_VIEW ?= $(VRU_SLICE_OWN_LIB)
 SCAN_PROOF_SLICE_TIES = --tie-pin 'SDFH*/SI' --tie-input scan_in
-SCAN_PROOF_TOP_TIES = --tie-pin 'SDFH*/SI' --tie-loads '*u_scan_lockup.u_latch/Q' --tie-input scan_in
+# the slices' scan_en pins are tied in the copy alone, so that the proof also shows them low whenever scan_en is,
+# which the slice's own proof assumes
+SCAN_PROOF_TOP_TIES = --tie-pin 'SDFH*/SI' --tie-loads '*u_scan_lockup.u_latch/Q' --tie-input scan_in \
+  --tie-pin 'vru_slice/scan_en'
 
 # the top compares each slice at its pins, with the slice's scan_in tied in both copies, which the slice's own proof
 # allows
@@ -102,7 +105,8 @@ top-scan-proof: slice-scan-proof
 
 # each proof must find a difference, with exit code 1, on a netlist in which one scan path carries data in func: the
 # slice's first scan flop with SE tied high, so that it takes SI, or with D taken from scan_in[0], and the top's first
-# scan flop with D taken from the output of the first lockup latch
+# scan flop with D taken from the output of the first lockup latch; the top's must also fail on a slice whose scan_en
+# pin is held high
 SCAN_PROOF_SELFTEST = $(SCAN_PROOF_BUILD)/selftest
 
 scan-proof-selftest: flow/equiv/scan_copy.py tools/equiv_check.sh
@@ -133,4 +137,13 @@ scan-proof-selftest: flow/equiv/scan_copy.py tools/equiv_check.sh
 	grep -F "$(EQUIV_DIFFERENT)" $(SCAN_PROOF_SELFTEST)/top_verdict.txt
 	grep -F "$(subst %,$$(sed -n 's/^fault: \(.*\)\/D .*/\1/p' $(SCAN_PROOF_SELFTEST)/top_fault.txt),$(EQUIV_DIFFERENCE_AT))" \
 	  $(SCAN_PROOF_SELFTEST)/top_verdict.txt
-	@echo "scan-proof-selftest: each proof found the scan path that carries data in func"
+
+	python3 flow/equiv/scan_copy.py fault --top vru --pin 'vru_slice/scan_en' --constant 1 \
+	  $(SCAN_PROOF_TOP_NETLIST) $(SCAN_PROOF_SELFTEST)/enable.v | tee $(SCAN_PROOF_SELFTEST)/enable_fault.txt
+	$(call scan_proof_copies,$(SCAN_PROOF_SELFTEST)/enable,vru,$(SCAN_PROOF_SELFTEST)/enable.v,$(SCAN_PROOF_TOP_SHARED_TIES),$(SCAN_PROOF_TOP_TIES))
+	$(call scan_proof_check,$(SCAN_PROOF_SELFTEST)/enable,vru,$(VRU_LIBS),$(SCAN_PROOF_SLICE_VIEW)) \
+	  > $(SCAN_PROOF_SELFTEST)/enable_verdict.txt; test $$? -eq 1
+	grep -F "$(EQUIV_DIFFERENT)" $(SCAN_PROOF_SELFTEST)/enable_verdict.txt
+	grep -F "$$(sed -n 's/^fault: \([^ ]*\)\/scan_en .*/\1.scan_en/p' $(SCAN_PROOF_SELFTEST)/enable_fault.txt)" \
+	  $(SCAN_PROOF_SELFTEST)/enable_verdict.txt
+	@echo "scan-proof-selftest: each proof found the scan path that carries data in func, and the top's the slice whose scan_en is held high"
