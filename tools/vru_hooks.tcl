@@ -27,11 +27,3 @@ proc vru_check_routes {report} {
 proc vru_repair_missed_hold {setup_margin hold_margin} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 }
-
-# setup repair under the crosstalk bound on the routed top; the repair stops where a step costs more area than its
-# slack is worth at the default price, which left 17 ps of the bound's misses on a few spine paths, so area is priced
-# low for the few cells that these paths take
-proc vru_repair_bound_setup {setup_margin} {
-  set_opt_config -area_per_period 20
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp -repair_tns 100
-}
