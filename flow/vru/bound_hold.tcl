@@ -192,6 +192,22 @@ set before [class_table]
 set worst_before $worst
 set setup_before [lmap row [class_ends slow max 0] {lindex $row 0}]
 
+# setup under the bound
+# spine paths with a few picoseconds of plain setup slack, such as the reset fan-out into the pass-two stations and
+# the order queue, miss the bound by up to 60 ps on long wires, so setup is repaired under the bound first, to the
+# stage's setup margin, and the router takes the touched nets before the hold targets are chosen
+remove_fillers
+set setup_cells_before [llength [get_cells *]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp -repair_tns 100
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+extract_parasitics -ext_model_file $rules
+write_spef $::env(VRU_OUT)/bound_hold.spef
+read_bound $::env(VRU_OUT)/bound_hold.spef
+set setup_cells [expr {[llength [get_cells *]] - $setup_cells_before}]
+
 # ends that the stage leaves alone: those of the other classes are taken out of this session's hold repair
 set targets {}
 set excluded {}
@@ -231,6 +247,25 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 extract_parasitics -ext_model_file $rules
 write_spef $::env(VRU_OUT)/bound_hold.spef
 read_bound $::env(VRU_OUT)/bound_hold.spef
+
+# ends of the other classes that the routed wires took under the margin are taken out too, so that the second repair
+# pads the targets alone
+set late_excluded {}
+foreach scene $scenes {
+  foreach row [class_ends $scene min $hold_margin] {
+    lassign $row end key slack pin
+    if {$key ni $allowed && ![dict exists $excluded $end] && ![dict exists $late_excluded $end]} {
+      dict set late_excluded $end $pin
+    }
+  }
+}
+if {[dict size $late_excluded]} {
+  foreach scene $scenes {
+    set_mode $scene
+    set_false_path -hold -to [dict values $late_excluded]
+  }
+}
+puts "bound hold: [dict size $late_excluded] more ends left to other classes on the routed wires"
 global_route -start_incremental
 vru_repair_missed_hold $setup_margin $hold_margin
 set cells_added [expr {[llength [get_cells *]] - $cells_before}]
@@ -239,7 +274,11 @@ foreach scene $scenes {
   if {[llength $excluded_ends]} {
     unset_path_exceptions -hold -to $excluded_ends
   }
+  if {[dict size $late_excluded]} {
+    unset_path_exceptions -hold -to [dict values $late_excluded]
+  }
 }
+set excluded [dict merge $excluded $late_excluded]
 source [file dirname [info script]]/hold_recovery.tcl
 set removed [vru_recover_hold_cells 0 $hold_margin $::env(VRU_HOLD_RECOVERY_GUARD)]
 detailed_placement
@@ -295,6 +334,7 @@ puts $out "bound_hold_classes $allowed"
 dict for {scene reference} $pinned_report {
   puts $out "bound_hold_reference_$scene [join $reference { }]"
 }
+puts $out "bound_hold_setup_cells $setup_cells"
 puts $out "bound_hold_targets [dict size $targets]"
 puts $out "bound_hold_excluded [dict size $excluded]"
 puts $out "bound_hold_cells_added $cells_added"
