@@ -8,6 +8,7 @@ The rows T1 to T4 (named L1 to L4 until release 1.3) are the review of the scan 
 For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the memory clock gating as specified had a review of its own (G1 to G5).
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
 For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification and its run records by a reviewer who had no part in the change (K1 to K12).
+For release 1.4 the decisions on the trunk's shielding, the scan paths in functional mode and the bound's corrections were reviewed (L1 to L5), and then the changed design specification, constraints and run records by a reviewer who had no part in the change (M1 to M10).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -364,9 +365,86 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - Six rows of release 1.2's class table do not add up from plain slack and the changes on the path, since the plain column's worst path to an end can differ from the bound's.
      - Noted in the record; the class figures are the bound's own.
      - ``make crosstalk-classes``
+   * - L1
+     - high
+     - Both flows read their constraints in ``func`` alone, and the hold repair fixes the scan hops through the SI default arc of ``SDFHx1`` (1,624 hold buffers drive SI pins in a slice trial). Full false paths on the SI pins in ``func`` would leave a hop from a gated flop clocked 20 ps early at FF into an ungated flop about 3 ps short of hold with nothing to repair it, and ``shift`` hold, which is the same check, would then fail in sign-off and flat timing.
+     - The exceptions are setup-only, so hold into every SI pin stays timed and repaired in ``func``.
+     - Flat timing and sign-off ``slack`` in both modes at SS and FF, runs/scan_exceptions.rst
+   * - L2
+     - high
+     - Release 1.3's insertion was 634.4 ps at SS, and each 0.01 fF/um along the 779 um route to the farthest tap costs about 7.7 ps, so two M6 shields at 0.19 um (about 0.047 fF/um) could take it to 649 to 670 ps. An M4 shield eight tracks wide is no legal width, and the next legal width on a VSS rail comes within 0.054 um of the grid's VDD via pads.
+     - The trunk's delay is derived before the trial (design specification, Trunk keep-out), which chose a keep-out of switching wires over shields, with BUFx12f every 160 um kept; no shield is drawn.
+     - ``make trunk-plan``, ``make clock-report``, runs/trunk_shield.rst
+   * - L3
+     - medium
+     - The bound reads each SPEF with a coupling factor of 2 and of 0. If the extractor wrote a shield's capacitance as couplings to VSS, the late read would double it and the early read drop it, and no self-test case would show it, since the cases grounded every coupling first.
+     - The bound grounds every coupling to a supply net before its reads and counts them in its report (none on release 1.3 or 1.4), and a self-test case couples a clock leaf to VSS and holds its early and late arrivals to plain timing's within 0.01 ps.
+     - ``make crosstalk-bound``, ``make crosstalk-bound-selftest``, runs/crosstalk_bound_1_4.rst
+   * - L4
+     - medium
+     - A coupling scaled to the chosen path's slack found no working value on release 1.3: with 71.6 ps of plain slack the split failed that end only above about 29 fF, while the one-factor case already missed hold at 45 fF.
+     - The case keeps 20 fF and sets the chosen path's plain slack to 25 ps by an assigned net delay in every session of the case; the judge refuses an assigned delay in any other run.
+     - ``make crosstalk-bound-selftest``, runs/crosstalk_bound_1_4.rst
+   * - L5
+     - medium
+     - The top's routed netlist holds ``vru_slice`` as a black box, so a proof there covers only the lockup latches, and the SI pins inside the slices, to which flat timing and the bound apply the false paths, are never reached.
+     - The proof runs at both levels: the slice's routed netlist with every SI pin and ``scan_in`` tied, and the top with the slices at their pins, after the slice's proof.
+     - ``make slice-scan-proof top-scan-proof``, ``make scan-proof-selftest``
+   * - M1
+     - high
+     - The keep-out, the hold stage and the slice's repair were each tried alone on release 1.3's parts, none with the new constraints, so the stage's figures (470 cells, survivor hops at -22.8 ps) described no layout of this release, and the 24 pending rows of the bound stood at release 1.3's figures.
+     - Both levels were built together with every change, the bound was run on that layout, and its rows were refreshed from it with ``make crosstalk-pending-rows``; the records give that layout's figures.
+     - ``make signoff``, ``make crosstalk-bound``, runs/release_1_4.rst
+   * - M2
+     - medium
+     - The integration notes kept the chip's delay of ``clk`` at 94.0 ps (650 less 556.0), though the keep-out moved the east port registers about 50 ps earlier at SS, and the specification said the taps move together, while pair 0's stations moved 32.4 ps and pair 3's 49.3 ps.
+     - The delay is taken again from this release's layout, and the sentence gives the taps' moves.
+     - ``make clock-report``, doc/integration.rst
+   * - M3
+     - medium
+     - The hold stage fixed its list of excluded ends before its first repair, so an end of another class that the rerouted wires took under the margin would have been padded by the second repair, as the outputs were in a trial (``p2_mask`` at -118.5 ps of setup under the bound).
+     - Before the second repair the ends are classed again on the routed wires, and those of other classes are taken out of it too.
+     - ``make top-layout`` (``eco_bound.log``), ``make crosstalk-bound``
+   * - M4
+     - medium
+     - The lockup latches and scan inputs were left unpadded because a latch would pass the delay on to a failing path, a reason that no longer holds once that path is false in ``func``; and hold paths that start at a latch fall in no class.
+     - None in this release: on this layout neither class misses hold under the bound at either corner, so there is nothing to pad; a hold path from a latch would fail the bound as unclassed.
+     - ``make crosstalk-bound`` (shift sessions)
+   * - M5
+     - low
+     - The slice's proof assumes its ``scan_en`` pin low, while the top's proof only showed both copies driving the slices' ``scan_en`` pins alike, so an inverting ``scan_en`` tree would pass both proofs.
+     - The top's copy ties the slices' ``scan_en`` pins low, so the proof shows them low whenever ``scan_en`` is, and the self-test holds one slice's pin high.
+     - ``make top-scan-proof``, ``make scan-proof-selftest``
+   * - M6
+     - low
+     - The bound's self-test fixes only the late delay of its chosen path, so its one-factor case still depends on the layout's hold slack at that path's registers (+0.74 ps at FF on release 1.3 with 20 fF).
+     - None in this release; the case is run on this layout and its result recorded.
+     - ``make crosstalk-bound-selftest``
+   * - M7
+     - low
+     - The track budget leaves out the busiest cut at x = 295 um, where release 1.3's wires, the keep-out, the ruled wires and the via stacks take about 818 of 995 tracks.
+     - None in this release; the record names the cut and its estimate.
+     - ``make channel-tracks trunk-tracks``
+   * - M8
+     - low
+     - The tree nets' coupling (74.4 to 11.5 fF) and the ruled-wire counts of the track budget came from scripts outside the repository.
+     - None in this release; the record says which figures no committed script prints.
+     - runs/trunk_shield.rst, runs/track_budget.rst
+   * - M9
+     - low
+     - The keep-out reroutes nets of the ``scan_en`` tree, whose timing was not run on the keep-out's trials.
+     - ``make scan-enable-timing`` is run on this release's layout.
+     - ``make scan-enable-timing``
+   * - M10
+     - low
+     - The specification and the README still said that the bound judges hold at FF alone, and the hold stage's paragraph that its ends keep 26 ps of setup and more, though three of them miss setup.
+     - Corrected.
+     - ``make crosstalk-bound``
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 
 For release 1.1 the review also found to hold: the first clearing write at the second edge of a slice reset, forwarding with separate read and write gates, the resolve write-back, pass-two reads of an idle slot, the survivor list under stalls, scan shift with every gate open, and the gates' enable setup.
 
 For release 1.2 the reviews also found to hold: every size and offset of a write to address 6, the reset values at four, six and eight slices, the dealing example with the mask ``0x25``, a mask write followed in the next link clock by a bin's first packet, the safety of the open-bin limit after writes that lower or raise the count, a masked slice that holds bins in both slots with pass-two requests and a release outstanding, the generation wrap with one slice in the mask, the peak rate of 8k pixel positions a clock, the ECO's size (about 80 cells against 500 in the plan, 151 in the layout) and the ``[frozen]`` table that keeps pins, outline and placement.
+
+For release 1.4 the review also found to hold: the count of excepted ends against the tied SI pins at both levels (11,378 in the slice, 8,274 SI pins and 64 latches in and out at the top), every scan flop's and clock gate's SE on ``scan_en``, the slice's timing view unchanged by the exceptions, the judge's latch setup taken from ``shift``, the trunk's derivation arithmetic, the track budget at the station and mid-hop cuts, the small coupling of the top's wires over the slices, and equal results of the slice flow and the bound at different thread counts.
