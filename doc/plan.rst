@@ -343,7 +343,7 @@ VSS shields at 0.192 um    320.1       335.3      304.7       30.6
 =========================  ==========  =========  ==========  ====================
 
 BUFx16f and BUFx24 are 4 to 41 ps slower at every segment length, and segments of 110 or 220 um are 7 to 10 ps slower than 160 um, so the driver and the segment stay (BUFx12f, 160 um).
-The keep-out takes about 21 ps off the insertion of 634.4 ps at SS, and since every branch of the split gets the same keep-out, the taps move together and the stations keep their skew to the slices.
+The keep-out takes about 21 ps off the insertion of 634.4 ps at SS by this derivation, and the trials took 49 to 50 ps off; the branches of the split did not move alike, since their neighbours differ (in the routed report of a keep-out trial, pair 0's stations came 32.4 ps earlier than in release 1.3 and pair 3's 49.3 ps), so the station pairs and the cross-level skew are measured again on every layout (``make clock-report``).
 ``make trunk-coupling trunk-plan``, with ``TRUNK_DEF`` and ``TRUNK_SPEF`` naming release 1.3's routed top, prints both tables.
 
 The keep-out is laid after detailed routing, around the trunk's routed wires, so that it follows the trunk's jogs between tracks (``flow/vru/trunk_keepout.tcl``).
@@ -394,7 +394,7 @@ Spine wiring
 ------------
 
 From release 1.3 the spine's long connections are built as planned wires, and the top is judged on a crosstalk bound as well as on flat timing.
-The bound times both levels with every parasitics file read twice, late with each coupling capacitance counted twice and early with it left out, on-chip variation with reconvergence credit, setup at SS and hold at FF.
+The bound times both levels with every parasitics file read twice, late with each coupling capacitance counted twice and early with it left out, on-chip variation with reconvergence credit, setup at SS and hold at SS and FF (hold at SS from release 1.4).
 Coupling is about 40% of the wire capacitance of the top's nets, so a late wire carries 1.4 times and an early wire 0.6 times its extracted capacitance.
 The bound's classes that this layout leaves open, with the changes that made some of them worse, are given in runs/crosstalk_classes_1_3.rst.
 
@@ -506,13 +506,16 @@ The insertion limit of 650 ps and the 25 ps station target hold with the rule (r
 Hold under the bound
 ^^^^^^^^^^^^^^^^^^^^
 
-The top's ECO on the routed layout repairs slew, then hold in plain timing at both corners, and last pads hold against the bound.
-That step times the top as the bound does, with the slices by their budget views and each corner's port budgets held at its plain reference, and pads the ends of the station hops and the spine returns to 3 ps of hold at SS and at FF, only where 10 ps of setup under the bound is left (``flow/vru/bound_hold.tcl``).
-On these paths the launch and capture clocks part at the trunk's split and the clock takes most of the miss, while the ends keep 26 ps of setup and more, so hold cells can cover it.
-The port classes, the lockup latches and the scan inputs are not padded, because the same ends miss setup or lack the setup that the padding would take at SS, or a latch would pass the delay on to a path that misses (runs/bound_hold_eco.rst).
-Only ends that miss the margin are padded, and they are padded again on the routed wires, since the repair prices its new wires without the bound's coupling.
+The top's ECO on the routed layout repairs slew, then hold in plain timing at both corners, and last repairs setup and pads hold against the bound (``flow/vru/bound_hold.tcl``).
+That step times the top as the bound does, with the slices by their budget views and each corner's port budgets held at its plain reference.
+It first repairs setup under the bound at SS to a margin of 10 ps and routes the touched nets, since spine paths with a few picoseconds of plain slack, such as the reset fan-out into the pass-two stations and the order queue's pointers, miss the bound on long wires.
+It then pads the ends of the station hops and the spine returns to 3 ps of hold at SS and at FF, only where 10 ps of setup under the bound is left.
+On these paths the launch and capture clocks part below the trunk and the clock takes most of the miss, while most ends keep ample setup, so hold cells can cover it; on release 1.3's layout three of the padded classes' hold ends also missed setup, and those were left to the setup repair.
+The port classes, the lockup latches and the scan inputs are not padded, because the same ports miss setup or lack the setup that the padding would take at SS (runs/bound_hold_eco.rst).
+Only ends that miss the margin are padded, and they are padded again on the routed wires, since the repair prices its new wires without the bound's coupling; before that second repair the ends are classed again, so that ends of other classes that the routed wires took under the margin stay unpadded.
 Then hold cells come out again on the worst setup path of every end that misses setup under the bound, wherever hold under the bound keeps its margin and a guard of 4 ps at both corners.
-On release 1.3's layout the step added 470 hold cells and took 69 of the plain repair's out, which cleared those four classes at both corners, brought the survivor hops' setup under the bound from -57.8 to -22.8 ps and put the top's hold cells at 1.95% of its cell area.
+On release 1.3's layout, before the trunk's keep-out, the hold part alone added 470 hold cells and took 69 of the plain repair's out.
+On this release's layout, with the keep-out, the setup repair resized 30 cells and added 2, which took the spine returns from -60.8 to -17.0 ps and the west inputs from -36.5 to -8.5 ps under the bound in the step's own timing, and the hold part padded the 4 ends left under its margin with 4 cells (runs/bound_hold_eco.rst, section Release 1.4).
 
 Scan
 ----
