@@ -196,3 +196,34 @@ Open and not run
 * The stage was tried on release 1.3's layout alone, at 3 threads. A top with another clock trunk will have other targets and counts, and the class figures move by up to 30 ps between layouts.
 * Sign-off was not run on the trial, nor the hand-off views, the GDS or the equivalence check of its netlist.
 * The stage's figures for the classes it leaves alone are those of the top with the slices' budget views, and the bound's flat figures are the ones to judge by.
+
+Release 1.4
+-----------
+
+On the layout of this release the trunk is kept clear of other wires (runs/trunk_shield.rst), the scan paths are false for setup in ``func`` (runs/scan_exceptions.rst), and the slice is repaired under the bound after routing (runs/slice_1_4.rst).
+With both levels built together, the flat bound before the step's setup repair missed setup in the spine by up to -62.4 ps at 25 ends, on paths that had 13.8 ps and more of plain slack: the reset fan-out from the broadcast stations into the pass-two stations' mask registers, the order queue's next pointers and the survivor buffer's read multiplexer.
+The step now repairs setup under the bound first, to its 10 ps margin, and routes the touched nets before it chooses its hold targets.
+Before the second hold repair it classes the ends again on the routed wires and keeps those of other classes out of it, so that no port or output end is padded when the rerouted wires take it under the margin.
+
+From ``reports/eco_bound.txt`` of the working tree's top at the commit that adds the setup repair (the stage's own timing, with the slices by their views)::
+
+  bound_hold_setup_cells 2
+  bound_hold_targets 4
+  bound_hold_excluded 5
+  bound_hold_cells_added 4
+  bound_hold_cells_removed 0
+  bound_hold_targets_fixed 4
+
+  scene  check class             ends_before worst_before   ends_after  worst_after
+  fast   hold  main_data                   2        -3.01            2        -2.88
+  fast   hold  survivor_hops               1        -2.15            0          met
+  slow   setup broadcast_hops              1        -2.00            1        -2.35
+  slow   setup main_data                   3       -36.46            2        -8.54
+  slow   setup skid_data                   1        -2.32            0          met
+  slow   setup spine_returns              20       -60.84           13       -17.00
+  slow   setup survivor_hops               1       -62.00            1        -1.29
+  slow   setup unclassed                   3       -12.43            3        -8.92
+
+The repair resized 30 cells and added 2, and stopped short of its margin on the order queue's pointers (``RSZ-0062``), whose logic it does not rebuild.
+The flat bound on the same layout (``make crosstalk-bound``) gave setup -17.00 ps at 17 ends and hold -2.70 ps at 2 ends, against -62.35 ps at 25 ends and -4.37 ps at 2 ends before the setup repair; the ends that the stage's own timing leaves unclassed are ports in the flat classes.
+Two changes to the setup repair were tried on the same layout and not kept: a lower price of area in the repair gave -16.96 ps, and a second round on the routed wires -42.3 ps in the stage's own timing, since the rerouted neighbours took more than the round gained.
