@@ -240,3 +240,17 @@ Not run or not changed:
 * ``signoff/pending``, whose five hold rows above keep their FF figures until they are refreshed with ``make crosstalk-pending-rows CROSSTALK_WRITE_ROWS=1`` on the next layout;
 * the README and the design specification (Spine wiring), which still say that the bound judges hold at FF, and the README's list of weaknesses, which gives hold at SS as reported and not judged;
 * the bound on a layout whose SPEF couples to a supply, which neither level of release 1.3 does, so the grounding was seen to act only in the self-test's copy.
+
+On release 1.4's layout
+-----------------------
+
+``make signoff-selftest`` in the working tree on the layout of release 1.4 passed ``crosstalk-bound-selftest`` whole.
+The tightest station path between different clock leaves had 70.9 ps of plain slack, and the assigned delay left it 25 ps, as on release 1.3::
+
+  70.944580 clknet_leaf_12_clk_tap_2 clknet_leaf_41_clk_tap_1 u_spine.g_pair[2].u_sur_station.source_ready[0]$_DFF_P_/QN u_spine.g_pair[1].u_sur_station.g_source[1].g_buffer.entry[25]$_DFFE_PP_/D
+  crosstalk bound met                                                      (one factor on every net)
+  FAIL  setup  crosstalk_survivor_hops_setup: 1 end, worst -12.79 ps at u_spine.g_pair[1].u_sur_station.g_source[1].g_buffer.entry[25]$_DFFE_PP_/D (slow func 1), and no pending row
+  leaf arrivals equal: 30 clock pins, largest difference 0.000 ps       (the leaf coupled to VSS)
+
+With the trunk kept clear the split takes about 13 ps less from that path than on release 1.3 (-12.79 against -25.48 ps at the same 20 fF), and the case still fails it.
+Neither level's routed SPEF of release 1.4 names a supply net in a coupling entry (``supply_couplings 0`` in each session).

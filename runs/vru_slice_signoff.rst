@@ -1,6 +1,50 @@
 Slice sign-off
 ==============
 
+Release 1.4
+-----------
+
+The slice of release 1.4 was signed off in the working tree (``signoff run signoff/vru_slice.toml``).
+Setup at SS is +17.6 ps on the rasterizer's walk adders (+29.7 ps in release 1.3), hold +7.4 ps, power 68.9 mW and IR drop 0.16% over the sustained window.
+The run failed only ``record``, whose figures moved with the scan exceptions (5 exceptions over 13,426 ends, 36,278 ends timed); the rows were then written with ``make signoff-record``.
+The run's verdicts::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  crossings    3 of 3 items passed
+  PASS  design       14 of 14 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        4 of 4 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       18 of 21 items passed
+  SIGNOFF FAIL vru_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.3
 -----------
 
