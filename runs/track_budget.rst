@@ -85,3 +85,5 @@ The keep-out's closed tracks were measured on the trial's layout and added to re
 Only one count of ruled chains was tried; the budget's 200 is the conservative end, at two tracks a wire.
 The ranking is an estimate on the global routes, so chains ranked just above or below the cut may swap on the routed top.
 The clock rules were counted at their planned tracks and not measured on their own.
+The budget's table gives the station and mid-hop cuts alone; at the busiest cut with trial 5's keep-out (x = 295 um), release 1.3's 572 tracks of wires, the 153 that the keep-out closes, about 72 of the ruled wires' second tracks (33 hop and 3 branch wires) and about 21 of via stacks come to about 818 of the 995 under the fill limit, which leaves about 177 tracks free there, fewer than the table's least of 259; that cut was not counted by script.
+The ruled-wire counts at the cuts (30 and 6 at the station cut, 62 and 2 at the mid-hop cut) were taken by a script outside the repository, and ``flow/vru/channel_tracks.py`` counts no ruled wire.

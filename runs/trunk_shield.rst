@@ -132,6 +132,7 @@ Every other class is met in all four.
 The three slice classes (survivor bitmap, compactor read, depth test) do not change, since the slice and its clock are the same, and the worst setup end of trials 4 and 5 is the compactor's read.
 Trial 4 misses four classes that trial 3 met, each at one end and by 3.3 ps or less; the class figures move by that much between layouts of the same scripts (runs/crosstalk_classes_1_3.rst).
 After trial 4 the spread of the bound's clocks lay below the taps: the tree's 36 nets with 20 um or more of M6 carried 74.4 fF of coupling, against 76.3 fF in release 1.3, and the 413 branch nets to the stations 106.5 fF, 54% of it to M6 and 22% to M4 (``flow/vru/trunk_coupling.py --rule clock_branch``).
+The tree nets' figures (74.4 fF before the third pass and 11.5 fF after it) came from a selection of the tree's nets by their M6 length that a script outside the repository made; ``flow/vru/trunk_coupling.py`` prints the trunk's and the branches' figures alone.
 Trial 5 went after these: the same 36 nets carry 11.5 fF and the branch nets 54.3 fF, 13.0 fF of it on M6.
 Its bound misses hold by 2.9 ps at 18 ends, where trial 4 missed by 10.8 ps at 79, and the classes that still miss are the west link's inputs (``main_data`` and ``skid_data``, 12 ends or fewer), three lockup latch paths (-9.5 ps) and the three slice classes.
 
