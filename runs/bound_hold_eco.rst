@@ -224,6 +224,6 @@ From ``reports/eco_bound.txt`` of the working tree's top at the commit that adds
   slow   setup survivor_hops               1       -62.00            1        -1.29
   slow   setup unclassed                   3       -12.43            3        -8.92
 
-The repair resized 30 cells and added 2, and stopped short of its margin on the order queue's pointers (``RSZ-0062``), whose logic it does not rebuild.
+The repair resized 30 cells and added 2, and stopped short of its margin on the order queue's pointers, whose logic it does not rebuild.
 The flat bound on the same layout (``make crosstalk-bound``) gave setup -17.00 ps at 17 ends and hold -2.70 ps at 2 ends, against -62.35 ps at 25 ends and -4.37 ps at 2 ends before the setup repair; the flat bound puts each of its 17 setup ends into a class, and the three that the stage's own timing leaves unclassed are not among them.
 Two changes to the setup repair were tried on the same layout and not kept: a lower price of area in the repair gave -16.96 ps, and a second round on the routed wires -42.3 ps in the stage's own timing, since the rerouted neighbours took more than the round gained.

@@ -113,3 +113,6 @@ ci_1_3,vru,ci,,,,,,,"clean clone of 0a4655b, .ci/run with env emptied but PATH a
 combined_1_4_slice,vru_slice,sign-off,17.6,0,7.4,,0,8120.3,"working tree of release 1.4: slice with the repair under the bound and the scan exceptions; failed record alone (exceptions 5, excepted ends 13,426), rows written (runs/vru_slice_signoff.rst)"
 combined_1_4_top,vru,sign-off,22.0,0,7.7,,0,5812.4,"working tree of release 1.4: trunk keep-out, bound step with setup repair; open drc (5,704 M4.W.3, tool row) and interleaved goal, failed record and levels before the rows were written (runs/vru_signoff.rst)"
 combined_1_4_bound,vru,crosstalk bound,-17.0,,-2.7,,,,"working tree of release 1.4: setup -17.0 ps at 17 ends, hold met at SS and -2.7 ps at 2 ends at FF; 5 keys open with rows (runs/crosstalk_classes_1_4.rst)"
+release_1_4_slice,vru_slice,sign-off,17.6,0,7.4,,0,8120.3,"clean clone of baaae57, make signoff whole (3,489 s, exit 0): SIGNOFF PASS, 28 checks; routed DEF identical to the working tree's (runs/release_1_4.rst)"
+release_1_4_top,vru,sign-off,22.0,0,7.7,,0,5812.4,"clean clone of baaae57: SIGNOFF OPEN, 27 passed; open drc (5,704 M4.W.3 over memories, tool row), interleaved goal; crosstalk bound open, 5 keys with rows; masked rate open under its row; handoff exit 0"
+ci_1_4,vru,ci,,,,,,,"clean clone of baaae57, .ci/run with env emptied but PATH and empty HOME: exit 0 in 1,748 s"
