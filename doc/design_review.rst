@@ -423,13 +423,13 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - M7
      - low
      - The track budget leaves out the busiest cut at x = 295 um, where release 1.3's wires, the keep-out, the ruled wires and the via stacks take about 818 of 995 tracks.
-     - None in this release; the record names the cut and its estimate.
-     - ``make channel-tracks trunk-tracks``
+     - From release 1.5 the cut is counted by script, with the ruled wires, the via stacks and the keep-out: on release 1.4's routed top 246 of 995 tracks are free at x = 295 um, and 202 at x = 625 um, the fewest of a sweep at a 5 um step. The estimate of 177 rests on a trial layout that no longer exists and is marked as such.
+     - ``make channel-tracks trunk-tracks``, ``make track-scripts-selftest``, runs/track_budget.rst
    * - M8
      - low
      - The tree nets' coupling (74.4 to 11.5 fF) and the ruled-wire counts of the track budget came from scripts outside the repository.
-     - None in this release; the record says which figures no committed script prints.
-     - runs/trunk_shield.rst, runs/track_budget.rst
+     - From release 1.5 ``channel_tracks.py --ruled`` counts the ruled wires (it gives release 1.3's 30 and 6, 62 and 2 again), and ``trunk_coupling.py --tree-length`` prints the tree nets' count and coupling (45 nets and 21.7 fF on release 1.4). The trial figures of 74.4 and 11.5 fF are marked as estimates that no committed script reproduces.
+     - ``make trunk-coupling``, ``make track-scripts-selftest``, runs/trunk_shield.rst, runs/track_budget.rst
    * - M9
      - low
      - The keep-out reroutes nets of the ``scan_en`` tree, whose timing was not run on the keep-out's trials.

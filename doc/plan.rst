@@ -487,12 +487,30 @@ Via stacks                                      40            19
 Free                                            259           345
 ==============================================  ============  ============
 
+Release 1.4's routed top, with its own keep-out, gives at the same cuts, beside the trunk and its split (x = 295 um) and at the cut with the fewest free tracks (x = 625 um):
+
+==============================================  ============  ============  ============  ============
+Item (tracks of M4 and M6), release 1.4         Station       Mid-hop       x = 295 um    x = 625 um
+==============================================  ============  ============  ============  ============
+Tracks                                          1,171         1,171         1,171         1,171
+Fill limit of 85%                               995           995           995           995
+Routed signal wires, local ones included        515           455           562           479
+Supply                                          14            14            14            14
+Clock wires                                     10            6             7             12
+Twice the spacing, two tracks a ruled wire      76            130           64            130
+Clock keep-out                                  75            19            75            102
+Via stacks                                      45            22            27            56
+Free                                            260           349           246           202
+==============================================  ============  ============  ============  ============
+
 A wire with twice the spacing takes one track more where rule wires lie side by side, and two where it lies between plain wires, so the budget reckons two.
 Twice the spacing for every east-west wire would need at least 540 tracks more than the busiest cut has free.
 The rule goes to the 200 hop chains with the least slack under the bound, every wire of a chain included, which release 1.2's station cut allowed at two tracks a wire (400 tracks free); 30 of their wires and 6 clock branches cross the station cut of release 1.3.
 ``flow/vru/hop_spacing.tcl`` ranks the chains after the first global route, with each layer's capacitance at 1.4 times the platform's value, and gives the rule (``station_hop``, twice the spacing on M2 to M7) before the second global route.
 Along the whole channel release 1.3's wires fill at most 587 tracks (x = 405 um), and with the keep-out at most 725 (x = 295 um, where three trunk nets and the tree's branches run side by side and the keep-out closes 153 tracks), 62% of the tracks and under the fill limit.
-``make channel-tracks`` counts a routed top's tracks at the cuts of this table, and ``make trunk-tracks`` the tracks that the keep-out closes there.
+On release 1.4 the wires fill at most 595 tracks (x = 290 um), and every cut of a sweep in steps of 5 um keeps at least 202 tracks free (runs/track_budget.rst).
+``make channel-tracks`` counts a routed top's wires, ruled wires and via stacks at the cuts of these tables, with the tracks that the keep-out closes there, and prints the tracks left free at each cut.
+``make trunk-tracks`` prints the closed tracks alone.
 
 Clock branches
 ^^^^^^^^^^^^^^

@@ -57,7 +57,8 @@ On release 1.3, with the trunk's keep-out
 
 The budget was taken again from release 1.3's routed top (``build14/vru/final.def``) by ``make channel-tracks``, with the tracks that the clock's keep-out closes in its trials (trials 4 and 5 of runs/trunk_shield.rst, ``build/t4_two_pass`` and ``build/t5_tree``) by ``make trunk-tracks``.
 The busiest cut was found by ``flow/vru/channel_tracks.py`` and ``flow/vru/keepout_tracks.py`` at cuts every 5 um from x = 25 to 885 um.
-The ruled wires at each cut were counted from the DEF's nets with ``station_hop`` and ``clock_branch``.
+``flow/vru/channel_tracks.py`` counts as ruled wires those of the nets that the DEF gives ``station_hop``, ``clock_branch`` or the tree builder's ``CTS_NDR_0``, and no ``CTS_NDR_0`` wire crosses a cut of this record.
+Run again on release 1.3's routed top (commit ``0a4655b``) with ``make channel-tracks CHANNEL_KEEPOUT_DEF=``, it prints the table's release 1.3 rows again, the ruled wires among them.
 
 ==========================================  ====================  ====================
 Tracks of M4 and M6                         Station (x = 390 um)  Mid-hop (x = 550 um)
@@ -72,11 +73,48 @@ Closed by the keep-out, trial 5, M4 / M6    38 / 18               13 / 6
 Wires and supply in trial 4                 561                   481
 ==========================================  ====================  ====================
 
-The design specification's budget (Spine channel tracks) takes 0.1 um of a track for each via stack over the 4 um window and two tracks for each ruled wire, which leaves 259 tracks free at the station cut and 345 at the mid-hop cut with trial 5's keep-out, under the fill limit of 995 (277 at the station cut with trial 4's).
+The design specification's budget (Spine channel tracks) takes 0.1 um of a track for each via stack over the 4 um window and two tracks for each ruled wire.
+Without the keep-out ``make channel-tracks`` leaves 315 tracks free at the station cut and 364 at the mid-hop cut under the fill limit of 995, and trial 5's keep-out takes that to 259 and 345 (277 at the station cut with trial 4's).
 Along the whole channel release 1.3's wires use at most 587 tracks, at x = 405 um, 50% of the 1,171.
 Trial 4's keep-out closes up to 76 tracks (49 on M4 and 27 on M6 at x = 270 um, where three trunk nets run side by side), and with it the busiest cut is that one, with 571 tracks of release 1.3's wires and 76 closed, 647 or 55%.
 Trial 5's closes up to 153 tracks at x = 295 um, where the tree's branches run beside the trunk too, and with it the busiest cut is that one, with 572 tracks of release 1.3's wires and 153 closed, 725 or 62%; in trial 5's own layout the same cut has 526 wires and 679 tracks in all.
+At x = 295 um ``make channel-tracks`` counts on release 1.3's routed top 572 tracks of wires, 33 hop and 3 branch wires that take 72 tracks more, and 857 via stacks that take 21, which leaves 330 tracks free before the keep-out.
+With the 153 tracks that trial 5's keep-out closed there, about 177 would be left, fewer than the least of 259 at the two cuts of the table.
+That figure is an estimate for release 1.3's wires under a trial's keep-out, and no committed script reproduces it, since the trial's layout was not kept.
 The 683 tracks above came from the trial at commit ``6a54495`` before release 1.3; release 1.3's own routes use 96 fewer at their busiest cut.
+
+On release 1.4
+--------------
+
+Release 1.4's routed top (commit ``baaae57``) carries its own keep-out, so ``make channel-tracks trunk-tracks`` with ``CHANNEL_TRACKS_DEF`` naming its ``final.def`` counts the wires, ruled wires, via stacks and closed tracks of one layout.
+Beside the table's two cuts the targets take x = 295 um, where the split's west half runs back beside the trunk, and x = 625 um, the cut with the fewest free tracks when ``flow/vru/channel_tracks.py`` is run with ``--sweep 25 885 5`` and the target's other arguments.
+
+==========================================  ============  ============  ============  ============
+Tracks of M4 and M6, release 1.4            x = 390 um    x = 550 um    x = 295 um    x = 625 um
+==========================================  ============  ============  ============  ============
+Signal wires                                515           455           562           479
+Clock wires                                 10            6             7             12
+Supply                                      14            14            14            14
+Ruled wires crossing, hops and branches     31, 7         61, 4         28, 4         56, 9
+Twice the spacing, two tracks a ruled wire  76            130           64            130
+Closed by the keep-out, M4 / M6             51 / 24       13 / 6        51 / 24       69 / 33
+Via stacks within 2 um, M4 / M6             1,388 / 431   649 / 226     806 / 263     1,700 / 524
+Via stacks, at 0.1 um of a track each       45            22            27            56
+Free under the fill limit of 995            260           349           246           202
+==========================================  ============  ============  ============  ============
+
+The budget lines of ``make channel-tracks``::
+
+  cut      x_um   tracks fill_limit wires ruled_wires ruled_tracks keepout via_stacks via_tracks free used_share
+  station  390.0  1171   995        539   38          76           75      1819       45         260  0.628
+  mid-hop  550.0  1171   995        475   65          130          19      875        22         349  0.552
+  trunk    295.0  1171   995        583   32          64           75      1069       27         246  0.640
+  busiest  625.0  1171   995        505   65          130          102     2224       56         202  0.677
+  least free: busiest at x = 625.0 um, 202 tracks
+
+Every cut of the sweep keeps tracks free under the fill limit, 202 at the least, at x = 625 um, where the keep-out around the tree's nets closes 102 tracks and the via stacks take 56.
+At x = 295 um the layout's own keep-out closes 75 tracks, against 153 in trial 5, and 246 tracks are free.
+Along the whole channel the wires take at most 595 tracks (x = 290 um), and the keep-out closes at most 112 (x = 520 um).
 
 What was not checked
 --------------------
@@ -85,5 +123,7 @@ The keep-out's closed tracks were measured on the trial's layout and added to re
 Only one count of ruled chains was tried; the budget's 200 is the conservative end, at two tracks a wire.
 The ranking is an estimate on the global routes, so chains ranked just above or below the cut may swap on the routed top.
 The clock rules were counted at their planned tracks and not measured on their own.
-The budget's table gives the station and mid-hop cuts alone; at the busiest cut with trial 5's keep-out (x = 295 um), release 1.3's 572 tracks of wires, the 153 that the keep-out closes, about 72 of the ruled wires' second tracks (33 hop and 3 branch wires) and about 21 of via stacks come to about 818 of the 995 under the fill limit, which leaves about 177 tracks free there, fewer than the table's least of 259; that cut was not counted by script.
-The ruled-wire counts at the cuts (30 and 6 at the station cut, 62 and 2 at the mid-hop cut) were taken by a script outside the repository, and ``flow/vru/channel_tracks.py`` counts no ruled wire.
+The trials' layouts were not kept, so their own figures above (trial 4's wires, the tracks closed in trials 4 and 5) and the estimate of 177 free tracks were not counted again.
+The two tracks of a ruled wire are the budget's reckoning, and the free tracks beside the ruled wires were not measured.
+On release 1.4, 26 of the 45 tree nets with 20 um or more of M6 (``make trunk-coupling``) carry ``clock_branch``, so where the keep-out's third pass guards one of them at a cut, its spacing is counted twice, as a ruled wire and in the closed tracks.
+The sweep steps 5 um, so a cut between two steps can have fewer free tracks than the least that it reports.

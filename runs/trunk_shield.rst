@@ -131,16 +131,41 @@ Class and check                     Release 1.3       Trial 3           Trial 4 
 Every other class is met in all four.
 The three slice classes (survivor bitmap, compactor read, depth test) do not change, since the slice and its clock are the same, and the worst setup end of trials 4 and 5 is the compactor's read.
 Trial 4 misses four classes that trial 3 met, each at one end and by 3.3 ps or less; the class figures move by that much between layouts of the same scripts (runs/crosstalk_classes_1_3.rst).
-After trial 4 the spread of the bound's clocks lay below the taps: the tree's 36 nets with 20 um or more of M6 carried 74.4 fF of coupling, against 76.3 fF in release 1.3, and the 413 branch nets to the stations 106.5 fF, 54% of it to M6 and 22% to M4 (``flow/vru/trunk_coupling.py --rule clock_branch``).
-The tree nets' figures (74.4 fF before the third pass and 11.5 fF after it) came from a selection of the tree's nets by their M6 length that a script outside the repository made; ``flow/vru/trunk_coupling.py`` prints the trunk's and the branches' figures alone.
-Trial 5 went after these: the same 36 nets carry 11.5 fF and the branch nets 54.3 fF, 13.0 fF of it on M6.
+After trial 4 the spread of the bound's clocks lay below the taps, on the tree's nets along the spine and on the 413 branch nets to the stations, which carried 106.5 fF of coupling, 54% of it to M6 and 22% to M4 (``flow/vru/trunk_coupling.py --rule clock_branch``).
+Trial 5 went after the tree's nets, and its branch nets carry 54.3 fF, 13.0 fF of it on M6.
+The tree nets' coupling was estimated on release 1.3's trial layouts at 74.4 fF on 36 nets in trial 4, against 76.3 fF in release 1.3, and 11.5 fF on the same nets in trial 5.
+No committed script reproduces these estimates, since the trials were not kept and the 36 nets were chosen by another measure than the third pass, which guarded 50 nets in trial 5.
+``make trunk-coupling`` now takes the tree's nets as the third pass does, the clock nets outside the trunk with ``VRU_TRUNK_TREE_LENGTH`` (20 um) or more of M6, and prints their count and coupling.
+On release 1.3's routed top (commit ``0a4655b``) it finds 50 such nets with 93.4 fF of coupling, 71.2 fF of it to M6.
 Its bound misses hold by 2.9 ps at 18 ends, where trial 4 missed by 10.8 ps at 79, and the classes that still miss are the west link's inputs (``main_data`` and ``skid_data``, 12 ends or fewer), three lockup latch paths (-9.5 ps) and the three slice classes.
+
+On release 1.4
+--------------
+
+``make trunk-coupling`` with ``TRUNK_DEF`` and ``TRUNK_SPEF`` naming release 1.4's routed top (commit ``baaae57``) gives, in fF:
+
+=====================================  =====  ======  ========  =====  =====  =====  =====  =====  =====
+Nets                                   Count  Ground  Coupling  M2     M3     M4     M5     M6     M7
+=====================================  =====  ======  ========  =====  =====  =====  =====  =====  =====
+Trunk and split                        8      160.2   10.6      0.67   0.46   0.12   0.65   8.03   0.53
+Tree, 20 um or more of M6              45     417.9   21.7      1.24   0.78   6.28   2.18   6.64   4.53
+=====================================  =====  ======  ========  =====  =====  =====  =====  =====  =====
+
+::
+
+  all     1302.2  160.23  10.55   0.67    0.46    0.12    0.65    8.03    0.53    0.09
+  all     1756.7  417.88  21.68   1.24    0.78    6.28    2.18    6.64    4.53    0.02
+  tree nets with 20 um or more of M6: 45 nets, 417.88 fF to ground, 21.68 fF of coupling, 6.64 fF of it to M6
+
+All of the trunk's coupling lies on two nets of the split, ``clk_split_1_out`` (5.43 fF) and ``clk_split_1_wire_1_out`` (5.12 fF), most of it to M6, where trial 5 left 0.6 fF on the whole trunk.
+The cause was not looked into.
 
 Cost
 ----
 
 In trial 4 the keep-out closes 38 tracks of M4 and M6 at the station cut, 19 at the mid-hop cut, and 76 at most, at x = 270 um, where three trunk nets run side by side (``make trunk-tracks``).
 In trial 5 it closes 56 at the station cut, 19 at the mid-hop cut and 153 at most, at x = 295 um; the design specification's track budget counts trial 5's (Spine channel tracks).
+On release 1.4's routed top it closes 75 at the station cut, 19 at the mid-hop cut, 75 at x = 295 um and 112 at most, at x = 520 um (runs/track_budget.rst).
 The router's commands in the routing step took 220 s in trial 4 and 209 s in trial 5, against 58 s in release 1.3, for the router's checks and the rounds of routing again.
 Flat timing's input setup at SS fell to +16.8 ps in trial 3, with the west link's wires moved off the trunk near the entry buffer, and is +27.9 ps in trial 4 and +27.1 ps in trial 5.
 
@@ -152,5 +177,7 @@ Sign-off ran only its routing, slack, clocks and electrical checks, on trials 4 
 The clock delay that chip integration adds to align the block with the clusters (94.0 ps at SS on release 1.3, integration notes) changes with the insertion and was not worked out again.
 The model of the design specification foretold 21 ps less insertion and the trials gave 49 to 50 ps; the model kept the coupling to M4 and gave 0.6 of the removed M6 coupling back as ground, where the extraction gave less back.
 The coupling script shares a neighbour that runs near the trunk on several layers by area and layer distance, which is an estimate; in release 1.3, 0.03 fF had no wire of the neighbour within reach.
-Its self-test is a DEF without the trunk's rule and a SPEF cut short, each refused with exit 2; ``make trunk-tracks`` refuses release 1.3's DEF, which has no obstructions.
+The coupling script refuses a DEF without the trunk's rule and a SPEF cut short, each with exit 2, and ``make track-scripts-selftest`` shows it refusing a missing SPEF, a stray line in a trunk net's ``*CAP`` section and a tree length that no net reaches.
+``make trunk-tracks`` refuses release 1.3's DEF, which has no obstructions.
+The M6 length in the coupling table is that of the nets' wires with their ends, a little more than the length by which the tree's nets are chosen.
 Each trial was run once at 8 threads, so the spread between runs of the same scripts was not measured.

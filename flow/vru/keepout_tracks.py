@@ -4,7 +4,62 @@ import argparse
 import re
 import sys
 
-RECT = re.compile(r"^\s*- LAYER (\S+)(?:\s+\+\s+\S+)*\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+RECT = re.compile(r"^\s*- LAYER (\S+)(?:\s+\+\s+\S+)*\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;\s*$")
+PLACEMENT = re.compile(r"^\s*- PLACEMENT\b")
+BOX = re.compile(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+
+
+def closed_tracks(path, channel, layers, cuts):
+    """Tracks and closed tracks by cut and layer, {(cut, layer): (tracks, closed)}; raises ValueError on a bad DEF."""
+    units = None
+    die = None
+    offsets = {}
+    boxes = []
+    section = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if section:
+                if fields[:2] == ["END", "BLOCKAGES"]:
+                    break
+                match = RECT.match(line)
+                if match:
+                    if match.group(1) in layers:
+                        boxes.append((match.group(1), *(int(value) for value in match.groups()[1:])))
+                elif not PLACEMENT.match(line):
+                    raise ValueError(f"{path}:{number}: unparsed line in BLOCKAGES: {line.strip()[:80]}")
+            elif fields[:1] == ["UNITS"]:
+                units = int(fields[3])
+            elif fields[:1] == ["DIEAREA"]:
+                match = BOX.search(line)
+                if not match:
+                    raise ValueError(f"{path}:{number}: unparsed DIEAREA")
+                die = tuple(int(value) for value in match.groups())
+            elif fields[:2] == ["TRACKS", "Y"] and "LAYER" in fields and fields[fields.index("LAYER") + 1] in layers:
+                offsets.setdefault(fields[fields.index("LAYER") + 1], int(fields[2]))
+            elif fields[:1] == ["BLOCKAGES"]:
+                section = True
+    if units is None or die is None or set(offsets) != set(layers):
+        raise ValueError(f"no UNITS, DIEAREA or horizontal TRACKS of {' '.join(layers)} in {path}")
+    if not boxes:
+        raise ValueError(f"no obstruction on {' '.join(layers)} in {path}")
+
+    south, north = (round(value * units) for value in channel)
+    if not die[1] <= south < north <= die[3]:
+        raise ValueError(f"channel {channel[0]} to {channel[1]} um lies outside the die of {path}")
+    counts = {}
+    for name, x_um in cuts:
+        x = round(x_um * units)
+        if not die[0] < x < die[2]:
+            raise ValueError(f"cut {name} at x = {x_um} um lies outside the channel of {path}")
+        for layer, pitch in layers.items():
+            step = round(pitch * units)
+            first = offsets[layer] + -(-(south - offsets[layer]) // step) * step
+            tracks = list(range(first, north + 1, step))
+            spans = [(y1, y2) for box_layer, x1, y1, x2, y2 in boxes if box_layer == layer and x1 <= x <= x2]
+            closed = {y for y in tracks for y1, y2 in spans if y1 <= y <= y2}
+            counts[(name, layer)] = (len(tracks), len(closed))
+    return counts
 
 
 def main():
@@ -16,41 +71,21 @@ def main():
     args = parser.parse_args()
 
     layers = {name: float(pitch) for name, pitch in args.layer}
-    units = None
-    offsets = {}
-    boxes = []
-    section = False
-    with open(args.def_file) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[:1] == ["UNITS"]:
-                units = int(fields[3])
-            elif fields[:2] == ["TRACKS", "Y"] and "LAYER" in fields and fields[fields.index("LAYER") + 1] in layers:
-                offsets.setdefault(fields[fields.index("LAYER") + 1], int(fields[2]))
-            elif fields[:1] == ["BLOCKAGES"]:
-                section = True
-            elif fields[:2] == ["END", "BLOCKAGES"]:
-                break
-            elif section:
-                match = RECT.match(line)
-                if match and match.group(1) in layers:
-                    boxes.append((match.group(1), *(int(value) for value in match.groups()[1:])))
-    if units is None or set(offsets) != set(layers):
-        sys.exit(f"keepout_tracks: no UNITS or no horizontal TRACKS of {' '.join(layers)} in {args.def_file}")
-    if not boxes:
-        sys.exit(f"keepout_tracks: no obstruction on {' '.join(layers)} in {args.def_file}")
+    cuts = [(name, float(x)) for name, x in args.cut]
+    try:
+        counts = closed_tracks(args.def_file, args.channel, layers, cuts)
+    except (OSError, ValueError) as error:
+        print(f"keepout_tracks: {error}", file=sys.stderr)
+        return 1
 
-    south, north = (round(value * units) for value in args.channel)
     print("cut\tx_um\tlayer\ttracks\tclosed")
-    for name, x_text in args.cut:
-        x = round(float(x_text) * units)
-        for layer, pitch in layers.items():
-            step = round(pitch * units)
-            first = offsets[layer] + -(-(south - offsets[layer]) // step) * step
-            tracks = list(range(first, north + 1, step))
-            closed = {y for y in tracks for box_layer, x1, y1, x2, y2 in boxes
-                      if box_layer == layer and x1 <= x <= x2 and y1 <= y <= y2}
-            print(f"{name}\t{x / units:.1f}\t{layer}\t{len(tracks)}\t{len(closed)}")
+    for name, x in cuts:
+        for layer in layers:
+            tracks, closed = counts[(name, layer)]
+            print(f"{name}\t{x:.1f}\t{layer}\t{tracks}\t{closed}")
+    for name, x in cuts:
+        closed = sum(counts[(name, layer)][1] for layer in layers)
+        print(f"closed at {name} (x = {x:.1f} um): {closed} tracks")
     return 0
 
 

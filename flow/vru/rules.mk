@@ -74,9 +74,17 @@ hop-plan:
 	python3 flow/vru/hop_repeaters.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \
 	  --cells $(VRU_HOP_CELLS) --lengths 160 230 290 --count 3
 
+# cuts at a survivor station, between two pairs' stations, beside the trunk and its split, and where release 1.4 has
+# the fewest free tracks
+# the trunk's own rule is left out of the ruled wires, since the keep-out already closes the tracks beside it
+# a layout without the keep-out is counted with CHANNEL_KEEPOUT_DEF empty, or with a trial's DEF that has it
+CHANNEL_KEEPOUT_DEF ?= $(CHANNEL_TRACKS_DEF)
+VRU_CHANNEL_CUTS = --channel $(VRU_CHANNEL) --layer M4 0.048 --layer M6 0.064 --cut station 390 --cut mid-hop 550 \
+  --cut trunk 295 --cut busiest 625
+VRU_CHANNEL_RULES = station_hop clock_branch CTS_NDR_0
 channel-tracks:
-	python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
-	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
+	python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) $(VRU_CHANNEL_CUTS) --ruled $(VRU_CHANNEL_RULES) \
+	  $(if $(CHANNEL_KEEPOUT_DEF),--keepout-def $(CHANNEL_KEEPOUT_DEF))
 
 # fast corner
 VRU_FAST_LIBS = $(subst _SS_,_FF_,$(VRU_LIBS))
@@ -264,15 +272,61 @@ TRUNK_DEF ?= $(VRU_BUILD)/final.def
 TRUNK_SPEF ?= $(VRU_BUILD)/final.spef
 TRUNK_COUPLING ?= $(VRU_BUILD)/reports/trunk_coupling.tsv
 .PHONY: trunk-coupling trunk-plan trunk-tracks
+TRUNK_TREE_COUPLING ?= $(basename $(TRUNK_COUPLING))_tree.tsv
 trunk-coupling:
 	@mkdir -p $(dir $(TRUNK_COUPLING))
 	python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRUNK_SPEF) \
-	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef --report $(TRUNK_COUPLING)
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef --report $(TRUNK_COUPLING) $(if $(filter-out 0,$(VRU_TRUNK_TREE_LENGTH)),\
+	  --tree-length $(VRU_TRUNK_TREE_LENGTH) --tree-report $(TRUNK_TREE_COUPLING))
 
 # tracks of the spine channel that the trunk's keep-out closes, at the cuts of channel-tracks
 trunk-tracks:
-	python3 flow/vru/keepout_tracks.py --def $(CHANNEL_TRACKS_DEF) --channel $(VRU_CHANNEL) --layer M4 0.048 \
-	  --layer M6 0.064 --cut station 390 --cut mid-hop 550
+	python3 flow/vru/keepout_tracks.py --def $(CHANNEL_KEEPOUT_DEF) $(VRU_CHANNEL_CUTS)
+
+# each script refuses a missing file, a cut outside the channel or a line that it cannot parse
+TRACK_SELFTEST ?= build/selftest/tracks
+.PHONY: track-scripts-selftest
+track-scripts-selftest:
+	@mkdir -p $(TRACK_SELFTEST)
+	python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) $(VRU_CHANNEL_CUTS) --ruled $(VRU_CHANNEL_RULES) \
+	  --keepout-def $(CHANNEL_KEEPOUT_DEF) > $(TRACK_SELFTEST)/good.txt
+	grep -q "^least free: " $(TRACK_SELFTEST)/good.txt
+	! python3 flow/vru/channel_tracks.py --def $(TRACK_SELFTEST)/missing.def $(VRU_CHANNEL_CUTS) \
+	  > $(TRACK_SELFTEST)/missing.txt 2>&1
+	grep -q "No such file" $(TRACK_SELFTEST)/missing.txt
+	! python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) $(VRU_CHANNEL_CUTS) --cut east 2000 \
+	  > $(TRACK_SELFTEST)/outside.txt 2>&1
+	grep -q "cut east at x = 2000.0 um lies outside the channel" $(TRACK_SELFTEST)/outside.txt
+	! python3 flow/vru/channel_tracks.py --def $(CHANNEL_TRACKS_DEF) $(VRU_CHANNEL_CUTS) --ruled station_hops \
+	  > $(TRACK_SELFTEST)/rule.txt 2>&1
+	grep -q "no rule station_hops" $(TRACK_SELFTEST)/rule.txt
+	awk '{ print } /^SPECIALNETS / { print "    + ROUTED M4 ( 1 2 ) ( 3 2 ) ;"; print "    stray words ;"; exit }' \
+	  $(CHANNEL_TRACKS_DEF) > $(TRACK_SELFTEST)/stray_net.def
+	! python3 flow/vru/channel_tracks.py --def $(TRACK_SELFTEST)/stray_net.def $(VRU_CHANNEL_CUTS) \
+	  > $(TRACK_SELFTEST)/stray_net.txt 2>&1
+	grep -q "unparsed line in SPECIALNETS: stray words" $(TRACK_SELFTEST)/stray_net.txt
+	awk '{ print } /^BLOCKAGES / { print "    - LAYER M4 RECT ( 1 2 ) ;"; exit }' \
+	  $(CHANNEL_KEEPOUT_DEF) > $(TRACK_SELFTEST)/stray_box.def
+	! python3 flow/vru/keepout_tracks.py --def $(TRACK_SELFTEST)/stray_box.def $(VRU_CHANNEL_CUTS) \
+	  > $(TRACK_SELFTEST)/stray_box.txt 2>&1
+	grep -q "unparsed line in BLOCKAGES" $(TRACK_SELFTEST)/stray_box.txt
+	! python3 flow/vru/keepout_tracks.py --def $(TRACK_SELFTEST)/missing.def $(VRU_CHANNEL_CUTS) \
+	  > $(TRACK_SELFTEST)/missing_box.txt 2>&1
+	grep -q "No such file" $(TRACK_SELFTEST)/missing_box.txt
+	! python3 flow/vru/keepout_tracks.py --def $(CHANNEL_KEEPOUT_DEF) $(VRU_CHANNEL_CUTS) --cut west -5 \
+	  > $(TRACK_SELFTEST)/outside_box.txt 2>&1
+	grep -q "cut west at x = -5.0 um lies outside the channel" $(TRACK_SELFTEST)/outside_box.txt
+	! python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRACK_SELFTEST)/missing.spef \
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef > $(TRACK_SELFTEST)/missing_spef.txt 2>&1
+	grep -q "No such file" $(TRACK_SELFTEST)/missing_spef.txt
+	awk '{ print } $$1 == "*CAP" { print "1 stray" }' $(TRUNK_SPEF) > $(TRACK_SELFTEST)/stray.spef
+	! python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRACK_SELFTEST)/stray.spef \
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef > $(TRACK_SELFTEST)/stray_spef.txt 2>&1
+	grep -q "unparsed line in \*CAP of clk_" $(TRACK_SELFTEST)/stray_spef.txt
+	! python3 flow/vru/trunk_coupling.py --def $(TRUNK_DEF) --spef $(TRUNK_SPEF) --tree-length 5000 \
+	  --lef $(VRU_PLATFORM)/lef/asap7_tech_1x_201209.lef > $(TRACK_SELFTEST)/tree.txt 2>&1
+	grep -q "no clock net outside the trunk has 5000 um of M6" $(TRACK_SELFTEST)/tree.txt
+	@echo "track scripts self-test: passed"
 
 trunk-plan:
 	python3 flow/vru/trunk_plan.py --liberty $(firstword $(VRU_LIBS)) --rc $(VRU_PLATFORM)/setRC.tcl \

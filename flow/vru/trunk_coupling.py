@@ -11,6 +11,7 @@ import re
 import sys
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+COLUMNS = LAYERS[1:7] + ["none"]
 
 
 def plain(name):
@@ -36,12 +37,14 @@ def layer_widths(lef):
 
 
 def read_def(path, widths, rule):
-    """Nets of the DEF with their wires as (layer, x1, y1, x2, y2) in um, the trunk nets, and pins to nets."""
+    """Nets of the DEF with their wires as (layer, x1, y1, x2, y2) in um, the trunk nets, pins to nets and the clock
+    nets."""
     units = None
     rules = {}
     nets = {}
     pins = {}
     trunk = set()
+    clocks = set()
     section = None
     net = None
     current = None
@@ -58,6 +61,8 @@ def read_def(path, widths, rule):
             while position < len(tokens) and tokens[position] == "(":
                 pins[(plain(tokens[position + 1]), tokens[position + 2])] = net
                 position += 4
+            if "USE" in tokens and tokens[tokens.index("USE") + 1] == "CLOCK":
+                clocks.add(net)
             if "NONDEFAULTRULE" in tokens:
                 name = tokens[tokens.index("NONDEFAULTRULE") + 1]
                 current.update(rules.get(name, {}))
@@ -142,11 +147,16 @@ def read_def(path, widths, rule):
         raise ValueError(f"{path}: no UNITS or no NETS")
     if not trunk:
         raise ValueError(f"{path}: no net with the rule {rule}")
-    return nets, trunk, pins
+    return nets, trunk, pins, clocks
+
+
+def m6_length(wires):
+    """Length of M6 wire along x, as the keep-out's third pass measures it: each shape's width less its height."""
+    return sum(max(x2 - x1 - (y2 - y1), 0.0) for layer, x1, y1, x2, y2 in wires if layer == "M6")
 
 
 def read_spef(path, trunk):
-    """Ground capacitance and couplings by neighbour node of every trunk net, in fF."""
+    """Ground capacitance and couplings by neighbour node of every net named in trunk, in fF."""
     names = {}
     ground = collections.defaultdict(float)
     coupling = collections.defaultdict(lambda: collections.defaultdict(float))
@@ -154,10 +164,12 @@ def read_spef(path, trunk):
     net = None
     scale = None
     with open(path) as file:
-        for line in file:
+        for number, line in enumerate(file, 1):
             fields = line.split()
             if not fields:
                 continue
+            if net and section == "cap" and not fields[0].startswith("*") and len(fields) not in (3, 4):
+                raise ValueError(f"{path}:{number}: unparsed line in *CAP of {net}: {line.strip()[:80]}")
             if fields[0] == "*C_UNIT":
                 scale = float(fields[1]) * {"PF": 1e3, "FF": 1.0}[fields[2].upper()]
             elif fields[0] == "*NAME_MAP":
@@ -173,18 +185,25 @@ def read_spef(path, trunk):
             elif net and section == "cap" and fields[0].startswith("*"):
                 section = "net"
             elif net and section == "cap" and len(fields) == 3:
-                ground[net] += float(fields[2]) * scale
+                ground[net] += capacitance(path, number, fields[2]) * scale
             elif net and section == "cap" and len(fields) == 4:
                 other = fields[2]
                 prefix, _, pin = other.partition(":")
                 name = names.get(prefix, plain(prefix))
-                coupling[net][(name, pin)] += float(fields[3]) * scale
+                coupling[net][(name, pin)] += capacitance(path, number, fields[3]) * scale
     if scale is None:
         raise ValueError(f"{path}: no C_UNIT")
     missing = sorted(trunk - set(ground))
     if missing:
         raise ValueError(f"{path}: no parasitics for {' '.join(missing)}")
     return ground, coupling
+
+
+def capacitance(path, number, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise ValueError(f"{path}:{number}: unparsed capacitance {text}") from None
 
 
 def overlap(first, second, reach):
@@ -208,27 +227,10 @@ def shares(trunk_wires, wires, reach):
     return weights
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--lef", required=True, help="technology LEF, for the layers' default widths")
-    parser.add_argument("--rule", default="clock_trunk", help="non-default rule that marks the trunk's nets")
-    parser.add_argument("--reach", type=float, default=0.3, help="reach of a coupling beyond a trunk wire, in um")
-    parser.add_argument("--report", help="table of the nets and layers, tab-separated")
-    arguments = parser.parse_args()
-
-    try:
-        widths = layer_widths(arguments.lef)
-        nets, trunk, pins = read_def(arguments.def_file, widths, arguments.rule)
-        ground, coupling = read_spef(arguments.spef, trunk)
-    except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"trunk coupling: {error}", file=sys.stderr)
-        return 2
-
+def layer_rows(group, nets, pins, ground, coupling, reach):
+    """Length of M6, ground, coupling and coupling by the layer of the neighbour's wire of every net in group."""
     rows = []
-    columns = LAYERS[1:7] + ["none"]
-    for net in sorted(trunk):
+    for net in sorted(group):
         own = nets[net]
         length = sum(wire[3] - wire[1] for wire in own if wire[0] == "M6" and wire[3] - wire[1] > wire[4] - wire[2])
         by_layer = collections.defaultdict(float)
@@ -240,30 +242,64 @@ def main():
                 continue
             by_neighbour[neighbour] += value
         for neighbour, value in by_neighbour.items():
-            weights = shares(own, nets[neighbour], arguments.reach)
+            weights = shares(own, nets[neighbour], reach)
             total = sum(weights.values())
             if not total:
                 by_layer["none"] += value
                 continue
             for layer, weight in weights.items():
-                by_layer[layer if layer in columns else "none"] += value * weight / total
-        rows.append((net, length, ground[net], sum(by_neighbour.values()) + 0.0, by_layer))
+                by_layer[layer if layer in COLUMNS else "none"] += value * weight / total
+        rows.append((net, length, ground[net], by_layer))
+    return rows
 
-    header = ["net", "m6_um", "ground_ff", "coupling_ff"] + [f"{column}_ff" for column in columns]
-    lines = ["\t".join(header)]
+
+def table(rows):
+    lines = ["\t".join(["net", "m6_um", "ground_ff", "coupling_ff"] + [f"{column}_ff" for column in COLUMNS])]
     totals = collections.defaultdict(float)
-    for net, length, ground_value, _, by_layer in rows:
+    for net, length, ground_value, by_layer in rows:
         coupled = sum(by_layer.values())
         lines.append("\t".join([net, f"{length:.1f}", f"{ground_value:.2f}", f"{coupled:.2f}"] +
-                               [f"{by_layer.get(column, 0.0):.2f}" for column in columns]))
+                               [f"{by_layer.get(column, 0.0):.2f}" for column in COLUMNS]))
         totals["m6"] += length
         totals["ground"] += ground_value
         totals["coupling"] += coupled
-        for column in columns:
+        for column in COLUMNS:
             totals[column] += by_layer.get(column, 0.0)
     lines.append("\t".join(["all", f"{totals['m6']:.1f}", f"{totals['ground']:.2f}", f"{totals['coupling']:.2f}"] +
-                           [f"{totals[column]:.2f}" for column in columns]))
-    text = "\n".join(lines) + "\n"
+                           [f"{totals[column]:.2f}" for column in COLUMNS]))
+    return "\n".join(lines) + "\n", totals
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--lef", required=True, help="technology LEF, for the layers' default widths")
+    parser.add_argument("--rule", default="clock_trunk", help="non-default rule that marks the trunk's nets")
+    parser.add_argument("--reach", type=float, default=0.3, help="reach of a coupling beyond a trunk wire, in um")
+    parser.add_argument("--report", help="table of the nets and layers, tab-separated")
+    parser.add_argument("--tree-length", type=float,
+                        help="also the clock nets outside the trunk with at least this many um of M6, in um")
+    parser.add_argument("--tree-report", help="table of the tree's nets and layers, tab-separated")
+    arguments = parser.parse_args()
+
+    try:
+        widths = layer_widths(arguments.lef)
+        nets, trunk, pins, clocks = read_def(arguments.def_file, widths, arguments.rule)
+        tree = set()
+        if arguments.tree_length is not None:
+            if arguments.tree_length <= 0:
+                raise ValueError(f"--tree-length {arguments.tree_length} selects every clock net")
+            tree = {net for net in clocks - trunk if m6_length(nets[net]) >= arguments.tree_length - 1e-6}
+            if not tree:
+                raise ValueError(f"{arguments.def_file}: no clock net outside the trunk has "
+                                 f"{arguments.tree_length:g} um of M6")
+        ground, coupling = read_spef(arguments.spef, trunk | tree)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"trunk coupling: {error}", file=sys.stderr)
+        return 2
+
+    text, totals = table(layer_rows(trunk, nets, pins, ground, coupling, arguments.reach))
     if arguments.report:
         with open(arguments.report, "w") as report:
             report.write(text)
@@ -271,7 +307,18 @@ def main():
     length = totals["m6"]
     if length:
         print(f"per um of M6: ground {totals['ground'] / length:.4f} fF, coupling {totals['coupling'] / length:.4f} fF, "
-              + ", ".join(f"{column} {totals[column] / length:.4f}" for column in columns))
+              + ", ".join(f"{column} {totals[column] / length:.4f}" for column in COLUMNS))
+
+    if tree:
+        text, totals = table(layer_rows(tree, nets, pins, ground, coupling, arguments.reach))
+        if arguments.tree_report:
+            with open(arguments.tree_report, "w") as report:
+                report.write(text)
+        print()
+        print(text, end="")
+        print(f"tree nets with {arguments.tree_length:g} um or more of M6: {len(tree)} nets, "
+              f"{totals['ground']:.2f} fF to ground, {totals['coupling']:.2f} fF of coupling, "
+              f"{totals['M6']:.2f} fF of it to M6")
     return 0
 
 
