@@ -4,7 +4,8 @@
 import argparse
 import sys
 
-from layout import LayoutError, Report, kind_of, masters_of, outline, read_def, read_lef
+from layout import (LayoutError, Report, kind_of, masters_of, outline, read_def, read_lef, read_spare_mix,
+                    spare_kind)
 
 
 def inside(box, channel):
@@ -15,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", required=True, help="spare mix, which names the master of each kind of spare")
     parser.add_argument("--block", default="vru_slice", help="master of the blocks whose channels are measured")
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest plain channel, in um")
     parser.add_argument("--min-blocks", type=int, default=2)
@@ -23,9 +25,11 @@ def main():
 
     try:
         macros = read_lef(args.lef)
+        mix = read_spare_mix(args.spares)
         design = read_def(args.def_file)
         placed = masters_of(design, macros)
-        cells = [outline(entry, macro, design["unit"]) for entry, macro in placed if kind_of(macro) != "block"]
+        cells = [(outline(entry, macro, design["unit"]), bool(spare_kind(entry, macro, mix, design["path"])))
+                 for entry, macro in placed if kind_of(macro) != "block"]
     except (LayoutError, OSError, ValueError) as error:
         report.check("layout read", False, str(error))
         return report.close()
@@ -58,20 +62,25 @@ def main():
                 if not between:
                     north_south.append((first, second, north[1] - south[3], channel))
 
-    # the channels between slices of a row are plain, and the floorplan drops their rows
+    def occupants(channel, width):
+        found = [spare for box, spare in cells if inside(box, channel)] if width > 0 else []
+        return len(found), sum(found)
+
+    # the channels between slices of a row are plain, and the floorplan drops their rows, so a spare cell counts too
     for first, second, width, channel in sorted(east_west, key=lambda gap: (gap[3][1], gap[3][0])):
-        occupants = sum(1 for box in cells if inside(box, channel)) if width > 0 else 0
+        count, spares = occupants(channel, width)
         report.check(f"plain channel {first} | {second}",
-                     0 <= width <= args.max_channel and occupants == 0,
-                     f"{width:.3f} um, {occupants} cells inside, limit {args.max_channel:g} um")
+                     0 <= width <= args.max_channel and count == 0,
+                     f"{width:.3f} um, {count} cells inside ({spares} of them spare cells), "
+                     f"limit {args.max_channel:g} um")
     if not east_west:
         report.check("plain channels", False, "no two blocks side by side")
 
     # the spine channel between the rows holds the stations, so it is no plain channel and takes no limit
     for first, second, width, channel in sorted(north_south, key=lambda gap: gap[3][0]):
-        occupants = sum(1 for box in cells if inside(box, channel)) if width > 0 else 0
+        count, spares = occupants(channel, width)
         report.check(f"spine channel {first} | {second}", width >= 0,
-                     f"{width:.3f} um, {occupants} cells inside, not a plain channel")
+                     f"{width:.3f} um, {count} cells inside ({spares} of them spare cells), not a plain channel")
     return report.close()
 
 

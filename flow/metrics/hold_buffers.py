@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from layout import LayoutError, Report, area, kind_of, masters_of, read_def, read_lef
+from layout import LayoutError, Report, area, logic_and_spares, masters_of, read_def, read_lef, read_spare_mix
 
 # the hold repair names each buffer it inserts hold<N>, and later repairs may resize it to a plain buffer
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="defs", action="append", required=True, help="routed DEF of a level")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", required=True, help="spare mix, which names the master of each kind of spare")
     parser.add_argument("--max-percent", type=float, default=7.0)
     parser.add_argument("--target-percent", type=float, default=5.0)
     args = parser.parse_args()
@@ -24,14 +25,15 @@ def main():
 
     try:
         macros = read_lef(args.lef)
+        mix = read_spare_mix(args.spares)
         designs = [read_def(path) for path in args.defs]
-        levels = [[(entry, macro) for entry, macro in masters_of(design, macros) if kind_of(macro) == "logic"]
-                  for design in designs]
+        levels = [logic_and_spares(design, masters_of(design, macros), mix) for design in designs]
     except (LayoutError, OSError, ValueError) as error:
         report.check("layout read", False, str(error))
         return report.close()
 
-    for design, logic in zip(designs, levels):
+    # spare cells are left out of both the buffers and the area, their delay cells included
+    for design, (logic, spares) in zip(designs, levels):
         total = sum(area(macro) for entry, macro in logic)
         hold = [(entry, macro) for entry, macro in logic if HOLD_NAME.match(entry["name"])]
         strays = sorted({entry["master"] for entry, macro in hold if not BUFFER_MASTER.match(entry["master"])})
@@ -47,11 +49,18 @@ def main():
         delay_area = sum(area(macro) for entry, macro in delay)
         target = "under" if percent < args.target_percent else "over"
         report.check(f"hold buffers {design['name']}", total > 0 and percent < args.max_percent,
-                     f"{len(hold)} cells, {hold_area:.1f} of {total:.1f} um2, {percent:.2f}% of the logic cell area, "
-                     f"{target} the {args.target_percent:g}% design target, limit under {args.max_percent:g}% "
-                     f"({design['path']})")
+                     f"{len(hold)} cells, {hold_area:.1f} of {total:.1f} um2, {percent:.2f}% of the logic cell area "
+                     f"without spares, {target} the {args.target_percent:g}% design target, "
+                     f"limit under {args.max_percent:g}% ({design['path']})")
         print(f"      other cells on delay-cell masters: {len(delay)}, {delay_area:.1f} um2, "
               f"{100.0 * (hold_area + delay_area) / total:.2f}% with the hold buffers")
+        spare_delay = [(entry, macro) for entry, macro in spares if DELAY_MASTER.match(entry["master"])]
+        if spares:
+            print(f"      spare cells, left out of both figures: {len(spares)}, "
+                  f"{sum(area(macro) for entry, macro in spares):.1f} um2, {len(spare_delay)} of them on delay-cell "
+                  f"masters ({sum(area(macro) for entry, macro in spare_delay):.1f} um2)")
+        else:
+            print("      spare cells: none in this layout")
     return report.close()
 
 

@@ -11,6 +11,10 @@ PHYSICAL_CLASSES = {("CORE", "SPACER"): "fillers and decaps", ("CORE", "WELLTAP"
                     ("CORE", "ANTENNACELL"): "antenna diodes", ("ENDCAP", None): "end caps"}
 LOGIC_CLASSES = {("CORE", None), ("CORE", "TIEHIGH"), ("CORE", "TIELOW")}
 
+# spare cells for metal-only changes are logic cells outside the function, and the prefix is theirs alone
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_g(\d{3,})_([a-z0-9]+)_(\d+)")
+
 
 class LayoutError(Exception):
     pass
@@ -184,3 +188,54 @@ def outline(entry, macro, unit):
 
 def area(macro):
     return macro["size"][0] * macro["size"][1]
+
+
+def read_spare_mix(path):
+    """Kinds of spare cell and the master of each, from the spare mix (kind, cell and count a group, tab-separated)."""
+    cells = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+            if (len(fields) != 3 or not re.fullmatch(r"[a-z0-9]+", fields[0]) or not fields[1]
+                    or not fields[2].isdigit() or int(fields[2]) < 1 or fields[0] in cells):
+                raise LayoutError(f"{path}:{number}: unparsed spare kind '{line.strip()}'")
+            cells[fields[0]] = fields[1]
+    if not cells:
+        raise LayoutError(f"{path}: no spare kind")
+    return cells
+
+
+def spare_kind(entry, macro, mix, path):
+    """Kind of a spare cell, or None for any other instance; a spare name that does not fit its master fails."""
+    name = entry["name"].replace("\\", "")
+    if not name.startswith(SPARE_PREFIX):
+        return None
+    match = SPARE_NAME.fullmatch(name)
+    if not match:
+        raise LayoutError(f"{path}: {name} is not named spare_g<group>_<kind>_<index>")
+    kind = match.group(2)
+    if kind not in mix:
+        raise LayoutError(f"{path}: {name} is of kind {kind}, which the spare mix lacks")
+    if entry["master"] != mix[kind]:
+        raise LayoutError(f"{path}: {name} is a {entry['master']}, not the spare mix's {mix[kind]}")
+    if kind_of(macro) != "logic":
+        raise LayoutError(f"{path}: spare {name} is on {entry['master']}, which is no logic cell")
+    return kind
+
+
+def logic_and_spares(design, placed, mix):
+    """Logic cells of a level without the spares, and the spares, each as (entry, macro)."""
+    logic = []
+    spares = []
+    for entry, macro in placed:
+        if spare_kind(entry, macro, mix, design["path"]):
+            spares.append((entry, macro))
+        elif kind_of(macro) == "logic":
+            logic.append((entry, macro))
+    return logic, spares
+
+
+def spare_groups(spares):
+    return len({SPARE_NAME.fullmatch(entry["name"].replace("\\", "")).group(1) for entry, macro in spares})

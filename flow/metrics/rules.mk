@@ -2,12 +2,13 @@
 
 METRICS_DIR = flow/metrics
 METRICS_OUT = build/metrics
-METRICS_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+METRICS_SLICE_DEF ?= $(SLICE_SPARE_RESULTS)/6_final.def
 METRICS_TOP_DEF ?= $(VRU_BUILD)/final.def
 METRICS_SLICE_LEF ?= $(VRU_SLICE_LEF)
 METRICS_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 METRICS_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
   fakeregfile_32x46 fakeram_256x64,--lef $(METRICS_LEF_DIR)/$(lef).lef) --lef $(METRICS_SLICE_LEF)
+METRICS_SPARES ?= flow/spares/mix.tsv
 
 # limits, from the design specification (Outline, Hold and power)
 METRICS_SLVT_MAX = 32
@@ -17,7 +18,8 @@ METRICS_UTILIZATION = 62
 METRICS_CHANNEL_MAX = 10
 
 # every check runs and writes its report, and the target fails if any of them failed
-metrics_run = python3 -B $(METRICS_DIR)/$(1).py $(2) > $(METRICS_OUT)/$(1).txt 2>&1 || failed="$$failed $(1)"; \
+metrics_run = python3 -B $(METRICS_DIR)/$(1).py $(2) --spares $(METRICS_SPARES) > $(METRICS_OUT)/$(1).txt 2>&1 \
+  || failed="$$failed $(1)"; \
   cat $(METRICS_OUT)/$(1).txt;
 
 .PHONY: layout-metrics layout-metrics-selftest

@@ -13,7 +13,11 @@ CELLS = {
     "INVx1_ASAP7_75t_L": "CORE", "INVx1_ASAP7_75t_SL": "CORE", "INVx1_ASAP7_75t_Q": "CORE",
     "HB1xp67_ASAP7_75t_L": "CORE", "BUFx2_ASAP7_75t_L": "CORE", "TIEHIx1_ASAP7_75t_L": "CORE TIEHIGH",
     "TAPCELL_ASAP7_75t_L": "CORE WELLTAP", "FILLER_ASAP7_75t_L": "CORE SPACER", "DECAPx1_ASAP7_75t_L": "CORE SPACER",
+    "SDFHx4_ASAP7_75t_L": "CORE", "INVx2_ASAP7_75t_L": "CORE", "TIELOx1_ASAP7_75t_L": "CORE TIELOW",
 }
+
+SPARE_MIX = [("flop", "SDFHx4_ASAP7_75t_L", 1), ("inv", "INVx2_ASAP7_75t_L", 2), ("hold", "HB1xp67_ASAP7_75t_L", 1),
+             ("tielo", "TIELOx1_ASAP7_75t_L", 1), ("tiehi", "TIEHIx1_ASAP7_75t_L", 1)]
 
 
 def lef_text():
@@ -61,7 +65,18 @@ def part_components(slvt=3, hold=1, stray=False):
 PART_ROWS = [(0.0, 0.5 * row, 100) for row in range(10)]
 
 
-def top_components(east=14.0, intruder=False, overlap=False):
+def spare_components(groups, x=0.0, y=3.0):
+    components = []
+    for group in range(groups):
+        for kind, cell, count in SPARE_MIX:
+            for index in range(count):
+                place = len(components)
+                components.append((f"spare_g{group:03d}_{kind}_{index}", cell, x + place % 9, y + 0.5 * (place // 9),
+                                   "N", " + SOURCE USER"))
+    return components
+
+
+def top_components(east=14.0, intruder=False, overlap=False, spare_intruder=False):
     components = [("u_part\\[0\\]", "part", 2.0, 0.0, "N"), ("u_part\\[1\\]", "part", 2.0, 10.0, "FS"),
                   ("u_part\\[2\\]", "part", 11.0 if overlap else east, 0.0, "N"),
                   ("u_part\\[3\\]", "part", east, 10.0, "FS")]
@@ -70,6 +85,8 @@ def top_components(east=14.0, intruder=False, overlap=False):
     components.append(("hold7", "BUFx2_ASAP7_75t_L", 8.0, 7.5, "N"))
     if intruder:
         components.append(("u_stray", "INVx1_ASAP7_75t_L", 12.5, 2.0, "N"))
+    if spare_intruder:
+        components.append(("spare_g000_inv_0", "INVx2_ASAP7_75t_L", 12.5, 2.0, "N"))
     return components
 
 
@@ -89,6 +106,9 @@ def main():
         return path
 
     lef = write("cells.lef", lef_text())
+    mix = write("mix.tsv", "# kind\tcell\tper group\n"
+                + "".join(f"{kind}\t{cell}\t{count}\n" for kind, cell, count in SPARE_MIX))
+    bad_mix = write("bad_mix.tsv", "flop SDFHx4_ASAP7_75t_L 1\n")
     part = write("part.def", def_text("part", (10, 5), PART_ROWS, part_components()))
     top = write("top.def", def_text("top", (40, 15), TOP_ROWS, top_components()))
     config = write("config.mk", "export CORE_AREA = 0 0 10 5\n")
@@ -110,12 +130,25 @@ def main():
                                             part_components() + [("u_new", "NAND9x1_ASAP7_75t_L", 1.0, 3.0, "N")]))
     unplaced = write("unplaced.def", def_text("part", (10, 5), PART_ROWS, part_components()).replace(
         "- u_3 INVx1_ASAP7_75t_L + PLACED ( 3000 0 ) N ;", "- u_3 INVx1_ASAP7_75t_L + UNPLACED ;"))
+    spared = write("spared.def", def_text("part", (10, 5), PART_ROWS, part_components() + spare_components(2)))
+    spared_top = write("spared_top.def", def_text("top", (40, 15), TOP_ROWS,
+                                                  top_components() + spare_components(1, x=2.0, y=8.0)))
+    spared_slvt = write("spared_slvt.def", def_text("part", (10, 5), PART_ROWS,
+                                                    part_components(slvt=15) + spare_components(5, y=2.0)))
+    spared_channel = write("spared_channel.def", def_text("top", (40, 15), TOP_ROWS,
+                                                          top_components(spare_intruder=True)))
+    spare_master = write("spare_master.def", def_text("part", (10, 5), PART_ROWS, part_components() + [
+        ("spare_g001_hold_0", "BUFx2_ASAP7_75t_L", 4.0, 3.0, "N")]))
+    spare_group = write("spare_group.def", def_text("part", (10, 5), PART_ROWS, part_components() + [
+        ("spare_g12_inv_0", "INVx2_ASAP7_75t_L", 4.0, 3.0, "N")]))
+    spare_kind = write("spare_kind.def", def_text("part", (10, 5), PART_ROWS, part_components() + [
+        ("spare_g001_nand3_0", "INVx2_ASAP7_75t_L", 4.0, 3.0, "N")]))
     missing = os.path.join(args.out, "absent.def")
 
-    vt = ["vt_share.py", "--lef", lef]
-    hold = ["hold_buffers.py", "--lef", lef]
-    util = ["utilization.py", "--lef", lef, "--config", config]
-    channels = ["channels.py", "--lef", lef, "--block", "part"]
+    vt = ["vt_share.py", "--lef", lef, "--spares", mix]
+    hold = ["hold_buffers.py", "--lef", lef, "--spares", mix]
+    util = ["utilization.py", "--lef", lef, "--spares", mix, "--config", config]
+    channels = ["channels.py", "--lef", lef, "--spares", mix, "--block", "part"]
     cases = [
         ("SLVT share of good levels", 0, vt + ["--def", part, "--def", top, "--assembled"]),
         ("SLVT share over a tightened limit", 1, vt + ["--def", part, "--def", top, "--max-percent", "10"]),
@@ -130,7 +163,7 @@ def main():
         ("utilization under the default 62% floor", 1, util + ["--def", part]),
         ("utilization over a ceiling", 1, util + ["--def", part, "--min-percent", "30", "--max-percent", "30"]),
         ("utilization with a core that the rows do not fill", 1,
-         util[:3] + ["--config", wrong_core, "--def", part, "--min-percent", "30"]),
+         util[:5] + ["--config", wrong_core, "--def", part, "--min-percent", "30"]),
         ("channels of a good top", 0, channels + ["--def", top]),
         ("channels over a tightened limit", 1, channels + ["--def", top, "--max-channel", "1.5"]),
         ("channels with a part 11 um away", 1, channels + ["--def", wide]),
@@ -138,26 +171,51 @@ def main():
         ("channels with overlapping parts", 1, channels + ["--def", overlapped]),
         ("channels with fewer parts than asked", 1, channels + ["--def", top, "--min-blocks", "5"]),
         ("missing DEF", 1, vt + ["--def", missing]),
-        ("missing LEF", 1, ["hold_buffers.py", "--lef", missing, "--def", part]),
+        ("missing LEF", 1, ["hold_buffers.py", "--lef", missing, "--spares", mix, "--def", part]),
         ("DEF without END COMPONENTS", 1, hold + ["--def", truncated]),
         ("DEF with a wrong component count", 1, util + ["--def", miscounted, "--min-percent", "30"]),
         ("DEF with an unknown option", 1, channels + ["--def", garbled]),
         ("DEF with a master no LEF defines", 1, vt + ["--def", unknown]),
         ("DEF with an unplaced cell", 1, hold + ["--def", unplaced]),
+        ("SLVT share of good levels with spare cells", 0,
+         vt + ["--def", spared, "--def", spared_top, "--assembled"], "spare cells part: 12 in 2 groups"),
+        ("SLVT share of a level without spare cells", 0, vt + ["--def", part], "spare cells part: none"),
+        ("SLVT share of 15 SLVT inverters that 30 spare cells would dilute", 1, vt + ["--def", spared_slvt],
+         "FAIL  SLVT share part: 15 of 21"),
+        ("hold buffers of good levels with spare cells", 0, hold + ["--def", spared, "--def", spared_top],
+         "hold buffers part: 1 cells, 0.5 of 10.5 um2"),
+        ("utilization of a good level with spare cells", 0, util + ["--def", spared, "--min-percent", "30"],
+         "with spares: 43.00%"),
+        ("utilization under a 40% floor that only the spare cells reach", 1,
+         util + ["--def", spared, "--min-percent", "40"], "FAIL  utilization part: 31.00% without spares"),
+        ("channels with a spare cell in a plain channel", 1, channels + ["--def", spared_channel],
+         "1 cells inside (1 of them spare cells)"),
+        ("spare name on a master that is not its kind's", 1, hold + ["--def", spare_master],
+         "spare_g001_hold_0 is a BUFx2_ASAP7_75t_L"),
+        ("spare name with a group of two digits", 1, util + ["--def", spare_group, "--min-percent", "30"],
+         "spare_g12_inv_0 is not named"),
+        ("spare name of a kind that the mix lacks", 1, vt + ["--def", spare_kind], "of kind nand3"),
+        ("missing spare mix", 1, ["channels.py", "--lef", lef, "--spares", missing, "--def", top, "--block", "part"],
+         "FAIL  layout read"),
+        ("spare mix with an unparsed line", 1, ["vt_share.py", "--lef", lef, "--spares", bad_mix, "--def", part],
+         "unparsed spare kind"),
     ]
 
     passed = failed = 0
-    for name, expected, command in cases:
+    # a case may also name a line that its report must hold
+    for name, expected, command, *line in cases:
         run = subprocess.run([sys.executable, "-B", os.path.join(HERE, command[0])] + command[1:],
                              capture_output=True, text=True)
         status = 0 if run.returncode == 0 else 1
         last = (run.stdout.strip().splitlines() or [""])[-1]
-        if status == expected and (expected == 0 or "FAIL" in run.stdout) and not run.stderr:
+        shown = all(text in run.stdout for text in line)
+        if status == expected and (expected == 0 or "FAIL" in run.stdout) and shown and not run.stderr:
             passed += 1
             print(f"PASS  {name}: exit {run.returncode}, {last}")
         else:
             failed += 1
-            print(f"FAIL  {name}: exit {run.returncode}, expected {'0' if expected == 0 else 'non-zero'}")
+            print(f"FAIL  {name}: exit {run.returncode}, expected {'0' if expected == 0 else 'non-zero'}"
+                  + (f" and the line '{line[0]}'" if line and not shown else ""))
             print(run.stdout + run.stderr)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

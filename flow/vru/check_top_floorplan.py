@@ -254,6 +254,11 @@ def main():
     masters = {name: master for name, master, *_ in components}
     plain = [name for name, master in masters.items() if master.startswith("DFF")]
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # spare flops have D, SI and SE tied and stand on no chain
+    spare_flops = {name for name in scan_flops if re.fullmatch(r"spare_g\d{3,}_flop_\d+", name)}
+    scan_flops -= spare_flops
+    if spare_flops:
+        print(f"NOTE  {len(spare_flops)} spare flops on no chain: their D, SI and SE are tied (spare cells)")
     pins_of_net, net_of_pin = read_connections(nets)
     open_inputs = [name for name in scan_flops if (name, "SI") not in net_of_pin]
     check("scan flops", scan_flops and not plain and not open_inputs,

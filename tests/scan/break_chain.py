@@ -41,6 +41,25 @@ class Netlist:
             sys.exit(f"break_chain: {name} has no pin {pin}")
         self.text = self.text[:start] + body + self.text[end:]
 
+    def rename(self, name, new_name):
+        start, end = self.span(name)
+        header = re.compile(r"[ \t]" + re.escape(name) + r"(?=\s+\()")
+        body, count = header.subn(" " + new_name, self.text[start:end], count=1)
+        if count != 1:
+            sys.exit(f"break_chain: no instance header of {name}")
+        self.text = self.text[:start] + body + self.text[end:]
+
+    # a scan flop with D, SI and SE on a low tie cell of its own, clocked like the given flop, before the last endmodule
+    def add_flop(self, name, clocked_like):
+        clock = self.pin(clocked_like, "CLK")
+        tie = f"{name}_tielo"
+        cells = (f" wire {tie};\n TIELOx1_ASAP7_75t_L {tie}_0 (.L({tie}));\n"
+                 f" SDFHx4_ASAP7_75t_L {name} (.CLK({clock}),\n    .D({tie}),\n    .SE({tie}),\n    .SI({tie}));\n")
+        end = self.text.rfind("endmodule")
+        if end < 0:
+            sys.exit("break_chain: no endmodule")
+        self.text = self.text[:end] + cells + self.text[end:]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -54,6 +73,8 @@ def main():
     faults.add_argument("--skip", metavar="STAGE", help="feed the next stage from the stage's own input")
     faults.add_argument("--reorder", metavar="STAGE", help="exchange the stage with the next one")
     faults.add_argument("--swap", nargs=2, metavar="STAGE", help="exchange the scan inputs of two stages")
+    faults.add_argument("--add-flop", metavar="NAME", help="add a flop with D, SI and SE tied low, on no chain")
+    faults.add_argument("--rename", nargs=2, metavar=("STAGE", "NAME"), help="give the stage's flop another name")
     args = parser.parse_args()
 
     names = stage_names(args.report)
@@ -83,6 +104,10 @@ def main():
         netlist.connect(second, "SI", nets[0])
         netlist.connect(first, "SI", nets[2])
         netlist.connect(third, "SI", nets[1])
+    elif args.add_flop:
+        netlist.add_flop(args.add_flop, stage("0:0"))
+    elif args.rename:
+        netlist.rename(stage(args.rename[0]), args.rename[1])
     else:
         first, second = (stage(text) for text in args.swap)
         nets = [netlist.pin(name, "SI") for name in (first, second)]

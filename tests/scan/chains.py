@@ -11,6 +11,9 @@ INVERTER = re.compile(r"^INV")
 FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DLL|DHL)")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE_FLOP = re.compile(r"spare_g\d{3,}_flop_\d+")
+SPARE_TIED_PINS = ("D", "SI", "SE")
 CHECKS_PER_FUNCTION = 2000
 
 
@@ -227,9 +230,8 @@ class Tracer:
                     raise TraceError(f"{module_name}: {name} leaves scan_out[{child_end}] open")
                 parity ^= child_parity
 
-    # every flop of the module and of its blocks on exactly one chain
+    # every flop of the module and of its blocks on exactly one chain, the spare flops aside, which are on none
     def check_cover(self, module_name, chains):
-        module = self.modules[module_name]
         visits = defaultdict(int)
         for chain in range(chains):
             for path, _, _, _ in self.chain(module_name, chain)[0]:
@@ -244,15 +246,57 @@ class Tracer:
                 if cell in self.modules:
                     yield from flops_of(cell, prefix + [instance])
                 elif FLOP.match(cell):
-                    yield tuple(prefix + [instance]), cell
+                    yield tuple(prefix + [instance]), cell, name
 
-        off_chain = [(path, cell) for path, cell in flops_of(module_name, []) if path not in visits]
+        spares = []
+        off_chain = []
+        for path, cell, owner in flops_of(module_name, []):
+            if SPARE_FLOP.fullmatch(path[-1].lstrip("\\")):
+                spares.append((path, owner))
+                if path in visits:
+                    problems.append(f"spare flop {'/'.join(path)} ({cell}) on a chain")
+                untied = self.untied(owner, path[-1])
+                if untied:
+                    problems.append(f"spare flop {'/'.join(path)} ({cell}) with {', '.join(untied)} not tied low")
+            elif path not in visits:
+                off_chain.append((path, cell))
         for path, cell in off_chain[:20]:
             problems.append(f"{'/'.join(path)} ({cell}) on no chain")
         if len(off_chain) > 20:
             problems.append(f"and {len(off_chain) - 20} more flops on no chain")
         if problems:
             raise TraceError(f"{module_name}: " + "; ".join(problems))
+        return spares
+
+    # pins of a spare flop that no low tie cell of its own module drives
+    def untied(self, module_name, instance):
+        module = self.modules[module_name]
+        pins = module.instances[instance][1]
+        untied = []
+        for pin in SPARE_TIED_PINS:
+            bits = pins.get(pin, [])
+            ties = [name for bit in bits[:1] for name, tie_pin, _, _ in module.loads[bit]
+                    if tie_pin == "L" and TIE_LOW.match(module.instances[name][0])]
+            if len(bits) != 1 or not ties:
+                untied.append(pin)
+        return untied
+
+
+def spare_line(top, spares):
+    if not spares:
+        return f"{top}: no spare flop in the netlist"
+    own = defaultdict(set)
+    placed = defaultdict(int)
+    for path, owner in spares:
+        own[owner].add(path[-1])
+        placed[owner] += 1
+    where = [f"{len(own[top])} in {top}"] if top in own else []
+    where += [f"{len(own[owner])} in each of {placed[owner] // len(own[owner])} {owner}"
+              for owner in sorted(own) if owner != top]
+    examples = ", ".join("/".join(path) for path, _ in sorted(spares, key=lambda spare: len(spare[0]))[:3])
+    flops, their = ("spare flops", "their") if len(spares) > 1 else ("spare flop", "its")
+    return (f"{top}: {len(spares)} {flops} on no chain ({', '.join(where)}; {examples}"
+            f"{', ...' if len(spares) > 3 else ''}): {their} D, SI and SE are tied (spare cells)")
 
 
 def reference(path, kind):
@@ -282,7 +326,7 @@ def main():
             if end != chain:
                 raise TraceError(f"{args.top} chain {chain} ends at scan_out[{end}]")
             results.append((stages, flops, parity))
-        tracer.check_cover(args.top, args.chains)
+        spares = tracer.check_cover(args.top, args.chains)
     except TraceError as error:
         sys.exit(f"chains: {error}")
 
@@ -291,6 +335,7 @@ def main():
         latches = sum(1 for stage in stages if stage[1] == "latch")
         report.append(f"chain {chain}: {flops} flops, {latches} latches, "
                       f"{'inverting' if parity else 'not inverting'}")
+    report.append(spare_line(args.top, spares))
     summary = list(report)
     report.append("")
     report.append("chain stage lag parity cell")

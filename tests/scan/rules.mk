@@ -77,6 +77,21 @@ define scan_fault
 	@echo "$(1): caught"
 endef
 
+# $(1) name, $(2) change to the slice netlist, $(3) pass or fail, $(4) pattern of a line that the trace must print
+# a flop on no chain stops the trace unless it is a spare flop, whose D, SI and SE are tied low
+define scan_trace_case
+	@mkdir -p $(SCAN_SELFTEST)/$(1)
+	python3 tests/scan/break_chain.py --report $(SCAN_BUILD)/slice/chains.txt --netlist $(SCAN_slice_NETLIST) \
+	  --output $(SCAN_SELFTEST)/$(1)/netlist.v $(2)
+	@python3 tests/scan/chains.py --top vru_slice --chains $(SCAN_CHAINS) --report $(SCAN_SELFTEST)/$(1)/chains.txt \
+	  --include $(SCAN_SELFTEST)/$(1)/chains.svh $(SCAN_SELFTEST)/$(1)/netlist.v > $(SCAN_SELFTEST)/$(1)/chains.log 2>&1; \
+	status=$$?; cat $(SCAN_SELFTEST)/$(1)/chains.log; \
+	if [ $(3) = pass ] && [ $$status -ne 0 ]; then echo "$(1): the chain trace failed"; exit 1; fi; \
+	if [ $(3) = fail ] && [ $$status -eq 0 ]; then echo "$(1): the chain trace passed it"; exit 1; fi
+	@grep -qE "$(4)" $(SCAN_SELFTEST)/$(1)/chains.log || { echo "$(1): no line matching $(4)"; exit 1; }
+	@echo "$(1): as expected"
+endef
+
 scan-shift-selftest:
 	$(call scan_prepare,slice)
 	$(call scan_prepare,top)
@@ -91,4 +106,8 @@ scan-shift-selftest:
 	  $(SCAN_SELFTEST)/slice_cut/netlist.v > $(SCAN_SELFTEST)/slice_cut/chains.log 2>&1; \
 	then echo "slice_cut: the chain trace passed a cut chain"; exit 1; fi
 	@grep "reaches no scan pin" $(SCAN_SELFTEST)/slice_cut/chains.log
-	@echo "scan shift self-test: 6 faults caught by the bench, 1 by the chain trace"
+	$(call scan_trace_case,slice_unchained,--add-flop u_unchained_flop,fail,u_unchained_flop .SDFHx4_ASAP7_75t_L. on no chain)
+	$(call scan_trace_case,slice_spare_chained,--rename 2:100 spare_g901_flop_0,fail,spare_g901_flop_0 .SDFH.* on a chain)
+	@grep -qE "spare_g901_flop_0 .SDFH[^ ]*. with D, SI, SE not tied low" $(SCAN_SELFTEST)/slice_spare_chained/chains.log
+	$(call scan_trace_case,slice_spare,--add-flop spare_g900_flop_0,pass,^vru_slice: [0-9]+ spare flops? on no chain)
+	@echo "scan shift self-test: 6 faults caught by the bench, 3 by the chain trace, and a spare flop on no chain passed it"
