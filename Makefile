@@ -8,6 +8,9 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/vru_slice/rules.mk
+include flow/spares/stage.mk
+-include flow/spares/rules.mk
+-include flow/spares/sizes.mk
 -include flow/vru/rules.mk
 -include model/rules.mk
 -include flow/equiv/rules.mk
@@ -45,15 +48,16 @@ ci-layout:
 ci-own:
 	$(MAKE) -k reset-xcheck-selftest scan-shift scan-shift-selftest layout-metrics layout-metrics-selftest \
 	  flat-timing clock-report clock-report-selftest budget-check-selftest top-check-selftest top-final-check vectors \
-	  slice-scan-proof top-scan-proof scan-proof-selftest
+	  slice-scan-proof top-scan-proof scan-proof-selftest spare-reach spare-reach-selftest
 
 # sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
-  top-ir-spread top-final-check crosstalk-bound masked-rate-random slice-scan-proof top-scan-proof
+  top-ir-spread top-final-check crosstalk-bound masked-rate-random slice-scan-proof top-scan-proof spare-reach
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
   budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest slice-power-selftest \
-  dealer-paths-selftest crosstalk-bound-selftest masked-rate-random-selftest scan-proof-selftest
+  dealer-paths-selftest crosstalk-bound-selftest masked-rate-random-selftest scan-proof-selftest spare-reach-selftest \
+  track-scripts-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top

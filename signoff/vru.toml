@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build/vru"
-slice = "build/vru_slice/views"
+slice = "build/vru_slice/final_views"
 slice_layout = "build/vru_slice"
 # make signoff-top passes the slice's window power, written from the slice's sign-off run, with
 # -D slice_power=build/power/slice_window.toml; an include that is missing stops every check, CI's included, so the
@@ -14,6 +14,13 @@ slice_power = "/dev/null"
 synth = "$build/synth/vru.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# the spare stage places and ties spare groups in free sites of the repaired top and routes only their tie nets and
+# the spare flops' clock leaves
+[frozen]
+start = "$build/eco_bound.def"
+keep = ["placement", "pins", "outline"]
+reason = "spare cells go into free sites of the routed top, and no cell of the top before them moves"
 
 # sustained workload with one slice out of the mask: 0.95 of 7 slices at 8 pixel positions
 [[goal]]

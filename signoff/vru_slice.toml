@@ -9,6 +9,13 @@ synth = "$build/synth/vru_slice.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# the spare stage places and ties spare groups in free sites of the routed slice and routes only their tie nets and
+# the spare flops' clock leaves
+[frozen]
+start = "$build/orfs/results/asap7/vru_slice/base/6_final.def"
+keep = ["placement", "pins", "outline"]
+reason = "spare cells go into free sites of the routed slice, and no cell of the slice before them moves"
+
 # power and IR drop over the sustained window of the workload run, which draws more than the whole run's average;
 # the top charges each slice this power and spreads its IR map, so that both levels count the same clocks
 [power]

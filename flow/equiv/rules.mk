@@ -10,7 +10,7 @@ EQUIV_COMMON = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) E
 ci: reset-xcheck slice-equiv top-equiv
 
 # slice: the routed netlist
-SLICE_EQUIV_ODB ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_EQUIV_ODB ?= $(SLICE_SPARE_RESULTS)/6_final.odb
 SLICE_EQUIV_NETLIST ?= $(EQUIV_BUILD)/slice/netlist.v
 
 $(EQUIV_BUILD)/slice/netlist.v: $(SLICE_EQUIV_ODB) flow/equiv/write_netlist.tcl
@@ -36,7 +36,7 @@ $(EQUIV_BUILD)/top/netlist.v: $(TOP_EQUIV_STAGE) flow/equiv/write_netlist.tcl
 top-equiv: $(TOP_EQUIV_NETLIST) $(VRU_RTL) flow/equiv/functional_copy.py tools/equiv_check.sh
 	$(EQUIV_COMMON) $(TOP_EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_BUILD)/top/$(basename $(notdir $(TOP_EQUIV_NETLIST))) \
 	  EQUIV_TOP=vru EQUIV_RTL="$(VRU_RTL)" EQUIV_LIBS="$(VRU_LIBS)" EQUIV_BLACKBOX=vru_slice \
-	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_OWN_LIB) EQUIV_TIE_PINS= EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
+	  EQUIV_BLOCK_LIBS=$(VRU_SLICE_FINAL_LIB) EQUIV_TIE_PINS= EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) $(EQUIV_CHECK)
 
 # whole block from X: no unknown on the control outputs or the slice status after the reset
 XCHECK_BUILD = build/xcheck
@@ -65,9 +65,9 @@ reset-xcheck-selftest:
 # each routed netlist against a copy of itself with every SI pin, scan_in and the lockup latches' outputs tied to 0,
 # register by register with scan_en at 0; scan_out is compared with the other outputs, since each bit is a flop's state
 SCAN_PROOF_BUILD = $(EQUIV_BUILD)/scan
-SCAN_PROOF_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_PROOF_SLICE_NETLIST ?= $(SLICE_SPARE_RESULTS)/6_final.v
 SCAN_PROOF_TOP_NETLIST ?= $(VRU_BUILD)/final.v
-SCAN_PROOF_SLICE_VIEW ?= $(VRU_SLICE_OWN_LIB)
+SCAN_PROOF_SLICE_VIEW ?= $(VRU_SLICE_FINAL_LIB)
 SCAN_PROOF_SLICE_TIES = --tie-pin 'SDFH*/SI' --tie-input scan_in
 # the slices' scan_en pins are tied in the copy alone, so that the proof also shows them low whenever scan_en is,
 # which the slice's own proof assumes

@@ -292,15 +292,16 @@ check_placement
 vru_check_routes $reports/eco_bound_drc.rpt
 write_db $::env(VRU_ECO_OUT)
 
-# the final database, netlist, DEF and parasitics
+# the repaired database's netlist, DEF and parasitics, beside it
+set repaired [file rootname $::env(VRU_ECO_OUT)]
 extract_parasitics -ext_model_file $rules
-write_def $::env(VRU_OUT)/final.def
-write_verilog $::env(VRU_OUT)/final.v
-write_spef $::env(VRU_OUT)/final.spef
+write_def $repaired.def
+write_verilog $repaired.v
+write_spef $repaired.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_bound_electrical.txt
 
 # the same ends timed again on the final wires, with the budgets as pinned before the repair, which touched no clock
-read_bound $::env(VRU_OUT)/final.spef
+read_bound $repaired.spef
 set worst {}
 set after [class_table]
 set worst_after $worst

@@ -13,6 +13,9 @@ VRU_SLICE_TARGET ?= slice-views
 VRU_SLICE_VIEWS ?= build/vru_slice/views
 VRU_SLICE_LEF = $(VRU_SLICE_VIEWS)/vru_slice.lef
 VRU_SLICE_OWN_LIB = $(VRU_SLICE_VIEWS)/vru_slice_slow.lib
+# the final slice, with its spares, for sign-off, hand-off and the checks of the routed top
+VRU_SLICE_FINAL_VIEWS = build/vru_slice/final_views
+VRU_SLICE_FINAL_LIB = $(VRU_SLICE_FINAL_VIEWS)/vru_slice_slow.lib
 # the top's flow times the slice by its budget views, so that it keeps to its share of each boundary path
 VRU_SLICE_LIB = build/budgets/views/vru_slice_slow.lib
 
@@ -370,27 +373,47 @@ VRU_ECO_ENV = $(VRU_ENV) VRU_ECO_HOOKS=$(VRU_ECO_HOOKS) VRU_ECO_MAX_SLEW=$(VRU_E
 VRU_BOUND_ENV = VRU_BOUND_HOLD_CLASSES="$(VRU_BOUND_HOLD_CLASSES)" VRU_BOUND_HOLD_MARGIN=$(VRU_BOUND_HOLD_MARGIN) \
   VRU_BOUND_SETUP_MARGIN=$(VRU_BOUND_SETUP_MARGIN) VRU_BOUND_CLASS_RULES=$(VRU_BOUND_CLASS_RULES) \
   VRU_BOUND_LATE_FACTOR=$(CROSSTALK_LATE_FACTOR) VRU_BOUND_EARLY_FACTOR=$(CROSSTALK_EARLY_FACTOR)
-$(VRU_BUILD)/final.def: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/bound_hold.tcl flow/vru/eco_check.tcl \
-  flow/vru/read_corners.tcl flow/vru/rules.mk $(VRU_BOUND_CLASS_RULES) $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
+$(VRU_BUILD)/eco_bound.odb: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/bound_hold.tcl flow/vru/read_corners.tcl \
+  flow/vru/rules.mk $(VRU_BOUND_CLASS_RULES) $(VRU_LAYOUT_HOOKS) $(VRU_ECO_HOOKS)
 	@echo ECO: $@
 	@$(VRU_ECO_ENV) VRU_ECO_STEP=design VRU_ECO_IN=$(VRU_BUILD)/route.odb VRU_ECO_OUT=$(VRU_BUILD)/eco_design.odb \
 	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_design.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_design.log; exit 1; }
 	@$(VRU_ECO_ENV) VRU_ECO_STEP=hold VRU_ECO_IN=$(VRU_BUILD)/eco_design.odb VRU_ECO_OUT=$(VRU_BUILD)/eco_hold.odb \
 	  $(VRU_LAYOUT) flow/vru/eco.tcl > $(VRU_BUILD)/eco_hold.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_hold.log; exit 1; }
-	@$(VRU_ECO_ENV) $(VRU_BOUND_ENV) VRU_ECO_IN=$(VRU_BUILD)/eco_hold.odb VRU_ECO_OUT=$(VRU_BUILD)/final.odb \
+	@$(VRU_ECO_ENV) $(VRU_BOUND_ENV) VRU_ECO_IN=$(VRU_BUILD)/eco_hold.odb VRU_ECO_OUT=$@ \
 	  $(VRU_LAYOUT) flow/vru/bound_hold.tcl > $(VRU_BUILD)/eco_bound.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_bound.log; exit 1; }
+	@cat $(VRU_BUILD)/reports/eco_bound.txt
+
+# spare groups in free sites of the repaired top, planned on its DEF; then a check of each corner in a session of its
+# own
+VRU_SPARE_ENV = SPARE_HOOKS=$(VRU_LAYOUT_HOOKS) SPARE_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" SPARE_IN=$(VRU_BUILD)/eco_bound.odb \
+  SPARE_OUT=$(VRU_BUILD)/final.odb SPARE_REPORTS=$(VRU_BUILD)/reports SPARE_MIX=$(SPARE_MIX) \
+  SPARE_POINTS=$(VRU_BUILD)/spare_points.tsv SPARE_HALO=$(SPARE_HALO) SPARE_BLOCK_GAP=$(SPARE_BLOCK_GAP) \
+  SPARE_OBSTRUCTION_MARGIN=$(SPARE_OBSTRUCTION_MARGIN) SPARE_TRUNK_RULE=clock_trunk SPARE_PIN_MARGIN=$(SPARE_PIN_MARGIN) \
+  SPARE_SEARCH=$(SPARE_SEARCH) SPARE_BOTTOM_LAYER=M2 SPARE_TOP_LAYER=M7 SPARE_FILL_CELLS="$(VRU_FILL_CELLS)" \
+  SPARE_RULES=$(VRU_PLATFORM)/rcx_patterns.rules SPARE_DEF=$(VRU_BUILD)/final.def SPARE_VERILOG=$(VRU_BUILD)/final.v \
+  SPARE_SPEF=$(VRU_BUILD)/final.spef
+$(VRU_BUILD)/spare_points.tsv: $(VRU_BUILD)/eco_bound.odb $(SPARE_PLAN_FILES)
+	$(SPARE_PLAN) --level vru --def $(VRU_BUILD)/eco_bound.def --lef $(VRU_SLICE_LEF) --out $@.part > $(VRU_BUILD)/spare_plan.log 2>&1 \
+	  || { tail -20 $(VRU_BUILD)/spare_plan.log; exit 1; }
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+$(VRU_BUILD)/final.def: $(VRU_BUILD)/eco_bound.odb $(VRU_BUILD)/spare_points.tsv flow/spares/stage.tcl flow/vru/eco_check.tcl \
+  flow/vru/read_corners.tcl $(VRU_LAYOUT_HOOKS)
+	@echo spares: $@
+	@$(VRU_SPARE_ENV) $(VRU_LAYOUT) flow/spares/stage.tcl > $(VRU_BUILD)/spares.log 2>&1 || { tail -20 $(VRU_BUILD)/spares.log; exit 1; }
 	@$(VRU_ECO_ENV) VRU_ECO_CORNER=slow VRU_ECO_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
 	  > $(VRU_BUILD)/eco_check_slow.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_slow.log; exit 1; }
 	@$(VRU_ECO_ENV) VRU_ECO_CORNER=fast VRU_ECO_LIBS="$(VRU_FAST_LIBS) $(VRU_SLICE_FAST_LIB)" $(VRU_LAYOUT) flow/vru/eco_check.tcl \
 	  > $(VRU_BUILD)/eco_check_fast.log 2>&1 || { tail -20 $(VRU_BUILD)/eco_check_fast.log; exit 1; }
-	@cat $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt $(VRU_BUILD)/reports/eco_bound.txt
+	@cat $(VRU_BUILD)/reports/spares.txt $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
 
 # the routed top fails on negative slack at either corner or on any violation left by the router
 .PHONY: top-route
 top-route: $(VRU_BUILD)/final.def
 	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
 	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
-	for report in route eco_design eco_hold eco_bound; do \
+	for report in route eco_design eco_hold eco_bound spare_route spare; do \
 	  test -f $(VRU_BUILD)/reports/$${report}_drc.rpt || exit 1; \
 	  test ! -s $(VRU_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
 	done
@@ -398,7 +421,7 @@ top-route: $(VRU_BUILD)/final.def
 
 # GDS: the routed top streamed with the cells' and the slice's layouts
 # the slice flow leaves its GDS beside its views or, until it does, in its own build folder
-VRU_SLICE_GDS ?= $(firstword $(wildcard $(VRU_SLICE_VIEWS)/vru_slice.gds) build/vru_slice/final.gds)
+VRU_SLICE_GDS ?= build/vru_slice/final.gds
 VRU_GDS_FILES = $(VRU_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(VRU_SLICE_GDS)
 .PHONY: top-gds top-layout
 top-gds: $(VRU_BUILD)/final.gds
@@ -456,10 +479,9 @@ top-drc-markers-selftest:
 # each corner is written in a session of its own, from the SDC without drivers
 VRU_HANDOFF = build/handoff
 VRU_TYPICAL_LIBS = $(subst _SS_,_TT_,$(VRU_LIBS))
-VRU_SLICE_TYPICAL_LIB = $(VRU_SLICE_VIEWS)/vru_slice_typical.lib
-$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LIBS = $(VRU_LIBS) $(VRU_SLICE_OWN_LIB)
-$(VRU_HANDOFF)/vru_typical.lib: VRU_VIEW_LIBS = $(VRU_TYPICAL_LIBS) $(VRU_SLICE_TYPICAL_LIB)
-$(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_OWN_FAST_LIB)
+$(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LIBS = $(VRU_LIBS) $(VRU_SLICE_FINAL_LIB)
+$(VRU_HANDOFF)/vru_typical.lib: VRU_VIEW_LIBS = $(VRU_TYPICAL_LIBS) $(VRU_SLICE_FINAL_VIEWS)/vru_slice_typical.lib
+$(VRU_HANDOFF)/vru_fast.lib: VRU_VIEW_LIBS = $(VRU_FAST_LIBS) $(VRU_SLICE_FINAL_VIEWS)/vru_slice_fast.lib
 $(VRU_HANDOFF)/vru_slow.lib: VRU_VIEW_LEF = VRU_VIEW_LEF=$(VRU_HANDOFF)/vru.lef
 $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 	mkdir -p $(@D)
@@ -470,7 +492,7 @@ $(VRU_HANDOFF)/vru_%.lib: $(VRU_BUILD)/final.def flow/vru/views.tcl $(VRU_SDC)
 # the SDC of each mode, self-contained: written on the routed top, so that each budget names its reference pin
 $(VRU_HANDOFF)/vru_%.sdc: $(VRU_BUILD)/final.def flow/vru/mode_sdc.tcl $(VRU_SDC)
 	mkdir -p $(@D)
-	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_LIBS) $(VRU_SLICE_OWN_LIB)" VRU_VIEW_ODB=$(VRU_BUILD)/final.odb VRU_MODE_SDC=$@ SIGNOFF_MODE=$* \
+	$(VRU_ENV) VRU_VIEW_LIBS="$(VRU_LIBS) $(VRU_SLICE_FINAL_LIB)" VRU_VIEW_ODB=$(VRU_BUILD)/final.odb VRU_MODE_SDC=$@ SIGNOFF_MODE=$* \
 	  $(LAYOUT_RUN) -threads $(NUM_CORES) flow/vru/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -20 $(@D)/sdc_$*.log; exit 1; }
 
 # what chip integration takes: GDS, abstract, timing views, netlists, parasitics and constraints
@@ -482,10 +504,10 @@ handoff: $(VRU_HANDOFF)/vru_slow.lib $(VRU_HANDOFF)/vru_typical.lib $(VRU_HANDOF
   $(VRU_HANDOFF)/vru_func.sdc $(VRU_HANDOFF)/vru_shift.sdc top-gds
 	cp $(VRU_BUILD)/final.gds $(VRU_HANDOFF)/vru.gds
 	cp $(VRU_BUILD)/final.v $(VRU_HANDOFF)/vru.v
-	cp $(SLICE_RESULTS)/6_final.v $(VRU_HANDOFF)/vru_slice.v
+	cp $(SLICE_SPARE_RESULTS)/6_final.v $(VRU_HANDOFF)/vru_slice.v
 	for corner in ss ff; do \
 	  cp $(VRU_BUILD)/final.spef $(VRU_HANDOFF)/vru_$$corner.spef; \
-	  cp $(SLICE_RESULTS)/6_final.spef $(VRU_HANDOFF)/vru_slice_$$corner.spef; \
+	  cp $(SLICE_SPARE_RESULTS)/6_final.spef $(VRU_HANDOFF)/vru_slice_$$corner.spef; \
 	done
 	rm -f $(VRU_HANDOFF)/vru.spef $(VRU_HANDOFF)/vru_slice.spef $(VRU_HANDOFF)/vru.sdc
 	for file in $(VRU_HANDOFF_FILES); do \

@@ -32,6 +32,8 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* 
   INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG*
 SLICE_ORFS_HOME := $(abspath $(SLICE_BUILD))/orfs
 SLICE_RESULTS = $(SLICE_ORFS_HOME)/results/asap7/vru_slice/base
+# the spare stage's variant, which the flow finishes as it finishes the base
+SLICE_SPARE_RESULTS = $(SLICE_ORFS_HOME)/results/asap7/vru_slice/spares
 SLICE_ORFS_ARGS = WORK_HOME=$(SLICE_ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(SLICE_CORES) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)" SLICE_FLOW=$(SLICE_FLOW) SLICE_COMMON=$(SLICE_COMMON) SLICE_SDC=$(SLICE_SDC) \
   SLICE_NETLIST=$(SLICE_NETLIST) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -39,7 +41,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_FLOW)/config
 SLICE_PLACE_FILES = flow/vru_slice/config.mk $(addprefix flow/vru_slice/,floorplan.tcl pins.tcl macros.tcl memory_gates.tcl pdn.tcl \
   scan_chains.tcl repair_place.tcl bitmap.tcl repeaters.tcl) $(wildcard flow/common/*.tcl)
 
-.PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-route-picture slice-views
+.PHONY: slice-synth slice-place slice-early slice-check slice-picture slice-route-picture slice-spare-picture slice-views
 
 slice-synth: $(SLICE_NETLIST)
 slice-place: $(SLICE_BUILD)/reports/place.txt slice-check
@@ -84,25 +86,33 @@ slice-early: $(SLICE_BUILD)/placed.def
 # pictures: the placed one without supply straps or wires, so that cells, macros and pins show, and the routed one
 # with the signal wires and without the supply nets
 slice-picture: $(SLICE_BUILD)/placed.def
-	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png QT_QPA_PLATFORM=offscreen \
-	  SLICE_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5,Layers/$(layer))" \
+	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_placed.png SLICE_PICTURE_RESOLUTION=0.25 \
+	  SLICE_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5,Layers/$(layer))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
 
 slice-route-picture: $(SLICE_BUILD)/final.def
-	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_routed.png QT_QPA_PLATFORM=offscreen \
-	  SLICE_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
+	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_routed.png SLICE_PICTURE_RESOLUTION=0.25 \
+	  SLICE_PICTURE_HIDDEN="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
+
+# the routed slice with its spare cells highlighted in orange over the outlines of the other cells, with every metal
+# and via layer hidden
+# the picture fails when no instance is named as a spare
+slice-spare-picture: $(SLICE_BUILD)/final.def
+	SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_PNG=runs/vru_slice_spares.png SLICE_PICTURE_RESOLUTION=0.18 \
+	  SLICE_PICTURE_HIGHLIGHT='spare_*' SLICE_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6,Layers/$(layer))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(SLICE_CORES) -exit flow/vru_slice/picture.tcl
 
 # views for the top, from the routed slice and its extracted parasitics
 # each corner is written in a session of its own, since a view written with several loaded takes the slow delays
 SLICE_VIEWS = $(SLICE_BUILD)/views
-slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib \
-  $(SLICE_VIEWS)/vru_slice.gds
+slice-views: $(SLICE_VIEWS)/vru_slice_slow.lib $(SLICE_VIEWS)/vru_slice_typical.lib $(SLICE_VIEWS)/vru_slice_fast.lib
 
-# the top merges and signs off the slice's layout from beside its views
-$(SLICE_VIEWS)/vru_slice.gds: $(SLICE_BUILD)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# the top's flow lays out against the views of the routed slice before its spares, and signs off and hands off with
+# those of the final slice
+SLICE_FINAL_VIEWS = $(SLICE_BUILD)/final_views
+slice-views: $(SLICE_FINAL_VIEWS)/vru_slice_slow.lib $(SLICE_FINAL_VIEWS)/vru_slice_typical.lib \
+  $(SLICE_FINAL_VIEWS)/vru_slice_fast.lib
 
 $(SLICE_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LIBS = $(SLICE_SLOW_LIBS)
 $(SLICE_VIEWS)/vru_slice_typical.lib: SLICE_VIEW_LIBS = $(SLICE_TYPICAL_LIBS)
@@ -113,6 +123,17 @@ $(SLICE_VIEWS)/vru_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_
 	SLICE_ODB=$< SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" SLICE_VIEW_CORNER=$* \
 	  SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(SLICE_FINAL_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LIBS = $(SLICE_SLOW_LIBS)
+$(SLICE_FINAL_VIEWS)/vru_slice_typical.lib: SLICE_VIEW_LIBS = $(SLICE_TYPICAL_LIBS)
+$(SLICE_FINAL_VIEWS)/vru_slice_fast.lib: SLICE_VIEW_LIBS = $(SLICE_FAST_LIBS)
+$(SLICE_FINAL_VIEWS)/vru_slice_slow.lib: SLICE_VIEW_LEF = SLICE_VIEW_LEF=$(SLICE_FINAL_VIEWS)/vru_slice.lef
+$(SLICE_FINAL_VIEWS)/vru_slice_%.lib: $(SLICE_SPARE_RESULTS)/6_final.odb $(SLICE_SPARE_RESULTS)/6_final.spef flow/vru_slice/views.tcl \
+  $(SLICE_SDC)
+	mkdir -p $(@D)
+	SLICE_ODB=$< SLICE_SPEF=$(SLICE_SPARE_RESULTS)/6_final.spef SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS) $(SLICE_MACRO_LIBS)" \
+	  SLICE_VIEW_CORNER=$* SLICE_VIEW_LIB=$@ $(SLICE_VIEW_LEF) TIMING_VIEW=1 $(LAYOUT_RUN) -threads $(SLICE_CORES) flow/vru_slice/views.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # clock tree, routing and GDS
 # each stage keeps its database in the flow's results, so a changed stage restarts from the one before it
@@ -149,10 +170,10 @@ $(SLICE_FINAL) &: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
 	$(SLICE_STAGE_RUN) do-gds > $(SLICE_LOGS)/gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
 
-$(SLICE_BUILD)/final.def: $(SLICE_RESULTS)/6_final.def
+$(SLICE_BUILD)/final.def: $(SLICE_SPARE_RESULTS)/6_final.def
 	cp $< $@
 
-$(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
+$(SLICE_BUILD)/final.gds: $(SLICE_SPARE_RESULTS)/6_final.gds
 	cp $< $@
 
 $(SLICE_BUILD)/reports/cts.txt: $(SLICE_RESULTS)/4_cts.odb flow/vru_slice/report.tcl

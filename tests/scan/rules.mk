@@ -8,7 +8,7 @@ SCAN_BENCH = tests/scan/scan_shift_tb.sv
 
 # netlists of each level: the one that the level's faults are made in, and the blocks below it
 # they are read as the layout left them and never rebuilt from here, and a missing one fails the check
-SCAN_slice_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_slice_NETLIST ?= $(SLICE_SPARE_RESULTS)/6_final.v
 SCAN_slice_BLOCKS =
 SCAN_slice_MODULE = vru_slice
 SCAN_slice_DEFINES =
