@@ -587,6 +587,191 @@ Only the touched nets are routed again, after which hold is repaired by buffers 
 The ECO's own targets are at most 500 cells added and no start cell moved or removed, with pins and outline kept (the ``[frozen]`` table of its sign-off configuration), and every target of release 1.1.1.
 The script adds 133 cells (8 flops and 125 gates) and the hold repair 18 buffers; runs/eco.rst gives the cells, nets and timing of the run.
 
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells, placed and tied in the base layers, so that a later change of a few dozen gates and a byte register can be made in the metal and via layers alone.
+The spares change no logic.
+They stand in groups, and every group holds the same mix of LVT cells (``flow/spares/mix.tsv``):
+
+=====  ========  =========
+Kind   Cell      Per group
+=====  ========  =========
+flop   SDFHx4    1
+nand2  NAND2x2   1
+nor2   NOR2x2    1
+inv    INVx2     3
+ao21   AO21x2    1
+ao22   AO22x2    2
+oa211  OA211x2   1
+xor2   XOR2x2    1
+buf    BUFx4     1
+hold   HB1xp67   1
+tielo  TIELOx1   1
+tiehi  TIEHIx1   1
+=====  ========  =========
+
+The kit's LVT and SLVT libraries have no two-input multiplexer, so a multiplexer is built from an AO22 and an inverter on its select.
+OA211 exists only as OA211x2.
+The XOR2 serves counters and the BUFx4 drives a wire of 50 um.
+The hold cell is there because after a metal-only change timing can be repaired with spares alone.
+
+Mix
+^^^
+
+The mix is compared with the control logic of both levels and with release 1.2's change.
+``make cell-kinds`` counts each logic cell of a routed level with the registers that its output reaches first, since a change to a register edits the logic in front of it.
+Where registers of several modules lie at the same depth, the cell goes to the module with the most paths to them, and the classes of ``flow/spares/classes.toml`` tell control registers from datapath.
+The figures below are the cells of synthesis in the control logic of the spine's link decoder, configuration registers, dealer, credits, order queue, survivor buffer and stations, and of the slice's slot control, compactor and resolve scan, on release 1.4's routed layouts (``make cell-kinds`` with ``VRU_BUILD`` and ``SLICE_BUILD`` naming release 1.4's build).
+The slice's depth test and rasterizer have control registers by their classes, but their logic is mostly arithmetic (AO32 and full adders), so they are left out.
+Complex cells are counted by function (AO32 as AND-OR, AND3 as AND), and each figure is scaled to the ten logic gates of a group, without the buffer and the hold cell.
+
+===================  ===  =====  =====  ===========
+Function             Mix  Spine  Slice  Release 1.2
+===================  ===  =====  =====  ===========
+AND-OR (AO21, AO22)  3    3.1    2.2    2.7
+OR-AND (OA211)       1    1.0    2.2    0
+NAND and AND         1    1.3    1.7    2.6
+NOR and OR           1    1.1    0.9    1.4
+XOR and adders       1    0.4    1.0    0
+Inverter             3    3.0    2.1    3.3
+Cells counted        10   1,913  283    125
+===================  ===  =====  =====  ===========
+
+Release 1.2's 125 gates are those of its ECO script (Slice mask ECO): 41 INV, 17 AND2, 16 AO22, 15 OR2, 9 AOI22, 8 AO21, 7 AND3, 7 AND4, 2 NOR2 and one each of NAND2, OR3 and AO221.
+Of its inverters, 32 give the true value of a flop's QN, which is the only output of a spare flop too.
+The layout added 118 buffers and 70 hold cells to the 1,924 cells of synthesis in the spine's control logic, and release 1.2's repair added 18 hold cells to its 133, so a group holds one buffer and one hold cell.
+The mix follows these shares. It holds three inverters, because the spine's control logic and release 1.2's change have about three in ten gates, and a multiplexer takes one of them for its select.
+
+Sizes
+^^^^^
+
+A metal-only change can resize nothing, so every size is chosen for the wire of its reach and not by synthesis.
+Release 1.2's ECO closed only after its flops went from SDFHx1 (-18.8 ps, with 165 ps of slew on QN into 12.7 fF) to SDFHx3, and the counter hold's AO22x1 (-12.0 ps) to AO22x2 (runs/eco.rst).
+
+The wire is the mean of the platform's per-micron values for M2 and M3 (41.3 ohm/um and 0.169 fF/um), with its coupling, 40% of it, counted twice as the crosstalk bound counts it.
+The extraction's mean of the hop wires, 0.215 fF/um with 52% coupling (Station hops), gives a heavier case with the same resistance.
+Each load adds 0.6 fF for the input at the far end.
+
+==========================  ======  ======
+Wire, coupling twice (fF)   30 um   50 um
+==========================  ======  ======
+M2 and M3                   7.1     11.9
+Extracted hop wire          9.8     16.3
+==========================  ======  ======
+
+A delay is the cell's worst arc in the SS Liberty at 40 ps of input slew into the whole load, plus 0.38 RC of the wire and 0.69 times its resistance into the far input.
+The slew is taken at the cell's output pin.
+
+=========  =================  =================  =====================
+Cell       30 um (ps)         50 um (ps)         50 um extracted (ps)
+           delay / slew       delay / slew       delay / slew
+=========  =================  =================  =====================
+SDFHx1     108.4 / 100.7      139.4 / 153.1      165.8 / 203.5
+SDFHx3     103.6 / 57.0       120.9 / 73.0       132.8 / 89.4
+SDFHx4     73.5 / 36.8        87.4 / 50.1        97.3 / 62.5
+NAND2x1    62.7 / 100.8       93.0 / 154.0       119.3 / 205.6
+NAND2x2    43.2 / 58.6        61.5 / 84.5        76.4 / 109.8
+NOR2x1     56.7 / 94.5        86.1 / 145.2       111.4 / 194.5
+NOR2x2     38.0 / 54.7        56.1 / 79.3        70.6 / 103.5
+INVx1      58.2 / 94.5        88.3 / 147.2       114.7 / 198.4
+INVx2      38.2 / 52.0        56.6 / 77.3        71.5 / 102.2
+AO21x1     66.1 / 93.3        96.5 / 147.3       122.8 / 198.8
+AO21x2     55.5 / 50.8        71.7 / 77.4        85.4 / 103.1
+AO22x1     73.6 / 94.5        104.1 / 148.2      130.4 / 199.6
+AO22x2     57.9 / 51.4        74.2 / 77.9        88.9 / 103.6
+OA211x2    74.6 / 53.5        91.6 / 79.7        104.4 / 105.0
+XOR2x1     65.6 / 97.8        95.0 / 148.9       120.3 / 198.0
+XOR2x2     67.9 / 51.5        86.6 / 78.0        101.6 / 103.5
+BUFx2      48.8 / 49.4        67.2 / 76.2        82.1 / 102.0
+BUFx4      51.4 / 31.3        63.4 / 44.3        71.7 / 57.0
+HB1xp67    86.4 / 137.3       128.7 / 218.6      166.4 / 295.8
+=========  =================  =================  =====================
+
+SDFHx4 is 30 to 36 ps faster than SDFHx3 and 35 to 69 ps faster than SDFHx1 at these loads, and its slew stays under 65 ps, so the spare flop is SDFHx4.
+The same model gives SDFHx1 156 ps of slew into 12.7 fF, against the 165 ps of release 1.2's timing.
+At 50 um each x2 gate is 25 to 43 ps faster than its x1, XOR2 aside (8 to 19 ps), and keeps its slew at 77 to 85 ps (102 to 110 ps on the extracted wire) where the x1 reaches 145 to 206 ps, so every gate that drives out of its group is x2.
+BUFx4 keeps 44 to 57 ps of slew at 50 um, against 76 to 102 ps for BUFx2.
+HB1xp67 reaches 219 to 296 ps at 50 um, close to sign-off's slew limit of 320 ps at SS, so a spare hold cell is best taken near the flop that it pads.
+``make spare-sizes`` prints both tables (``flow/spares/sizes.py``).
+
+Names and ties
+^^^^^^^^^^^^^^
+
+=========  ==========================================
+Item       Name
+=========  ==========================================
+Spare      ``spare_g<group>_<kind>_<index>``
+Tie nets   ``spare_g<group>_tielo``, ``spare_g<group>_tiehi``
+=========  ==========================================
+
+The kinds are those of the mix table.
+Every input of a spare is tied through a tie cell of its own group, the flop's D, SI and SE included, and every output is left open.
+The spare flop is clocked from the nearest leaf of the tree that no clock gate lies above, as release 1.2's register was.
+Since its D, SI and SE are tied, it is on no scan chain.
+Every spare is ``dont_touch`` for every repair after it is placed, and no repair takes a spare as its buffer.
+After a metal-only change, timing is repaired with spares alone.
+
+Placement
+^^^^^^^^^
+
+The placement is generic and keeps no group for a change already known (``flow/spares/spares.py``).
+Groups stand on a lattice of 4 um pitch over each level's standard-cell rows, chosen by a greedy cover of the classes' demand.
+Every register of a class needs max(flops, ceil(gates / 12)) groups within its radius less 3 um, which allows for the group's own extent.
+The lattice point that covers the most unmet demand is taken first, and points are taken until all demand is met.
+A group that later groups have made redundant is then taken out again, the last taken first.
+Datapath registers ask for one group within the same radius, so groups stand denser over control logic than over datapath.
+No group is placed:
+
+* in the channels between slices;
+* on the clock trunk's row or under its keep-out;
+* in the halo of a memory;
+* in the rows next to a pin edge.
+
+Reach
+^^^^^
+
+Within the radius (Manhattan) of every register of a class, the spares that no change has taken must hold the flops and gates below, measured on the routed DEF of each level.
+The gates are counted by kind against the mix, and for G gates a kind with n cells in a group needs ceil(G n / 12) spares.
+The link class holds the registers of the dealer, the configuration registers and the link decoder's control, and the spine's control class every other control register of the spine.
+
+=========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
+Level      Class    Radius  Flops  Gates  NAND2  NOR2  INV  AO21  AO22  OA211  XOR2  BUF  HB  Groups
+=========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
+vru        link     50 um   8      48     4      4     12   4     8     4      4     4    4   8
+vru        control  50 um   4      40     4      4     10   4     7     4      4     4    4   4
+vru_slice  control  30 um   2      20     2      2     5    2     4     2      2     2    2   2
+=========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
+
+The last column is the demand of each register in the cover.
+In the link class the flops set it, so every register there has at least eight groups, 96 gates, within reach.
+
+In the spine the control registers stand along the whole channel, most of them in the station band on either side of its middle, and the middle rows, which hold little but the hop repeaters, take most groups.
+A register at the channel's edge is about 15 um from them, so it reaches groups within 35 um either side, and four groups in 70 um need one every 17.5 um: about 50 groups over the 870 um of the channel, and about 8 more where the link class's registers ask for eight groups in the west column and the channel's west end.
+That is about 58 groups of 15 cells, 870 cells or 2.4% of the top's 36,045 logic cells and 1.8% of their area.
+The estimate of 0.48 cells a micron (1.5% of the cells, 1% of the area) counted 44 spares without ties in a window of 92 um, as for groups beside a register at the channel's edge, where the rows are full.
+In the slice the control registers stand everywhere but in the memories, and two groups within 30 um of each, with one group within 30 um of every datapath register, come to about 30 to 35 groups, 0.3% of its core.
+
+=========  ======  =====  ============  =======================  ========================
+Level      Groups  Cells  Area (um2)    Share of logic cells     Utilization without/with
+=========  ======  =====  ============  =======================  ========================
+vru_slice  34      510    62.5          1.04% (0.76% of area)    63.71% / 64.06%
+vru        58      870    106.6         2.36% (1.80% of area)    (not judged at the top)
+=========  ======  =====  ============  =======================  ========================
+
+The table gives the groups placed on release 1.5's layouts, which are those that the planner drew (``make layout-metrics``, runs/spare_stage.rst).
+The slice's spares take 0.35% of its core of 17,627 um2.
+
+Stage
+^^^^^
+
+The spares go into free sites of each level's routed database, as a stage that make runs after routing and, at the top, after the ECO (``flow/spares/stage.tcl``).
+The planner reads the routed DEF before the stage, and the stage finds the rows, the placed cells, the blockages, the routing obstructions, the trunk's cells and the pin edges by query of the database.
+It takes the fillers out, puts every cell of a group in the nearest free sites within 8 um of its point, ties the inputs, connects each spare flop to its leaf, and routes only the tie nets and those leaves, each leaf again whole with its own rule.
+The fillers then go back, and the stage stops if any cell of the start has moved, changed or gone.
+The slice's stage reads the flow's base variant and writes its spares variant, which the flow finishes as it finishes the base; the top's flow is laid out against the views of the slice before its spares, and is signed off with those of the final slice.
+Each level's sign-off configuration has a ``[frozen]`` table whose start is that level's routed database before the stage, and which keeps placement, pins and outline.
+
 Verification
 ------------
 

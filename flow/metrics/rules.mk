@@ -45,13 +45,27 @@ CELL_KINDS_SLICE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
 cell_kinds_run = CELL_KINDS_LEVEL=$(1) CELL_KINDS_ODB=$(2) CELL_KINDS_NETLIST=$(3) CELL_KINDS_OUT=$(4) \
   $(LAYOUT_RUN) -threads 4 $(METRICS_DIR)/cell_kinds.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; };
 
+# logic of the routed layouts by kind, each cell counted with the registers that its output reaches first
+CONTROL_KINDS_CLASSES = flow/spares/classes.toml
+CONTROL_KINDS_MODULES_vru = $(addprefix u_spine.,u_link_decode u_config_regs u_dealer u_credits u_order_queue u_sur_buffer \
+  u_bcast_station u_sur_station u_p2_station u_status_return)
+CONTROL_KINDS_MODULES_vru_slice = u_slot_control u_survivor_path.u_compactor u_resolve_scan
+control_kinds_run = CONTROL_KINDS_LEVEL=$(1) CONTROL_KINDS_ODB=$(2) CONTROL_KINDS_NETLIST=$(3) CONTROL_KINDS_OUT=$(4) \
+  CONTROL_KINDS_CLASSES=$(CONTROL_KINDS_CLASSES) CONTROL_KINDS_MODULES="$(CONTROL_KINDS_MODULES_$(1))" \
+  $(LAYOUT_RUN) -threads 4 $(METRICS_DIR)/control_kinds.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }; \
+  grep -q '^control kinds done' $(4).log || { tail -5 $(4).log; exit 1; };
+
 .PHONY: cell-kinds
 cell-kinds:
 	@mkdir -p $(METRICS_OUT)
 	@rm -f $(METRICS_OUT)/cell_kinds_vru.txt $(METRICS_OUT)/cell_kinds_vru_slice.txt
+	@rm -f $(METRICS_OUT)/control_kinds_vru.txt $(METRICS_OUT)/control_kinds_vru_slice.txt
 	@$(foreach stage,$(CELL_KINDS_TOP_STAGES),$(call cell_kinds_run,vru,$(VRU_BUILD)/$(stage).odb,$(VRU_BUILD)/synth/vru.v,$(METRICS_OUT)/cell_kinds_vru.txt))
 	@$(foreach stage,$(CELL_KINDS_SLICE_STAGES),$(call cell_kinds_run,vru_slice,$(SLICE_RESULTS)/$(stage).odb,$(SLICE_NETLIST),$(METRICS_OUT)/cell_kinds_vru_slice.txt))
+	@$(call control_kinds_run,vru,$(VRU_BUILD)/final.odb,$(VRU_BUILD)/synth/vru.v,$(METRICS_OUT)/control_kinds_vru.txt)
+	@$(call control_kinds_run,vru_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_NETLIST),$(METRICS_OUT)/control_kinds_vru_slice.txt)
 	@cat $(METRICS_OUT)/cell_kinds_vru.txt $(METRICS_OUT)/cell_kinds_vru_slice.txt
+	@cat $(METRICS_OUT)/control_kinds_vru.txt $(METRICS_OUT)/control_kinds_vru_slice.txt
 
 # the mask register's paths through the dealer on one routed top at SS, by the flow's timer; a report, not a check
 DEALER_BUILD ?= $(METRICS_OUT)/dealer_paths
