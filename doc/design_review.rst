@@ -9,6 +9,7 @@ For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the mem
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
 For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification and its run records by a reviewer who had no part in the change (K1 to K12).
 For release 1.4 the decisions on the trunk's shielding, the scan paths in functional mode and the bound's corrections were reviewed (L1 to L5), and then the changed design specification, constraints and run records by a reviewer who had no part in the change (M1 to M10).
+For release 1.5 the decisions on spare cells were reviewed (N1 to N5).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -440,6 +441,31 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - The specification and the README still said that the bound judges hold at FF alone, and the hold stage's paragraph that its ends keep 26 ps of setup and more, though three of them miss setup.
      - Corrected.
      - ``make crosstalk-bound``
+   * - N1
+     - high
+     - A reach of 40 gates and 4 flops within 50 um of a spine register cannot hold the one functional change the block has had: release 1.2's slice mask put 8 flops at the dealer with 125 gates and 18 hold cells. Holding 44 spares within 50 um of a register at the channel's edge needs about 0.48 spare cells per um, about 1.5% of the top's cells and 1% of its cell area, not under 1% of area.
+     - Within 50 um of every register of the dealer, the configuration registers and the link decoder's control the free spares hold 8 flops and about 48 gates; elsewhere in the spine 40 gates and 4 flops; within 30 um of every control register of the slice 20 gates and 2 flops, counted by kind against the mix.
+     - ``make spare-reach``, ``make spare-reach-selftest``
+   * - N2
+     - medium
+     - Spares sized from the synthesized control logic would be ``SDFHx1`` and x1 gates, and a metal-only change can resize nothing; release 1.2 closed only after ``SDFHx1`` became ``SDFHx3`` and ``AO22x1`` became ``AO22x2``, and the mix had no delay cell for hold.
+     - Sizes come from the wire load at the reach radius: ``SDFHx4``, x2 gates, a ``BUFx4`` and an HB cell in every group (Spare cells, Sizes).
+     - ``make spare-sizes``
+   * - N3
+     - medium
+     - A relayout of both levels with spares cannot promise that no crosstalk key gets worse, since release 1.4's relayout with no change of logic newly missed the broadcast hop's setup and put 67 station pairs of pair 1 beyond 25 ps, and its classes move by up to 30 ps between thread counts.
+     - The spares go into free sites of release 1.4's routed databases in a scripted stage, with every other cell held and only tie nets and spare clock leaves routed; a ``[frozen]`` table at each level keeps placement, pins and outline.
+     - sign-off ``frozen`` at both levels, ``make crosstalk-bound``
+   * - N4
+     - low
+     - The kit's LVT and SLVT libraries have no two-input multiplexer, and OA211 exists only as ``OA211x2``.
+     - A multiplexer is counted as an AO22 with an inverter on its select, and ``OA211x2`` is named.
+     - ``flow/spares/mix.tsv``, ``make spare-reach``
+   * - N5
+     - low
+     - Spares inserted after global placement could not see the trunk's keep-out, which is laid as routing obstructions after detailed routing, so groups would land on the trunk's row and its repeaters.
+     - Moot with the stage on the routed databases, where the trunk and its obstructions exist; the stage still bars the trunk's rows and the keep-out's footprint by query.
+     - ``make top-layout`` (``spares.log``), runs/spare_stage.rst
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 
