@@ -27,3 +27,27 @@ proc vru_check_routes {report} {
 proc vru_repair_missed_hold {setup_margin hold_margin} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 }
+
+# detailed routing that reports the pins the router found no way into, read from its messages in the session's log,
+# as instance and pin pairs; an empty list means the route ran
+proc vru_route_or_shut_pins {log bottom top report} {
+  set start [file size $log]
+  if {![catch {detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report} message]} {
+    return {}
+  }
+  if {$message ne "DRT-0073"} {
+    error $message
+  }
+  set channel [open $log]
+  seek $channel $start
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line inst pin} [regexp -all -inline {No access point for (\S+)/(\S+) } $text] {
+    lappend pins [list $inst $pin]
+  }
+  if {![llength $pins]} {
+    error "DRT-0073 without a pin named in $log"
+  }
+  return $pins
+}
