@@ -31,6 +31,21 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [dict size $start] start cells besides fillers"
 
+# the wiring of every net at the start, by its length and its encoded entries
+proc wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire getLength] [$wire length]]
+}
+
+set start_wiring {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set start_wiring [$net getName] [wiring $net]
+}
+
 # the routes of the touched nets are made again at the end of the session
 set_routing_layers -signal $::env(SPARE_BOTTOM_LAYER)-$::env(SPARE_TOP_LAYER)
 global_route -start_incremental
@@ -42,6 +57,35 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 puts "spares: $fillers fillers taken out"
+
+# the root buffer below a clock tap takes a stronger master where its tree comes out late against the registers that
+# the same tap feeds directly (design specification, Spare cells); its two nets are routed again with the spares'
+set swapped {}
+foreach {tap cell} $::env(SPARE_TAP_ROOTS) {
+  set net [$block findNet $tap]
+  if {$net eq "NULL"} {
+    error "spares: no tap net $tap"
+  }
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "spares: [llength $roots] buffers below the tap net $tap, where one was expected"
+  }
+  set root [lindex $roots 0]
+  set before [[$root getMaster] getName]
+  $root swapMaster [$db findMaster $cell]
+  dict set start [$root getName] [list [$root getLocation] [$root getOrient] $cell]
+  foreach iterm [$root getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend swapped [$iterm getNet]
+    }
+  }
+  puts "spares: [$root getName] below $tap from $before to $cell"
+}
 
 # group mix
 set mix {}
@@ -92,6 +136,198 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set box [$inst getBBox]
   bar [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# the start's wires on the access layer, by track: the router keeps every wire of the start where it is, so a spare's
+# pin needs a track over it that no such wire comes near
+set tech [ord::get_db_tech]
+set access [$tech findLayer $::env(SPARE_ACCESS_LAYER)]
+set grid [$block findTrackGrid $access]
+set track_ys [lsort -integer -unique [$grid getGridY]]
+# a wire keeps its spacing from a track beside it, and a via onto the pin needs its enclosure and spacing along it
+set keep_across [$access getSpacing]
+set keep_along [expr {[$access getSpacing] + 3 * [$access getWidth] / 2}]
+set taken_tracks {}
+proc occupy {x1 y1 x2 y2} {
+  global track_ys taken_tracks keep_across keep_along
+  set index [expr {max(0, [lsearch -bisect -integer $track_ys [expr {$y1 - $keep_across}]])}]
+  for {} {$index < [llength $track_ys]} {incr index} {
+    set track [lindex $track_ys $index]
+    if {$track >= $y2 + $keep_across} break
+    if {$track <= $y1 - $keep_across} continue
+    dict lappend taken_tracks $track [list [expr {$x1 - $keep_along}] [expr {$x2 + $keep_along}]]
+  }
+}
+
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $access} {
+          occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr wires
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set x1 {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {$x1 eq ""} {
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$shape xMin])}]
+    set y1 [expr {min($y1, [$shape yMin])}]
+    set x2 [expr {max($x2, [$shape xMax])}]
+    set y2 [expr {max($y2, [$shape yMax])}]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[$via getBottomLayer] ne $access && [$via getTopLayer] ne $access} continue
+    } elseif {[$shape getTechLayer] ne $access} {
+      continue
+    }
+    occupy [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    incr wires
+  }
+  if {$x1 ne ""} {
+    set wire_boxes([$net getName]) [list $x1 $y1 $x2 $y2]
+  }
+}
+dict for {track pieces} $taken_tracks {
+  set merged {}
+  foreach span [lsort -integer -index 0 $pieces] {
+    lassign $span x1 x2
+    if {[llength $merged] && $x1 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+    } else {
+      lappend merged [list $x1 $x2]
+    }
+  }
+  dict set taken_tracks $track $merged
+}
+puts "spares: $wires wire and via shapes on [$access getName] by track"
+
+# signal pins of each master, as x and y ranges from its origin
+proc pin_ranges {master} {
+  global pin_cache
+  set name [$master getName]
+  if {[info exists pin_cache($name)]} {
+    return $pin_cache($name)
+  }
+  set ranges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set x1 {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$x1 eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        }
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+      }
+    }
+    if {$x1 ne ""} {
+      lappend ranges [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set pin_cache($name) $ranges
+  return $ranges
+}
+
+# the master's own shapes on the access layer, in its pins and obstructions
+proc access_shapes {master} {
+  global access shape_cache
+  set name [$master getName]
+  if {[info exists shape_cache($name)]} {
+    return $shape_cache($name)
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $access} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $access} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set shape_cache($name) $boxes
+  return $boxes
+}
+
+# every pin of a cell placed so has two tracks over it that the start's wires leave free, since one was seen to be
+# shut in by the cell's own neighbours
+proc pins_free {master x y orient} {
+  global track_ys taken_tracks keep_across
+  set height [$master getHeight]
+  foreach box [access_shapes $master] {
+    lassign $box x1 y1 x2 y2
+    if {$orient in {MX FS}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    set x1 [expr {$x + $x1}]
+    set x2 [expr {$x + $x2}]
+    set y1 [expr {$y + $y1}]
+    set y2 [expr {$y + $y2}]
+    set index [expr {max(0, [lsearch -bisect -integer $track_ys [expr {$y1 - $keep_across}]])}]
+    for {} {$index < [llength $track_ys]} {incr index} {
+      set track [lindex $track_ys $index]
+      if {$track >= $y2 + $keep_across} break
+      if {$track <= $y1 - $keep_across || ![dict exists $taken_tracks $track]} continue
+      set spans [dict get $taken_tracks $track]
+      set at [lsearch -bisect -integer -index 0 $spans $x2]
+      if {$at >= 0 && [lindex $spans $at 1] >= $x1} {
+        return 0
+      }
+    }
+  }
+  foreach range [pin_ranges $master] {
+    lassign $range x1 y1 x2 y2
+    if {$orient in {MX FS}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    set x1 [expr {$x + $x1}]
+    set x2 [expr {$x + $x2}]
+    set y1 [expr {$y + $y1}]
+    set y2 [expr {$y + $y2}]
+    set open 0
+    set index [expr {max(0, [lsearch -bisect -integer $track_ys $y1])}]
+    for {} {$index < [llength $track_ys]} {incr index} {
+      set track [lindex $track_ys $index]
+      if {$track > $y2} break
+      if {$track < $y1} continue
+      if {![dict exists $taken_tracks $track]} {
+        incr open
+        continue
+      }
+      set spans [dict get $taken_tracks $track]
+      set at [lsearch -bisect -integer -index 0 $spans $x2]
+      if {$at < 0 || [lindex $spans $at 1] < $x1} {
+        incr open
+      }
+    }
+    if {$open < $::env(SPARE_OPEN_TRACKS)} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # memories and slices with their halo; the narrow channels between blocks
@@ -205,13 +441,17 @@ foreach row_y $row_ys {
 }
 
 # the nearest free run of sites for a cell, by the distance of its centre from the point
-proc free_place {x y width} {
+proc free_place {x y master} {
   global rows row_ys row_height site_width origin gap_starts gap_ends
   set reach [dbu $::env(SPARE_SEARCH)]
-  set best {}
+  set pad [expr {$::env(SPARE_PAD_SITES) * $site_width}]
+  set width [expr {[$master getWidth] + 2 * $pad}]
+  set want [expr {$origin + round(($x - $width / 2.0 - $origin) / $site_width) * $site_width}]
+  set queue {}
   foreach row_y $row_ys {
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
     if {$dy > $reach} continue
+    set orient [lindex [dict get $rows $row_y] 0 2]
     set starts [dict get $gap_starts $row_y]
     set ends [dict get $gap_ends $row_y]
     set index [expr {max(0, [lsearch -bisect -integer $starts [expr {$x - $reach - $width}]])}]
@@ -222,15 +462,30 @@ proc free_place {x y width} {
       set first [expr {$origin + (($gap_start - $origin + $site_width - 1) / $site_width) * $site_width}]
       set last [expr {$origin + (($gap_end - $width - $origin) / $site_width) * $site_width}]
       if {$last < $first} continue
-      set want [expr {$origin + round(($x - $width / 2.0 - $origin) / $site_width) * $site_width}]
       set place [expr {min(max($want, $first), $last)}]
       set distance [expr {abs($place + $width / 2.0 - $x) + $dy}]
-      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $place $row_y [lindex [dict get $rows $row_y] 0 2] $index]
-      }
+      lappend queue [list $distance $place $row_y $orient $index $first $last both $dy]
     }
   }
-  return $best
+
+  # nearest first, and on along its gap while the start's wires shut its pins in
+  while {[llength $queue]} {
+    set queue [lsort -real -index 0 $queue]
+    set entry [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign $entry distance place row_y orient index first last side dy
+    if {$distance > $reach} break
+    if {[pins_free $master [expr {$place + $pad}] $row_y $orient]} {
+      return [list $distance $place $row_y $orient $index]
+    }
+    foreach {step towards} [list [expr {-$site_width}] left $site_width right] {
+      if {$side ne "both" && $side ne $towards} continue
+      set next [expr {$place + $step}]
+      if {$next < $first || $next > $last} continue
+      lappend queue [list [expr {abs($next + $width / 2.0 - $x) + $dy}] $next $row_y $orient $index $first $last $towards $dy]
+    }
+  }
+  return {}
 }
 
 # a placed cell splits its gap
@@ -268,6 +523,7 @@ if {![llength $points]} {
 
 set added {}
 set groups {}
+set points_of {}
 set placed [open $reports/spare_cells.tsv w]
 puts $placed "# written by flow/spares/stage.tcl\ncell\tmaster\tx_um\ty_um\tgroup_x_um\tgroup_y_um"
 foreach point $points {
@@ -280,17 +536,20 @@ foreach point $points {
     set master [$db findMaster $cell]
     for {set index 0} {$index < $count} {incr index} {
       set name ${prefix}_${kind}_$index
-      set spot [free_place $px $py [$master getWidth]]
+      set spot [free_place $px $py $master]
       if {$spot eq ""} {
         error "spares: no free site for $name within $::env(SPARE_SEARCH) um of ($x, $y)"
       }
       lassign $spot distance place row_y orient gap
-      take $row_y $gap $place [$master getWidth]
+      set pad [expr {$::env(SPARE_PAD_SITES) * $site_width}]
+      take $row_y $gap $place [expr {[$master getWidth] + 2 * $pad}]
+      set place [expr {$place + $pad}]
       set inst [odb::dbInst_create $block $master $name]
       $inst setOrient $orient
       $inst setLocation $place $row_y
       $inst setPlacementStatus FIRM
       dict set members $kind,$index $inst
+      dict set points_of $name [list $px $py]
       lappend added $inst
       puts $placed [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name $cell [um $place] [um $row_y] $x $y]
     }
@@ -302,7 +561,7 @@ puts "spares: [llength $added] cells placed in [dict size $groups] groups"
 
 # ties: every input of a group on its own tie-low cell, the flop's D, SI and SE included; the tie-high is a spare
 # constant whose output stays open like every other spare output
-set touched {}
+set touched $swapped
 foreach group [dict keys $groups] {
   set members [dict get $groups $group]
   set tie [dict get $members tielo,0]
@@ -434,9 +693,140 @@ foreach group [dict keys $groups] {
   [$block findNet [format "spare_g%03d_tielo" $group]] setDoNotTouch 1
 }
 
+# every other net near the new wiring is held while the router works, because the router moves the wires beside
+# its own to make way: the net is made special with its shapes as special wiring, which the router neither routes
+# nor moves, and its own wire stays as it is
+set margin [dbu $::env(SPARE_HOLD_MARGIN)]
+set regions {}
+foreach net $touched {
+  set x1 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  lappend regions [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+proc near {net} {
+  global regions wire_boxes
+  if {[info exists wire_boxes([$net getName])]} {
+    lassign $wire_boxes([$net getName]) x1 y1 x2 y2
+    foreach region $regions {
+      lassign $region rx1 ry1 rx2 ry2
+      if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+        return 1
+      }
+    }
+  }
+  set x1 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    return 1
+  }
+  if {$x1 eq ""} {
+    return 0
+  }
+  foreach region $regions {
+    lassign $region rx1 ry1 rx2 ry2
+    if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $touched} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![near $net]} continue
+  set special [odb::dbSWire_create $net FIXED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $net setSpecial
+  lappend held $net
+}
+puts "spares: [llength $held] nets held while routing"
+
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(SPARE_BOTTOM_LAYER) -top_routing_layer $::env(SPARE_TOP_LAYER) \
-  -output_drc $reports/spare_route_drc.rpt
+
+# a spare whose pin the router finds shut in after all goes to the next free place of its group, and its old place
+# stays barred
+set moves 0
+while {1} {
+  set shut [vru_route_or_shut_pins $::env(SPARE_LOG) $::env(SPARE_BOTTOM_LAYER) $::env(SPARE_TOP_LAYER) \
+    $reports/spare_route_drc.rpt]
+  if {![llength $shut]} break
+  if {[incr moves [llength $shut]] > $::env(SPARE_MOVES)} {
+    error "spares: more than $::env(SPARE_MOVES) spares moved for pins shut in"
+  }
+  global_route -start_incremental
+  foreach entry $shut {
+    lassign $entry name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst ni $added} {
+      error "spares: the router found no way into $name/$pin, which is no spare"
+    }
+    lassign [dict get $points_of $name] px py
+    $inst setDoNotTouch 0
+    set spot [free_place $px $py [$inst getMaster]]
+    if {$spot eq ""} {
+      error "spares: no other free site for $name"
+    }
+    lassign $spot distance place row_y orient gap
+    set pad [expr {$::env(SPARE_PAD_SITES) * $site_width}]
+    take $row_y $gap $place [expr {[[$inst getMaster] getWidth] + 2 * $pad}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation [expr {$place + $pad}] $row_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "spares: $name moved, since the router found no way into $pin"
+  }
+  global_route -end_incremental
+}
+
+# the held nets become plain nets again
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
 
 # fillers back, and every start cell where it was
 filler_placement $::env(SPARE_FILL_CELLS)
@@ -453,6 +843,18 @@ foreach inst [$block getInsts] {
   }
   dict unset start $name
 }
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$net in $touched || ![dict exists $start_wiring $name]} continue
+  if {[wiring $net] ne [dict get $start_wiring $name]} {
+    lappend rerouted $name
+  }
+}
+if {[llength $rerouted]} {
+  error "spares: [llength $rerouted] nets besides the spares' own were routed again, such as [lrange $rerouted 0 4]"
+}
+puts "spares: no other net routed again"
 if {$moved || [dict size $start]} {
   error "spares: $moved start cells changed and [dict size $start] gone"
 }

@@ -193,7 +193,7 @@ VRU_ENV = NUM_CORES=$(NUM_CORES) \
   VRU_CTS_ARGS="$(VRU_CTS_ARGS)" \
   VRU_LAYOUT_HOOKS=$(VRU_LAYOUT_HOOKS)
 
-.PHONY: top-synth top-floorplan top-place top-early top-check top-picture top-route-picture
+.PHONY: top-synth top-floorplan top-place top-early top-check top-picture top-route-picture top-spare-picture
 
 top-synth: $(VRU_BUILD)/synth/vru.v
 top-floorplan: $(VRU_BUILD)/floorplan.odb
@@ -386,13 +386,15 @@ $(VRU_BUILD)/eco_bound.odb: $(VRU_BUILD)/route.odb flow/vru/eco.tcl flow/vru/bou
 
 # spare groups in free sites of the repaired top, planned on its DEF; then a check of each corner in a session of its
 # own
-VRU_SPARE_ENV = SPARE_HOOKS=$(VRU_LAYOUT_HOOKS) SPARE_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" SPARE_IN=$(VRU_BUILD)/eco_bound.odb \
-  SPARE_OUT=$(VRU_BUILD)/final.odb SPARE_REPORTS=$(VRU_BUILD)/reports SPARE_MIX=$(SPARE_MIX) \
-  SPARE_POINTS=$(VRU_BUILD)/spare_points.tsv SPARE_HALO=$(SPARE_HALO) SPARE_BLOCK_GAP=$(SPARE_BLOCK_GAP) \
-  SPARE_OBSTRUCTION_MARGIN=$(SPARE_OBSTRUCTION_MARGIN) SPARE_TRUNK_RULE=clock_trunk SPARE_PIN_MARGIN=$(SPARE_PIN_MARGIN) \
-  SPARE_SEARCH=$(SPARE_SEARCH) SPARE_BOTTOM_LAYER=M2 SPARE_TOP_LAYER=M7 SPARE_FILL_CELLS="$(VRU_FILL_CELLS)" \
-  SPARE_RULES=$(VRU_PLATFORM)/rcx_patterns.rules SPARE_DEF=$(VRU_BUILD)/final.def SPARE_VERILOG=$(VRU_BUILD)/final.v \
-  SPARE_SPEF=$(VRU_BUILD)/final.spef
+# pair 1's tree came out about 18 ps later than the slice registers on the same tap, because the BUFx4 at its root
+# drives a root net of about 135 um to its two branches (design specification, Spare cells): the stage gives that
+# buffer a BUFx5, which put every station pair within 25 ps and no crosstalk key that was met into a miss
+VRU_TAP_ROOTS = clk_tap_1 BUFx5_ASAP7_75t_L
+VRU_SPARE_ENV = $(SPARE_STAGE_ENV) SPARE_LIBS="$(VRU_LIBS) $(VRU_SLICE_LIB)" SPARE_IN=$(VRU_BUILD)/eco_bound.odb \
+  SPARE_OUT=$(VRU_BUILD)/final.odb SPARE_REPORTS=$(VRU_BUILD)/reports SPARE_POINTS=$(VRU_BUILD)/spare_points.tsv \
+  SPARE_LOG=$(VRU_BUILD)/spares.log SPARE_TAP_ROOTS="$(VRU_TAP_ROOTS)" SPARE_BOTTOM_LAYER=M2 SPARE_TOP_LAYER=M7 \
+  SPARE_FILL_CELLS="$(VRU_FILL_CELLS)" SPARE_RULES=$(VRU_PLATFORM)/rcx_patterns.rules SPARE_DEF=$(VRU_BUILD)/final.def \
+  SPARE_VERILOG=$(VRU_BUILD)/final.v SPARE_SPEF=$(VRU_BUILD)/final.spef
 $(VRU_BUILD)/spare_points.tsv: $(VRU_BUILD)/eco_bound.odb $(SPARE_PLAN_FILES)
 	$(SPARE_PLAN) --level vru --def $(VRU_BUILD)/eco_bound.def --lef $(VRU_SLICE_LEF) --out $@.part > $(VRU_BUILD)/spare_plan.log 2>&1 \
 	  || { tail -20 $(VRU_BUILD)/spare_plan.log; exit 1; }
@@ -452,6 +454,15 @@ top-picture: $(VRU_BUILD)/placed.def
 top-route-picture: $(VRU_BUILD)/final.def
 	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_routed.png VRU_PICTURE_RESOLUTION=0.6 \
 	  VRU_PICTURE_HIDDEN="Nets/Power Nets/Ground" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
+
+# the west end of the routed top with its spare cells highlighted in orange and every metal and via layer hidden
+# the picture is cropped to x 0 to 250 um and y 60 to 130 um (the end column, the first gap between slices and the
+# spine channel beside slices 0 and 1), because the whole top at 0.1 um a pixel would be about 9,100 by 2,000 pixels
+top-spare-picture: $(VRU_BUILD)/final.def
+	$(VRU_ENV) VRU_PICTURE_DEF=$< VRU_PICTURE_PNG=runs/vru_spares.png VRU_PICTURE_RESOLUTION=0.1 \
+	  VRU_PICTURE_AREA="0 60 250 130" VRU_PICTURE_HIGHLIGHT='spare_*' \
+	  VRU_PICTURE_HIDDEN="$(foreach layer,M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8,Layers/$(layer))" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/vru/picture.tcl
 
 # deck markers of the top that come from the slices' memories, which have no layout of their own
