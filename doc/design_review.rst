@@ -9,7 +9,7 @@ For release 1.1 the plan's decisions were reviewed again (E1 to E4), and the mem
 For release 1.2 the decisions on the slice mask and its ECO were reviewed (F1 to F5), and then the changed interface specification, by a reviewer who had no part in the change and had the requirements and the specification alone (F6 to F15).
 For release 1.3 the decisions on the crosstalk bound, the spine channel's tracks, the spine clock, the slice's budgets and the fold of the slice mask into the RTL were reviewed (H1 to H5), and then the changed design specification and its run records by a reviewer who had no part in the change (K1 to K12).
 For release 1.4 the decisions on the trunk's shielding, the scan paths in functional mode and the bound's corrections were reviewed (L1 to L5), and then the changed design specification, constraints and run records by a reviewer who had no part in the change (M1 to M10).
-For release 1.5 the decisions on spare cells were reviewed (N1 to N5).
+For release 1.5 the decisions on spare cells were reviewed (N1 to N5), and then the changed design specification, the spare scripts and their first layouts by a reviewer who had no part in the change (Q1 to Q12).
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 
 .. list-table::
@@ -466,6 +466,66 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - Spares inserted after global placement could not see the trunk's keep-out, which is laid as routing obstructions after detailed routing, so groups would land on the trunk's row and its repeaters.
      - Moot with the stage on the routed databases, where the trunk and its obstructions exist; the stage still bars the trunk's rows and the keep-out's footprint by query.
      - ``make top-layout`` (``spares.log``), runs/spare_stage.rst
+   * - Q1
+     - high
+     - The stage said it routed only the tie nets and the spare flops' leaves, but the router moved the wires beside its own: 278 other nets changed at the top (77 of them to station registers) and 237 in the slice, and the ``[frozen]`` table, which keeps placement, pins and outline, cannot see wiring.
+     - While the router works, every net near the new wiring is special with its shapes as special wiring, and the stage stops if any other net's wiring differs from the start; spares go only where their pins keep free M2 tracks, and one that the router still finds shut in is moved.
+     - ``make top-layout`` and ``make slice-layout`` (``spares.log``: no other net routed again), runs/spare_stage.rst
+   * - Q2
+     - high
+     - No sign-off or own check had run on the layouts with spares, and the stage's run record did not exist.
+     - Both levels' sign-off and every own check run on release 1.5's layouts, and the stage has its record.
+     - ``make signoff``, runs/spare_stage.rst, runs/release_1_5.rst
+   * - Q3
+     - medium
+     - The reach does not hold release 1.2's change as its ECO built it (125 gates with 41 inverters and 18 hold cells against 8 groups a link register reaches), and a byte register is within reach only in the link class; elsewhere 8 spare flops lie up to 135 um from a spine register and 86 um from a slice register.
+     - The specification states what each class holds and that a change of release 1.2's size takes spares from beyond the radius; no more spares were planned.
+     - ``make spare-reach``; open
+   * - Q4
+     - medium
+     - The spares a change takes can lie on opposite sides of its register, up to twice the radius apart, where an HB1xp67 reaches 422 ps of slew and an SDFHx4 133 to 159 ps of delay.
+     - The specification says that a net between far spares takes a group's BUFx4; the sizes stay those of one radius.
+     - ``make spare-sizes``; open
+   * - Q5
+     - medium
+     - The worst registers hold exactly their counts (8 of 8 flops in the link class), so a change that takes a spare beside them fails ``spare-reach`` in sign-off and CI.
+     - The specification and the integration notes say that the change's own run gives the reach that is left; the check holds release 1.5's layouts.
+     - ``make spare-reach``; open
+   * - Q6
+     - medium
+     - ``dont_touch`` on the spares and tie nets stops a change from connecting them (``ODB-0369``), and the flag is only in the layout database, so a chip flow could remove the spares as logic without a load.
+     - The integration notes say that a change clears the flag on what it takes and sets it again, and that the chip's flow must keep every ``spare_*`` instance.
+     - doc/integration.rst, Spare cells
+   * - Q7
+     - low
+     - The specification named a net ``spare_g<group>_tiehi``, which no layout has; the tie-high output is open.
+     - Corrected.
+     - ``make spare-reach`` (tie cells by group)
+   * - Q8
+     - low
+     - The reach check only notes a spare flop on a net not marked as a clock and a group whose cells differ from the mix, and checks neither the leaf's gating nor the keep-outs on the final DEF.
+     - None in this release; the stage takes only ungated leaves and keeps the keep-outs at placement.
+     - ``make top-layout`` (``spare_clocks.tsv``); open
+   * - Q9
+     - low
+     - The gates of the reach include the buffer and the hold cell, which the figures did not say, and the documents gave three sets of gate counts.
+     - The specification says that 48 gates are 40 logic gates with 4 buffers and 4 hold cells, and the integration notes give the counts by group.
+     - doc/plan.rst, Spare cells
+   * - Q10
+     - low
+     - The planner keeps a margin of 3 um for the stage, which may place a cell up to 12 um from its point, so a group can straddle a register's radius (a slice datapath register counts two flops but one buffer).
+     - None; the reach is measured on the final layout, cell by cell.
+     - ``make spare-reach``
+   * - Q11
+     - low
+     - The shares gave no denominator, and the keep-outs and margins of the placement were not in the specification.
+     - Both are stated.
+     - doc/plan.rst, Spare cells
+   * - Q12
+     - low
+     - Up to four spare flops share a leaf and one sits 19.7 um from its leaf, with no bound in the specification.
+     - Insertion, skew and power are measured with the spare flops as sinks on release 1.5's layouts.
+     - ``make clock-report``, sign-off ``clocks`` and ``power``
 
 Checked and found to hold: the byte-strobe formula for sizes 1, 2 and 4; compaction in 32 to 88 clocks; the 10-cycle pass-two path and its 230 um hops; the 34 macro clock pins; the track count of the spine channel on M4 and M6; and the pin pitch on the slice and block edges.
 
@@ -474,3 +534,5 @@ For release 1.1 the review also found to hold: the first clearing write at the s
 For release 1.2 the reviews also found to hold: every size and offset of a write to address 6, the reset values at four, six and eight slices, the dealing example with the mask ``0x25``, a mask write followed in the next link clock by a bin's first packet, the safety of the open-bin limit after writes that lower or raise the count, a masked slice that holds bins in both slots with pass-two requests and a release outstanding, the generation wrap with one slice in the mask, the peak rate of 8k pixel positions a clock, the ECO's size (about 80 cells against 500 in the plan, 151 in the layout) and the ``[frozen]`` table that keeps pins, outline and placement.
 
 For release 1.4 the review also found to hold: the count of excepted ends against the tied SI pins at both levels (11,378 in the slice, 8,274 SI pins and 64 latches in and out at the top), every scan flop's and clock gate's SE on ``scan_en``, the slice's timing view unchanged by the exceptions, the judge's latch setup taken from ``shift``, the trunk's derivation arithmetic, the track budget at the station and mid-hop cuts, the small coupling of the top's wires over the slices, and equal results of the slice flow and the bound at different thread counts.
+
+For release 1.5 the review also found to hold: the reach at both levels on the first layouts with spares, the placed counts against the specification's (58 groups, 870 cells, 106.6 um2 at the top; 34, 510, 62.5 um2 in the slice), the sizes table, which ``make spare-sizes`` gives again, and release 1.2's gate counts; every spare input on its own group's tie net with every output open; every spare flop's leaf traced to ``clk`` through buffers alone; the keep-outs, measured on the final DEFs (no spare in a channel between slices or on the trunk's row, at least 1 um from the keep-out, 2 um from a memory and 5 um from a pin edge); and the top's DEF before the stage, equal to release 1.4's.

@@ -175,6 +175,33 @@ Each slice chain holds 1,422 or 1,423 flops, and the spine adds 1,034 or 1,035, 
 The lockup latches (``DLLx1``, open while ``clk`` is low) hold each word until the falling edge, because the next slice or the spine flops can be clocked after the slice that feeds them.
 Chains 3 and 7 invert from ``scan_in`` to ``scan_out`` and the other six do not, since the scan flops have only an inverted output and the chains' lengths differ (``make scan-shift`` reports each chain's length and inversion).
 ``make scan-shift`` shifts a pattern through every chain of the routed netlists.
+The spare flops (below) are on no chain, since their D, SI and SE are tied, and the scan checks name them with that reason.
+
+Spare cells
+-----------
+
+From release 1.5 both levels hold spare cells in their base layers, for a change of logic that is made in the metal and via layers alone.
+They stand in groups of 15 LVT cells: a scan flop ``SDFHx4``, the gates ``NAND2x2``, ``NOR2x2``, three ``INVx2``, ``AO21x2``, two ``AO22x2``, ``OA211x2``, ``XOR2x2``, ``BUFx4`` and ``HB1xp67``, and a ``TIELOx1`` and a ``TIEHIx1`` (design specification, Spare cells).
+A multiplexer is an ``AO22x2`` with an ``INVx2`` on its select.
+
+=========  ======  =====  ===========================================================================
+Level      Groups  Cells  Where
+=========  ======  =====  ===========================================================================
+vru        58      870    along the spine channel, most in its middle rows, and in the west column
+vru_slice  34      510    over the logic of each slice, denser over the control registers
+=========  ======  =====  ===========================================================================
+
+Each spare is named ``spare_g<group>_<kind>_<index>`` (for example ``spare_g012_ao22_1``), so the routed netlist and DEF list them by kind and group.
+Every input of a group is on its tie net ``spare_g<group>_tielo``, the flop's D, SI and SE included, and every output is open; the tie-high cell's output is open too, as a constant one for the change.
+Each spare flop is clocked from the nearest leaf of the clock tree that no clock gate lies above, so a change that uses it adds no sink and no gate to the tree.
+Spares and their tie nets are ``dont_touch`` in the routed databases, so no repair resizes, moves or takes them.
+The flag lives in the layout database alone: the hand-off netlist and DEF carry the spares as plain cells with open outputs, so the chip's flow must keep every instance named ``spare_*`` (``set_dont_touch``) and never remove one as logic without a load.
+
+Within 50 um of every register of the dealer, the configuration registers and the link decoder's control, the free spares hold 8 flops and 96 gates, within 50 um of every other control register of the spine 4 flops and 48 gates, and within 30 um of every control register of the slice 2 flops and 24 gates (``make spare-reach`` measures it on the routed DEF).
+A change takes the spares nearest its logic: it clears ``dont_touch`` on them and on their tie net, cuts an input from the tie net and joins it to its signal, joins the output to its loads, on metal and vias alone, and sets the flag again.
+A spare flop that joins the scan chains must be stitched by metal between two flops of its neighbourhood; one that stays off them is listed with its reason.
+Timing after the change is repaired with spares alone, a ``BUFx4`` for a long wire and an ``HB1xp67`` for hold, since no cell can be resized or added.
+``make spare-reach`` counts a spare whose output drives a net as used, and the reach of what is left is then measured again; a used spare keeps its name, so the layout metrics still count it among the spares.
 
 Power
 -----

@@ -702,15 +702,15 @@ Names and ties
 Item       Name
 =========  ==========================================
 Spare      ``spare_g<group>_<kind>_<index>``
-Tie nets   ``spare_g<group>_tielo``, ``spare_g<group>_tiehi``
+Tie net    ``spare_g<group>_tielo``
 =========  ==========================================
 
 The kinds are those of the mix table.
-Every input of a spare is tied through a tie cell of its own group, the flop's D, SI and SE included, and every output is left open.
+Every input of a spare is tied through the tie-low cell of its own group, the flop's D, SI and SE included, and every output is left open, the tie-high cell's too, which is a constant one for the change.
 The spare flop is clocked from the nearest leaf of the tree that no clock gate lies above, as release 1.2's register was.
 Since its D, SI and SE are tied, it is on no scan chain.
-Every spare is ``dont_touch`` for every repair after it is placed, and no repair takes a spare as its buffer.
-After a metal-only change, timing is repaired with spares alone.
+Every spare and its tie net are ``dont_touch`` in the routed databases, so no repair resizes, moves or takes a spare as its buffer.
+A metal-only change clears the flag on the spares and the tie net that it takes, and sets it again, and after it timing is repaired with spares alone.
 
 Placement
 ^^^^^^^^^
@@ -723,16 +723,16 @@ A group that later groups have made redundant is then taken out again, the last 
 Datapath registers ask for one group within the same radius, so groups stand denser over control logic than over datapath.
 No group is placed:
 
-* in the channels between slices;
-* on the clock trunk's row or under its keep-out;
-* in the halo of a memory;
-* in the rows next to a pin edge.
+* in the channels between slices (any gap of up to 6 um between two blocks);
+* on the clock trunk's row or within 1 um of its keep-out, or of any other routing obstruction;
+* within 2 um of a memory;
+* within 5 um of an edge that carries pins.
 
 Reach
 ^^^^^
 
 Within the radius (Manhattan) of every register of a class, the spares that no change has taken must hold the flops and gates below, measured on the routed DEF of each level.
-The gates are counted by kind against the mix, and for G gates a kind with n cells in a group needs ceil(G n / 12) spares.
+The gates are counted by kind against the mix, and for G gates a kind with n cells in a group needs ceil(G n / 12) spares; the gates include the buffer and the hold cell, so 48 gates are 40 logic gates with 4 buffers and 4 hold cells.
 The link class holds the registers of the dealer, the configuration registers and the link decoder's control, and the spine's control class every other control register of the spine.
 
 =========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
@@ -744,13 +744,20 @@ vru_slice  control  30 um   2      20     2      2     5    2     4     2      2
 =========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
 
 The last column is the demand of each register in the cover.
+The reach has these limits:
+
+* Release 1.2's change as its ECO built it took 125 gates, 41 of them inverters, and 18 hold cells, which in spares is about 14 groups for its inverters and 18 for its hold cells, more than the eight groups that a link register reaches; a change of that size takes spares from beyond 50 um, or builds its inverters from NAND2 and NOR2 spares.
+* The spares that a change takes can lie on opposite sides of its register, up to twice the radius apart, so a net between them may need a group's BUFx4 on the way; the sizes table stops at 50 um.
+* The reach holds on release 1.5's layouts with no margin at the registers with the least of it, so a change that takes spares beside them leaves fewer than the table's counts there, and its own run gives the reach that is left.
 In the link class the flops set it, so every register there has at least eight groups, 96 gates, within reach.
 
 In the spine the control registers stand along the whole channel, most of them in the station band on either side of its middle, and the middle rows, which hold little but the hop repeaters, take most groups.
 A register at the channel's edge is about 15 um from them, so it reaches groups within 35 um either side, and four groups in 70 um need one every 17.5 um: about 50 groups over the 870 um of the channel, and about 8 more where the link class's registers ask for eight groups in the west column and the channel's west end.
-That is about 58 groups of 15 cells, 870 cells or 2.4% of the top's 36,045 logic cells and 1.8% of their area.
+That is about 58 groups of 15 cells, 870 cells or 2.4% of the top's 36,045 logic cells before the spares and 1.8% of their area.
 The estimate of 0.48 cells a micron (1.5% of the cells, 1% of the area) counted 44 spares without ties in a window of 92 um, as for groups beside a register at the channel's edge, where the rows are full.
 In the slice the control registers stand everywhere but in the memories, and two groups within 30 um of each, with one group within 30 um of every datapath register, come to about 30 to 35 groups, 0.3% of its core.
+
+The shares in the table are of the logic cells with the spares (49,031 in the slice and 36,915 at the top).
 
 =========  ======  =====  ============  =======================  ========================
 Level      Groups  Cells  Area (um2)    Share of logic cells     Utilization without/with
@@ -767,8 +774,12 @@ Stage
 
 The spares go into free sites of each level's routed database, as a stage that make runs after routing and, at the top, after the ECO (``flow/spares/stage.tcl``).
 The planner reads the routed DEF before the stage, and the stage finds the rows, the placed cells, the blockages, the routing obstructions, the trunk's cells and the pin edges by query of the database.
-It takes the fillers out, puts every cell of a group in the nearest free sites within 8 um of its point, ties the inputs, connects each spare flop to its leaf, and routes only the tie nets and those leaves, each leaf again whole with its own rule.
-The fillers then go back, and the stage stops if any cell of the start has moved, changed or gone.
+It takes the fillers out, puts every cell of a group in the nearest free sites within 12 um of its point, ties the inputs, connects each spare flop to its leaf, and routes only the tie nets and those leaves, each leaf again whole with its own rule.
+The router moves the wires beside its own to make way, so while it works every other net whose wires or pins come within 10 um of a touched net's pins is made special, with its shapes as special wiring, which the router neither routes nor moves.
+A spare therefore goes only where its own M2 shapes and two M2 tracks over each of its pins are clear of the start's wires, with a free site on either side, and a spare whose pin the router still finds shut in is moved to the next free place of its group (one flop at the top).
+The fillers then go back, and the stage stops if any cell of the start has moved, changed or gone, or if any net but the tie nets, the spare flops' leaves and the nets of a swapped buffer has other wiring than at the start.
+Pair 1's stations were clocked about 18 ps after the registers of slices 2 and 3 on the same tap, because the BUFx4 at the root of the tree below the tap drives a root net of about 135 um to its two branches, where the other taps' roots reach theirs within about 25 um; 67 station pairs were beyond the 25 ps target at SS.
+The stage gives that buffer a BUFx5 in its place and routes its two nets again, which in a trial on release 1.4's top put every station pair within 25 ps, closed the broadcast hop's setup under the crosstalk bound and opened no key that was met; a BUFx8 made pair 1 early enough that two survivor hop ends missed.
 The slice's stage reads the flow's base variant and writes its spares variant, which the flow finishes as it finishes the base; the top's flow is laid out against the views of the slice before its spares, and is signed off with those of the final slice.
 Each level's sign-off configuration has a ``[frozen]`` table whose start is that level's routed database before the stage, and which keeps placement, pins and outline.
 
