@@ -179,7 +179,11 @@ def tie(args, netlist):
 
 
 def fault(args, netlist):
-    cell, name, pin, span = netlist.pins(args.pin, by_cell=True)[0]
+    # a spare flop has D, SI and SE tied and no load, so the fault goes to the first flop that is not a spare
+    found = [entry for entry in netlist.pins(args.pin, by_cell=True) if not re.match(r"spare_g\d+_", entry[1])]
+    if not found:
+        fail(f"no pin {args.pin} outside the spares")
+    cell, name, pin, span = found[0]
     if args.constant is not None:
         value = f"1'b{args.constant}"
     elif args.port:

@@ -11,7 +11,7 @@ SPARE_CHECK_FILES = --classes flow/spares/classes.toml --mix flow/spares/mix.tsv
 SPARE_PLAN = python3 -B flow/spares/spares.py plan $(SPARE_CHECK_FILES) $(SPARE_LEFS) --halo $(SPARE_HALO) \
   --channel $(SPARE_BLOCK_GAP) --obstruction-margin $(SPARE_OBSTRUCTION_MARGIN) --pin-margin $(SPARE_PIN_MARGIN)
 
-SPARE_SLICE_DEF ?= build/vru_slice/final.def
+SPARE_SLICE_DEF ?= $(SLICE_SPARE_RESULTS)/6_final.def
 SPARE_TOP_DEF ?= build/vru/final.def
 SPARE_OUT = build/spares
 

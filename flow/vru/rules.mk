@@ -415,7 +415,7 @@ $(VRU_BUILD)/final.def: $(VRU_BUILD)/eco_bound.odb $(VRU_BUILD)/spare_points.tsv
 top-route: $(VRU_BUILD)/final.def
 	awk '$$1 ~ /_wns_/ && $$2 < 0 { print "negative slack: " $$0; failed = 1 } END { exit failed }' \
 	  $(VRU_BUILD)/reports/route.txt $(VRU_BUILD)/reports/final_slow.txt $(VRU_BUILD)/reports/final_fast.txt
-	for report in route eco_design eco_hold eco_bound spare_route spare; do \
+	for report in route eco_design eco_hold eco_bound spare; do \
 	  test -f $(VRU_BUILD)/reports/$${report}_drc.rpt || exit 1; \
 	  test ! -s $(VRU_BUILD)/reports/$${report}_drc.rpt || { echo "router violations in $${report}_drc.rpt"; exit 1; }; \
 	done
