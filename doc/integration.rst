@@ -4,7 +4,7 @@ Integration notes
 Douro-VRU is delivered as a hardened block for the strip between the north and south shader clusters, and the GPU places two copies.
 This page gives what the chip needs to connect, time, clock, reset, test and power the block.
 The port behaviour is in the interface specification.
-The figures come from release 1.4, both levels laid out again with the clock trunk kept clear and timing repaired under the crosstalk bound (runs/release_1_4.rst), through the runs named with each table; a figure of an earlier release names it.
+The figures come from release 1.5, release 1.4's layouts with spare cells added and pair 1's tap root made stronger (runs/spare_stage.rst, runs/release_1_5.rst), through the runs named with each table; a figure of an earlier release names it.
 
 Views
 -----
@@ -71,29 +71,29 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - TT
      - FF
    * - Budget reference (mean over the top's flops)
-     - 506.9 ps
-     - 393.4 ps
-     - 329.3 ps
+     - 505.9 ps
+     - 392.9 ps
+     - 329.0 ps
    * - West port registers, mean (min to max)
-     - 509.2 (499.2 to 513.6) ps
-     - 396.2 (388.8 to 399.9) ps
-     - 332.4 (326.4 to 335.6) ps
+     - 509.8 (500.7 to 513.7) ps
+     - 396.7 (389.8 to 400.0) ps
+     - 332.7 (327.1 to 335.7) ps
    * - East port registers, mean (min to max)
-     - 496.9 (495.1 to 498.8) ps
-     - 386.4 (384.6 to 388.2) ps
-     - 323.8 (322.0 to 325.7) ps
+     - 497.1 (495.3 to 498.9) ps
+     - 386.4 (384.7 to 388.3) ps
+     - 323.8 (322.1 to 325.7) ps
    * - Latest register of the top
-     - 566.4 ps
-     - 436.8 ps
-     - 364.6 ps
+     - 560.2 ps
+     - 432.2 ps
+     - 361.2 ps
    * - Latest register or memory of both levels
-     - 582.5 ps
+     - 576.3 ps
      - not measured
-     - 374.3 ps
+     - 374.9 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
 Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 496.9 = 153.1 ps, 59.1 ps more than for release 1.3, since the trunk's keep-out made the block's clock about 50 ps earlier.
+At SS that is 650 - 497.1 = 152.9 ps, 0.2 ps less than for release 1.4 and 58.9 ps more than for release 1.3, since the trunk's keep-out made the block's clock about 50 ps earlier.
 At TT and FF it is the clusters' insertion at that corner less 386.4 ps and 323.8 ps; if their tree scales as the block's does (0.78 and 0.65 of SS), that is about 119 ps and 100 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
@@ -150,12 +150,12 @@ Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
 =====================================================  ==========  ==========
 ``scan_en`` from the budget reference                  SS          FF
 =====================================================  ==========  ==========
-Time it needs before the next clock edge               1,704 ps    1,186 ps
+Time it needs before the next clock edge               1,705 ps    1,187 ps
 Time it must stay unchanged after the reference edge   0 ps        0 ps
 =====================================================  ==========  ==========
 
 Its tree runs from a driver at the pin along a trunk of repeaters on M6, with a branch for each slice pair, and on through each slice's own tree, so a change of ``scan_en`` needs about 1.7 ns at SS before the next edge (1.6 ns in release 1.3, whose clock came about 50 ps later; 3.4 ns in release 1.2 and 2.1 ns in release 1.1, through a chain of small repeaters); the latest pin is a memory read gate's test enable in slice 7.
-Its hold is met with 62.2 ps at SS and 59.3 ps at FF to spare when it changes at the reference edge itself.
+Its hold is met with 60.8 ps at SS and 59.4 ps at FF to spare when it changes at the reference edge itself.
 The supported capture scheme is launch-on-capture: after the last shift edge ``scan_en`` falls and settles for at least the time in the table before the launch edge (one shift period of 10 ns is enough), and the launch and capture edges may then come at the functional period of 714 ps with ``scan_en`` held low.
 Launch-on-shift, in which ``scan_en`` falls between the last shift edge and a capture edge at 714 ps, is not supported.
 The earliest pin is in slice 0's survivor output queue.
@@ -217,7 +217,7 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - Value
      - Share or limit
    * - Power of the block over the sustained window of the workload, 714 ps, TT, as sign-off measures it (signed off)
-     - 584.0 mW (each slice 68.9 mW, of which 50.0 mW in its memories; top cells 32.5 mW), an estimate
+     - 585.1 mW (each slice 69.0 mW, of which 50.0 mW in its memories; top cells 32.7 mW), an estimate
      - none
    * - Power of the block over the whole workload run, as release 1.1.1 signed it off
      - 511.3 mW (each slice 60.3 mW, of which 42.7 mW in its memories; top cells 28.7 mW), an estimate
@@ -226,17 +226,17 @@ The top expects each 16 um pad over two M9 straps of its own rail, which are 2.0
      - 388.1 mW and 379.4 mW (each slice 44.7 and 43.8 mW), estimates
      - none
    * - IR drop in a slice over the window (signed off), and over the whole run in release 1.1.1
-     - 0.16% (1.11 mV) on the worse rail in release 1.4 (0.15% VDD and 0.10% VSS in release 1.3); 0.15% and 0.14%
+     - 0.16% (1.11 mV) on the worse rail in release 1.5, as in release 1.4 (0.15% VDD and 0.10% VSS in release 1.3); 0.15% and 0.14%
      - 0.5%
    * - IR drop at the top, sign-off's model over the window (signed off), and over the whole run in release 1.1.1
-     - 2.02% (14.2 mV) on the worse rail in release 1.4 (2.02% VDD and 1.94% VSS in release 1.3); 1.77% and 1.71%
+     - 2.03% (14.2 mV) on the worse rail in release 1.5 (2.02% in release 1.4; 2.02% VDD and 1.94% VSS in release 1.3); 1.77% and 1.71%
      - 2.5%
    * - IR drop at the top, each slice's window power spread by its window map (``make top-ir-spread``)
      - 0.60% VDD and 0.67% VSS
      - 2.5%
 
 The window is the stretch over which the sustained rate is measured, 2,303 clocks of the workload run, and it draws more than the whole run's average (runs/memory_shares.rst).
-Both levels' sign-off count the same window: the slice's own run measures its power over it (68.9 mW), and ``make slice-power`` takes that figure from the slice's report into the top's run, which charges each slice with it.
+Both levels' sign-off count the same window: the slice's own run measures its power over it (69.0 mW), and ``make slice-power`` takes that figure from the slice's report into the top's run, which charges each slice with it.
 The whole-run figures are those of release 1.1.1 (runs/memory_shares.rst).
 The rails' shares are the specification's 3% split as 0.5% in a slice and 2.5% at the top.
 

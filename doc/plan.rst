@@ -744,12 +744,12 @@ vru_slice  control  30 um   2      20     2      2     5    2     4     2      2
 =========  =======  ======  =====  =====  =====  ====  ===  ====  ====  =====  ====  ===  ==  ======
 
 The last column is the demand of each register in the cover.
+In the link class the flops set it, so every register there has at least eight groups, 96 gates, within reach.
 The reach has these limits:
 
 * Release 1.2's change as its ECO built it took 125 gates, 41 of them inverters, and 18 hold cells, which in spares is about 14 groups for its inverters and 18 for its hold cells, more than the eight groups that a link register reaches; a change of that size takes spares from beyond 50 um, or builds its inverters from NAND2 and NOR2 spares.
 * The spares that a change takes can lie on opposite sides of its register, up to twice the radius apart, so a net between them may need a group's BUFx4 on the way; the sizes table stops at 50 um.
 * The reach holds on release 1.5's layouts with no margin at the registers with the least of it, so a change that takes spares beside them leaves fewer than the table's counts there, and its own run gives the reach that is left.
-In the link class the flops set it, so every register there has at least eight groups, 96 gates, within reach.
 
 In the spine the control registers stand along the whole channel, most of them in the station band on either side of its middle, and the middle rows, which hold little but the hop repeaters, take most groups.
 A register at the channel's edge is about 15 um from them, so it reaches groups within 35 um either side, and four groups in 70 um need one every 17.5 um: about 50 groups over the 870 um of the channel, and about 8 more where the link class's registers ask for eight groups in the west column and the channel's west end.

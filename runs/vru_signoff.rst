@@ -1,6 +1,51 @@
 Top-level sign-off
 ==================
 
+Release 1.5
+-----------
+
+The top of release 1.5, release 1.4's routed top with its spare groups and pair 1's tap root, was signed off in the working tree after the slice's own whole run and ``make slice-power`` (69.0 mW over the window).
+Setup at SS is +22.7 ps and hold at FF +7.7 ps, power 585.1 mW and IR drop 2.03% over the sustained window, and the same 5,704 M4.W.3 markers lie over the slices' memories (the ``tool:`` row).
+The ``[frozen]`` table against the top before the stage passed: 812 cells added, the 870 spares less the 58 tie-high cells, which connect to no net, none removed or moved, one resized, 105 nets routed.
+The run was open on the interleaved goal and the M4.W.3 row, as release 1.4's.
+The run's verdicts::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  frozen       3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        3 of 3 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  OPEN  drc          3 of 4 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        4 of 5 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed
+  SIGNOFF OPEN vru (not signed off): 29 passed; open: drc, goals; not applicable: antenna, rebuilt, faults
+
 Release 1.4
 -----------
 

@@ -1,6 +1,50 @@
 Slice sign-off
 ==============
 
+Release 1.5
+-----------
+
+The slice of release 1.5, release 1.4's routed slice with its 34 spare groups, was signed off in the working tree.
+Setup at SS is +17.6 ps and hold +6.8 ps at FF (+7.4 ps in release 1.4), power 69.0 mW and IR drop 0.16% over the sustained window.
+The ``[frozen]`` table against the routed slice before the stage passed: 476 cells added, the 510 spares less the 34 tie-high cells, which connect to no net, none removed, moved or resized, 66 nets routed.
+The run's verdicts::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  crossings    3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  bench        4 of 4 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  frozen       3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS vru_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.4
 -----------
 
