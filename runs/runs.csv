@@ -116,3 +116,9 @@ combined_1_4_bound,vru,crosstalk bound,-17.0,,-2.7,,,,"working tree of release 1
 release_1_4_slice,vru_slice,sign-off,17.6,0,7.4,,0,8120.3,"clean clone of baaae57, make signoff whole (3,489 s, exit 0): SIGNOFF PASS, 28 checks; routed DEF identical to the working tree's (runs/release_1_4.rst)"
 release_1_4_top,vru,sign-off,22.0,0,7.7,,0,5812.4,"clean clone of baaae57: SIGNOFF OPEN, 27 passed; open drc (5,704 M4.W.3 over memories, tool row), interleaved goal; crosstalk bound open, 5 keys with rows; masked rate open under its row; handoff exit 0"
 ci_1_4,vru,ci,,,,,,,"clean clone of baaae57, .ci/run with env emptied but PATH and empty HOME: exit 0 in 1,748 s"
+combined_1_5_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"working tree of release 1.5: 34 spare groups (510 cells) on release 1.4's routed slice; SIGNOFF PASS, 30 checks with frozen (476 cells added, 66 nets rerouted) (runs/vru_slice_signoff.rst, runs/spare_stage.rst)"
+combined_1_5_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"working tree of release 1.5: 58 spare groups (870 cells) and pair 1's tap root a BUFx5 on release 1.4's routed top; open drc (5,704 M4.W.3, tool row) and interleaved goal; frozen: 812 cells added, 1 resized, none moved, 105 nets rerouted (runs/vru_signoff.rst)"
+combined_1_5_bound,vru,crosstalk bound,-16.6,,-2.9,,,,"working tree of release 1.5: setup -16.6 ps at 18 ends, hold met at SS and -2.9 ps at 2 ends at FF; the same 5 keys open with rows, none newly missed (runs/spare_stage.rst)"
+release_1_5_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"clean clone of 8566523, make signoff whole (3,724 s, exit 0): SIGNOFF PASS, 29 checks; routed DEF identical to the working tree's (runs/release_1_5.rst)"
+release_1_5_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"clean clone of 8566523: SIGNOFF OPEN, 28 passed; open drc (5,704 M4.W.3 over memories, tool row), interleaved goal; crosstalk bound open, 5 keys with rows; masked rate open under its row; handoff exit 0 (runs/release_1_5.rst)"
+ci_1_5,vru,ci,,,,,,,"clean clone of 8566523, .ci/run with env emptied but PATH and empty HOME: exit 0 in 1,870 s"
