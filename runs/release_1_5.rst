@@ -21,10 +21,9 @@ The routed DEFs of both levels, and the top's before the spare stage, are identi
 A second clean clone of the same commit ran ``.ci/run`` with the environment emptied but for ``PATH`` and an empty ``HOME``, beside the release run: exit 0 in 1,870 s.
 It built both levels through detailed routing and their spare stages, with their early sign-off runs and floorplan checks, proved both routed netlists EQUIVALENT to the RTL, ran both scan proofs and the spares' reach, and passed lock, design, bench, coverage and mutants and the own checks that need no sign-off run, with their self-tests.
 
-Verdicts of the release run::
+Verdicts of the release run, where ``lock`` was not applicable since the clone has no locked files beside it::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed
   PASS  grid         7 of 7 items passed
@@ -59,7 +58,6 @@ Verdicts of the release run::
   PASS  record       21 of 21 items passed
   SIGNOFF PASS vru_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
   PASS  size         2 of 2 items passed
