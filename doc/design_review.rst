@@ -104,7 +104,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - S4
      - medium
      - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
-     - Aligning the block with the clusters is a rule of integration: the budgets count from the block's mean arrival as sign-off times them, the insertion stays within 650 ps, and the chip's tree delays ``clk`` by 650 ps less the east port registers' mean arrival (113.3 ps at SS on the routed top).
+     - Aligning the block with the clusters is a rule of integration: the budgets count from the block's mean arrival as sign-off times them, the insertion stays within 650 ps, and the chip's tree delays ``clk`` by 650 ps less the budget reference's arrival (integration notes, Clocking).
      - Hand-off views' clock figures, doc/integration.rst
    * - S5
      - medium

@@ -32,7 +32,7 @@ The SDCs keep the drivers on the inputs (``BUFx4_ASAP7_75t_L``) and the 10 fF lo
 Ports
 -----
 
-Every budget is a share of the 714 ps period taken by the block, counted from the mean clock arrival at the block's registers (the budget reference below), as the sign-off times them.
+Every budget is a share of the 714 ps period taken by the block, counted from the clock arrival at the budget reference, the register whose arrival is nearest the mean over the top's registers (see Clocking), as the sign-off times them.
 A budget on an input is the latest arrival after the clock edge that the block accepts, and on an output the latest time after the edge at which the block's value is valid.
 
 ==================  ==========  =====  ====  =====  ===========  ============
@@ -70,7 +70,7 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - SS
      - TT
      - FF
-   * - Budget reference (mean over the top's flops)
+   * - Budget reference (the flop nearest the mean over the top's flops)
      - 505.9 ps
      - 392.9 ps
      - 329.0 ps
@@ -92,9 +92,8 @@ The figures are arrivals from the ``clk`` pin, midway between early and late, fr
      - 374.9 ps
 
 The shader clusters balance their clocks to 650 ps at SS.
-Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the mean arrival at the east port registers.
-At SS that is 650 - 497.1 = 152.9 ps, 0.2 ps less than for release 1.4 and 58.9 ps more than for release 1.3, since the trunk's keep-out made the block's clock about 50 ps earlier.
-At TT and FF it is the clusters' insertion at that corner less 386.4 ps and 323.8 ps; if their tree scales as the block's does (0.78 and 0.65 of SS), that is about 119 ps and 100 ps, which is an estimate.
+Aligning the block with them is a task of the chip's clock tree, which delays the block's ``clk`` pin by the clusters' insertion less the arrival at the budget reference: 650 - 505.9 = 144.1 ps at SS.
+At TT and FF it is the clusters' insertion at that corner less 392.9 ps and 329.0 ps; if their tree scales as the block's does (0.78 and 0.65 of SS), that is about 112 ps and 94 ps, which is an estimate.
 The block's insertion is at most 650 ps at SS by the specification, so the delay is never negative.
 
 Reset

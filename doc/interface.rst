@@ -134,6 +134,8 @@ The reset value of ``SLICE_MASK`` has one bit set for each built slice, ``0x0000
 Bits not listed read as zero and ignore writes.
 A write to a counter sets the written bytes, so software clears a counter by writing zero.
 When a write to a counter and an event that it counts fall on one edge, the write wins.
+A read or write of ``P2_ERRORS`` acts when it leaves the link register, which can be long after its transfer while the link is held.
+It comes after the refusals of requests sampled ``NUM_PAIRS`` + 12 or more cycles before it leaves and before those of requests sampled after it leaves, and for the requests between the order is free.
 A write to ``BLOCK_ID`` or to addresses 7 to 15 is refused and counted, and so is a write to ``SLICE_MASK`` that would leave no slice in the mask (see Slice mask).
 
 The depth functions are never (0), less (1), equal (2), less or equal (3), greater (4), not equal (5), greater or equal (6) and always (7).
@@ -203,7 +205,7 @@ The block discards and counts in ``LINK_ERRORS``:
 
 After a reset, the block therefore discards the remainder of any bin that the binner was sending, until a bin opens again.
 
-``pri_ready`` is low while the packet in the link register cannot be placed: a primitive whose slice has no room for it, or a new bin while no slice can take it.
+``pri_ready`` is low while the packet in the link register cannot be placed: a primitive whose slice has no room for it, a new bin while no slice can take it, or a read or a new bin while 16 bins and read responses wait in the order queue.
 The link does not reorder packets, so one stalled packet holds the ones behind it.
 
 Depth test
@@ -303,9 +305,11 @@ Let edge E be the first edge at which ``rst_n`` is sampled low.
 The east outputs take three more cycles, because the reset reaches the east end of the block through the spine's stations.
 In those three cycles the stream may still offer and send words of the lists in flight, and ``p2_mask`` may still carry answers to requests sent before the reset.
 These are ordinary words and answers of bins that the reset then drops.
+A pass-two request sampled from edge E until ``rst_n`` is sampled high again is dropped and not counted.
+One sampled after that and before ``pri_ready`` rises returns zero, and whether it adds to ``P2_ERRORS`` is free.
 
-These conditions hold until the block has cleared its tile buffers and bitmaps, at most 48 cycles after ``rst_n`` rises.
-``pri_ready`` then rises, and a packet may be taken in the first cycle in which it is high.
+These conditions hold until the block has cleared its tile buffers and bitmaps.
+``pri_ready`` is high by the 48th edge after the first edge that samples ``rst_n`` high, and a packet may be taken in the first cycle in which it is high.
 A packet taken at edge E is dropped.
 ``pri_valid`` may fall while ``pri_ready`` is low, and the block then takes nothing.
 A packet that opens a bin and was offered when the reset began must be withdrawn in this way or held back behind the ``SLICE_MASK`` write, because it would otherwise be taken as soon as ``pri_ready`` rises and dealt by the reset mask (see Slice mask).

@@ -183,7 +183,7 @@ Reference model
 The reference model takes link packets one at a time and gives the survivor stream.
 It has no clock, so a bin is tested and resolved when it closes and its words join the stream at once, in close order.
 It keeps the configuration registers with their strobes, counters and saturation, the configuration that each bin takes when it opens, the link errors, the sequential depth test at every covered pixel, the survivor lists and their packing, and read responses.
-Pass two is modelled for a bin named by its record rather than its tag, with masks, releases held until the list has been taken, zero-survivor bins freed when their word is taken, refusals counted in ``P2_ERRORS``, and a configuration write given with a request winning over the count.
+Pass two is modelled for a bin named by its record rather than its tag, with masks, releases held until the list has been taken, zero-survivor bins freed when their word is taken, refusals counted in ``P2_ERRORS``, and a configuration write given with a request taking effect after the request's refusal, one of the orders that the interface specification allows (Registers).
 
 An empty-bin packet whose identifier names an open bin is discarded and counted like a first primitive of an open bin.
 

@@ -101,6 +101,7 @@ Compaction time
 ^^^^^^^^^^^^^^^
 
 A window with ``n`` set bits takes ``max(1, ceil(n / 4))`` cycles.
+The packer takes one more cycle when the indices that it holds and those of the last cycle fill more than one word.
 A bin has at most 256 survivors, one a pixel, so compaction takes from 32 cycles (at most four survivors a window) to 88 cycles (eight full windows of 8 cycles and 24 empty ones).
 The list macro has a single port, so a slot streams only after its own compaction has ended.
 Compaction of one slot can run while the other slot streams.
@@ -169,7 +170,7 @@ Pass-two path       East port register, two stations out, two stations back, eas
 The order queue grants bins ahead of its head, one bin a slice at a time, and each grant travels west through the survivor stations as an event.
 Every station records the order of the grants whose slices lie at or west of it, and forwards only words of the oldest bin that still has to pass it, from upstream or from its own pair.
 Words of two bins therefore never pass each other, and the stream runs one word a clock across bins of different slices.
-Two bins of one slice that close back to back still leave a few idle clocks, because a slice holds one grant at a time.
+Two bins of one slice that close back to back still leave up to 2 x (``NUM_PAIRS`` - p) - 3 idle clocks between their lists for a slice of pair p, none for the last pair, because a slice holds one grant at a time.
 
 Pass-two latency
 ^^^^^^^^^^^^^^^^
@@ -244,7 +245,7 @@ Single-cycle loops                     Depth compare with forwarding; compactor 
 
 A macro read always ends in a register, since 240 ps of clock-to-output leaves too little of the period for logic behind it.
 
-Port budgets of the top level count from the mean clock arrival at the port registers, as the specification's port table gives: 250 ps on the west link and reset, 320 ps on the survivor stream, 355 ps on the pass-two link, and 2.0 ns of the 10 ns period on every port in ``shift``.
+Port budgets of the top level count from the budget reference, the register whose clock arrival is nearest the mean over the top's registers, as the specification's port table gives: 250 ps on the west link and reset, 320 ps on the survivor stream, 355 ps on the pass-two link, and 2.0 ns of the 10 ns period on every port in ``shift``.
 The ready signal of a valid/ready link takes its link's figure in the other direction.
 Minimum delays are 0 ps.
 
@@ -301,8 +302,8 @@ Spine stations hang on the nearest tap, delayed to the slices' internal latency 
 In the slice, the clock pin is at the middle of the pin edge, and the 34 memory clock gates, each beside the macro clock pin that it drives (25 fF, against about 0.6 fF for a flop), are balanced with the flops on one tree.
 
 The shader clusters balance their clocks to 650 ps, and aligning the block with them is a rule of integration, not a target of the block.
-The block's port budgets count from the mean clock arrival at its registers, as sign-off times them, and its insertion stays at most 650 ps, so the chip's clock tree can always align the block by delaying its ``clk`` pin.
-The delay to add is 650 ps less the mean arrival at the port registers of the edge that faces the clusters, at each corner; the integration notes give the figures.
+The block's port budgets count from the budget reference, as sign-off times them, and its insertion stays at most 650 ps, so the chip's clock tree can always align the block by delaying its ``clk`` pin.
+The delay to add is 650 ps less the budget reference's arrival, at each corner, and the integration notes give the figures.
 
 Trunk keep-out
 ~~~~~~~~~~~~~~

@@ -518,8 +518,8 @@ class Block:
     def pass_two(self, bin_, word_number, index, cover, release=False, config_write=None):
         """Answer one request for a bin that the caller names by its record.
 
-        A configuration write given with the request falls on the same edge,
-        and wins over the count of a refused request.
+        A configuration write given with the request takes effect after the
+        request's refusal, one of the orders that the interface allows.
         """
         refused = bin_ is None or not bin_.can_answer
         mask = 0 if refused else bin_.mask(word_number, index, cover)
