@@ -53,3 +53,4 @@ Slot lifecycle
 The spine marks a slot busy when it deals a bin to it and free again on ``slot_freed``.
 The slice frees a slot when its list has left the slice and its release has arrived, or, for a bin without survivors, when its one word has left.
 The slice checks the generation of every pass-two request and release, and raises ``p2_error`` with the zero mask of each refused request.
+A slice answers or refuses the requests whose slice field is its own ``slice_id``, and the slice whose ``slice_id`` is ``NUM_SLICES`` - 1 also refuses every request and release whose slice field is ``NUM_SLICES`` or more, at the latency of its other refusals, so that a tag that names a slice that is not built is counted once.
