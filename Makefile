@@ -19,6 +19,7 @@ include flow/spares/stage.mk
 -include flow/budgets/rules.mk
 -include flow/flat/rules.mk
 -include flow/power/rules.mk
+-include tests/interleaved_rate/rules.mk
 -include tests/p2_unbuilt/rules.mk
 
 .PHONY: help
@@ -54,11 +55,12 @@ ci-own:
 # sign-off: both levels built to GDS, the slice's whole run, then the top's, then the project's own checks of what the
 # sign-off command does not measure
 SIGNOFF_OWN_CHECKS = reset-xcheck scan-shift layout-metrics flat-timing clock-report budget-check top-drc-markers \
-  top-ir-spread top-final-check crosstalk-bound masked-rate-random slice-scan-proof top-scan-proof spare-reach p2-unbuilt
+  top-ir-spread top-final-check crosstalk-bound masked-rate-random interleaved-rate slice-scan-proof top-scan-proof spare-reach \
+  p2-unbuilt
 SIGNOFF_SELFTESTS = reset-xcheck-selftest scan-shift-selftest layout-metrics-selftest clock-report-selftest \
   budget-check-selftest top-drc-markers-selftest top-ir-spread-selftest top-check-selftest slice-power-selftest \
   dealer-paths-selftest crosstalk-bound-selftest masked-rate-random-selftest scan-proof-selftest spare-reach-selftest \
-  track-scripts-selftest p2-unbuilt-selftest
+  track-scripts-selftest interleaved-rate-selftest p2-unbuilt-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-selftest
 signoff: signoff-slice signoff-top

@@ -44,9 +44,18 @@ Full rate needs every slice busy, which holds when:
 The link interleaves up to one open bin for each slice in ``SLICE_MASK`` (``NUM_SLICES`` after a reset), so a bin of any length keeps only its own slice busy and the others are fed beside it.
 The link is in order, so a primitive for a slice whose FIFO is full holds back the packets behind it for other slices.
 Where the binner picks among its open bins at random, each slice's share of the link wanders, and its FIFO has to absorb that walk.
-With 16 entries the slices idled 6% of the time on the interleaved workload (59.93 pixels a clock), most of it with an empty FIFO while the link waited on another slice's full one.
+With 16 entries the slices idled about 6% of the time on the interleaved workload, most of it with an empty FIFO while the link waited on another slice's full one.
+The block reaches 58.52 to 59.93 pixels a clock on that workload over seeds 1 to 8 of the testbench, so 58.52 is the rate that holds for every seed, short of 60.8 (runs/interleaved_rate.rst).
 A FIFO of 40 entries reached 60.8 pixels a clock on seeds 1 to 4 of the testbench (61.2 to 62.1), at 44% more standard-cell area in the slice, and a dealer that prefers a slice whose FIFO has drained gained nothing (runs/interleaved_rate.rst).
 The sustained workload of the testbench meets these conditions with bins of 16 primitives of 16 stamps, about 32 pass-two requests a bin, and bins of 32 primitives sent interleaved.
+
+The interleaved workload follows the sustained one in the same run.
+It sends 380 bins of 32 to 48 primitives (uniform), each primitive a triangle in a box 16 pixels wide and 8 high, so 16 stamps.
+At most eight bins are open.
+At each step the binner opens a new bin when none is open, and otherwise, while fewer than eight are open and bins remain, with probability 1/4; else it sends the next primitive of an open bin picked uniformly at random.
+Each bin with survivors gets 32 pass-two requests, one a clock to the oldest such bin from the clock in which its first survivor word appears, and the last carries the release.
+``sur_ready`` is always high, and the link carries no reads, writes or empty bins.
+The rate is 8 pixel positions for every stamp of every box that the link takes, over the clocks from the transfer of the part's 257th packet to its last.
 
 Slice
 -----
