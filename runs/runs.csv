@@ -125,3 +125,6 @@ ci_1_5,vru,ci,,,,,,,"clean clone of 8566523, .ci/run with env emptied but PATH a
 rebuild_1_5,vru,layout,,,,,0,,"rebuild of commit 8566523 on a new machine, 8 threads (make slice-layout slice-views top-layout): the reference for the layouts of the pass-two change (runs/p2_unbuilt.rst)"
 combined_1_6_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"working tree with unbuilt slice fields refused: synthesized netlist, routed DEFs and views identical to the rebuild of 8566523; SIGNOFF PASS, 30 checks with lock (runs/p2_unbuilt.rst)"
 combined_1_6_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"working tree: routed DEF identical to the rebuild of 8566523; SIGNOFF OPEN, 29 passed with lock; open drc (5,704 M4.W.3, tool row tried again) and the interleaved goal, its row now giving 58.52 to 59.93 over seeds 1 to 8; make signoff exit 0, every own check as in release 1.5 with p2-unbuilt and interleaved-rate added"
+release_1_6_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"clean clone of adbf5ed, make signoff whole (5,075 s beside CI, exit 0): SIGNOFF PASS, 29 checks; routed DEFs identical to the working tree's and to release 1.5's (runs/release_1_6.rst)"
+release_1_6_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"clean clone of adbf5ed: SIGNOFF OPEN, 28 passed; open drc (5,704 M4.W.3, tool row) and the interleaved goal (58.52 to 59.93 over seeds 1 to 8); crosstalk bound open on the same 5 keys; masked and interleaved rates open under their rows; p2-unbuilt passed; handoff exit 0 (runs/release_1_6.rst)"
+ci_1_6,vru,ci,,,,,,,"clean clone of adbf5ed, .ci/run with env emptied but PATH and empty HOME: exit 0 in 2,276 s"
