@@ -105,7 +105,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - medium
      - Port budgets measured from the block's own mean clock arrival hid an 80 ps hold miss against clusters balanced to 650 ps.
      - Aligning the block with the clusters is a rule of integration: the budgets count from the block's mean arrival as sign-off times them, the insertion stays within 650 ps, and the chip's tree delays ``clk`` by 650 ps less the budget reference's arrival (integration notes, Clocking).
-     - Hand-off views' clock figures, doc/integration.rst
+     - Hand-off views' clock figures; integration notes, Clocking
    * - S5
      - medium
      - Bins of more than 16 primitives held the link for one slice, and the rate fell to about 17 pixels a clock.
@@ -400,7 +400,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - medium
      - The integration notes kept the chip's delay of ``clk`` at 94.0 ps (650 less 556.0), though the keep-out moved the east port registers about 50 ps earlier at SS, and the specification said the taps move together, while pair 0's stations moved 32.4 ps and pair 3's 49.3 ps.
      - The delay is taken again from this release's layout, and the sentence gives the taps' moves.
-     - ``make clock-report``, doc/integration.rst
+     - ``make clock-report``; integration notes, Clocking
    * - M3
      - medium
      - The hold stage fixed its list of excluded ends before its first repair, so an end of another class that the rerouted wires took under the margin would have been padded by the second repair, as the outputs were in a trial (``p2_mask`` at -118.5 ps of setup under the bound).
@@ -495,7 +495,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - medium
      - ``dont_touch`` on the spares and tie nets stops a change from connecting them (``ODB-0369``), and the flag is only in the layout database, so a chip flow could remove the spares as logic without a load.
      - The integration notes say that a change clears the flag on what it takes and sets it again, and that the chip's flow must keep every ``spare_*`` instance.
-     - doc/integration.rst, Spare cells
+     - integration notes, Spare cells
    * - Q7
      - low
      - The specification named a net ``spare_g<group>_tiehi``, which no layout has; the tie-high output is open.
@@ -510,7 +510,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - low
      - The gates of the reach include the buffer and the hold cell, which the figures did not say, and the documents gave three sets of gate counts.
      - The specification says that 48 gates are 40 logic gates with 4 buffers and 4 hold cells, and the integration notes give the counts by group.
-     - doc/plan.rst, Spare cells
+     - design specification, Spare cells
    * - Q10
      - low
      - The planner keeps a margin of 3 um for the stage, which may place a cell up to 12 um from its point, so a group can straddle a register's radius (a slice datapath register counts two flops but one buffer).
@@ -520,7 +520,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - low
      - The shares gave no denominator, and the keep-outs and margins of the placement were not in the specification.
      - Both are stated.
-     - doc/plan.rst, Spare cells
+     - design specification, Spare cells
    * - Q12
      - low
      - Up to four spare flops share a leaf and one sits 19.7 um from its leaf, with no bound in the specification.
