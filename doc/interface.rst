@@ -135,7 +135,7 @@ Bits not listed read as zero and ignore writes.
 A write to a counter sets the written bytes, so software clears a counter by writing zero.
 When a write to a counter and an event that it counts fall on one edge, the write wins.
 A read or write of ``P2_ERRORS`` acts when it leaves the link register, which can be long after its transfer while the link is held.
-It comes after the refusals of requests sampled ``NUM_PAIRS`` + 12 or more cycles before it leaves and before those of requests sampled after it leaves, and for the requests between the order is free.
+It comes after the refusals of requests sampled ``NUM_PAIRS`` (``NUM_SLICES`` / 2, the number of slice pairs) + 12 or more cycles before it leaves and before those of requests sampled after it leaves, and for the requests between the order is free.
 A write to ``BLOCK_ID`` or to addresses 7 to 15 is refused and counted, and so is a write to ``SLICE_MASK`` that would leave no slice in the mask (see Slice mask).
 
 The depth functions are never (0), less (1), equal (2), less or equal (3), greater (4), not equal (5), greater or equal (6) and always (7).

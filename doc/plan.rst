@@ -179,7 +179,7 @@ Pass-two path       East port register, two stations out, two stations back, eas
 The order queue grants bins ahead of its head, one bin a slice at a time, and each grant travels west through the survivor stations as an event.
 Every station records the order of the grants whose slices lie at or west of it, and forwards only words of the oldest bin that still has to pass it, from upstream or from its own pair.
 Words of two bins therefore never pass each other, and the stream runs one word a clock across bins of different slices.
-Two bins of one slice that close back to back still leave up to 2 x (``NUM_PAIRS`` - p) - 3 idle clocks between their lists for a slice of pair p, none for the last pair, because a slice holds one grant at a time.
+Two bins of one slice that close back to back still leave up to 2 x (``NUM_PAIRS`` - p) - 3 idle clocks between their lists for a slice of pair p, with ``NUM_PAIRS`` (``NUM_SLICES`` / 2, the number of slice pairs), and none for the last pair, because a slice holds one grant at a time.
 
 Pass-two latency
 ^^^^^^^^^^^^^^^^
