@@ -109,7 +109,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
    * - S5
      - medium
      - Bins of more than 16 primitives held the link for one slice, and the rate fell to about 17 pixels a clock.
-     - The binner may interleave up to ``NUM_SLICES`` open bins, and bins leave in the order in which they close. The interleaved rate is 58.52 to 59.93 pixels a clock over seeds 1 to 8 against 60.8, since the in-order link waits on one slice's full FIFO while the random binner starves others; a 40-entry FIFO reached 61.44 but was not kept (runs/interleaved_rate.rst).
+     - The binner may interleave up to ``NUM_SLICES`` open bins, and bins leave in the order in which they close. The interleaved rate is 57.32 to 60.55 pixels a clock, median 59.09, over seeds 1 to 256 against 60.8, since the in-order link waits on one slice's full FIFO while the random binner starves others; a 40-entry FIFO reached 61.44 but was not kept (runs/interleaved_rate.rst).
      - ``workload`` (open), ``link`` (one long bin beside 15 short ones)
    * - S6
      - medium

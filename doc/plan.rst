@@ -45,7 +45,8 @@ The link interleaves up to one open bin for each slice in ``SLICE_MASK`` (``NUM_
 The link is in order, so a primitive for a slice whose FIFO is full holds back the packets behind it for other slices.
 Where the binner picks among its open bins at random, each slice's share of the link wanders, and its FIFO has to absorb that walk.
 With 16 entries the slices idled about 6% of the time on the interleaved workload, most of it with an empty FIFO while the link waited on another slice's full one.
-The block reaches 58.52 to 59.93 pixels a clock on that workload over seeds 1 to 8 of the testbench, so 58.52 is the rate that holds for every seed, short of 60.8 (runs/interleaved_rate.rst).
+The rate follows the binner's random picks: over seeds 1 to 256 of the testbench the block reaches 57.32 to 60.55 pixels a clock on that workload, median 59.09, and no seed reaches 60.8 (runs/interleaved_rate.rst).
+These figures describe that sample alone; a seed outside it can fall lower, so no rate is given as one that every seed reaches.
 A FIFO of 40 entries reached 60.8 pixels a clock on seeds 1 to 4 of the testbench (61.2 to 62.1), at 44% more standard-cell area in the slice, and a dealer that prefers a slice whose FIFO has drained gained nothing (runs/interleaved_rate.rst).
 The sustained workload of the testbench meets these conditions with bins of 16 primitives of 16 stamps, about 32 pass-two requests a bin, and bins of 32 primitives sent interleaved.
 

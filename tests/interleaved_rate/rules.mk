@@ -1,9 +1,11 @@
 # the interleaved rate of the unchanged workload run over seeds, with the bench built in Verilator as sign-off runs it
 INTERLEAVED_RATE_BUILD ?= build/interleaved_rate
-INTERLEAVED_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+# 256 seeds show the spread of the binner's random picks; the documents state its lowest, median and highest
+INTERLEAVED_RATE_SEEDS ?= $(shell seq 1 256)
 INTERLEAVED_RATE_JOBS ?= 4
 INTERLEAVED_RATE_GOAL = 60.8
 INTERLEAVED_RATE_PENDING ?= signoff/pending
+INTERLEAVED_RATE_STATE ?= README.rst doc/plan.rst doc/design_review.rst tb/README.rst
 INTERLEAVED_RATE_BENCH = $(INTERLEAVED_RATE_BUILD)/obj/bench
 INTERLEAVED_RATE_RUNS = $(INTERLEAVED_RATE_BUILD)/runs
 INTERLEAVED_RATE_SOURCES := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
@@ -26,15 +28,18 @@ interleaved-rate: $(INTERLEAVED_RATE_BENCH)
 	printf '%s\n' $(INTERLEAVED_RATE_SEEDS) | xargs -P $(INTERLEAVED_RATE_JOBS) -I SEED sh -c \
 	  '$< +verilator+seed+SEED +seed=SEED +test=workload +period_ns=0.714 > $(INTERLEAVED_RATE_RUNS)/seed_SEED.log 2>&1; true'
 	$(INTERLEAVED_RATE_SUMMARY) --goal $(INTERLEAVED_RATE_GOAL) --pending $(INTERLEAVED_RATE_PENDING) \
+	  $(foreach doc,$(INTERLEAVED_RATE_STATE),--state $(doc)) \
 	  $(foreach seed,$(INTERLEAVED_RATE_SEEDS),--seed $(seed) $(INTERLEAVED_RATE_RUNS)/seed_$(seed).log) \
 	  > $(INTERLEAVED_RATE_BUILD)/summary.txt; status=$$?; cat $(INTERLEAVED_RATE_BUILD)/summary.txt; exit $$status
 
-# edited copies of the seed 1 log, and pending files made for the case
+# edited copies of the seed 1 log, and pending files and documents made for the case from the logs of seeds 1 to 3
 INTERLEAVED_RATE_SELFTEST = $(INTERLEAVED_RATE_BUILD)/selftest
 INTERLEAVED_RATE_LOG = $(INTERLEAVED_RATE_RUNS)/seed_1.log
+INTERLEAVED_RATE_THREE = $(foreach seed,1 2 3,--seed $(seed) $(INTERLEAVED_RATE_RUNS)/seed_$(seed).log)
 INTERLEAVED_RATE_KEY = vru:goals:bench_depth_pixels_per_clock_interleaved
 interleaved-rate-selftest:
-	test -f $(INTERLEAVED_RATE_LOG)
+	test -f $(INTERLEAVED_RATE_RUNS)/seed_1.log && test -f $(INTERLEAVED_RATE_RUNS)/seed_2.log && \
+	  test -f $(INTERLEAVED_RATE_RUNS)/seed_3.log
 	rm -rf $(INTERLEAVED_RATE_SELFTEST) && mkdir -p $(INTERLEAVED_RATE_SELFTEST)
 	grep -v '^FIGURE depth_pixels_per_clock_interleaved ' $(INTERLEAVED_RATE_LOG) > $(INTERLEAVED_RATE_SELFTEST)/no_figure.log
 	$(INTERLEAVED_RATE_SUMMARY) --goal 0 --seed 1 $(INTERLEAVED_RATE_SELFTEST)/no_figure.log \
@@ -46,28 +51,51 @@ interleaved-rate-selftest:
 	  2> $(INTERLEAVED_RATE_SELFTEST)/failed.txt; test $$? -eq 2
 	grep -q 'failed.log: no BENCH PASS' $(INTERLEAVED_RATE_SELFTEST)/failed.txt
 
-	$(INTERLEAVED_RATE_SUMMARY) --goal 0 --seed 1 $(INTERLEAVED_RATE_LOG) > $(INTERLEAVED_RATE_SELFTEST)/low_goal.txt
+	$(INTERLEAVED_RATE_SUMMARY) --goal 0 $(INTERLEAVED_RATE_THREE) > $(INTERLEAVED_RATE_SELFTEST)/low_goal.txt
 	grep -q '^PASS ' $(INTERLEAVED_RATE_SELFTEST)/low_goal.txt
-	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --seed 1 $(INTERLEAVED_RATE_LOG) > $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt; \
+	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 $(INTERLEAVED_RATE_THREE) > $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt; \
 	  test $$? -eq 1
 	grep -q 'SHORT$$' $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt
 	grep -q '^FAIL ' $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt
 
-	# the row with the measured figure holds a short rate open, and the same verdict fails on every other row
-	figure=$$(sed -n 's/^FIGURE depth_pixels_per_clock_interleaved //p' $(INTERLEAVED_RATE_LOG)) && test -n "$$figure" && \
-	  printf '%s  %s pixels a clock on the self-test\n' $(INTERLEAVED_RATE_KEY) $$figure > $(INTERLEAVED_RATE_SELFTEST)/pending_open
+	# the median of three seeds is the middle one, which the table must also hold
+	sed -n 's/^STATED  \(.*\) to \(.*\), median \(.*\), over seeds 1 to 3; .*/\1 \2 \3/p' $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt \
+	  > $(INTERLEAVED_RATE_SELFTEST)/stated && read low high median < $(INTERLEAVED_RATE_SELFTEST)/stated && \
+	  test -n "$$median" && test $$(awk '$$1 ~ /^[123]$$/ {print $$2}' $(INTERLEAVED_RATE_SELFTEST)/high_goal.txt | sort -n | sed -n 2p) = $$median && \
+	  printf '%s  %s to %s pixels a clock, median %s, over seeds 1 to 3 of the self-test\n' \
+	    $(INTERLEAVED_RATE_KEY) $$low $$high $$median > $(INTERLEAVED_RATE_SELFTEST)/pending_open && \
+	  printf 'The rate is %s to %s pixels\na clock, median %s, over seeds 1\nto 3.\n' $$low $$high $$median \
+	    > $(INTERLEAVED_RATE_SELFTEST)/doc_open.rst && \
+	  printf '%s  %s to %s pixels a clock, median 99.99, over seeds 1 to 3\n' \
+	    $(INTERLEAVED_RATE_KEY) $$low $$high > $(INTERLEAVED_RATE_SELFTEST)/pending_median && \
+	  printf '%s  %s to %s pixels a clock, median %s, over seeds 1 to 8\n' \
+	    $(INTERLEAVED_RATE_KEY) $$low $$high $$median > $(INTERLEAVED_RATE_SELFTEST)/pending_seeds && \
+	  printf 'The rate is %s to %s pixels a clock, median %s0, over seeds 1 to 3.\n' $$low $$high $$median \
+	    > $(INTERLEAVED_RATE_SELFTEST)/doc_stale.rst
 	printf '%s  99.99 pixels a clock on an older run\n' $(INTERLEAVED_RATE_KEY) > $(INTERLEAVED_RATE_SELFTEST)/pending_stale
 	printf 'masked_rate_random  50.79 to 52.52 pixels a clock\n' > $(INTERLEAVED_RATE_SELFTEST)/pending_none
-	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open --seed 1 $(INTERLEAVED_RATE_LOG) \
-	  > $(INTERLEAVED_RATE_SELFTEST)/open.txt
-	grep -q '^OPEN  $(INTERLEAVED_RATE_KEY): lowest .*, pending with ' $(INTERLEAVED_RATE_SELFTEST)/open.txt
-	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_stale --seed 1 $(INTERLEAVED_RATE_LOG) \
-	  > $(INTERLEAVED_RATE_SELFTEST)/stale.txt; test $$? -eq 1
-	grep -q '^FAIL  $(INTERLEAVED_RATE_KEY): .*its pending row does not give' $(INTERLEAVED_RATE_SELFTEST)/stale.txt
-	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_none --seed 1 $(INTERLEAVED_RATE_LOG) \
+	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open \
+	  --state $(INTERLEAVED_RATE_SELFTEST)/doc_open.rst $(INTERLEAVED_RATE_THREE) > $(INTERLEAVED_RATE_SELFTEST)/open.txt
+	grep -q '^OPEN  $(INTERLEAVED_RATE_KEY): .*, pending with these figures, stated in 1 document$$' $(INTERLEAVED_RATE_SELFTEST)/open.txt
+	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open \
+	  --state $(INTERLEAVED_RATE_SELFTEST)/doc_stale.rst $(INTERLEAVED_RATE_THREE) > $(INTERLEAVED_RATE_SELFTEST)/doc.txt; \
+	  test $$? -eq 1
+	grep -q '^FAIL  $(INTERLEAVED_RATE_KEY): .*doc_stale.rst does not state median' $(INTERLEAVED_RATE_SELFTEST)/doc.txt
+	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open \
+	  --state $(INTERLEAVED_RATE_SELFTEST)/missing.rst $(INTERLEAVED_RATE_THREE) 2> $(INTERLEAVED_RATE_SELFTEST)/missing.txt; \
+	  test $$? -eq 2
+	grep -q "can't read .*missing.rst" $(INTERLEAVED_RATE_SELFTEST)/missing.txt
+	for case in median seeds stale; do \
+	  $(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_$$case $(INTERLEAVED_RATE_THREE) \
+	    > $(INTERLEAVED_RATE_SELFTEST)/$$case.txt; test $$? -eq 1 || exit 1; \
+	  grep -q '^FAIL  $(INTERLEAVED_RATE_KEY): .*its pending row does not give' $(INTERLEAVED_RATE_SELFTEST)/$$case.txt || exit 1; \
+	done
+	grep -q 'does not give median' $(INTERLEAVED_RATE_SELFTEST)/median.txt
+	grep -q 'does not give seeds 1 to 3$$' $(INTERLEAVED_RATE_SELFTEST)/seeds.txt
+	$(INTERLEAVED_RATE_SUMMARY) --goal 1000 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_none $(INTERLEAVED_RATE_THREE) \
 	  > $(INTERLEAVED_RATE_SELFTEST)/none.txt; test $$? -eq 1
 	grep -q '^FAIL  $(INTERLEAVED_RATE_KEY): .*and no pending row' $(INTERLEAVED_RATE_SELFTEST)/none.txt
-	$(INTERLEAVED_RATE_SUMMARY) --goal 0 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open --seed 1 $(INTERLEAVED_RATE_LOG) \
+	$(INTERLEAVED_RATE_SUMMARY) --goal 0 --pending $(INTERLEAVED_RATE_SELFTEST)/pending_open $(INTERLEAVED_RATE_THREE) \
 	  > $(INTERLEAVED_RATE_SELFTEST)/met.txt; test $$? -eq 1
 	grep -q '^FAIL  $(INTERLEAVED_RATE_KEY): .*must go' $(INTERLEAVED_RATE_SELFTEST)/met.txt
-	@echo "interleaved-rate-selftest: a log without its figure and a failed run stopped the summary, a goal above the rate failed it, and a short rate was open only under a row with its lowest figure, failing under a stale row and with no row, and a met rate failed under a row"
+	@echo "interleaved-rate-selftest: a log without its figure, a failed run and a missing document stopped the summary, a goal above the rate failed it, and a short rate was open only under a row and in documents giving its lowest, median and highest figures over its seeds, failing under a row with another median, other seeds or an older figure, with a document giving another median, and with no row, and a met rate failed under a row"
