@@ -2,7 +2,7 @@ Interleaved depth-test rate
 ===========================
 
 The workload run of the testbench sends 380 bins of 32 to 48 primitives (16 stamps each) with up to eight open and their primitives interleaved, the binner picking an open bin at random for each packet.
-It measured 59.93 pixels a clock on seed 1 and 58.52 to 59.93 over seeds 1 to 8 (Rate over seeds 1 to 8, below), against the goal of 60.8.
+It measured 59.93 pixels a clock on seed 1 and 57.32 to 60.55, median 59.09, over seeds 1 to 256 (Rate over seeds 1 to 256, below), against the goal of 60.8.
 
 Measurement
 -----------
@@ -59,7 +59,8 @@ The slice's budgets would have to be derived again from a top built around the l
 Rate over seeds 1 to 8
 ----------------------
 
-The rate that holds for every seed of the workload run is 58.52 pixels a clock, the lowest of seeds 1 to 8, and the rate spans 58.52 to 59.93.
+Over seeds 1 to 8 the rate spans 58.52 to 59.93.
+Release 1.6 gave 58.52, the lowest of the eight, as the rate that every seed reaches; seeds 1 to 256 (next section) do not bear that out, since 50 of them fall below it.
 Seed 1, which sign-off's bench runs, gives the highest of the eight, and the figures above this section were taken over seeds 1 to 4 only.
 
 The interleaved part of the workload run, as the unchanged testbench sends it:
@@ -119,6 +120,47 @@ The summary stops with exit code 2 on a run without ``BENCH PASS`` or without th
 A rate short of 60.8 is open only while the goal's row in the pending file gives the run's lowest figure to two decimals, and fails otherwise, and a met rate fails while the row stands.
 ``make interleaved-rate-selftest`` shows each case on edited copies of the seed 1 log.
 
-Seeds beyond 8 were not run.
+This run went to seed 8 only.
 Verilator draws every random number of the bench from one stream, so the bins of a seed also depend on the clocks that the round-trip part takes before them, and another simulator sends other bins for the same seed.
 The runs were made with the pass-two test's refusal of unbuilt slice fields in place, and a bench without it gave the same logs on all eight seeds.
+
+Rate over seeds 1 to 256
+------------------------
+
+``make interleaved-rate`` now runs the same bench over seeds 1 to 256, four at a time, in 3 minutes 44 s after the bench's build (1 minute 43 s at eight at a time).
+On commit ``74714c8`` its summary (runs/interleaved_rate_summary.txt, written by tests/interleaved_rate/summary.py) gives 57.32 to 60.55 pixels a clock, median 59.09, and no seed reaches 60.8:
+
+============  =====
+Pixels/clock  Seeds
+============  =====
+57.0 to 57.5  1
+57.5 to 58.0  8
+58.0 to 58.5  40
+58.5 to 59.0  64
+59.0 to 59.5  90
+59.5 to 60.0  42
+60.0 to 60.5  10
+60.5 to 61.0  1
+============  =====
+
+Each band holds the rates from its lower figure up to, not including, its upper one.
+The mean is 59.04 and the standard deviation 0.59.
+The lowest seeds are 150 (57.32), 203 (57.58), 113 (57.60), 108 (57.65) and 118 (57.69); the highest are 104 (60.55), 121 (60.47), 62 (60.40), 38 (60.35) and 242 (60.34).
+50 of the 256 seeds fall below 58.52, release 1.6's figure; seeds 1 to 64 give 58.04 to 60.40 with 6 below it, and seeds 1 to 128 give 57.60 to 60.55 with 16.
+Every run ended with ``BENCH PASS``; the window's edge error was 0.95 to 0.98% and ``pri_ready`` was high in 44.8 to 47.3% of the window's cycles.
+
+The lowest figure of a sample is no bound on the seeds outside it, and the lowest of 256 lies 2.9 standard deviations below the mean, so the documents give the range and the median over seeds 1 to 256 as such and no rate as one that every seed reaches.
+The design specification (Rate), the README, the design review (S5), the testbench description and the goal's pending row state 57.32 to 60.55, median 59.09, over seeds 1 to 256.
+
+The summary now judges those figures.
+A short rate is open only while the goal's row in the pending file and each document named in ``INTERLEAVED_RATE_STATE`` give the lowest and highest figures as one range, the median and the seeds run; otherwise it fails, naming what is missing.
+Against the row and the documents of commit ``74714c8`` the verdict is::
+
+  OPEN  vru:goals:bench_depth_pixels_per_clock_interleaved: 57.32 to 60.55, median 59.09, over seeds 1 to 256 against 60.8, pending with these figures, stated in 4 documents
+
+Against release 1.6's row, which gives 58.52 to 59.93 over seeds 1 to 8, the same runs fail::
+
+  FAIL  vru:goals:bench_depth_pixels_per_clock_interleaved: 57.32 to 60.55, median 59.09, over seeds 1 to 256 against 60.8, and its pending row does not give 57.32 to 60.55; median 59.09; seeds 1 to 256
+
+With the new row and release 1.6's four documents the verdict fails on each document, starting ``... and README.rst does not state 57.32 to 60.55, median 59.09, seeds 1 to 256``.
+``make interleaved-rate-selftest`` shows on the logs of seeds 1 to 3 that a row with another median, with other seeds or with an older figure fails, that a document giving another median fails, that a missing document stops the summary, and that the row and a document with the three figures and the seeds, a line break among them, hold the rate open.
