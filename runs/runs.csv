@@ -130,3 +130,6 @@ release_1_6_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"clean clone of adbf5ed: SIGNO
 ci_1_6,vru,ci,,,,,,,"clean clone of adbf5ed, .ci/run with env emptied but PATH and empty HOME: exit 0 in 2,276 s"
 combined_1_7_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"working tree of 74714c8 on the layouts of release 1.6, make signoff exit 0 in 3,274 s: SIGNOFF PASS, 30 checks with lock"
 combined_1_7_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"working tree of 74714c8 on the layouts of release 1.6: SIGNOFF OPEN, 29 passed with lock; open drc (5,704 M4.W.3, tool row tried again) and the interleaved goal; interleaved-rate open under its row and four documents with 57.32 to 60.55, median 59.09, over seeds 1 to 256; every other own check as in release 1.6"
+release_1_7_slice,vru_slice,sign-off,17.6,0,6.8,,0,8182.7,"clean clone of 0aba2db, make signoff whole (5,441 s beside CI, exit 0): SIGNOFF PASS, 29 checks; routed DEFs identical to the working tree's and release 1.6's (runs/release_1_7.rst)"
+release_1_7_top,vru,sign-off,22.7,0,7.7,,0,5919.0,"clean clone of 0aba2db: SIGNOFF OPEN, 28 passed; open drc (5,704 M4.W.3, tool row) and the interleaved goal (57.32 to 60.55, median 59.09, over seeds 1 to 256); crosstalk bound open on the same 5 keys; masked and interleaved rates open under their rows; handoff exit 0 (runs/release_1_7.rst)"
+ci_1_7,vru,ci,,,,,,,"clean clone of 0aba2db, .ci/run with env emptied but PATH and empty HOME: exit 0 in 2,246 s"

@@ -1,6 +1,21 @@
 Top-level sign-off
 ==================
 
+Release 1.7
+-----------
+
+The top of release 1.7 is release 1.6's, since no RTL, constraint or layout script changed; its routed DEF is identical to the working tree's.
+The working tree's whole run gave SIGNOFF OPEN with 29 checks passed, ``lock`` among them, and the clean clone's release run gave the same verdicts without ``lock`` (runs/release_1_7.rst).
+Every figure is release 1.6's, and the M4.W.3 row, tried again, gave the same 5,704 markers.
+The goal's row now gives the interleaved rate over seeds 1 to 256::
+
+  OPEN  drc          3 of 4 items passed
+        fail rule/M4.W.3: 5704 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (508.74, 8.11) in vru, (507.01, 8.11) in vru, (507.23, 8.11) in vru and 5701 more; stock blocks have none [open: tool: ...]
+  OPEN  goals        4 of 5 items passed
+        fail bench_depth_pixels_per_clock_interleaved: 59.93 (at least 60.8) [open: 57.32 to 60.55 pixels a clock, median 59.09, against 60.8 over seeds 1 to 256 of the workload run's 380 interleaved bins of 32 to 48 primitives, and no seed of them meets it (make interleaved-rate; 59.93 at seed 1, the seed of sign-off's bench): ...]
+  PASS  record       22 of 22 items passed
+  SIGNOFF OPEN vru (not signed off): 29 passed; open: drc, goals; not applicable: antenna, rebuilt, faults
+
 Release 1.6
 -----------
 

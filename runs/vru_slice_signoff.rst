@@ -1,6 +1,17 @@
 Slice sign-off
 ==============
 
+Release 1.7
+-----------
+
+The slice of release 1.7 is release 1.6's, since no RTL, constraint or layout script changed; its routed DEFs before and after the spare stage are identical to the working tree's.
+The working tree's whole run gave SIGNOFF PASS with 30 checks, ``lock`` among them, and the clean clone's release run 29 without ``lock`` (runs/release_1_7.rst), with every figure as in release 1.6::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS vru_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.6
 -----------
 
